@@ -1,0 +1,303 @@
+Wilhelmite-RAST interface
+=========================
+
+This is what is seen at the ports and registers of ``rast``. The arithmetic
+behind the tile stream is in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - south
+     - core clock, 1.0 GHz in func, 100 MHz in shift
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``prim_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - primitive offered
+   * - ``prim_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - primitive accepted when high together with ``prim_valid``
+   * - ``prim_data``
+     - in
+     - 320
+     - ``clk``
+     - west
+     - primitive, layout below
+   * - ``tile_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - tile record offered
+   * - ``tile_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - tile record taken when high together with ``tile_valid``
+   * - ``tile_data``
+     - out
+     - 112
+     - ``clk``
+     - east
+     - tile record, layout below
+   * - ``apb_clk``
+     - in
+     - 1
+     - 
+     - south
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``apb_clk``
+     - south
+     - AMBA APB controls
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - south
+     - byte address; bits 1:0 are not read
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - south
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - south
+     - read data, valid in the access phase with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_clk``
+     - south
+     - transfer ends
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - south
+     - error: address outside the map, or a write to STATUS
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - south
+     - scan shift enable; also opens every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - 
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - 
+     - south
+     - scan chain outputs; low in the RTL until the chains are stitched
+
+Primitive input
+---------------
+
+A primitive is transferred in a cycle where ``prim_valid`` and
+``prim_ready`` are both high. ``prim_data`` must be stable while
+``prim_valid`` is high and ``prim_ready`` low. ``prim_ready`` comes from a
+register. It is low during ``rst_n`` and after it until the core has fetched
+the committed configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - v0.x, FP32
+   * - 63:32
+     - v0.y
+   * - 95:64
+     - v0.w
+   * - 127:96, 159:128, 191:160
+     - v1.x, v1.y, v1.w
+   * - 223:192, 255:224, 287:256
+     - v2.x, v2.y, v2.w
+   * - 311:288
+     - tag, copied into every tile record of the primitive
+   * - 319:312
+     - not read; reserved for primitive assembly's own flags, which the
+       rasterizer has no use for
+
+Tile output
+-----------
+
+A tile record is transferred in a cycle where ``tile_valid`` and
+``tile_ready`` are both high. ``tile_valid`` and ``tile_data`` hold until
+then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - coverage mask, bit ``8*j + i`` for the sample in column ``i`` and
+       row ``j`` of the tile
+   * - 75:64
+     - tile x, signed, in tiles of 8 pixels
+   * - 87:76
+     - tile y, signed
+   * - 111:88
+     - tag of the primitive
+
+Records leave in primitive order and, within a triangle, in raster order of
+the tiles (rows from top to bottom, left to right in a row). Among the
+subtriangles of one split primitive the order is free. A record is never
+duplicated or lost under any pattern of ``tile_ready``.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. Accesses take two APB
+cycles, except a COMMIT write, which holds ``apb_pready`` low until its
+handshake with the core has ended (about eight ``apb_clk`` cycles) and ends at
+once while the core is in reset. Unused bits read as zero and are not
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x000
+     - VP_SCALE_X
+     - 23:0
+     - 0x010000
+     - viewport half width in pixels, unsigned 16.8
+   * - 0x004
+     - VP_SCALE_Y
+     - 23:0
+     - 0x010000
+     - viewport half height, unsigned 16.8
+   * - 0x008
+     - VP_OFFSET_X
+     - 23:0
+     - 0x010000
+     - viewport centre x in pixels, signed 16.8
+   * - 0x00C
+     - VP_OFFSET_Y
+     - 23:0
+     - 0x010000
+     - viewport centre y, signed 16.8
+   * - 0x010
+     - SCISSOR_X
+     - 15:0 xmin, 31:16 xmax
+     - 0x01FF_0000
+     - inclusive pixel columns, signed
+   * - 0x014
+     - SCISSOR_Y
+     - 15:0 ymin, 31:16 ymax
+     - 0x01FF_0000
+     - inclusive pixel rows, signed
+   * - 0x018
+     - GUARD
+     - 15:0 Gx, 31:16 Gy
+     - 0x0100_0100
+     - guard band in clip space, unsigned 8.8 (1.0 at reset)
+   * - 0x01C
+     - CULL
+     - 1:0 mode
+     - 0
+     - 0 none, 1 area below 0, 2 area above 0, 3 both
+   * - 0x020
+     - COMMIT
+     - 0 (write 1)
+     - 0
+     - copies the write registers into the committed set and sends it to
+       the core; reads 0
+   * - 0x024
+     - STATUS
+     - 0 idle, 1 applied, 2 core_reset
+     - 
+     - read only; idle: port register, input queue and front end through
+       edge setup empty; applied: the last committed set is the core's
+       working set; core_reset: the core is in reset
+
+   * - 0x028
+     - INFO
+     - 7:0 samples_per_cycle
+     - 
+     - read only: the coverage array's ``SAMPLES_PER_CYCLE``
+
+The registers at 0x000 to 0x01C are the write registers. They read back what
+was written, not the committed or working set. STATUS bits are synchronized
+from the core and lag it by up to three ``apb_clk`` cycles.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Read and write of one input or output queue entry in one cycle
+     - Never issued. The write pointer cannot reach an entry until its read
+       has been taken, because the count reserves it at the registered
+       handshake.
+   * - Setup queue read and write
+     - The single port writes in even cycles and reads in odd cycles, so
+       they never meet. An empty queue passes a record by the flow-through
+       register instead.
+   * - APB write to a write register while a commit is pending
+     - Cannot happen: the commit holds ``apb_pready`` low until its
+       handshake has ended. A write after it changes the write registers
+       only, and the committed set only at the next commit.
+   * - Commit against primitives in flight
+     - Primitives already past the input queue's read port finish with the
+       old working set. The new set applies to every later primitive.
+       Which primitive is the first is not visible at the ports unless
+       software waits for STATUS.idle before committing.
+   * - A second commit before the first is applied
+     - The second replaces the captured set; the first is never applied.
+   * - Tiles of sibling subtriangles of one split primitive
+     - Order free; each sibling's own tiles stay in raster order.
+   * - Shared reciprocal
+     - The splitter owns it in every cycle that classify's input is held for
+       a split; projection has nothing to send then.

@@ -1,0 +1,511 @@
+Wilhelmite-RAST specification
+=============================
+
+Wilhelmite-RAST is the GPU's only triangle rasterizer. It takes an ordered
+stream of triangles in FP32 clip space and emits one 64-bit coverage mask for
+each covered 8x8 tile, in primitive order. It is closed as one flat ASAP7 hard
+macro (level and top module ``rast``) at 1.0 GHz at SS, 0.63 V, 100 C, with
+about 50,000 cells and nine SRAM macros.
+
+This document is the specification. The reference model
+(``model/rast_model_pkg.sv``) implements it bit for bit, and the testbench
+compares every tile of the RTL against it. Ports, register fields and record
+layouts are tabulated in the interface document (``doc/interface.rst``).
+
+Data flow
+---------
+
+The front end is vertex-serial: one vertex moves per cycle, so one triangle
+takes three cycles, which is the required setup rate, and one shared
+reciprocal serves both projection and the splitter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - input port and queue
+     - ``rast_input_queue``
+     - registers ``prim_*`` at the west edge, 128 entries of 320 bits in five
+       128x64 register files, flow-through path when empty
+   * - convert
+     - ``rast_convert``
+     - decodes the nine FP32 values, flushes denormals, finds the shared
+       exponent and aligns the values
+   * - classify
+     - ``rast_classify``
+     - tests the whole triangle against the near plane and the four
+       guard-band planes, and chooses pass, split or discard
+   * - splitter
+     - ``rast_splitter``
+     - splits against one plane into one or two subtriangles and pushes them
+       on the reinsertion stack
+   * - reciprocal
+     - ``rast_reciprocal``
+     - one reciprocal a cycle, shared by splitter and projection
+   * - projection
+     - ``rast_project``
+     - x/w and y/w, viewport transform, snap to 16.8
+   * - cull and edge setup
+     - ``rast_edge_setup``
+     - signed area, cull, one edge a cycle, pixel box clipped to the scissor
+   * - setup queue
+     - ``rast_setup_queue``
+     - 64 records of 512 bits in two 64x256 single-port SRAMs
+   * - tile walker
+     - ``rast_tile_walker``
+     - steps the tiles of the box, trivial reject, coefficient broadcast
+   * - coverage array
+     - ``rast_coverage``
+     - ``SAMPLES_PER_CYCLE`` sample lanes with three edge tests each
+   * - output queue
+     - ``rast_output_queue``
+     - 128 tile records in two 128x64 register files, two-entry output
+       register at the east edge
+   * - APB registers
+     - ``rast_apb_regs``
+     - configuration and status in the ``apb_clk`` domain
+   * - configuration transfer
+     - ``rast_config_sync``
+     - four-phase handshake of the committed set into the core domain
+   * - stall
+     - ``rast_stall``
+     - registered back-pressure, in copies beside their loads
+
+Wrappers hold every kit cell and macro that the RTL instantiates:
+``rast_clock_gate``, ``rast_sync``, ``rast_reset_sync``,
+``rast_regfile_128x64`` and ``rast_sram_64x256``.
+
+Number formats
+--------------
+
+All arithmetic below is on exact integers. ``>>>`` is an arithmetic shift
+right (floor division by a power of two), ``>>`` a logical one on a
+non-negative value, and ``clamp(v, lo, hi)`` saturates.
+
+Input values
+~~~~~~~~~~~~
+
+Each of the nine values (x, y, w of three vertices) is IEEE 754 binary32 with
+sign ``s``, biased exponent ``e`` and fraction ``f``.
+
+- ``e = 255`` (infinity or NaN) in any of the nine values discards the whole
+  primitive. It produces no tile.
+- ``e = 0`` (zero or denormal) reads as zero, of either sign.
+- Otherwise the mantissa is ``m = 2^23 + f`` and the value is
+  ``(-1)^s * m * 2^(e-150)``.
+
+Shared exponent and aligned format
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The triangle's shared exponent ``E`` is the largest ``e`` among its nine
+values with ``e != 0``, or 0 when all nine are zero. Every value is aligned to
+a 32-bit two's-complement integer ``q``::
+
+    q = 0                                   if e = 0 or E - e > 30
+    q = (-1)^s * ((m << 6) >> (E - e))      otherwise
+
+So ``|q| < 2^30`` and one unit of ``q`` weighs ``2^(E-156)``. The shift
+truncates toward zero. Values with ``e >= E - 6`` are exact; smaller ones
+lose their low bits, and those below ``2^(E-157)`` become zero. The aligned
+format keeps one bit of headroom under the 32-bit range, which the splitter
+uses. Wherever the splitter writes an aligned value it saturates it to
+``[-2^31, 2^31 - 1]``.
+
+Because x/w and y/w are ratios of aligned values, ``E`` cancels and is not
+carried past the splitter. A result is exact against the real-number
+quotient when every value has ``e >= E - 6``; this is the dynamic range of the
+design. Outside it, the model defines the result.
+
+Near plane and guard band
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The near plane is ``w = 2^-10``. A vertex of a primitive from the input is
+inside it when its FP32 w is at least ``2^-10``, that is ``s = 0`` and
+``e >= 117``. The test uses the FP32 value and not ``q``, because ``2^-10``
+can fall below the last bit of the aligned format (for ``E > 146``).
+
+The near plane in aligned units is ``N = 2^(146-E)`` for ``117 <= E <= 146``
+and ``N = 0`` for ``E > 146`` (below one unit). A primitive that reaches the
+splitter with a near-plane crossing always has ``E >= 117``.
+
+The guard-band planes are ``x = -Gx*w`` (left), ``x = Gx*w`` (right),
+``y = -Gy*w`` (bottom) and ``y = Gy*w`` (top), with ``Gx`` and ``Gy`` from
+the GUARD register as unsigned 8.8 values. Every plane has a signed distance,
+positive inside, computed in aligned units times 256::
+
+    D_near   = (q_w - N) * 256
+    D_left   = Gx * q_w + q_x * 256
+    D_right  = Gx * q_w - q_x * 256
+    D_bottom = Gy * q_w + q_y * 256
+    D_top    = Gy * q_w - q_y * 256
+
+``|D| < 2^48``, so each fits 49 bits with sign. A vertex is inside a
+guard-band plane when ``D >= 0``. The near-plane distance is used only to
+place new vertices; the near-plane inside test is always the FP32 one.
+
+Classification and the reinsertion loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Planes are taken in a fixed order: near (bit 0), left (bit 1), right (bit 2),
+bottom (bit 3), top (bit 4). Every triangle carries a five-bit mask of the
+planes that are resolved for it. A primitive from the input starts with an
+empty mask. A plane in the mask is never tested again.
+
+Classify looks at all planes outside the mask at once:
+
+1. If any such plane has all three vertices outside, the triangle is
+   discarded.
+2. Otherwise every plane with all three vertices inside is added to the mask.
+3. If a plane remains with one or two vertices outside, the triangle is split
+   against the first such plane in the order above, and the children carry the
+   parent's mask (with step 2's additions) plus that plane.
+4. Otherwise the triangle goes to projection.
+
+The near-plane test applies only to primitives from the input, since every
+child has bit 0 set (a primitive that is wholly inside the near plane gets it
+in step 2).
+
+A split takes the vertices in cyclic order. With one vertex ``v_k`` outside
+and ``v_i = v_(k+1)``, ``v_j = v_(k+2)`` (indices modulo 3) inside, the new
+vertices are ``Qa`` on edge ``v_i``-``v_k`` and ``Qb`` on edge
+``v_j``-``v_k``, and the children are ``(Qa, v_i, v_j)`` and
+``(Qa, v_j, Qb)``. With two vertices ``v_i`` and ``v_j`` outside and ``v_k``
+inside, the new vertices are ``Qa`` on edge ``v_k``-``v_i`` and ``Qb`` on edge
+``v_k``-``v_j`` and the child is ``(v_k, Qa, Qb)``. Both keep the parent's
+winding.
+
+A new vertex on the edge from an inside vertex ``a`` to an outside vertex
+``b`` of plane ``p`` is::
+
+    den   = max(D_a - D_b, 1)
+    (r,k) = recip(den)
+    s     = max(k - 24, 0)
+    t     = min(((D_a >> s) * r) >> (k - s + 1), 2^24)
+    Q_c   = a_c + ((t * (b_c - a_c)) >>> 24)     for c in x, y, w
+
+``t`` approximates ``D_a / (D_a - D_b)`` with 24 fraction bits. ``D_a >= 0``
+and ``D_b <= 0`` for every split by construction (for the near plane this
+follows from the FP32 test and the truncating alignment). The new vertex is
+then placed on the plane exactly:
+
+- near: ``Q_w = max(N, 1)``, so a plane below one unit gets the smallest
+  positive w;
+- left: ``Q_x = -((Gx * Q_w) >>> 8)``, right: ``Q_x = (Gx * Q_w) >>> 8``;
+- bottom: ``Q_y = -((Gy * Q_w) >>> 8)``, top: ``Q_y = (Gy * Q_w) >>> 8``.
+
+Each component is then saturated to 32 bits. Children carry the parent's tag.
+
+Children go on a last-in, first-out stack of six entries, the second child
+pushed first. A split starts only while the stack has room for two more
+entries. The stack has priority over new primitives at the classify input,
+and a new primitive waits while a split is pending, the splitter is busy or
+the stack holds a subtriangle, so every subtriangle of a primitive leaves
+before the next primitive. The order of tiles among the subtriangles of one
+primitive is free; the model's order is the one above, first child first.
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(u)`` takes an unsigned integer ``1 <= u < 2^50`` (a zero input reads
+as 1) and returns ``(r, k)`` with ``1/u`` close to ``r * 2^-(25+k)``::
+
+    k     = floor(log2(u))
+    f     = (u << (49 - k)) mod 2^49        49 fraction bits below the leading one
+    i     = f >> 42                          7 bits
+    frac  = (f >> 26) mod 2^16               16 bits
+    r     = T[i] - (((T[i] - T[i+1]) * frac) >> 16)
+
+with the table of 129 entries ``T[j] = floor((2^33 + 128 + j) / (256 + 2*j))``,
+which is ``2^32 / (128 + j)`` rounded half up. ``T[0] = 2^25`` and
+``T[128] = 2^24``, so ``r`` is an unsigned 26-bit value in ``(2^24, 2^25]``.
+The table is generated by ``scripts/gen_recip_table.tcl`` and committed as
+``rtl/rast_recip_table.vh`` together with the generator.
+
+Projection and snap
+~~~~~~~~~~~~~~~~~~~
+
+For each vertex of a triangle that passes classify::
+
+    u     = max(q_w, 1)
+    (r,k) = recip(u)
+    n_c   = clamp((q_c * r) >>> (k + 1), -2^33, 2^33 - 1)   for c in x, y
+    M_c   = n_c * S_c
+    X_c   = clamp(rne(M_c, 24) + O_c, -2^22, 2^22)
+
+``n_c`` is c/w with 24 fraction bits. ``S_c`` (unsigned) and ``O_c`` (signed)
+are the viewport scale and offset in pixels with 8 fraction bits.
+``rne(M, 24)`` divides by ``2^24`` and rounds to nearest, ties to even. The
+result ``X_c`` is the snapped position in 16.8 fixed point (24 bits with
+sign) inside the +/-16,384-pixel guard band. A w that is zero or negative in
+the aligned format (possible only outside the exact range) is read as one
+unit.
+
+Cull and edge setup
+~~~~~~~~~~~~~~~~~~~
+
+With snapped vertices ``P0``, ``P1``, ``P2``::
+
+    area = (x1 - x0) * (y2 - y0) - (x2 - x0) * (y1 - y0)
+
+A triangle with ``area = 0`` is always culled. CULL.mode culls nothing (0),
+``area < 0`` (1), ``area > 0`` (2) or both (3). For the edges the vertices
+are taken as ``(p0, p1, p2) = (P0, P1, P2)`` when ``area > 0`` and
+``(P0, P2, P1)`` when ``area < 0``, so the inside is positive. Edge ``k``
+runs from ``p_k`` to ``p_(k+1)``::
+
+    A_k = y(p_k) - y(p_(k+1))
+    B_k = x(p_(k+1)) - x(p_k)
+
+Both fit 25 bits with sign. Screen y grows downward.
+
+The pixel box holds the pixels whose centres lie in the triangle's bounding
+box, clipped to the scissor (inclusive pixel bounds)::
+
+    px_min = max(ceil((min(x) - 128) / 256), SCISSOR.xmin)
+    px_max = min(floor((max(x) - 128) / 256), SCISSOR.xmax)
+
+and likewise in y. Since every snapped position lies in the guard band, the
+box lies in ``[-16384, 16383]`` and tile coordinates fit 12 bits with sign. An empty box (``px_min > px_max`` or ``py_min > py_max``)
+culls the triangle. Otherwise edge setup writes a setup record. The first
+tile is ``(tx0, ty0) = (px_min >>> 3, py_min >>> 3)``, its first sample lies
+at ``X0 = 2048 * tx0 + 128``, ``Y0 = 2048 * ty0 + 128``, and the record holds
+for each edge::
+
+    E0_k = A_k * (X0 - x(p_k)) + B_k * (Y0 - y(p_k))
+
+exact, in 52 bits with sign. Both products are a coefficient times a
+difference, and the RTL recodes each difference directly into radix-4
+modified Booth digits from its two operands, without forming the sum first.
+
+Tile walk and coverage
+~~~~~~~~~~~~~~~~~~~~~~
+
+The walker visits the tiles of the box in raster order, ``ty`` from ``ty0``
+to ``py_max >>> 3`` and, in each row, ``tx`` from ``tx0`` to
+``px_max >>> 3``. The edge value at a tile's first sample is
+``E_k(tx, ty) = E0_k + 2048 * A_k * (tx - tx0) + 2048 * B_k * (ty - ty0)``,
+kept exactly in the walker and broadcast saturated to
+``Et_k = clamp(E_k, -2^36, 2^36 - 1)``. Within one tile an edge changes by
+less than ``2^35``, so saturation never changes a sample's sign or zero test.
+
+Sample ``(i, j)``, with ``i`` the column and ``j`` the row, lies at the pixel
+centre ``(8*tx + i, 8*ty + j)``. It is covered when it lies in the pixel box
+and, for all three edges::
+
+    Es_k = Et_k + 256 * i * A_k + 256 * j * B_k
+    Es_k > 0, or Es_k = 0 and (A_k > 0 or (A_k = 0 and B_k > 0))
+
+The second clause is the top-left fill rule: with y down, a sample exactly on
+an edge belongs to the triangle whose inside lies to the right of a left edge
+or below a top edge, so two triangles that share an edge never both cover it.
+
+The tile's mask has bit ``8*j + i`` set for each covered sample. A tile whose
+mask is zero is not sent. A tile rejected early by the walker (all samples
+outside one edge) is one whose mask would be zero, so trivial reject changes
+only timing, never the tile stream.
+
+Every nonzero tile leaves as a tile record with the mask, ``tx``, ``ty`` and
+the primitive's 24-bit tag, in primitive order, and within a triangle in
+raster order.
+
+Configuration
+-------------
+
+Registers
+~~~~~~~~~
+
+The APB registers, their fields and reset values are in the interface
+document. Software writes the write registers and then writes COMMIT. The
+commit copies the write registers into the committed set, which only a commit
+or ``apb_rst_n`` changes.
+
+Transfer to the core
+~~~~~~~~~~~~~~~~~~~~
+
+The committed set crosses to the core by a four-phase handshake. The APB side
+raises ``req`` at the commit, the core sees it through a two-flop
+synchronizer, captures the committed set into its holding register in the
+next cycle, whatever the stall, and raises ``ack``. The APB side then lowers
+``req`` and waits for ``ack`` to fall. Only a rising ``req`` causes a capture,
+and a reset can only lower it, so the outcome never depends on the number of
+earlier commits. The committed set is stable while ``req`` is high, since a
+commit holds ``apb_pready`` low until its handshake has ended and a later
+commit cannot start before.
+
+The core applies the holding register at the next primitive boundary: it
+stops taking primitives from the input queue, waits until the front end
+through edge setup is empty, and then copies the holding register into the
+working set. Every primitive is rasterized wholly with one working set, and
+the switch is monotonic in primitive order. STATUS.applied reports that the
+last committed set is in use.
+
+Software that needs a commit to take effect at a known primitive stops
+input, waits for STATUS.idle (port register, input queue and front end through
+edge setup all empty), commits and waits for STATUS.applied before sending
+again.
+
+A commit while the core is in reset does not start a handshake. It updates the
+committed set only, and the write completes at once. The core fetches that set
+after its reset.
+
+Resets
+------
+
+Both resets are asserted and released through a two-flop synchronizer of their
+own clock, and every flop that needs a reset has a synchronous one. The
+synchronizer output is timed to all flops as an ordinary path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles and 4 ``apb_clk`` cycles
+     - drops all queued and in-flight primitives and tiles, clears the working
+       and holding sets to the reset values, lowers ``prim_ready`` and
+       ``tile_valid``; after release the core fetches the committed set through
+       the handshake and raises ``prim_ready`` only then
+   * - ``apb_rst_n`` alone
+     - 4 ``apb_clk`` cycles
+     - sets the write registers and the committed set to their reset values
+       and withdraws a handshake in flight; a commit whose capture has not
+       happened is cancelled, and the core's working and holding sets stay as
+       they are
+   * - both
+     - the longer of the two
+     - as both; the core fetches the reset values after release
+
+The ``rst_n`` minimum includes four ``apb_clk`` cycles so that the APB side
+sees the core's reset through its synchronizer and abandons a handshake in
+flight. No port accepts a transfer while the logic behind it is in reset:
+``prim_ready``, ``tile_valid`` and ``apb_pready`` are low during their own
+domain's reset.
+
+Unit interfaces
+---------------
+
+Inside ``rast`` the core units share one synchronous, active-high reset
+``rst`` (from ``rast_reset_sync``) and one stall scheme. A pipeline stage
+advances only while its copy of the stall is low. The stall is known one
+cycle ahead, so a stage never loses data: every producer that can still push
+while the stall is being registered is counted in the threshold that raises
+it. Pipeline registers that hold on the stall sit behind a ``rast_clock_gate``
+whose enable is the inverted stall (or'ed with ``rst``), with its test enable
+on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Meaning
+   * - input queue
+     - convert
+     - ``iq_valid``, ``iq_data[319:0]``, ``iq_take``
+     - head of the queue from a register; ``iq_take`` pops it in the cycle
+       it is high, and the next head may follow in the next cycle
+   * - input queue
+     - configuration transfer
+     - ``iq_empty``
+     - port register and queue empty
+   * - front end
+     - edge setup
+     - ``vtx_valid``, ``vtx_index[1:0]``, ``vtx_x[23:0]``, ``vtx_y[23:0]``,
+       ``vtx_tag[23:0]``
+     - one snapped vertex a cycle, indices 0, 1, 2 of one triangle in order,
+       gaps allowed
+   * - front end, edge setup
+     - configuration transfer
+     - ``fe_busy``, ``es_busy``
+     - a primitive is in flight between the input queue's read port and the
+       setup queue's write port (the reinsertion stack included)
+   * - edge setup
+     - setup queue
+     - ``rec_valid``, ``rec_data[511:0]``
+     - one setup record, written in that cycle
+   * - setup queue
+     - tile walker
+     - ``sq_valid``, ``sq_data[511:0]``, ``sq_take``
+     - head record from a register; ``sq_take`` pops it
+   * - setup queue
+     - stall
+     - ``sq_almost_full``
+     - the front end must stop
+   * - coverage array
+     - output queue
+     - ``tile_wr_valid``, ``tile_wr_data[111:0]``
+     - one tile record, written in that cycle
+   * - output queue
+     - stall
+     - ``oq_almost_full``
+     - everything from the input queue's read port to the output queue's
+       write port must stop
+   * - stall
+     - front end, edge setup
+     - ``stall_fe[]``
+     - registered ``oq_almost_full | sq_almost_full``, one copy a group
+   * - stall
+     - setup queue read side, walker, coverage
+     - ``stall_be[]``
+     - registered ``oq_almost_full``, one copy a group
+   * - configuration transfer
+     - front end, edge setup
+     - ``cfg_*`` working set, ``cfg_hold``
+     - working set, stable while any primitive is in the front end;
+       ``cfg_hold`` stops the front end from taking new primitives
+   * - configuration transfer
+     - input queue
+     - ``cfg_valid``
+     - the core holds a working set; ``prim_ready`` stays low until then
+
+The working set signals are ``cfg_vp_scale_x[23:0]``, ``cfg_vp_scale_y[23:0]``,
+``cfg_vp_offset_x[23:0]``, ``cfg_vp_offset_y[23:0]``,
+``cfg_scissor_xmin[15:0]``, ``cfg_scissor_xmax[15:0]``,
+``cfg_scissor_ymin[15:0]``, ``cfg_scissor_ymax[15:0]``, ``cfg_guard_x[15:0]``,
+``cfg_guard_y[15:0]`` and ``cfg_cull[1:0]``.
+
+Setup record
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 24:0, 49:25, 101:50
+     - edge 0: A, B (25 bits with sign), E0 (52 bits with sign)
+   * - 203:102
+     - edge 1, same layout
+   * - 305:204
+     - edge 2, same layout
+   * - 321:306, 337:322
+     - px_min, px_max (16 bits with sign)
+   * - 353:338, 369:354
+     - py_min, py_max
+   * - 393:370
+     - tag
+   * - 511:394
+     - zero
+
+Memory wrappers
+~~~~~~~~~~~~~~~
+
+``rast_regfile_128x64`` has ``clk``, ``scan_en``, ``wen``, ``waddr[6:0]``,
+``wdata[63:0]``, ``ren``, ``raddr[6:0]`` and ``rdata[63:0]``. A read with
+``ren`` high in cycle t gives ``rdata`` from a capture register in cycle t+2,
+whatever the stall, and holds it until the next read's data arrives. The
+write and read clocks of the macro are gated by ``wen`` and ``ren``.
+
+``rast_sram_64x256`` has ``clk``, ``scan_en``, ``ce``, ``we``, ``addr[5:0]``,
+``wdata[255:0]`` and ``rdata[255:0]``, with the same read timing. Its clock
+is gated by ``ce``.
+
+``rast_clock_gate`` has ``clk``, ``enable``, ``scan_en`` and ``gclk``.
+``rast_sync`` has ``clk``, ``rst``, ``d`` and ``q`` (two flops).
+``rast_reset_sync`` has ``clk``, ``rst_n_in`` and ``rst`` (active high,
+asserted and released two edges after the pin).

@@ -1,0 +1,68 @@
+# DESIGN
+export DESIGN_NAME     = rast
+export DESIGN_NICKNAME = rast
+export PLATFORM        = asap7
+
+export RAST_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(RAST_FLOW_DIR)/..)
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/rast.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/rast_func.sdc
+export RAST_SDC             = $(SDC_FILE)
+export NUM_CORES           ?= 6
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# The outline is derived from the netlist at 54% utilization until RTL freeze,
+# after which DIE_AREA and CORE_AREA are written here.
+export RAST_UTILIZATION  = 0.54
+export RAST_ASPECT       = 1.5
+export RAST_CORE_MARGIN  = 2.16
+export PRE_FLOORPLAN_TCL  = $(RAST_FLOW_DIR)/outline.tcl
+export MACRO_PLACEMENT_TCL = $(RAST_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(RAST_FLOW_DIR)/pins.tcl
+export RAST_MACRO_HALO_X   = 5.40
+export RAST_MACRO_HALO_Y   = 2.16
+export TAPCELL_TCL        = $(RAST_FLOW_DIR)/tapcell.tcl
+export PDN_TCL            = $(RAST_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(RAST_FLOW_DIR)/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(RAST_FLOW_DIR)/scan_stitch.tcl
+export RAST_SCAN_CHAINS       = 16
+export RAST_APB_SCAN_CHAINS   = 1
+# Scan enable stays free in the flow, so that shift paths get hold repair.
+export RAST_SCAN_EN_FREE      = 1
+export HOLD_SLACK_MARGIN      = 5
+
+# CLOCK TREE
+# A strong buffer and M5 wire estimates keep the insertion delay well under
+# the 350 ps cap.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(RAST_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(RAST_FLOW_DIR)/cts_post.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(RAST_FLOW_DIR)/route_pre.tcl
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(RAST_FLOW_DIR)/final_pre.tcl

@@ -1,6 +1,6 @@
 // Coverage array that tests the samples of one 8x8 tile against three edges and the pixel box.
 module rast_coverage #(
-  parameter SAMPLES_PER_CYCLE = 16
+  parameter SAMPLES_PER_CYCLE = 8
 ) (
   input clk,
   input rst,

@@ -1,6 +1,6 @@
 // Tile walker that steps over the tiles of each setup record and broadcasts their edge values.
 module rast_tile_walker #(
-  parameter SAMPLES_PER_CYCLE = 16,
+  parameter SAMPLES_PER_CYCLE = 8,
   parameter STALL_COPIES = 2
 ) (
   input clk,

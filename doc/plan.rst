@@ -509,3 +509,56 @@ is gated by ``ce``.
 ``rast_sync`` has ``clk``, ``rst``, ``d`` and ``q`` (two flops).
 ``rast_reset_sync`` has ``clk``, ``rst_n_in`` and ``rst`` (active high,
 asserted and released two edges after the pin).
+
+Flow control and the stall
+--------------------------
+
+``prim_ready`` comes from a register. The input queue counts an entry as
+used at the registered handshake and loads ``prim_ready`` from the next value
+of that count, so that the handshakes in flight can never overrun the queue.
+The queue holds 128 primitives, 127 in the register files and one in the head
+register, so a read and a write never meet on one address. With the reader
+stalled and ``prim_valid`` held high, exactly 128 primitives are accepted.
+
+The output queue's back-pressure is registered once in ``rast_stall``. Each
+copy of the register drives a few hundred enables and clock gates and is
+placed at the centroid of its loads, so that together the copies reach every
+pipeline enable and clock gate between the input queue's read port and the
+output queue's write port within the next cycle. No multicycle path is used.
+The input queue's write side and the output queue's read side are the elastic
+ends and are never stalled.
+
+The front end, from the input queue's read port to edge setup, also stops
+when the setup queue is almost full. That condition is registered in the same
+copies, and its threshold counts the cycle of lag and every record that can
+still arrive. The tile walker stops, without a stall, while the setup queue
+is empty.
+
+``tile_ready`` pops the two-entry output register directly, a short path at
+the east edge. A registered copy drives the output queue's reads. A read is
+issued only when the output register will have a free entry after the reads
+already in flight have landed, so a burst that meets a falling ``tile_ready``
+can never overflow the two entries.
+
+Every SRAM wrapper captures read data in the cycle after the read whatever
+the stall, so a stall never loses a read.
+
+Clocks and test
+---------------
+
+``clk`` runs at 1.0 ns in ``func`` and 10 ns in ``shift``; ``apb_clk`` at
+10 ns in both. The two are asynchronous. Setup uncertainty is 30 ps and hold
+8 ps in every mode, with 5% derates early and late on cells and nets, and 10%
+on the macros, whose views are typical only. Figures that rest on those views
+are estimates.
+
+The clock tree's insertion delay is at most 350 ps and its skew at most
+80 ps, SRAM clock pins included. The SRAMs hang on the register tree, not on
+a macro tree of their own. The insertion cap also bounds how early a clock
+gate sees its enable, because the gate sits near the root of its subtree and
+its enable comes from a stall copy beside it.
+
+Full scan uses 16 chains, separate for each clock domain and of near-equal
+length. No chain ends on a synchronizer's first stage. Clock gates pass the
+clock while ``scan_en`` is high. The flops are swapped for scan flops after
+the floorplan and stitched by location after the first global placement.

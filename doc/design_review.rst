@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported the faults they could show. A second reading of
+the plan against the requirements raised the cases C1 to C6. Each row gives
+the failing case, its severity, the fix or the reason for none, and the
+testbench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A primitive crosses the near plane and two unsplit ones follow back to
+       back. The split was known only after its last vertex, so the followers'
+       tiles left first, and both wanted the reciprocal.
+     - serious
+     - Classify decides for the whole triangle before it is serialized. The
+       next primitive waits while a split is pending, the splitter is busy or
+       the stack holds a subtriangle. The splitter owns the reciprocal while
+       classify's input is held.
+     - ``split`` (full-rate followers, second guard-band split, tile order)
+   * - R2
+     - ``tile_ready`` registered before use showed each tile for two cycles,
+       so tiles were duplicated, and lost under random back-pressure.
+     - serious
+     - The raw ``tile_ready`` pops the two-entry output register. A
+       registered copy drives the queue's reads and the stall.
+     - ``backpressure`` (held high, toggling, random, every tile counted)
+   * - R3
+     - One triangle of 32x32 tiles, then small ones. Edge setup filled the 64
+       records while the walker stayed on one, and overwrote an unread one.
+     - serious
+     - The front end also stops on "setup queue almost full" (48 of 64),
+       registered in the stall copies, with the lag and the records in flight
+       counted.
+     - ``bigtri``
+   * - R4
+     - The plan's latency rows added to 40 of 42 cycles at 16 samples per
+       cycle and 44 at 8.
+     - serious
+     - Flow-through paths in all three queues, used only while a queue is
+       empty and its reader waits. The specification budgets each stage for
+       every allowed size.
+     - ``workload`` (FIGURE latency_cycles, locked goal of 42)
+   * - R5
+     - In 200 broadcast bits, samples near a steep edge at the guard band's
+       scale were tested wrongly and the exact zero of the top-left rule was
+       lost.
+     - minor
+     - Widths derived in the specification; the tile value is saturated to
+       the range one tile can reach, which never changes a sample's sign.
+     - ``corner`` (edges at the guard band's extremes, samples on edges and
+       vertices)
+   * - R6
+     - Input queue with two free entries and a stalled reader: three
+       handshakes in a row were accepted and the third overwrote an entry.
+     - minor
+     - The count takes the entry at the registered handshake and
+       ``prim_ready`` is loaded from its next value.
+     - ``backpressure`` (queue filled with ``prim_valid`` held high)
+   * - R7
+     - A commit while ``tile_ready`` was low: the core acknowledged only after
+       draining the front end, so ``apb_pready`` stayed low for the whole
+       back-pressure period.
+     - serious
+     - The core captures the committed set one cycle after it sees the
+       request, whatever the stall, acknowledges at once, and applies it at
+       the next primitive boundary.
+     - ``commit`` (10,000 cycles of ``tile_ready`` low, APB writes during it)
+   * - R8
+     - Commit A, write part of B, then a core reset alone: the core's fresh
+       copy came from the write registers, a set never committed.
+     - serious
+     - A committed set in the APB domain that only a commit or ``apb_rst_n``
+       changes; the commit and the post-reset fetch copy only that set.
+     - ``reset_config``
+   * - R9
+     - An APB reset while a commit is pending let the core copy the reset
+       values.
+     - serious
+     - The core captures within a few core cycles of the request, while the
+       committed set is stable. An APB reset before the capture cancels the
+       commit, one after it has no effect.
+     - ``reset_handshake`` (APB and core reset in each cycle of the
+       handshake)
+   * - R10
+     - v0 = (0, 0, -1), v1 = (0, 0, 2^30), v2 = (2^30, 2^30, 2^30): with a
+       shared exponent of 30 the near plane rounds to zero in the aligned
+       format, and the new vertex got w = 0.
+     - serious
+     - The near-plane test uses the FP32 w; the specification gives the
+       aligned width, the near plane in aligned units and one unit as the
+       smallest w of a new vertex.
+     - ``split`` (shared exponents 12 and 30, this case included)
+   * - R11
+     - A setup queue centred at x = 90 um covered the south entry and left
+       61% density west of it against 24% east.
+     - minor
+     - The setup queue is placed by cumulative cell area, its west edge at
+       0.57 of the width, with the south entry west of it.
+     - first placement's density and congestion, in ``runs/``
+   * - R12
+     - Sign-off adds 2 and 4 mW to each macro's Liberty power, about 66 mW of
+       macro power against 22 in the plan, most of it in the west strip.
+     - minor
+     - Straps over the macros sized for the sum, each macro clock gated by its
+       access enable.
+     - static IR drop of the first full pass, in ``runs/``
+   * - C1
+     - Software holds ``rst_n`` low, writes the configuration and commits.
+       The core cannot acknowledge, so ``apb_pready`` stays low and the
+       system can hang.
+     - serious
+     - The core's reset state is synchronized into ``apb_clk``. While it is
+       active, a commit updates only the committed set and completes at once.
+       The core fetches that set after release.
+     - ``reset_config`` (commit while ``rst_n`` is held low)
+   * - C2
+     - With a toggle request, an APB reset after an odd number of commits
+       looked like a new request and loaded reset values into the core.
+     - serious
+     - Four-phase level request. Only a rising request captures, and a reset
+       can only lower it.
+     - ``reset_config`` (APB reset after one to four commits)
+   * - C3
+     - Resets asserted straight at the pin reach synchronous-reset flops as an
+       untimed input, so a commit could be torn by unequal reset delays.
+     - serious
+     - Both assertion and release pass through the two-flop synchronizer of
+       their clock, and its output is timed to every flop. The minimum reset
+       lengths include the synchronizer.
+     - static timing of the reset paths; ``reset_handshake``
+   * - C4
+     - A commit changed triangles already accepted but still in the input
+       queue, and software could not tell when a commit was safe.
+     - serious
+     - STATUS.idle (port register, input queue and front end through edge
+       setup empty). Software stops input and waits for it before a commit
+       that must take effect at a known primitive.
+     - ``commit`` (exact switch after STATUS.idle)
+   * - C5
+     - The two-entry output register overflowed when ``tile_ready`` fell
+       during a burst, because reads already in flight had no place.
+     - serious
+     - A queue read is issued only when the output register will have a
+       free entry after the reads in flight have landed.
+     - ``backpressure`` (burst with about ten tiles queued)
+   * - C6
+     - With the reader stalled and ``prim_valid`` held high, ``prim_ready``
+       fell one cycle late and a 129th primitive overwrote the oldest.
+     - serious
+     - The count includes the port register and the head register, so
+       exactly 128 primitives are accepted with the reader stalled (127 in
+       the memory and one at the head), and ``prim_ready`` stays low until a
+       place is free.
+     - ``backpressure`` (queue filled with the output stalled)

@@ -310,6 +310,53 @@ Every nonzero tile leaves as a tile record with the mask, ``tx``, ``ty`` and
 the primitive's 24-bit tag, in primitive order, and within a triangle in
 raster order.
 
+Latency budget
+~~~~~~~~~~~~~~
+
+The latency of an unsplit triangle is counted from its input handshake
+(cycle 0) to the handshake of its first tile, with empty queues, no
+back-pressure and a first walked tile that is covered. Each queue passes a
+record by its flow-through path in that case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Ends in cycle (8 / 16 / 32 samples)
+   * - port register and input queue flow-through
+     - 2
+     - 2
+   * - convert (2), classify issue, reciprocal (4), projection (5) to
+       vertex 0
+     - 11
+     - 13
+   * - vertices 1 and 2
+     - 2
+     - 15
+   * - area, cull and three edges to the setup record
+     - 6
+     - 21
+   * - setup queue flow-through
+     - 1
+     - 22
+   * - tile walker to the first broadcast
+     - 2
+     - 24
+   * - coverage array, ``64 / SAMPLES_PER_CYCLE`` cycles
+     - 8 / 4 / 2
+     - 32 / 28 / 26
+   * - output queue flow-through to ``tile_valid``
+     - 1
+     - 33 / 29 / 27
+
+Against the 42 allowed, this leaves 9 cycles at 8 samples per cycle for
+stages that closure may add. Any stage added later is entered here. Classify
+issues vertex 0 into the reciprocal in the cycle it is chosen and decides
+pass, split or discard while the vertices are in flight; a vertex of a
+triangle that does not pass is dropped before projection ends, and nothing
+else is issued while a split is pending.
+
 Configuration
 -------------
 

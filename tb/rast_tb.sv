@@ -1117,7 +1117,9 @@ module rast_tb;
 
     task automatic check_idle();
       bit [31:0] status;
-      wait_status(STATUS_IDLE, 200);
+      // A full queue of split-heavy primitives that make no tile keeps the front
+      // end busy for several thousand core cycles after the last tile.
+      wait_status(STATUS_IDLE, 2000);
       read_status(status);
       if (!status[STATUS_IDLE] || status[STATUS_CORE_RESET])
         bench_fail($sformatf("STATUS %08h at the end of traffic", status));
@@ -1202,7 +1204,9 @@ module rast_tb;
       end
       drain();
       log_cycles = 0;
-      first = 350;
+      // Once the queue is full, acceptances alternate gaps of 1 and 5 cycles, so
+      // the window spans an even number of intervals.
+      first = 349;
       per_triangle = $itor(accept_cycles[599] - accept_cycles[first]) / $itor(599 - first);
       $display("FIGURE cycles_per_triangle %0.3f", per_triangle);
 

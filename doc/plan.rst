@@ -198,8 +198,9 @@ then placed on the plane exactly:
 Each component is then saturated to 32 bits. Children carry the parent's tag.
 
 Children go on a last-in, first-out stack of six entries, the second child
-pushed first. A split starts only while the stack has room for two more
-entries. The stack has priority over new primitives at the classify input,
+pushed first. A split pops its parent before it pushes, and every child
+carries one more plane, so the stack never needs more than six entries and a
+split always finds room for its children. The stack has priority over new primitives at the classify input,
 and a new primitive waits while a split is pending, the splitter is busy or
 the stack holds a subtriangle, so every subtriangle of a primitive leaves
 before the next primitive. The order of tiles among the subtriangles of one
@@ -275,7 +276,9 @@ for each edge::
 
     E0_k = A_k * (X0 - x(p_k)) + B_k * (Y0 - y(p_k))
 
-exact, in 52 bits with sign. Both products are a coefficient times a
+exact, in 52 bits with sign. Every edge value is twice the area of a
+triangle inside the guard band, so ``|E0| < 2^47`` and the upper bits are
+sign copies. Both products are a coefficient times a
 difference, and the RTL recodes each difference directly into radix-4
 modified Booth digits from its two operands, without forming the sum first.
 
@@ -300,6 +303,15 @@ and, for all three edges::
 The second clause is the top-left fill rule: with y down, a sample exactly on
 an edge belongs to the triangle whose inside lies to the right of a left edge
 or below a top edge, so two triangles that share an edge never both cover it.
+
+The walker broadcasts, for every group of four lanes, its own copy of the
+three ``A`` and of the edge values already offset to the group's first sample,
+in units of 256 with the top-left rule folded in before the low bits are
+dropped, so that a lane tests only a sign bit. That value is saturated to 29
+bits with sign, which gives every sample the same decision as the saturated
+``Et`` above. A lane group sees
+170 bits: three ``A`` of 25 bits, three edge values of 30 bits, four column
+bits and one row bit.
 
 The tile's mask has bit ``8*j + i`` set for each covered sample. A tile whose
 mask is zero is not sent. A tile rejected early by the walker (all samples
@@ -412,10 +424,10 @@ synchronizer output is timed to all flops as an ordinary path.
      - Effect
    * - ``rst_n`` alone
      - 16 ``clk`` cycles and 4 ``apb_clk`` cycles
-     - drops all queued and in-flight primitives and tiles, clears the working
-       and holding sets to the reset values, lowers ``prim_ready`` and
-       ``tile_valid``; after release the core fetches the committed set through
-       the handshake and raises ``prim_ready`` only then
+     - drops all queued and in-flight primitives and tiles and lowers
+       ``prim_ready`` and ``tile_valid``; after release the core fetches the
+       committed set through the handshake and raises ``prim_ready`` only
+       then, so the working and holding sets need no reset
    * - ``apb_rst_n`` alone
      - 4 ``apb_clk`` cycles
      - sets the write registers and the committed set to their reset values
@@ -428,9 +440,19 @@ synchronizer output is timed to all flops as an ordinary path.
 
 The ``rst_n`` minimum includes four ``apb_clk`` cycles so that the APB side
 sees the core's reset through its synchronizer and abandons a handshake in
-flight. No port accepts a transfer while the logic behind it is in reset:
-``prim_ready``, ``tile_valid`` and ``apb_pready`` are low during their own
-domain's reset.
+flight. A reset acts two edges of its clock after the pin falls, and ends
+two edges after it rises. No port accepts a transfer while the logic behind
+it is in reset: ``prim_ready``, ``tile_valid`` and ``apb_pready`` are low
+from the second edge of their own domain's reset. The APB side's
+synchronizers of the core's status have no reset, so a core reset that
+overlaps an APB reset is still seen and the fetch still follows.
+
+STATUS.idle reads 1 during a core reset, since nothing is in flight.
+STATUS.applied reads 0 after an APB reset alone until the next commit has been
+applied, because the committed set then differs from the core's working set.
+Only a COMMIT write holds ``apb_pready`` low, for about seven ``apb_clk``
+cycles; the fetch after a core reset never stalls other accesses, and a
+commit that meets it waits for its own handshake.
 
 Unit interfaces
 ---------------

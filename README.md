@@ -1,0 +1,64 @@
+# Wilhelmite-RAST
+
+Wilhelmite-RAST is the GPU's triangle rasterizer, closed as one flat ASAP7
+hard macro (`rast`) at 1.0 GHz (SS, 0.63 V, 100 C). It takes an ordered
+stream of FP32 clip-space triangles over a 320-bit valid/ready port, splits
+those that cross the near plane or leave the guard band, projects and snaps
+them to 16.8 fixed point, sets up three edges a triangle and emits a 64-bit
+coverage mask for each covered 8x8 tile, in primitive order, over a 112-bit
+valid/ready port. Viewport, scissor, guard band and cull mode are set over APB
+on a clock of its own. The block has about 56,000 cells and nine SRAM macros,
+with `SAMPLES_PER_CYCLE` = 8.
+
+![layout](doc/layout.png)
+
+**Status: not signed off.** The table below shows each target against the
+latest measured figure; the open items are listed in `signoff/pending` and
+`tb/pending`.
+
+## Targets and results
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | | |
+| Hold at FF | 8 ps uncertainty | | |
+| Insertion delay, `clk` | 350 ps or less | | |
+| Skew, `clk` | 80 ps or less | | |
+| Port budgets | 450 / 500 ps, APB 4 ns | | |
+| Starting utilization | 54% | | |
+| SLVT share | 32% of cells or less | | |
+| Static IR drop | 2.5% per rail | | |
+| Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload`, 1dbfca4 |
+| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload`, 1dbfca4 |
+| Setup rate | 3 cycles per triangle | 3.008 | bench `workload`, 1dbfca4 |
+| DRC, LVS | clean | | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `model/` | the reference model and the macros' behavioural models |
+| `tb/` | the self-checking testbench |
+| `constraints/` | the SDC of each mode (`func`, `shift`) |
+| `flow/` | floorplan, power grid, scan, clock tree and routing scripts |
+| `tools/` | the make include and scripts that name the tools, with their versions |
+| `scripts/` | the project's own checks and generators |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | the table of layout runs and a record of each run that decided something |
+
+## Building
+
+The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts
+with the ASAP7 platform, Verilator, and the synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst`.
+
+    make synth           # synthesis
+    make gds             # floorplan to GDS, each stage restarting from the last saved one
+    make signoff         # everything from a clean checkout, then the whole sign-off
+    make ci              # the test command that CI runs
+
+`make ci` runs `signoff run signoff/rast.toml --only lock,design,bench`,
+synthesis and the layout through global placement, the equivalence proofs,
+`signoff run --early` on the placed design and the floorplan check.

@@ -1585,6 +1585,33 @@ module rast_tb;
       wait_status(STATUS_APPLIED, 2000);
       core_floor = committed_index;
 
+      // commits that move the guard band while guard-band splits are in flight,
+      // seen through a scissor that holds the inner planes' edges
+      cfg = screen_config(112, 143, 80, 111);
+      set_config(cfg);
+      exact_configs = 0;
+      fork
+        begin
+          for (int n = 0; n < 150; n++)
+            send(random_prim(cfg, (n % 3 == 0) ? KIND_GUARD : KIND_SMALL));
+          wait_sent();
+        end
+        begin
+          for (int n = 0; n < 10; n++) begin
+            rast_config_t next = cfg;
+            wait_cycles($urandom_range(300, 40));
+            next.guard_x = (n % 2 == 0) ? 128 : 256;
+            next.guard_y = (n % 2 == 0) ? 160 : 256;
+            write_config(next);
+            commit(completed);
+          end
+        end
+      join
+      drain();
+      exact_configs = 1;
+      wait_status(STATUS_APPLIED, 2000);
+      core_floor = committed_index;
+
       // software waits for idle, so the switch point is exact
       for (int round = 0; round < 3; round++) begin
         rast_config_t next = random_config();

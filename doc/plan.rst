@@ -631,3 +631,50 @@ Full scan uses 16 chains, separate for each clock domain and of near-equal
 length. No chain ends on a synchronizer's first stage. Clock gates pass the
 clock while ``scan_en`` is high. The flops are swapped for scan flops after
 the floorplan and stitched by location after the first global placement.
+
+Floorplan
+---------
+
+The outline follows from the netlist and the 54% starting utilization (cells
+and macros over the core). The synthesized netlist at 8 samples per cycle has
+9,212 um2 of cells once the flops are scan flops, and the nine macros take
+5,078 um2 (seven 128x64 register files of 8.36 x 33.60 um and two 64x256
+SRAMs of 33.25 x 46.80 um). So the core needs (9,212 + 5,078) / 0.54 =
+26,463 um2, which at 1.5:1 is 199.2 x 132.8 um, rounded up to the row and
+track grid as 199.21 x 132.84 um, inside a die of 203.53 x 137.16 um with a
+2.16 um ring. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+     - Reason
+   * - input queue
+     - two columns at the west end, three macros against the west edge
+       (mirrored, pins east) and two at x = 36 um (pins west)
+     - both pin edges face one channel that holds the port register; the west
+       pins cross the first column on M6
+   * - setup queue
+     - west edges at x = 113 um (0.56 of the core width), one macro flush
+       with the south edge and one with the north, pins west
+     - the front end holds three quarters of the cell area, so the
+       cumulative area puts the split further east; the channel that the
+       tile walker and coverage array need before the output queue caps it
+       here, and the band between the macros carries the traffic east
+   * - output queue
+     - x = 172 um, stacked in the middle, pins west
+     - pins face the coverage array; the output register sits between the
+       macros and the east pins
+   * - ports
+     - ``prim_*`` west, ``tile_*`` east in data order, APB, clocks, resets and
+       scan south, west of the south setup-queue macro
+     - from the data flow and the neighbours' positions
+
+Keep-outs are 5.40 um beside each macro in x and 2.16 um above and below it,
+so that the M4 pins have room for their hold buffers and the rows beside a
+macro still get taps. Signals use M2 to M7. M8 and M9 carry the power mesh
+and the supply pins, joined to the M1 and M2 rails by straps on M5 (2.7 um
+pitch), M6 (2.7 um) and M7 (5.4 um), with M8 and M9 at 10.8 um. The straps
+reach the macros' M4 supply pins; the macro grid has a halo in x only, so
+that stacked macros stay joined.

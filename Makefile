@@ -1,0 +1,169 @@
+TOP ?= rast
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD := build
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv equiv-place floorplan global_place place cts grt route final gds \
+        signoff signoff-bench signoff-early check-floorplan check-x check-targets check-clocks check-scan \
+        checks ci versions FORCE
+
+all: synth
+
+# A fresh clone has no build folder. A link that is already there is kept.
+$(BUILD):
+	mkdir -p $@
+
+# SOURCES
+RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))
+RTL_INCLUDES := $(wildcard rtl/*.vh)
+MODES := func shift
+SDC_FILES := $(foreach mode,$(MODES),constraints/rast_$(mode).sdc)
+
+# STAGE STAMPS
+# A stage reruns when the content of its inputs changes. Each stamp holds one
+# hash over the input files and settings, and is rewritten only when that hash
+# differs, so that its date moves with the content and not with checkouts.
+# $(1) stamp, $(2) files, $(3) settings
+define stamp
+mkdir -p $(dir $(1))
+{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# SYNTHESIS
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_PARAMETERS ?=
+SYNTH_SDC ?= constraints/rast_func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE | $(BUILD)
+	@$(call stamp,$@,$(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(TOP) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(TOP),$(SYNTH_DIR),$(RTL_FILES),$(SYNTH_PARAMETERS),$(SYNTH_SDC))
+
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT
+# The layout scripts live in flow/. Each stage restarts from the saved database
+# of the stage before it, and reruns when that database or its own scripts
+# change. The stage's result is removed first and the results before it are
+# marked old, so that file dates never start a stage on their own.
+FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
+FLOW_DIR := $(BUILD)/flow
+FLOW_RESULTS := $(CURDIR)/$(FLOW_DIR)/results/asap7/rast/base
+FLOW_STAMPS := $(FLOW_DIR)/stamps
+FLOW_COMMON := flow/flow.mk flow/config.mk $(SDC_FILES)
+PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
+PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
+
+result_floorplan := 2_floorplan.def
+result_global_place := 3_3_place_gp.def
+result_place := 3_place.def
+result_cts := 4_cts.def
+result_grt := 5_1_grt.def
+result_route := 5_route.def
+result_final := 6_final.def
+result_gds := 6_final.gds
+
+scripts_floorplan := outline.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl scan_map.tcl
+scripts_global_place := scan_stitch.tcl write_def.tcl
+scripts_cts := cts_pre.tcl cts_post.tcl
+scripts_grt := route_pre.tcl
+scripts_final := final_pre.tcl
+
+# $(1) stage, $(2) stamp before it, $(3) result before it, $(4) stages before it
+define flow_stage
+$(FLOW_STAMPS)/$(1).sha256: $(2) FORCE | $(BUILD)
+	@$$(call stamp,$$@,$(2) $(FLOW_COMMON) $$(wildcard $(addprefix flow/,$(scripts_$(1)))),$(1))
+
+$(FLOW_STAMPS)/$(1).done: $(FLOW_STAMPS)/$(1).sha256 $(3)
+	rm -f $(FLOW_RESULTS)/$(result_$(1))
+	$(FLOW) $(1) NETLIST=$(CURDIR)/$(SYNTH_NETLIST) $(foreach stage,$(4),-o $(FLOW_RESULTS)/$(result_$(stage)))
+	touch $$@
+
+$(1): $(FLOW_STAMPS)/$(1).done
+endef
+
+$(eval $(call flow_stage,floorplan,$(SYNTH_DIR)/inputs.sha256,$(SYNTH_NETLIST),))
+$(eval $(call flow_stage,global_place,$(FLOW_STAMPS)/floorplan.sha256,$(FLOW_STAMPS)/floorplan.done,floorplan))
+$(eval $(call flow_stage,place,$(FLOW_STAMPS)/global_place.sha256,$(FLOW_STAMPS)/global_place.done,floorplan global_place))
+$(eval $(call flow_stage,cts,$(FLOW_STAMPS)/place.sha256,$(FLOW_STAMPS)/place.done,floorplan global_place place))
+$(eval $(call flow_stage,grt,$(FLOW_STAMPS)/cts.sha256,$(FLOW_STAMPS)/cts.done,floorplan global_place place cts))
+$(eval $(call flow_stage,route,$(FLOW_STAMPS)/grt.sha256,$(FLOW_STAMPS)/grt.done,floorplan global_place place cts grt))
+$(eval $(call flow_stage,final,$(FLOW_STAMPS)/route.sha256,$(FLOW_STAMPS)/route.done,floorplan global_place place cts grt route))
+$(eval $(call flow_stage,gds,$(FLOW_STAMPS)/final.sha256,$(FLOW_STAMPS)/final.done,floorplan global_place place cts grt route final))
+
+# EQUIVALENCE
+# The placed netlist is proved equal to the synthesized one, which is proved
+# equal to the RTL, so that each proof pairs like with like.
+equiv: $(SYNTH_NETLIST)
+	$(call prove,$(TOP),$(SYNTH_NETLIST),rtl,$(BUILD)/equiv/synth)
+
+equiv-place: equiv global_place
+	$(call prove,$(TOP),$(PLACED_NETLIST),$(SYNTH_NETLIST),$(BUILD)/equiv/place)
+
+# SIGN-OFF
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF := signoff run -j 4
+
+# Coverage joins these at RTL freeze.
+BENCH_CHECKS := lock,design,bench,mutants
+
+signoff-bench: | $(BUILD)
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
+
+signoff-early: global_place
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+check-floorplan: global_place
+	DESIGN_FILE=$(PLACED_DEF) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
+# OWN CHECKS
+# These cover the targets that the sign-off command does not measure, on the
+# finished layout.
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
+CHECKS_DIR := $(BUILD)/checks
+
+check-targets: final
+	DESIGN_FILE=$(FINAL_DEF) FLOORPLAN_FILE=$(FLOW_RESULTS)/2_floorplan.def FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_SCRIPT) scripts/design_targets.tcl
+
+check-clocks: final
+	for corner in slow fast; do \
+	  DESIGN_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_SCRIPT) scripts/clock_metrics.tcl || exit 1; \
+	done
+
+check-scan: final
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --build $(CHECKS_DIR)/scan \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell
+
+MODELS := model/fakeregfile_128x64.v model/fakeram7_64x256.v model/ICGx1_ASAP7_75t_L.v
+
+check-x:
+	$(call simulate,xcheck_tb,$(RTL_FILES) $(MODELS) tests/xcheck_tb.sv)
+
+checks: check-x check-targets check-clocks check-scan
+
+# A failed sign-off still runs the own checks, and make then fails.
+signoff: gds
+	status=0; $(SIGNOFF) $(SIGNOFF_CONFIG) || status=1; \
+	  $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+
+# CI
+ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
+
+versions:
+	@$(TOOL_VERSIONS)
+
+FORCE:

@@ -111,8 +111,7 @@ equiv-place: equiv global_place
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF := signoff run -j 4
 
-# Coverage joins these at RTL freeze.
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 signoff-bench: | $(BUILD)
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
@@ -120,7 +119,12 @@ signoff-bench: | $(BUILD)
 signoff-early: global_place
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
-check-floorplan: global_place
+# The own checks build what they judge. A fault run of the sign-off sets these
+# empty, so that a check judges the damaged files as they stand.
+PLACED_DEPS ?= global_place
+FINAL_DEPS ?= final
+
+check-floorplan: $(PLACED_DEPS)
 	DESIGN_FILE=$(PLACED_DEF) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
 
 # OWN CHECKS
@@ -131,17 +135,17 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 CHECKS_DIR := $(BUILD)/checks
 
-check-targets: final
+check-targets: $(FINAL_DEPS)
 	DESIGN_FILE=$(FINAL_DEF) FLOORPLAN_FILE=$(FLOW_RESULTS)/2_floorplan.def FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_SCRIPT) scripts/design_targets.tcl
 
-check-clocks: final
+check-clocks: $(FINAL_DEPS)
 	for corner in slow fast; do \
 	  DESIGN_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_SCRIPT) scripts/clock_metrics.tcl || exit 1; \
 	done
 
-check-scan: final
+check-scan: $(FINAL_DEPS)
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --build $(CHECKS_DIR)/scan \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -58,3 +58,38 @@ reason = "the committed set is stable from before the request rises until the ac
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "prim_data[312]", "prim_data[313]", "prim_data[314]", "prim_data[315]", "prim_data[316]", "prim_data[317]", "prim_data[318]", "prim_data[319]"]
 reason = "registers are word-addressed, and prim_data[319:312] is reserved for primitive assembly, as the interface document states"
+
+# OWN CHECKS
+# Each damage must turn the project's own check from a pass into a fail.
+[[fault]]
+name = "setup_queue_turned"
+build = '''sed -i '/u_setup_queue.*fakeram7_64x256 + FIXED/{s/ N ;$/ FN ;/;s/ FS ;$/ S ;/}' build/flow/results/asap7/rast/base/3_3_place_gp.def'''
+command = "make check-floorplan PLACED_DEPS="
+says = "FAIL  setup_queue_place"
+needs = ["build/flow/results/asap7/rast/base/3_3_place_gp.def", "build/flow/results/asap7/rast/base/2_floorplan.def"]
+
+[[fault]]
+name = "scan_clock_cut"
+build = '''sed -i '0,/\.CLK([^)]*)/s//.CLK(1'b0)/' build/flow/results/asap7/rast/base/6_final.v'''
+command = "make check-scan FINAL_DEPS="
+says = "scan_shift: FAIL"
+needs = ["build/flow/results/asap7/rast/base/6_final.v", "build/flow/logs/asap7/rast/base/3_3_place_gp.log"]
+
+[[fault]]
+patch = "tests/faults/xcheck_tile_valid_reset.patch"
+command = "make check-x"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "weak_clock_tree"
+build = '''sed -i 's/^\( *- clkbuf[^ ]*\) BUFx12_ASAP7_75t_L /\1 BUFx2_ASAP7_75t_L /' build/flow/results/asap7/rast/base/6_final.def'''
+command = "make check-clocks FINAL_DEPS="
+says = "FAIL  clk_insertion"
+needs = ["build/flow/results/asap7/rast/base/6_final.def", "build/flow/results/asap7/rast/base/6_final.spef"]
+
+[[fault]]
+name = "all_slvt"
+build = '''sed -i 's/^\( *- [^ ]* [A-Za-z0-9]*\)_ASAP7_75t_L /\1_ASAP7_75t_SL /' build/flow/results/asap7/rast/base/6_final.def'''
+command = "make check-targets FINAL_DEPS="
+says = "FAIL  slvt_share"
+needs = ["build/flow/results/asap7/rast/base/6_final.def", "build/flow/results/asap7/rast/base/2_floorplan.def"]

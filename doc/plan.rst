@@ -678,3 +678,74 @@ and the supply pins, joined to the M1 and M2 rails by straps on M5 (2.7 um
 pitch), M6 (2.7 um) and M7 (5.4 um), with M8 and M9 at 10.8 um. The straps
 reach the macros' M4 supply pins; the macro grid has a halo in x only, so
 that stacked macros stay joined.
+
+Verification
+------------
+
+The testbench (``tb/rast_tb.sv``) was written from this specification by an
+engineer who did not write the RTL. It uses the reference model as its
+scoreboard: every tile is compared in order, and the tiles of the children of
+one split primitive are compared as a set, since their order is free. Unique
+tags catch a lost, duplicated or reordered tile. It also checks that no port
+accepts a transfer in reset, that a tile holds until taken, and that no output
+is unknown after reset. The eleven runs take about 3 s together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - the figures (latency, cycles per tile, samples per cycle, cycles per
+       triangle), then a scene-like mix under random back-pressure that gives
+       the activity for power
+   * - ``random`` (seeds 1 and 2)
+     - random streams under random back-pressure, random configurations
+       between streams, register read-back
+   * - ``split``
+     - near-plane splits followed at full rate by unsplit primitives, second
+       guard-band splits, shared exponents of 12 and 30
+   * - ``corner``
+     - the model's self-checks, cull modes, zero area, NaN, infinity,
+       denormals, vertices all outside one plane, a mesh in which every pixel
+       is covered exactly once, edges at the guard band's extremes
+   * - ``bigtri``
+     - one triangle of 32x32 tiles, then 400 small ones with no
+       back-pressure
+   * - ``backpressure``
+     - ``tile_ready`` held high, toggling, random and falling in a burst; the
+       input queue filled with the output stalled
+   * - ``commit``
+     - commits in mid-traffic, a second commit before the first applies,
+       commits that move the guard band with splits in flight, the exact
+       switch after STATUS.idle, a commit during 10,000 stalled cycles with
+       APB writes
+   * - ``reset_traffic``
+     - each reset alone and both together at minimum length in mid-traffic,
+       from a random start, with an access and a primitive in the first cycle
+       after release
+   * - ``reset_handshake``
+     - an APB reset and a core reset in each cycle of the commit handshake
+   * - ``reset_config``
+     - register map, commit A then part of B then a core reset, an APB reset
+       then a core reset, APB resets after one to four commits, a commit while
+       ``rst_n`` is held low
+
+Sign-off's mutation check caught 26 of 30 drawn mutants and 19 of 20 in the
+control logic. Four survive, and each was studied:
+
+- A stuck bit in the setup queue's almost-full sum (threshold 48 of 64). The
+  threshold counts every record that the front end could hold, but the stall
+  stops the front end within one cycle, so only about three records can
+  still arrive and a threshold as late as 61 would still be safe. No
+  stream reaches the difference.
+- The reset of the request synchronizer and the reset of the stall
+  registers. Both registers are reloaded from reset-cleared sources within one
+  cycle of reset, so no port shows the loss.
+- A clock gate's test enable inverted. It only keeps a register file's read
+  clock running, which changes power and not function.
+
+The project's own checks cover what sign-off does not: ``make check-x`` (a
+four-state simulation in which no control output is unknown after reset),
+``make check-floorplan``, ``make check-targets``, ``make check-clocks`` and
+``make check-scan`` (a shift through every chain of the final netlist).

@@ -735,10 +735,11 @@ Sign-off's mutation check caught 26 of 30 drawn mutants and 19 of 20 in the
 control logic. Four survive, and each was studied:
 
 - A stuck bit in the setup queue's almost-full sum (threshold 48 of 64). The
-  threshold counts every record that the front end could hold, but the stall
-  stops the front end within one cycle, so only about three records can
-  still arrive and a threshold as late as 61 would still be safe. No
-  stream reaches the difference.
+  threshold allows for every record that the front end could hold, but the
+  stall stops the front end within one cycle, so far fewer records can still
+  arrive once it rises. A stuck bit that moves the threshold to 64 leaves the
+  queue short only when that many more arrive, which no stream of the
+  testbench reaches. The margin is a weakness of the test, listed here.
 - The reset of the request synchronizer and the reset of the stall
   registers. Both registers are reloaded from reset-cleared sources within one
   cycle of reset, so no port shows the loss.

@@ -164,6 +164,12 @@ signoff: gds
 	status=0; $(SIGNOFF) $(SIGNOFF_CONFIG) || status=1; \
 	  $(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
+# HAND-OFF VIEWS
+# The finished layout is taken as it stands, so that only the views are built.
+.PHONY: views
+views: gds
+	$(FLOW) views NETLIST=$(CURDIR)/$(SYNTH_NETLIST) -o $(FLOW_RESULTS)/$(result_final)
+
 # CI
 ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
 

@@ -78,11 +78,17 @@ foreach inst [$block getInsts] {
 }
 
 # SYNCHRONIZER FIRST STAGES
-# A flop whose D comes straight from a port or from a flop of the other clock
-# is a first stage, and no chain may end on it.
+# No chain may end on a first stage. The synchronizers' first stages are known
+# by name, because the reset gate in front of a level synchronizer hides where
+# its D comes from. Any other flop whose D comes straight from a port or from a
+# flop of the other clock is treated the same way.
 set first_stage {}
 foreach domain $domains {
   foreach inst $flops($domain) {
+    if {[string match "*first_stage*" [$inst getName]]} {
+      dict set first_stage $inst 1
+      continue
+    }
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} {
       continue
@@ -128,6 +134,8 @@ proc walk_order {insts band} {
   return [lmap entry $keyed {lindex $entry 2}]
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
 set port_index 0
 set report {}
 foreach domain $domains {
@@ -166,10 +174,26 @@ foreach domain $domains {
         odb::dbNet_destroy $old_net
       }
     }
-    $out_port connect $previous
+
+    # Port buffering ran before the chains existed and skipped the tied scan
+    # outputs, so each one gets a buffer of its own at its pin.
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$port_index"]
+    set out_net [odb::dbNet_create $block "scan_out_$port_index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $out_port connect $out_net
+    set pin [$out_port getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], [$pin xCenter]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], [$pin yCenter]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
     lappend report [format "chain %2d  %-7s  %5d flops" $port_index $domain [llength $members]]
     incr port_index
   }
 }
 puts "Scan stitch:"
 puts [join $report "\n"]
+
+# Supply pins of the new port buffers
+global_connect

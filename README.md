@@ -18,20 +18,29 @@ latest measured figure; the open items are listed in `signoff/pending` and
 
 ## Targets and results
 
-| Target | Required | Measured | Run, commit |
+Figures from the whole sign-off run r03 (RTL of f5b1584, layout scripts of
+bb91661) and the bench run of commit 1dbfca4 onwards; each run is recorded in
+`runs/`.
+
+| Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, 5% OCV, 30 ps uncertainty | | |
-| Hold at FF | 8 ps uncertainty | | |
-| Insertion delay, `clk` | 350 ps or less | | |
-| Skew, `clk` | 80 ps or less | | |
-| Port budgets | 450 / 500 ps, APB 4 ns | | |
-| Starting utilization | 54% | | |
-| SLVT share | 32% of cells or less | | |
-| Static IR drop | 2.5% per rail | | |
-| Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload`, 1dbfca4 |
-| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload`, 1dbfca4 |
-| Setup rate | 3 cycles per triangle | 3.008 | bench `workload`, 1dbfca4 |
-| DRC, LVS | clean | | |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more | +21.5 ps | r03 |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | +4.7 ps | r03 |
+| Insertion delay, `clk` | 350 ps or less | 247 ps (SS) | r03 |
+| Skew, `clk` | 80 ps or less | 32 ps (SS) | r03 |
+| Port budgets | 450 / 500 ps, APB 4 ns | met (port skew 11 ps) | r03 |
+| Starting utilization | 54% | 54.0% at the floorplan, 57.7% placed | r03 |
+| SLVT share | 32% of cells or less | 3.6% | r02, own check |
+| Static IR drop | 2.5% per rail | 0.32% | r03 |
+| Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload` |
+| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload` |
+| Setup rate | 3 cycles per triangle | 3.000 | bench `workload` |
+| DRC, LVS | clean | 0 markers beyond the stock set, LVS clean | r03 |
+| Mutants, coverage | 26 of 30, 90% | 26 of 30 and 19 of 20, passed | r03 |
+
+**RTL freeze** holds from commit f5b1584: the first whole sign-off (r03) has
+judged every check on that RTL. An RTL change now needs a reason from a
+report, a review or a failing test, written in its commit and in `runs/`.
 
 ## Layout of the repository
 

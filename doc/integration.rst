@@ -1,9 +1,17 @@
 Integration notes
 =================
 
-``rast`` is delivered as one flat hard macro with its GDS, LEF, gate-level
-netlist, Liberty timing models at SS and FF, and the SDC of each mode. This
-note is for the chip team that places it.
+``rast`` is delivered as one flat hard macro. ``make views`` writes the
+hand-off views into ``build/views``: the GDS, the abstract LEF (every routing
+layer blocked, supply pins on M9), the gate-level netlist, Liberty timing
+models at SS and FF, the SPEF and the SDC of each mode. This note is for the
+chip team that places it.
+
+The Liberty models are written one corner at a time from the ``func``
+constraints without driving cells, so that the chip's own drivers count once.
+The model writer left out the exceptions given with ``-to`` or ``-through``
+(the bounded crossings between the two clocks), so the models may be tighter
+than the block on those paths.
 
 Placement and pins
 ------------------

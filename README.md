@@ -65,7 +65,8 @@ equivalence tools named in `tools/README.rst`.
 
     make synth           # synthesis
     make gds             # floorplan to GDS, each stage restarting from the last saved one
-    make signoff         # everything from a clean checkout, then the whole sign-off
+    make views           # hand-off views in build/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
+    make signoff         # everything from a clean checkout, then the whole sign-off and the own checks
     make ci              # the test command that CI runs
 
 `make ci` runs `signoff run signoff/rast.toml --only lock,design,bench`,

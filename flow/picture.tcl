@@ -9,7 +9,7 @@ read_def $::env(PICTURE_DEF)
 
 # The supply grid and the signal wiring are hidden, so that the macros, pins
 # and cell density stay readable at a small size.
-save_image -width 1200 \
+save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \

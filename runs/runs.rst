@@ -31,3 +31,21 @@ Runs
      - 5 gcells
      - 0 router markers
      - 27,692
+   * - r03
+     - f871d21
+     - GDS, whole sign-off
+     - +21.5
+     - 0
+     - +4.7
+     - 0 router markers
+     - 0 beyond stock
+     - 26,463
+   * - r04
+     - see r04 record
+     - GDS, whole sign-off, recorded
+     - +23.1
+     - 0
+     - +6.4
+     - 0 router markers
+     - 0 beyond stock
+     - 26,463

@@ -70,7 +70,7 @@ needs = ["build/flow/results/asap7/rast/base/3_3_place_gp.def", "build/flow/resu
 
 [[fault]]
 name = "scan_clock_cut"
-build = '''sed -i '0,/\.CLK([^)]*)/s//.CLK(1'b0)/' build/flow/results/asap7/rast/base/6_final.v'''
+build = '''sed -i '0,/\.CLK([^)]*)/s//.CLK()/' build/flow/results/asap7/rast/base/6_final.v'''
 command = "make check-scan FINAL_DEPS="
 says = "scan_shift: FAIL"
 needs = ["build/flow/results/asap7/rast/base/6_final.v", "build/flow/logs/asap7/rast/base/3_3_place_gp.log"]

@@ -600,8 +600,15 @@ ends and are never stalled.
 The front end, from the input queue's read port to edge setup, also stops
 when the setup queue is almost full. That condition is registered in the same
 copies, and its threshold counts the cycle of lag and every record that can
-still arrive. The tile walker stops, without a stall, while the setup queue
-is empty.
+still arrive. The setup queue raises ``sq_almost_full`` when it stores 48 of
+its 64 records. The 16 places kept free cover one record in the cycle of lag,
+two in edge setup, seven in the front end and six subtriangles on the
+reinsertion stack. While the tile walker is busy with one triangle and the
+output is stalled, the block therefore holds at most 189 unsplit primitives:
+the walker's record, the queue's head, 48 stored records, one in the cycle of
+lag, two in edge setup, seven in the front end, 128 in the input queue and one
+in its port register. The tile walker stops, without a stall, while the setup
+queue is empty.
 
 ``tile_ready`` pops the two-entry output register directly, a short path at
 the east edge. A registered copy drives the output queue's reads. A read is
@@ -714,7 +721,9 @@ is unknown after reset. The eleven runs take about 3 s together in Verilator.
        back-pressure
    * - ``backpressure``
      - ``tile_ready`` held high, toggling, random and falling in a burst; the
-       input queue filled with the output stalled
+       input queue filled with the output stalled; the setup queue's level:
+       small triangles behind one of 576 tiles with the output stalled, at
+       most 189 held
    * - ``commit``
      - commits in mid-traffic, a second commit before the first applies,
        commits that move the guard band with splits in flight, the exact
@@ -731,20 +740,27 @@ is unknown after reset. The eleven runs take about 3 s together in Verilator.
        then a core reset, APB resets after one to four commits, a commit while
        ``rst_n`` is held low
 
-Sign-off's mutation check caught 26 of 30 drawn mutants and 19 of 20 in the
-control logic. Four survive, and each was studied:
+Sign-off's mutation check caught 27 of 30 drawn mutants and 20 of 20 in the
+control logic (bench run of the commit that added the setup queue's level
+test). A stuck bit in the setup queue's almost-full sum, which moved the
+threshold from 48 to 64 records, survived the earlier benches, since the
+stall still gates ``rec_valid`` in time and no record is lost; the
+``backpressure`` run now counts the primitives held behind a large triangle
+and fails at 201 against the limit of 189 (185 held on the design). Three
+survivors remain, and no test at the ports can reach them:
 
-- A stuck bit in the setup queue's almost-full sum (threshold 48 of 64). The
-  threshold allows for every record that the front end could hold, but the
-  stall stops the front end within one cycle, so far fewer records can still
-  arrive once it rises. A stuck bit that moves the threshold to 64 leaves the
-  queue short only when that many more arrive, which no stream of the
-  testbench reaches. The margin is a weakness of the test, listed here.
 - The reset of the request synchronizer and the reset of the stall
-  registers. Both registers are reloaded from reset-cleared sources within one
-  cycle of reset, so no port shows the loss.
-- A clock gate's test enable inverted. It only keeps a register file's read
-  clock running, which changes power and not function.
+  registers. The stall registers follow the queues' levels, which the reset
+  clears in its first cycle. The request synchronizer follows ``config_req``,
+  which the APB side withdraws once it sees the core's reset, within the four
+  ``apb_clk`` cycles that the reset lasts at least. Both are therefore zero
+  when the reset ends, and no port shows the loss; a test would need a reset
+  shorter than the specification allows.
+- A register file's read clock gate with its test enable inverted. The gate
+  then passes every clock edge, but the macro reads only with its read enable
+  high and the capture register loads only in the cycle after a read, so
+  only power changes. Sign-off sets such a mutant aside when its analysis
+  ends, which it does not at this size.
 
 The project's own checks cover what sign-off does not: ``make check-x`` (a
 four-state simulation in which no control output is unknown after reset),

@@ -1539,6 +1539,51 @@ module rast_tb;
       wait_sent();
       drain();
       check_idle();
+
+      // setup queue level: a first triangle with more tiles than the output
+      // queue holds keeps the tile walker busy, so the records of the small
+      // triangles behind it stop in the setup queue, and the front end must
+      // stop when that queue holds its threshold of records
+      test_setup_queue_level(cfg);
+    endtask
+
+    // The block can hold at most this many unsplit primitives, each of
+    // which makes a setup record, while the tile walker is busy with one:
+    // the walker's record, the setup queue's head, the threshold of stored
+    // records, one record in the cycle of the stall's lag, two in edge setup,
+    // seven in the front end, the input queue and its port register.
+    localparam int HELD_LIMIT = 1 + 1 + 48 + 1 + 2 + 7 + 128 + 1;
+
+    task automatic test_setup_queue_level(rast_config_t cfg);
+      longint px[3];
+      longint py[3];
+      int held;
+      sink_mode = SINK_NEVER;
+      wait_cycles(4);
+      if (accepted_count != closed_count)
+        bench_fail($sformatf("%0d primitives still open before the setup queue test", accepted_count - closed_count));
+      px = '{0, 131072, 0};
+      py = '{0, 0, 131072};
+      send(prim_exact(px, py));
+      for (int n = 0; n < 240; n++) begin
+        longint x0 = 256 * (8 + 8 * (n % 20));
+        longint y0 = 256 * (8 + 8 * (n / 20));
+        px = '{x0, x0 + 1024, x0};
+        py = '{y0, y0, y0 + 1024};
+        send(prim_exact(px, py));
+      end
+      wait_cycles(4000);
+      held = accepted_count - closed_count;
+      $display("backpressure: %0d primitives held behind one large triangle with the output stalled (limit %0d)",
+               held, HELD_LIMIT);
+      if (held > HELD_LIMIT)
+        bench_fail($sformatf("%0d primitives held with the output stalled, more than the %0d that the queues allow",
+                             held, HELD_LIMIT));
+      sink_mode = SINK_RANDOM;
+      sink_percent = 40;
+      wait_sent();
+      drain();
+      check_idle();
     endtask
 
     // TEST: CONFIGURATION COMMITS

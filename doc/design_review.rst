@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it and reported the faults they could show. A second reading of
-the plan against the requirements raised the cases C1 to C6. Each row gives
+The plan was read against the requirements in three independent passes that
+had no part in writing it, each working concrete cases through the plan; their
+findings are R1 to R12. A second reading of the plan against the requirements,
+in which nothing was run, raised the cases C1 to C6. Each row gives
 the failing case, its severity, the fix or the reason for none, and the
 testbench run (``+test=NAME``) or flow run that covers it.
 

@@ -41,7 +41,7 @@ Runs
      - 0 beyond stock
      - 26,463
    * - r04
-     - see r04 record
+     - fb73a2d
      - GDS, whole sign-off, recorded
      - +23.1
      - 0
@@ -49,3 +49,26 @@ Runs
      - 0 router markers
      - 0 beyond stock
      - 26,463
+   * - r05
+     - 848720e, clean checkout
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +23.1
+     - 0
+     - +6.4
+     - 0 router markers
+     - 0 beyond stock
+     - 26,463
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f5b1584. The first whole sign-off (r03) judged
+every check on that RTL, and r05 rebuilt it from a clean checkout to
+SIGNOFF PASS. From here an RTL change needs a reason from a report, a review
+or a failing test, written in its commit and in a record here. No RTL file
+has changed since f5b1584.
+
+At 54% starting utilization the frozen netlist (9,212 um2 of cells with scan
+flops, 5,078 um2 of macros) gives a core of 199.206 x 132.840 um
+(26,462.5 um2) and, with the 2.16 um ring on each side, a die of
+203.526 x 137.160 um (27,915.6 um2).

@@ -12,35 +12,50 @@ with `SAMPLES_PER_CYCLE` = 8.
 
 ![layout](doc/layout.png)
 
-**Status: not signed off.** The table below shows each target against the
-latest measured figure; the open items are listed in `signoff/pending` and
-`tb/pending`.
+**Status: signed off.** A clean checkout of commit 848720e was rebuilt to GDS
+by `make signoff` and judged `SIGNOFF PASS` by the installed `signoff`
+command, with every own check passed (run r05). Nothing is open:
+`signoff/pending` and `tb/pending` are empty. Commits after 848720e change
+the testbench, the documents and `runs/` only; run r06 judges the last of
+them whole.
 
 ## Targets and results
 
-Figures from the whole sign-off run r03 (RTL of f5b1584, layout scripts of
-bb91661) and the bench run of commit 1dbfca4 onwards; each run is recorded in
-`runs/`.
+Layout figures from the whole sign-off run r05 (clean checkout of 848720e,
+RTL of f5b1584); bench figures from the sign-off bench run of f4c61cc. Each
+run is recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more | +21.5 ps | r03 |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | +4.7 ps | r03 |
-| Insertion delay, `clk` | 350 ps or less | 247 ps (SS) | r03 |
-| Skew, `clk` | 80 ps or less | 32 ps (SS) | r03 |
-| Port budgets | 450 / 500 ps, APB 4 ns | met (port skew 11 ps) | r03 |
-| Starting utilization | 54% | 54.0% at the floorplan, 57.7% placed | r03 |
-| SLVT share | 32% of cells or less | 3.6% | r02, own check |
-| Static IR drop | 2.5% per rail | 0.32% | r03 |
-| Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload` |
-| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload` |
-| Setup rate | 3 cycles per triangle | 3.000 | bench `workload` |
-| DRC, LVS | clean | 0 markers beyond the stock set, LVS clean | r03 |
-| Mutants, coverage | 26 of 30, 90% | 26 of 30 and 19 of 20, passed | r03 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more | +23.1 ps | r05 |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | +6.4 ps | r05 |
+| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 275 ps (SS), 162 ps (FF) | r05, own check |
+| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 66 ps (SS), 42 ps (FF) | r05, own check |
+| Clock latency / skew as sign-off reads them (registers) | | 256 / 27 ps (SS) | r05 |
+| Port budgets | 450 / 500 ps, APB 4 ns | met (port skew 9 ps) | r05 |
+| Starting utilization | 54% | 54.0% at the floorplan, 57.6% placed | r05 |
+| Outline ratio | 1.5 +/- 0.1 | 203.5 x 137.2 um, 1.484 | r05, own check |
+| SLVT share | 32% of cells or less | 4.5% | r05, own check |
+| Static IR drop | 2.5% per rail | 0.18% | r05 |
+| Power, workload activity at TT | | 30.2 mW (23.8 mW in the macros) | r05 |
+| Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload`, f4c61cc |
+| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload`, f4c61cc |
+| Setup rate | 3 cycles per triangle | 3.000 | bench `workload`, f4c61cc |
+| DRC, LVS | clean | 0 markers beyond the stock set, LVS clean | r05 |
+| Scan shift, 16 chains | no break, planned lengths | 16 chains, 11,423 flops, 0 mismatches | r05, own check |
+| Coverage, lines and branches | 90% | 100% / 100% | f4c61cc |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 | f4c61cc |
+
+Three mutants survive; the specification's verification section says why no
+test at the ports reaches them. The DRC deck runs on 59 of the die's 294
+windows, and 84,046 markers in 14 rules that stock blocks break too are not
+judged (r05). Paths through the SRAM macros are timed on their typical-only
+views with a 10% derate.
 
 **RTL freeze** holds from commit f5b1584: the first whole sign-off (r03) has
 judged every check on that RTL. An RTL change now needs a reason from a
 report, a review or a failing test, written in its commit and in `runs/`.
+No RTL file has changed since.
 
 ## Layout of the repository
 

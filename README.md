@@ -15,7 +15,8 @@ with `SAMPLES_PER_CYCLE` = 8.
 **Status: signed off.** A clean checkout of commit 848720e was rebuilt to GDS
 by `make signoff` and judged `SIGNOFF PASS` by the installed `signoff`
 command, with every own check passed (run r05). Nothing is open:
-`signoff/pending` and `tb/pending` are empty. Commits after 848720e change
+`signoff/pending`, the project's one list of open items, is empty (sign-off
+refuses a second list in `tb/pending`). Commits after 848720e change
 the testbench, the documents and `runs/` only; run r06 judges the last of
 them whole.
 

@@ -28,8 +28,8 @@ run is recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more | +23.1 ps | r05 |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | +6.4 ps | r05 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more | +23.1 ps (estimate on SRAM paths) | r05 |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | +6.4 ps (estimate on SRAM paths) | r05 |
 | Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 275 ps (SS), 162 ps (FF) | r05, own check |
 | Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 66 ps (SS), 42 ps (FF) | r05, own check |
 | Clock latency / skew as sign-off reads them (registers) | | 256 / 27 ps (SS) | r05 |
@@ -37,8 +37,8 @@ run is recorded in `runs/`.
 | Starting utilization | 54% | 54.0% at the floorplan, 57.6% placed | r05 |
 | Outline ratio | 1.5 +/- 0.1 | 203.5 x 137.2 um, 1.484 | r05, own check |
 | SLVT share | 32% of cells or less | 4.5% | r05, own check |
-| Static IR drop | 2.5% per rail | 0.18% | r05 |
-| Power, workload activity at TT | | 30.2 mW (23.8 mW in the macros) | r05 |
+| Static IR drop | 2.5% per rail | 0.18% (estimate) | r05 |
+| Power, workload activity at TT | | 30.2 mW, 23.8 mW in the macros (estimate) | r05 |
 | Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload`, f4c61cc |
 | Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload`, f4c61cc |
 | Setup rate | 3 cycles per triangle | 3.000 | bench `workload`, f4c61cc |
@@ -50,8 +50,10 @@ run is recorded in `runs/`.
 Three mutants survive; the specification's verification section says why no
 test at the ports reaches them. The DRC deck runs on 59 of the die's 294
 windows, and 84,046 markers in 14 rules that stock blocks break too are not
-judged (r05). Paths through the SRAM macros are timed on their typical-only
-views with a 10% derate.
+judged (r05). Figures marked as estimates rest on the SRAM macros'
+typical-only timing views (taken with a 10% derate) or on their power as
+Liberty and the specification state it; the static drop is fed over all 19
+M9 pin shapes of each rail, as no bump map is given.
 
 **RTL freeze** holds from commit f5b1584: the first whole sign-off (r03) has
 judged every check on that RTL. An RTL change now needs a reason from a

@@ -58,12 +58,21 @@ Runs
      - 0 router markers
      - 0 beyond stock
      - 26,463
+   * - r06
+     - 4d8895c, clean checkout
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +23.1
+     - 0
+     - +6.4
+     - 0 router markers
+     - 0 beyond stock
+     - 26,463
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit f5b1584. The first whole sign-off (r03) judged
-every check on that RTL, and r05 rebuilt it from a clean checkout to
+every check on that RTL, and r05 and r06 rebuilt it from a clean checkout to
 SIGNOFF PASS. From here an RTL change needs a reason from a report, a review
 or a failing test, written in its commit and in a record here. No RTL file
 has changed since f5b1584.

@@ -12,19 +12,20 @@ with `SAMPLES_PER_CYCLE` = 8.
 
 ![layout](doc/layout.png)
 
-**Status: signed off.** A clean checkout of commit 848720e was rebuilt to GDS
+**Status: signed off.** A clean checkout of commit 4d8895c was rebuilt to GDS
 by `make signoff` and judged `SIGNOFF PASS` by the installed `signoff`
-command, with every own check passed (run r05). Nothing is open:
-`signoff/pending`, the project's one list of open items, is empty (sign-off
-refuses a second list in `tb/pending`). Commits after 848720e change
-the testbench, the documents and `runs/` only; run r06 judges the last of
-them whole.
+command, with every own check passed (run r06); r05 did the same at 848720e,
+and the release bars passed there too. Nothing is open: `signoff/pending`,
+the project's one list of open items, is empty (sign-off refuses a second
+list in `tb/pending`). Commits after 4d8895c change only the documents and
+`runs/`.
 
 ## Targets and results
 
-Layout figures from the whole sign-off run r05 (clean checkout of 848720e,
-RTL of f5b1584); bench figures from the sign-off bench run of f4c61cc. Each
-run is recorded in `runs/`.
+Figures from the whole sign-off runs r05 (clean checkout of 848720e) and r06
+(clean checkout of 4d8895c), both on the RTL of f5b1584, whose layouts and
+layout figures are equal; r06 adds the testbench of f4c61cc. Each run is
+recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -39,13 +40,13 @@ run is recorded in `runs/`.
 | SLVT share | 32% of cells or less | 4.5% | r05, own check |
 | Static IR drop | 2.5% per rail | 0.18% (estimate) | r05 |
 | Power, workload activity at TT | | 30.2 mW, 23.8 mW in the macros (estimate) | r05 |
-| Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload`, f4c61cc |
-| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload`, f4c61cc |
-| Setup rate | 3 cycles per triangle | 3.000 | bench `workload`, f4c61cc |
+| Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload`, r06 |
+| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload`, r06 |
+| Setup rate | 3 cycles per triangle | 3.000 | bench `workload`, r06 |
 | DRC, LVS | clean | 0 markers beyond the stock set, LVS clean | r05 |
 | Scan shift, 16 chains | no break, planned lengths | 16 chains, 11,423 flops, 0 mismatches | r05, own check |
-| Coverage, lines and branches | 90% | 100% / 100% | f4c61cc |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 | f4c61cc |
+| Coverage, lines and branches | 90% | 100% / 100% | r06 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 | r06 |
 
 Three mutants survive; the specification's verification section says why no
 test at the ports reaches them. The DRC deck runs on 59 of the die's 294

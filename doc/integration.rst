@@ -58,7 +58,16 @@ registers, in both directions.
 
 The core clock tree has at most 350 ps of insertion delay, so that the
 neighbouring shader blocks, which are balanced to that figure, can share the
-chip-level clock without extra skew.
+chip-level clock without extra skew. Run r06 measured 275 ps at SS and
+162 ps at FF over every sink, the macro clock pins included, and sign-off
+read 256 ps at the registers (SS).
+
+The block closed with +23.1 ps of setup slack at SS and +6.4 ps of hold
+slack at FF (r06, estimates on the SRAM paths). The hold margin is small:
+flat timing at the chip level, with the chip's own clock arrival at the
+``clk`` pin, can read a few picoseconds less than the block alone, so the
+chip's hold check should be run flat or on the FF view before the block's
+margin is counted on.
 
 Resets and bring-up
 -------------------

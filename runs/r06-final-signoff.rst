@@ -31,7 +31,8 @@ Release bars
 ------------
 
 ``signoff run signoff/rast.toml --release`` on the build of r05 (commit
-848720e) also ended in SIGNOFF PASS, with the record compared::
+848720e), and again on the build of r06 (commit 4d8895c), ended in
+SIGNOFF PASS, with the record compared; each gave::
 
     PASS  record       20 of 20 items passed
     SIGNOFF PASS rast: 30 passed; not applicable: frozen, antenna, rebuilt, levels

@@ -14,8 +14,8 @@ with `SAMPLES_PER_CYCLE` = 8.
 
 **Status: signed off.** A clean checkout of commit 4d8895c was rebuilt to GDS
 by `make signoff` and judged `SIGNOFF PASS` by the installed `signoff`
-command, with every own check passed (run r06); r05 did the same at 848720e,
-and the release bars passed there too. Nothing is open: `signoff/pending`,
+command, with every own check passed (run r06); r05 did the same at 848720e.
+`signoff run --release` passed on both builds. Nothing is open: `signoff/pending`,
 the project's one list of open items, is empty (sign-off refuses a second
 list in `tb/pending`). Commits after 4d8895c change only the documents and
 `runs/`.

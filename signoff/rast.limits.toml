@@ -82,3 +82,10 @@ max = 64.0
 [[goal]]
 figure = "bench_cycles_per_triangle"
 max = 3.0
+
+# Outline fixed at RTL freeze: 54% starting utilization of the frozen netlist
+# gives a die of 203.526 x 137.160 um.
+[[goal]]
+figure = "die_area_um2"
+min = 27900
+max = 27930

@@ -71,8 +71,8 @@ result_final := 6_final.def
 result_gds := 6_final.gds
 
 scripts_floorplan := outline.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl scan_map.tcl
-scripts_global_place := scan_stitch.tcl write_def.tcl
-scripts_cts := cts_pre.tcl cts_post.tcl
+scripts_global_place := scan_common.tcl scan_stitch.tcl write_def.tcl
+scripts_cts := cts_pre.tcl cts_post.tcl scan_common.tcl scan_restitch.tcl
 scripts_grt := route_pre.tcl
 scripts_final := final_pre.tcl
 

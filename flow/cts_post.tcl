@@ -31,6 +31,8 @@ foreach entry $::macro_clock_pins {
   $iterm connect $nearest
 }
 
+source $::env(RAST_FLOW_DIR)/scan_restitch.tcl
+
 # TIMING WITH THE BUILT TREE
 set ::clock_tree_built 1
 source $::env(RAST_SDC)

@@ -62,7 +62,7 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \
 # The last stage that CI runs, with the scan chains stitched
 global_place: $(RESULTS)/3_3_place_gp.def
 
-$(RESULTS)/3_3_place_gp.def: $(RESULTS)/2_floorplan.def $(addprefix $(PROJECT_DIR)/flow/,scan_stitch.tcl write_def.tcl)
+$(RESULTS)/3_3_place_gp.def: $(RESULTS)/2_floorplan.def $(addprefix $(PROJECT_DIR)/flow/,scan_common.tcl scan_stitch.tcl write_def.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call write_def,3_3_place_gp,STAGE_NETLIST=$(RESULTS)/3_3_place_gp.v)
 
@@ -76,7 +76,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/3_3_place_gp.def
 # CLOCK TREE
 cts: $(RESULTS)/4_cts.def
 
-$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(addprefix $(PROJECT_DIR)/flow/,cts_pre.tcl cts_post.tcl)
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(addprefix $(PROJECT_DIR)/flow/,cts_pre.tcl cts_post.tcl scan_common.tcl scan_restitch.tcl)
 	$(ORFS) do-cts
 	$(call write_def,4_cts)
 

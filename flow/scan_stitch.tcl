@@ -1,193 +1,26 @@
+source $::env(RAST_FLOW_DIR)/scan_common.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chain_count $::env(RAST_SCAN_CHAINS)
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Follows a clock net back through buffers, inverters and clock gates to the
-# port that feeds it.
-proc clock_root {net} {
-  global root_of
-  if {[info exists root_of($net)]} {
-    return $root_of($net)
-  }
-  set root ""
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set root [$bterm getName]
-    }
-  }
-  set driver [driver_of $net]
-  if {$root eq "" && $driver ne ""} {
-    set inst [$driver getInst]
-    foreach pin {CLK A} {
-      set input [$inst findITerm $pin]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set root [clock_root [$input getNet]]
-        break
-      }
-    }
-  }
-  set root_of($net) $root
-  return $root
-}
-
-proc port_net {name} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "${name}_net"]
-    $bterm connect $net
-  }
-  return $net
-}
-
-proc output_net {inst} {
-  set block [ord::get_db_block]
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$inst getName]_qn"]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# SCAN FLOPS BY CLOCK DOMAIN
 set domains {clk apb_clk}
-foreach domain $domains {
-  set flops($domain) {}
-}
-foreach inst [$block getInsts] {
-  if {![string match "SDFH*" [[$inst getMaster] getName]]} {
-    continue
-  }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
-  if {$root ni $domains} {
-    utl::error FLW 940 "scan flop [$inst getName] is clocked from '$root'"
-  }
-  lappend flops($root) $inst
-}
-
-# SYNCHRONIZER FIRST STAGES
-# No chain may end on a first stage. The synchronizers' first stages are known
-# by name, because the reset gate in front of a level synchronizer hides where
-# its D comes from. Any other flop whose D comes straight from a port or from a
-# flop of the other clock is treated the same way.
-set first_stage {}
-foreach domain $domains {
-  foreach inst $flops($domain) {
-    if {[string match "*first_stage*" [$inst getName]]} {
-      dict set first_stage $inst 1
-      continue
-    }
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set from_port [expr {[llength [$net getBTerms]] > 0}]
-    set driver [driver_of $net]
-    set from_other 0
-    if {$driver ne ""} {
-      set source [$driver getInst]
-      if {[string match "SDFH*" [[$source getMaster] getName]]} {
-        set from_other [expr {[clock_root [[$source findITerm CLK] getNet]] ne $domain}]
-      }
-    }
-    if {$from_port || $from_other} {
-      dict set first_stage $inst 1
-    }
-  }
-}
+set flops [scan_flops $domains]
+set first_stage [first_stages $flops]
 
 # CHAINS PER DOMAIN
 # The APB registers take the last RAST_APB_SCAN_CHAINS chains and the core
 # clock the rest, as the constraints expect.
 set chains(apb_clk) $::env(RAST_APB_SCAN_CHAINS)
-set chains(clk) [expr {$chain_count - $chains(apb_clk)}]
+set chains(clk) [expr {$::env(RAST_SCAN_CHAINS) - $chains(apb_clk)}]
 
 # ORDER BY LOCATION
-# Flops are walked in horizontal bands, alternately west to east and east to
-# west, and the walk is cut into chains of equal length, so that every link is
-# short and each chain covers a compact area.
-set band [expr {10.0 * $dbu}]
-proc walk_order {insts band} {
-  set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set row [expr {int($y / $band)}]
-    if {$row % 2} {
-      set x [expr {-$x}]
-    }
-    lappend keyed [list $row $x $inst]
-  }
-  set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -integer -index 0 $keyed]
-  return [lmap entry $keyed {lindex $entry 2}]
-}
-
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set core [$block getCoreArea]
+# The walk in 10 um bands keeps every link short. The chains are walked again
+# by clock leaf once the tree is built.
 set port_index 0
 set report {}
 foreach domain $domains {
-  set ordered [walk_order $flops($domain) $band]
-  set count [llength $ordered]
-  set length [expr {int(ceil(double($count) / $chains($domain)))}]
-  for {set chain 0} {$chain < $chains($domain)} {incr chain} {
-    set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-
-    # Never end on a first stage
-    set last [expr {[llength $members] - 1}]
-    while {$last > 0 && [dict exists $first_stage [lindex $members $last]]} {
-      incr last -1
-    }
-    if {[dict exists $first_stage [lindex $members $last]]} {
-      utl::error FLW 941 "chain $port_index holds only synchronizer first stages"
-    }
-    set tail [lindex $members $last]
-    set members [concat [lreplace $members $last $last] [list $tail]]
-
-    # Stitch
-    set previous [port_net "scan_in\[$port_index\]"]
-    foreach inst $members {
-      [$inst findITerm SI] connect $previous
-      set previous [output_net $inst]
-    }
-
-    # Hand the scan output to the chain, and drop the tie that held it low
-    set out_port [$block findBTerm "scan_out\[$port_index\]"]
-    set old_net [$out_port getNet]
-    if {$old_net ne "NULL"} {
-      $out_port disconnect
-      set tie [driver_of $old_net]
-      if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0 && $tie ne ""} {
-        odb::dbInst_destroy [$tie getInst]
-        odb::dbNet_destroy $old_net
-      }
-    }
-
-    # Port buffering ran before the chains existed and skipped the tied scan
-    # outputs, so each one gets a buffer of its own at its pin.
-    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$port_index"]
-    set out_net [odb::dbNet_create $block "scan_out_$port_index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
-    $out_port connect $out_net
-    set pin [$out_port getBBox]
-    set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], [$pin xCenter]))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], [$pin yCenter]))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-
+  set ordered [walk_order [dict get $flops $domain] [expr {10.0 * $dbu}]]
+  foreach members [cut_chains $ordered $chains($domain) $first_stage] {
+    stitch_chain $port_index $members
     lappend report [format "chain %2d  %-7s  %5d flops" $port_index $domain [llength $members]]
     incr port_index
   }

@@ -8,7 +8,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv equiv-place floorplan global_place place cts grt route final gds \
         signoff signoff-bench signoff-early check-floorplan check-x check-targets check-clocks check-scan \
-        checks ci versions FORCE
+        checks ci versions report-paths FORCE
 
 all: synth
 
@@ -151,6 +151,38 @@ check-scan: $(FINAL_DEPS)
 	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell
+
+# PATH CLASSES
+# Worst slack by path class on the finished layout, one session for each mode
+# and corner. Sign-off's own extraction is taken when it is newer than the
+# layout, and the flow's otherwise.
+PATHS_DIR := $(BUILD)/paths
+PATHS_THREADS ?= 2
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
+path_spef = $(or $(shell test $(SIGNOFF_PARASITICS)/$(1).spef -nt $(FINAL_ODB) && echo $(CURDIR)/$(SIGNOFF_PARASITICS)/$(1).spef),$(FINAL_SPEF))
+path_libs = $(foreach vt,LVT SLVT,$(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(MACRO_LIBS)
+
+# $(1) mode, $(2) corner
+define path_session
+@echo "path classes: $(1) at $(2)"
+@rm -f $(PATHS_DIR)/$(1)_$(2).tsv
+@PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_OUT=$(PATHS_DIR)/$(1)_$(2).tsv PATHS_LIBS='$(call path_libs,$(2))' \
+  DESIGN_FILE=$(FINAL_ODB) SPEF_FILE=$(call path_spef,$(2)) PROJECT_DIR=$(CURDIR) PATHS_THREADS=$(PATHS_THREADS) \
+  $(LAYOUT_SCRIPT) scripts/path_classes.tcl > $(PATHS_DIR)/$(1)_$(2).log 2>&1 \
+  || { grep -h 'FAIL\|rror' $(PATHS_DIR)/$(1)_$(2).log | tail -20; exit 1; }
+
+endef
+
+report-paths: $(FINAL_DEPS)
+	@mkdir -p $(PATHS_DIR)
+	$(call path_session,func,SS)
+	$(call path_session,func,FF)
+	$(call path_session,shift,SS)
+	$(call path_session,shift,FF)
+	tclsh scripts/path_record.tcl $(PATHS_DIR) > $(PATHS_DIR)/path_classes.rst.part
+	mv $(PATHS_DIR)/path_classes.rst.part $(PATHS_DIR)/path_classes.rst
+	@echo "path classes: tables in $(PATHS_DIR)/path_classes.rst"
 
 MODELS := model/fakeregfile_128x64.v model/fakeram7_64x256.v model/ICGx1_ASAP7_75t_L.v
 

@@ -141,7 +141,11 @@ proc cell_text {fields} {
   return [signed $slack]
 }
 
-puts "Parasitics: [lindex [dict get $source func_SS] 1] (SS), [lindex [dict get $source func_FF] 1] (FF)."
+set root [pwd]/
+set layout [string map [list $root ""] [lindex [dict get $source func_SS] 0]]
+set slow [string map [list $root ""] [lindex [dict get $source func_SS] 1]]
+set fast [string map [list $root ""] [lindex [dict get $source func_FF] 1]]
+puts "Layout ``$layout``, parasitics ``$slow`` (SS) and ``$fast`` (FF)."
 puts ""
 puts "Worst slack by class (ps)"
 puts "~~~~~~~~~~~~~~~~~~~~~~~~~"

@@ -67,6 +67,15 @@ Runs
      - 0 router markers
      - 0 beyond stock
      - 26,463
+   * - r07 (draft)
+     - layout of r06, 4d8895c
+     - timing by path class, no new layout
+     - +21.0 (router's timer)
+     - 0
+     - +6.4
+     - 
+     - 
+     - 26,463
 
 RTL freeze
 ----------

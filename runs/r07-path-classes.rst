@@ -22,8 +22,11 @@ setup, shift, SS       +5145.0              +5141.3
 hold, shift, FF        +6.4                 +6.4
 =====================  ===================  ===============
 
-The router's timer reads setup 2.1 ps worse than sign-off's timer on the
-same parasitics. We did not trace the difference path by path, so the slacks
+The router's timer reads setup 2.1 ps worse than sign-off's on the same
+parasitics. OpenROAD's timer, given sign-off's database, these parasitics and
+the ``func`` SDC in one trial session, read +23.1 ps as sign-off does, in
+100 s against about 4 s. The gap therefore lies in the router's timer and not
+in how the files are read. We did not trace it path by path, so the slacks
 below are the router's figures and may sit a few picoseconds under
 sign-off's.
 

@@ -41,7 +41,9 @@ hints: ['in/hints']
 JOB
 else
   # A later netlist keeps the registers of the synthesized one, so the two are
-  # compared register by register.
+  # compared register by register. The flow writes its netlists without fill,
+  # tap and decap cells, so no_guess stops the job at any instance that the
+  # checker would otherwise drop, such as a cell without a library.
   tclsh tools/remove_outputs.tcl "$golden" "$job/in/golden.v" $REMOVED_PORTS
   cat > "$job/job.yaml" <<JOB
 input_paths: ['in/golden.v', 'in/net.v']
@@ -49,6 +51,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: strict
+no_guess: true
 JOB
 fi
 

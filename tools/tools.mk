@@ -34,6 +34,14 @@ define simulate
 $(SIM) sim -I rtl --top $(1) --seed 1 --threads 4 $(2)
 endef
 
+# The netlist carries no delays, so the cell models run without their specify
+# blocks. NETLIST leaves out the testbench's probes, which need the RTL
+# hierarchy.
+# $(1) top, $(2) sources
+define simulate_netlist
+$(SIM) sim --top $(1) --seed 1 --threads 4 -nospecify --timescale 1ns/1ps -D NETLIST $(2)
+endef
+
 # EQUIVALENCE
 EQUIV_WALL_S ?= 1800
 EQUIV_THREADS ?= 4

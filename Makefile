@@ -6,7 +6,7 @@ BUILD := build
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-place floorplan global_place place cts grt route final gds \
+.PHONY: all synth equiv equiv-place equiv-final floorplan global_place place cts grt route final gds \
         signoff signoff-bench signoff-early check-floorplan check-x check-targets check-clocks check-scan \
         checks ci versions FORCE
 
@@ -99,8 +99,8 @@ $(eval $(call flow_stage,final,$(FLOW_STAMPS)/route.sha256,$(FLOW_STAMPS)/route.
 $(eval $(call flow_stage,gds,$(FLOW_STAMPS)/final.sha256,$(FLOW_STAMPS)/final.done,floorplan global_place place cts grt route final))
 
 # EQUIVALENCE
-# The placed netlist is proved equal to the synthesized one, which is proved
-# equal to the RTL, so that each proof pairs like with like.
+# The placed and final netlists are proved equal to the synthesized one, which
+# is proved equal to the RTL, so that each proof pairs like with like.
 equiv: $(SYNTH_NETLIST)
 	$(call prove,$(TOP),$(SYNTH_NETLIST),rtl,$(BUILD)/equiv/synth)
 
@@ -145,6 +145,10 @@ check-clocks: $(FINAL_DEPS)
 	    $(LAYOUT_SCRIPT) scripts/clock_metrics.tcl || exit 1; \
 	done
 
+equiv-final: EQUIV_WALL_S = 600
+equiv-final: $(FINAL_DEPS)
+	$(call prove,$(TOP),$(FINAL_NETLIST),$(SYNTH_NETLIST),$(BUILD)/equiv/final)
+
 check-scan: $(FINAL_DEPS)
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --build $(CHECKS_DIR)/scan \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -159,10 +163,10 @@ check-x:
 
 checks: check-x check-targets check-clocks check-scan
 
-# A failed sign-off still runs the own checks, and make then fails.
+# A failed sign-off still runs the own checks and proofs, and make then fails.
 signoff: gds
 	status=0; $(SIGNOFF) $(SIGNOFF_CONFIG) || status=1; \
-	  $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory -k checks equiv equiv-final || status=1; exit $$status
 
 # HAND-OFF VIEWS
 # The finished layout is taken as it stands, so that only the views are built.

@@ -93,3 +93,11 @@ build = '''sed -i 's/^\( *- [^ ]* [A-Za-z0-9]*\)_ASAP7_75t_L /\1_ASAP7_75t_SL /'
 command = "make check-targets FINAL_DEPS="
 says = "FAIL  slvt_share"
 needs = ["build/flow/results/asap7/rast/base/6_final.def", "build/flow/results/asap7/rast/base/2_floorplan.def"]
+
+[[fault]]
+name = "final_gate_changed"
+build = '''sed -i '0,/ NAND2x1_ASAP7_75t_L /s// NOR2x1_ASAP7_75t_L /' build/flow/results/asap7/rast/base/6_final.v'''
+command = "make equiv-final FINAL_DEPS="
+says = "not proved"
+needs = ["build/flow/results/asap7/rast/base/6_final.v", "build/synth/rast.v"]
+

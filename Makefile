@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv equiv-place equiv-final floorplan global_place place cts grt route final gds \
-        signoff signoff-bench signoff-early check-floorplan check-x check-targets check-clocks check-scan \
+        signoff signoff-bench signoff-early check-floorplan check-x check-x-netlist check-targets check-clocks check-scan \
         checks ci versions FORCE
 
 all: synth
@@ -161,7 +161,22 @@ MODELS := model/fakeregfile_128x64.v model/fakeram7_64x256.v model/ICGx1_ASAP7_7
 check-x:
 	$(call simulate,xcheck_tb,$(RTL_FILES) $(MODELS) tests/xcheck_tb.sv)
 
-checks: check-x check-targets check-clocks check-scan
+# The same stimulus on the final netlist, with the kit's cell models and the
+# macro models. A run that ends without its PASS line fails.
+XCHECK_NETLIST_DIR := $(CHECKS_DIR)/xcheck_netlist
+
+check-x-netlist: $(FINAL_DEPS)
+	python3 scripts/gate_models.py --netlist $(FINAL_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
+	  --models model/fakeregfile_128x64.v model/fakeram7_64x256.v --out $(XCHECK_NETLIST_DIR)
+	status=0; timeout 600 $(call simulate_netlist,xcheck_tb,$$(cat $(XCHECK_NETLIST_DIR)/sources.txt) tests/xcheck_tb.sv) \
+	  > $(XCHECK_NETLIST_DIR)/xcheck.log 2>&1 || status=$$?; \
+	  grep -E '^(unknown after reset|XCHECK)' $(XCHECK_NETLIST_DIR)/xcheck.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_NETLIST_DIR)/xcheck.log; then \
+	    grep -q '^XCHECK' $(XCHECK_NETLIST_DIR)/xcheck.log || tail -5 $(XCHECK_NETLIST_DIR)/xcheck.log; \
+	    echo "XCHECK FAIL on $(FINAL_NETLIST) (exit $$status)"; exit 1; \
+	  fi
+
+checks: check-x check-x-netlist check-targets check-clocks check-scan
 
 # A failed sign-off still runs the own checks and proofs, and make then fails.
 signoff: gds

@@ -101,3 +101,9 @@ command = "make equiv-final FINAL_DEPS="
 says = "not proved"
 needs = ["build/flow/results/asap7/rast/base/6_final.v", "build/synth/rast.v"]
 
+[[fault]]
+name = "core_reset_unknown"
+build = '''sed -i "/u_core_reset\.first_stage/,/;/s/\.D([^)]*)/.D(1'bx)/" build/flow/results/asap7/rast/base/6_final.v'''
+command = "make check-x-netlist FINAL_DEPS="
+says = "unknown after reset: prim_ready"
+needs = ["build/flow/results/asap7/rast/base/6_final.v"]

@@ -38,11 +38,23 @@ module xcheck_tb;
   always #5.3 apb_clk = ~apb_clk;
 
   // PORT CONTROLS
-  always @(negedge clk) begin
-    if (checking && $isunknown({prim_ready, tile_valid})) begin
-      $error("prim_ready %b, tile_valid %b", prim_ready, tile_valid);
+  // Each output is reported at its first unknown sample and counted after.
+  int unknown_samples[string];
+
+  function automatic void sample_port(string name, logic value);
+    if (checking && $isunknown(value)) begin
+      if (!unknown_samples.exists(name)) begin
+        $error("%s unknown at %0t", name, $realtime);
+        unknown_samples[name] = 0;
+      end
+      unknown_samples[name]++;
       unknowns++;
     end
+  endfunction
+
+  always @(negedge clk) begin
+    sample_port("prim_ready", prim_ready);
+    sample_port("tile_valid", tile_valid);
   end
 
   always @(posedge clk) begin
@@ -50,12 +62,11 @@ module xcheck_tb;
   end
 
   always @(negedge apb_clk) begin
-    if (checking && $isunknown({apb_pready, apb_pslverr})) begin
-      $error("apb_pready %b, apb_pslverr %b", apb_pready, apb_pslverr);
-      unknowns++;
-    end
+    sample_port("apb_pready", apb_pready);
+    sample_port("apb_pslverr", apb_pslverr);
   end
 
+`ifndef NETLIST
   // UNIT HANDSHAKES AND ENABLES
   bind rast_input_queue xcheck_probe #(.NAME("input queue"), .WIDTH(2)) u_xcheck (
     .clk(clk), .value({iq_valid, iq_empty}));
@@ -85,6 +96,7 @@ module xcheck_tb;
     .clk(clk), .value({ce, we}));
   bind rast_sync xcheck_probe #(.NAME("synchronizer output"), .WIDTH(1)) u_xcheck (
     .clk(clk), .value(q));
+`endif
 
   // APB
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -110,6 +122,7 @@ module xcheck_tb;
   // Both resets are held for their minimum length, four apb_clk cycles, from
   // an unknown start, and every sample after that is checked.
   initial begin
+    $timeformat(-9, 1, " ns", 0);
     repeat (4) @(posedge apb_clk);
     @(negedge clk);
     checking = 1'b1;
@@ -151,10 +164,15 @@ module xcheck_tb;
     tile_ready = 1'b1;
     repeat (200) @(posedge clk);
 
+`ifndef NETLIST
     // A bind whose module or signal is renamed away would leave its probe out
     if (probed.num() != PROBE_KINDS) begin
       $error("%0d of %0d probe kinds bound", probed.num(), PROBE_KINDS);
       unknowns++;
+    end
+`endif
+    foreach (unknown_samples[name]) begin
+      $display("unknown after reset: %s in %0d samples", name, unknown_samples[name]);
     end
     if (unknowns == 0) begin
       $display("XCHECK PASS (%0d tiles taken)", tiles);

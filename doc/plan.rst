@@ -764,5 +764,16 @@ survivors remain, and no test at the ports can reach them:
 
 The project's own checks cover what sign-off does not: ``make check-x`` (a
 four-state simulation in which no control output is unknown after reset),
-``make check-floorplan``, ``make check-targets``, ``make check-clocks`` and
-``make check-scan`` (a shift through every chain of the final netlist).
+``make check-x-netlist`` (the same simulation on the final netlist with the
+kit's cell models and ``scan_en`` low), ``make check-floorplan``,
+``make check-targets``, ``make check-clocks`` and ``make check-scan`` (a
+shift through every chain of the final netlist).
+
+The netlists are also proved equal to the RTL in two steps. ``make equiv``
+proves the synthesized netlist equal to the RTL, and ``make equiv-place`` and
+``make equiv-final`` prove the placed and the final netlist equal to the
+synthesized one, register by register, with ``scan_en`` held at 0. Together
+they prove the hand-off netlist equal to the RTL. Sign-off's RTL check left
+940 of 35,985 compare points to random cycles (r05), so it does not give that
+claim alone. ``make signoff`` runs the own checks and the proofs of the
+synthesized and final netlists after sign-off.

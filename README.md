@@ -91,3 +91,10 @@ equivalence tools named in `tools/README.rst`.
 `make ci` runs `signoff run signoff/rast.toml --only lock,design,bench`,
 synthesis and the layout through global placement, the equivalence proofs,
 `signoff run --early` on the placed design and the floorplan check.
+
+After the sign-off command, `make signoff` runs the own checks and proves the
+final netlist equal to the synthesized one (`make equiv-final`) and the
+synthesized one equal to the RTL (`make equiv`). Among the own checks,
+`make check-x-netlist` runs the four-state simulation of `make check-x` on
+the final netlist with the kit's cell models. `tools/README.rst` says which
+tool runs each step.

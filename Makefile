@@ -6,8 +6,8 @@ BUILD := build
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-place floorplan global_place place cts grt route final gds \
-        signoff signoff-bench signoff-early check-floorplan check-x check-targets check-clocks check-scan \
+.PHONY: all synth equiv equiv-place equiv-final floorplan global_place place cts grt route final gds \
+        signoff signoff-bench signoff-early check-floorplan check-x check-x-netlist check-targets check-clocks check-scan \
         checks ci versions report-paths FORCE
 
 all: synth
@@ -99,8 +99,8 @@ $(eval $(call flow_stage,final,$(FLOW_STAMPS)/route.sha256,$(FLOW_STAMPS)/route.
 $(eval $(call flow_stage,gds,$(FLOW_STAMPS)/final.sha256,$(FLOW_STAMPS)/final.done,floorplan global_place place cts grt route final))
 
 # EQUIVALENCE
-# The placed netlist is proved equal to the synthesized one, which is proved
-# equal to the RTL, so that each proof pairs like with like.
+# The placed and final netlists are proved equal to the synthesized one, which
+# is proved equal to the RTL, so that each proof pairs like with like.
 equiv: $(SYNTH_NETLIST)
 	$(call prove,$(TOP),$(SYNTH_NETLIST),rtl,$(BUILD)/equiv/synth)
 
@@ -144,6 +144,10 @@ check-clocks: $(FINAL_DEPS)
 	  DESIGN_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_SCRIPT) scripts/clock_metrics.tcl || exit 1; \
 	done
+
+equiv-final: EQUIV_WALL_S = 600
+equiv-final: $(FINAL_DEPS)
+	$(call prove,$(TOP),$(FINAL_NETLIST),$(SYNTH_NETLIST),$(BUILD)/equiv/final)
 
 check-scan: $(FINAL_DEPS)
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --build $(CHECKS_DIR)/scan \
@@ -189,12 +193,27 @@ MODELS := model/fakeregfile_128x64.v model/fakeram7_64x256.v model/ICGx1_ASAP7_7
 check-x:
 	$(call simulate,xcheck_tb,$(RTL_FILES) $(MODELS) tests/xcheck_tb.sv)
 
-checks: check-x check-targets check-clocks check-scan
+# The same stimulus on the final netlist, with the kit's cell models and the
+# macro models. A run that ends without its PASS line fails.
+XCHECK_NETLIST_DIR := $(CHECKS_DIR)/xcheck_netlist
 
-# A failed sign-off still runs the own checks, and make then fails.
+check-x-netlist: $(FINAL_DEPS)
+	python3 scripts/gate_models.py --netlist $(FINAL_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
+	  --models model/fakeregfile_128x64.v model/fakeram7_64x256.v --out $(XCHECK_NETLIST_DIR)
+	status=0; timeout 600 $(call simulate_netlist,xcheck_tb,$$(cat $(XCHECK_NETLIST_DIR)/sources.txt) tests/xcheck_tb.sv) \
+	  > $(XCHECK_NETLIST_DIR)/xcheck.log 2>&1 || status=$$?; \
+	  grep -E '^(unknown after reset|XCHECK)' $(XCHECK_NETLIST_DIR)/xcheck.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_NETLIST_DIR)/xcheck.log; then \
+	    grep -q '^XCHECK' $(XCHECK_NETLIST_DIR)/xcheck.log || tail -5 $(XCHECK_NETLIST_DIR)/xcheck.log; \
+	    echo "XCHECK FAIL on $(FINAL_NETLIST) (exit $$status)"; exit 1; \
+	  fi
+
+checks: check-x check-x-netlist check-targets check-clocks check-scan
+
+# A failed sign-off still runs the own checks and proofs, and make then fails.
 signoff: gds
 	status=0; $(SIGNOFF) $(SIGNOFF_CONFIG) || status=1; \
-	  $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory -k checks equiv equiv-final || status=1; exit $$status
 
 # HAND-OFF VIEWS
 # The finished layout is taken as it stands, so that only the views are built.

@@ -1756,6 +1756,18 @@ module rast_tb;
         end
         set_config(cfg);
       end
+
+      // core reset with the output stalled, every queue full and the stall raised
+      sink_mode = SINK_NEVER;
+      gap_percent = 0;
+      for (int n = 0; n < 300; n++)
+        send(random_prim(floor_config(), KIND_MEDIUM));
+      wait_cycles(2000);
+      if (prim_ready)
+        bench_fail("prim_ready high with the output stalled before the reset");
+      pulse_resets(1, 0);
+      wait_prim_ready(2000);
+      drain();
       check_idle();
     endtask
 

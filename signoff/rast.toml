@@ -31,6 +31,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement, so the RTL has the scan ports only"
 
+# GATE CHECKS
+# The main bench stays at the ports, so that it runs on every netlist. This one adds
+# the checks that are bound to the macro models and the clock gate cells.
+[[extra_bench]]
+top = "rast_tb"
+files = ["model/rast_model_pkg.sv", "tb/rast_tb.sv", "tb/rast_gate_checks.sv"]
+plusargs = [
+  "+test=workload",
+  "+test=backpressure +seed=6",
+  "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+  "+test=reset_handshake +seed=9",
+]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -695,7 +695,26 @@ scoreboard: every tile is compared in order, and the tiles of the children of
 one split primitive are compared as a set, since their order is free. Unique
 tags catch a lost, duplicated or reordered tile. It also checks that no port
 accepts a transfer in reset, that a tile holds until taken, and that no output
-is unknown after reset. The eleven runs take about 3 s together in Verilator.
+is unknown after reset. The eleven runs take about 5 s together in Verilator
+(each run once, on the bench of commit 55db40b).
+
+The testbench itself stays at the ports, so that it runs unchanged on every
+netlist. A second bench (``tb/rast_gate_checks.sv`` added to the same
+testbench, listed as an extra bench in the sign-off configuration) binds
+three checks into the macro models and the clock gate cells and reruns
+``workload``, ``backpressure``, ``reset_traffic`` and ``reset_handshake``,
+about 1.5 s more:
+
+- Every macro clock pin (``rclk``, ``wclk`` of the register files, ``clk`` of
+  the SRAMs) pulses in exactly the cycles whose access enable is high. The
+  macro power and the static drop rest on this gating.
+- The holding and working gates of the configuration transfer pass no edge
+  from the fourth ``clk`` edge of a core reset until its release. A reset
+  drops a captured set that is not yet applied, and the fetch after the
+  reset replaces it.
+- A census fails the run when the binds find other than 16 macro clock pins
+  and 2 configuration gates. The configuration gates are found by instance
+  name, which the flattened copy of the mutation check keeps.
 
 .. list-table::
    :header-rows: 1
@@ -732,7 +751,8 @@ is unknown after reset. The eleven runs take about 3 s together in Verilator.
    * - ``reset_traffic``
      - each reset alone and both together at minimum length in mid-traffic,
        from a random start, with an access and a primitive in the first cycle
-       after release
+       after release, and a core reset with ``tile_ready`` low and every
+       queue full
    * - ``reset_handshake``
      - an APB reset and a core reset in each cycle of the commit handshake
    * - ``reset_config``
@@ -740,27 +760,49 @@ is unknown after reset. The eleven runs take about 3 s together in Verilator.
        then a core reset, APB resets after one to four commits, a commit while
        ``rst_n`` is held low
 
-Sign-off's mutation check caught 27 of 30 drawn mutants and 20 of 20 in the
-control logic (bench run of the commit that added the setup queue's level
-test). A stuck bit in the setup queue's almost-full sum, which moved the
-threshold from 48 to 64 records, survived the earlier benches, since the
-stall still gates ``rec_valid`` in time and no record is lost; the
-``backpressure`` run now counts the primitives held behind a large triangle
-and fails at 201 against the limit of 189 (185 held on the design). Three
-survivors remain, and no test at the ports can reach them:
+Sign-off's mutation check caught 29 of 30 drawn mutants and 20 of 20 in the
+control logic (mutation check on commit 55db40b), and 27 of 30 and 20 of 20
+with the testbench alone, which is what counts at a release. A stuck bit in
+the setup queue's almost-full sum, which moved the threshold from 48 to 64
+records, survived the earlier benches, since the stall still gates
+``rec_valid`` in time and no record is lost. The ``backpressure`` run now
+counts the primitives held behind a large triangle and fails at 201 against
+the limit of 189 (185 held on the design).
 
-- The reset of the request synchronizer and the reset of the stall
-  registers. The stall registers follow the queues' levels, which the reset
-  clears in its first cycle. The request synchronizer follows ``config_req``,
-  which the APB side withdraws once it sees the core's reset, within the four
-  ``apb_clk`` cycles that the reset lasts at least. Both are therefore zero
-  when the reset ends, and no port shows the loss; a test would need a reset
-  shorter than the specification allows.
-- A register file's read clock gate with its test enable inverted. The gate
-  then passes every clock edge, but the macro reads only with its read enable
-  high and the capture register loads only in the cycle after a read, so
-  only power changes. Sign-off sets such a mutant aside when its analysis
-  ends, which it does not at this size.
+Two survivors of the testbench are caught by the second bench only, since no
+port shows them:
+
+- The reset of ``pending`` in the configuration transfer. Without it, a set
+  that was captured but not yet applied when a core reset starts is applied
+  inside the reset, as soon as the front end has emptied. The fetch after the
+  reset overwrites the working set before ``prim_ready`` rises. The working
+  gate's edge inside the reset fails ``reset_handshake``.
+- The read clock gate of one input-queue register file with its test enable
+  inverted. The gate then passes every edge, but the macro reads only with
+  ``ren`` high and the capture register loads only after a read, so only the
+  power changes. The pin check fails in the first judged cycle of every run.
+
+One survivor remains, the reset of the back-end stall register
+(``stall_be``). Without it the register takes the output queue's almost-full
+flag at the first edge of a core reset instead of zero, and that edge clears
+the flag, so the register is zero again from the second edge. In that one
+cycle every load of the register is also held off by a register that the same
+edge clears: the setup queue's read and the tile walker's take by
+``head_valid``, the walker's advance and broadcast gates by
+``candidate_valid`` and ``broadcast_valid``, and the coverage array by
+``broadcast_valid``. The
+mutant is therefore equivalent at every port, at every other register and at
+every gated clock. We tried:
+
+- the new ``reset_traffic`` round, a core reset with the output stalled and
+  every queue full, which holds the register high at the reset edge (seen
+  through a probe in a scratch copy);
+- the second bench, whose gate checks see no difference.
+
+Both pass on the mutant. Only a check on the register's own value in the
+first cycle of a reset could catch it, and that value has no effect. The
+mutation check's flattened copy also merges the four copies into one unnamed
+register, which no check in the bench can name.
 
 The project's own checks cover what sign-off does not: ``make check-x`` (a
 four-state simulation in which no control output is unknown after reset),

@@ -137,11 +137,33 @@ proc cut_chains {ordered chain_count first_stage} {
   return $chains
 }
 
-# Joins one chain from its scan input to its scan output buffer, which is
-# made on the first stitch and moved to the new last flop on a later one.
+# Places a port buffer inside the core next to the port's pin
+proc place_at_pin {buffer bterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set pin [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xCenter]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yCenter]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Joins one chain from its scan input buffer to its scan output buffer. Port
+# buffering ran before the chains existed and skipped the unread scan inputs
+# and the tied scan outputs, so the first stitch gives each port a buffer of
+# its own at its pin. A later stitch keeps the buffers and moves the chain.
 proc stitch_chain {index members} {
   set block [ord::get_db_block]
-  set previous [port_net "scan_in\[$index\]"]
+  set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set in_buffer [$block findInst "scan_in_buffer_$index"]
+  if {$in_buffer eq "NULL"} {
+    set in_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$index"]
+    [$in_buffer findITerm A] connect [port_net "scan_in\[$index\]"]
+    [$in_buffer findITerm Y] connect [odb::dbNet_create $block "scan_in_$index"]
+    place_at_pin $in_buffer [$block findBTerm "scan_in\[$index\]"]
+  }
+  set previous [[$in_buffer findITerm Y] getNet]
   foreach inst $members {
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {
@@ -171,20 +193,12 @@ proc stitch_chain {index members} {
     }
   }
 
-  # Port buffering ran before the chains existed and skipped the tied scan
-  # outputs, so each one gets a buffer of its own at its pin.
-  set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set core [$block getCoreArea]
   set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
   set out_net [odb::dbNet_create $block "scan_out_$index"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
   $out_port connect $out_net
-  set pin [$out_port getBBox]
-  set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], [$pin xCenter]))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], [$pin yCenter]))}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  place_at_pin $buffer $out_port
 }
 
 # Orders instances in horizontal bands, alternately west to east and east to

@@ -29,7 +29,7 @@ model = ["model/fakeram7_64x256.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement, so the RTL has the scan ports only"
+reason = "the flops are swapped for scan flops after the floorplan, stitched into chains after global placement and walked again by clock leaf after the clock tree, so the RTL has the scan ports only"
 
 # GATE CHECKS
 # The main bench stays at the ports, so that it runs on every netlist. This one adds

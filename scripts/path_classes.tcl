@@ -432,7 +432,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set kind "timing-repair buffers"
   } elseif {[string match remap* $name]} {
     set kind "timing-repair logic"
-  } elseif {[regexp {^(input|output)[0-9]+$} $name] || [string match scan_out_buffer_* $name]} {
+  } elseif {[regexp {^(input|output)[0-9]+$} $name] || [regexp {^scan_(in|out)_buffer_} $name]} {
     set kind "port buffers"
   } elseif {[string match TIE* $master_name]} {
     set kind "tie cells"

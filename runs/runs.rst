@@ -76,6 +76,15 @@ Runs
      - 
      - 
      - 26,463
+   * - r08
+     - fba5da7
+     - GDS; sign-off's slack, electrical, power, routing, size and placement alone
+     - +39.1
+     - 0
+     - +7.5
+     - 0 router markers
+     - not run
+     - 26,463
 
 RTL freeze
 ----------
@@ -90,3 +99,6 @@ At 54% starting utilization the frozen netlist (9,212 um2 of cells with scan
 flops, 5,078 um2 of macros) gives a core of 199.206 x 132.840 um
 (26,462.5 um2) and, with the 2.16 um ring on each side, a die of
 203.526 x 137.160 um (27,915.6 um2).
+
+The outline is now one of the locked limits (``die_area_um2`` from 27,900 to
+27,930 um2), and every later layout keeps it.

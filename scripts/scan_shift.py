@@ -106,19 +106,24 @@ def build_drivers(netlist, directions):
 
 
 # CHAINS
+# A chain is traced back from its scan output. Each link counts the inversions
+# between the value held in one flop (or the scan input) and the next flop, and
+# the last link those between the last flop and the scan output.
 def trace_chain(index, netlist, drivers):
     net = f"scan_out[{index}]"
     flops = []
+    links = []
     inversions = 0
     seen = set()
     while True:
         driver = drivers.get(net)
         if driver is None:
-            return flops, inversions, f"undriven net {net} after {len(flops)} flops"
+            return flops, links, f"undriven net {net} after {len(flops)} flops"
         if driver[0] == "port":
             if driver[1] != f"scan_in[{index}]":
-                return flops, inversions, f"reaches port {driver[1]}"
-            return flops[::-1], inversions, ""
+                return flops, links, f"reaches port {driver[1]}"
+            links.append(inversions)
+            return flops[::-1], links[::-1], ""
         if driver[0] == "assign":
             net = driver[1]
             continue
@@ -129,17 +134,18 @@ def trace_chain(index, netlist, drivers):
             inversions += bool(INVERTER.match(base))
             inputs = [net for pin_name, net in pins.items() if pin_name == "A"]
             if not inputs:
-                return flops, inversions, f"repeater {name} has no input A"
+                return flops, links, f"repeater {name} has no input A"
             net = inputs[0]
         elif "SI" in pins:
             if name in seen:
-                return flops, inversions, f"loop at {name}"
+                return flops, links, f"loop at {name}"
             seen.add(name)
             flops.append(name)
-            inversions += pin == "QN"
+            links.append(inversions + (pin == "QN"))
+            inversions = 0
             net = pins["SI"]
         else:
-            return flops, inversions, f"reaches {name}/{pin} ({cell})"
+            return flops, links, f"reaches {name}/{pin} ({cell})"
 
 
 # TESTBENCH
@@ -291,17 +297,21 @@ def main():
     # Trace
     chains = []
     problems = []
+    traced = []
     for index in range(arguments.chains):
-        flops, inversions, problem = trace_chain(index, netlist, drivers)
+        flops, links, problem = trace_chain(index, netlist, drivers)
         if problem:
             problems.append(f"chain {index}: {problem}")
         elif not flops:
             problems.append(f"chain {index}: no flops")
-        chains.append((len(flops), inversions))
+        chains.append((len(flops), sum(links)))
+        traced.append(f"chain {index} {len(flops)} {sum(links) % 2} " + " ".join(flops))
     for problem in problems:
         print(problem)
     if problems:
         fail(f"{len(problems)} chains broken in the netlist")
+    with open(os.path.join(arguments.build, "chains.txt"), "w") as out:
+        out.write("\n".join(traced) + "\n")
     print("traced lengths: " + " ".join(str(length) for length, _ in chains))
     if arguments.stitch_log:
         if not os.path.exists(arguments.stitch_log):

@@ -3,10 +3,17 @@
 # from a session with only its own corner loaded, because with both corners
 # loaded every model gets the slow clock-to-output delays.
 VIEWS ?= $(PROJECT_DIR)/build/views
-VIEW_FILES := $(addprefix $(VIEWS)/rast,.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VIEW_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VIEW_MODEL_CORNERS := ss ff
+VIEW_SPEF_CORNERS := ss tt ff
+VIEW_FILES := $(addprefix $(VIEWS)/rast,.gds .lef .v .stil _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEW_MODEL_CORNERS),_$(corner).lib) $(foreach corner,$(VIEW_SPEF_CORNERS),_$(corner).spef))
 VIEW_SESSION = cd $(FLOW_WORK) && FINAL_ODB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR)
+VIEW_TIMING_SDC := $(PROJECT_DIR)/constraints/rast_func.sdc
+VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef fakeram7_64x256.lef)
 
 # $(1) script, $(2) log name
 define view_session
@@ -14,34 +21,57 @@ $(LAYOUT_EXE) -no_init -exit -threads $(FLOW_NUM_CORES) $(PROJECT_DIR)/flow/$(1)
   || { tail -20 $(LOGS)/$(2).log; exit 1; }
 endef
 
-# $(1) corner tag in the library names (SS or FF)
+# $(1) corner tag in the library names (SS, TT or FF)
 view_libs = $(foreach vt,LVT SLVT,$(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(VIEW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
   $(VIEW_LIB_DIR)/fakeregfile_128x64.lib $(VIEW_LIB_DIR)/fakeram7_64x256.lib
+corner_tag = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
 
+# CHECK
 views: $(VIEW_FILES)
-	@cd $(FLOW_WORK) && TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef VIEW_LEF=$(VIEWS)/rast.lef \
+	@cd $(FLOW_WORK) && TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEF=$(VIEWS)/rast.lef \
 	  VIEW_LIBS='$(VIEWS)/rast_ss.lib $(VIEWS)/rast_ff.lib' \
 	  $(VIEWER_EXE) -no_init -exit $(PROJECT_DIR)/flow/views_check.tcl > $(LOGS)/views_check.log 2>&1; \
 	  status=$$?; grep '^views:' $(LOGS)/views_check.log || tail -20 $(LOGS)/views_check.log; exit $$status
 
+# LAYOUT AND NETLIST
+# The netlist is the flow's own final netlist, byte for byte, because that file
+# is the one that the equivalence proof reads.
 $(VIEWS)/rast.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/rast.lef $(VIEWS)/rast.v &: $(RESULTS)/6_final.odb $(PROJECT_DIR)/flow/views_abstract.tcl
+$(VIEWS)/rast.v: $(RESULTS)/6_final.v
 	mkdir -p $(VIEWS)
-	@echo "views: abstract and netlist"
-	@$(VIEW_SESSION) VIEW_LEF=$(VIEWS)/rast.lef VIEW_NETLIST=$(VIEWS)/rast.v \
-	  $(call view_session,views_abstract.tcl,views_abstract)
+	cp $< $@
 
-$(VIEWS)/rast_%.lib $(VIEWS)/rast_%.spef: $(RESULTS)/6_final.odb $(PROJECT_DIR)/constraints/rast_func.sdc $(PROJECT_DIR)/flow/views_timing.tcl
+$(VIEWS)/rast.lef: $(RESULTS)/6_final.odb $(PROJECT_DIR)/flow/views_abstract.tcl
 	mkdir -p $(VIEWS)
-	@echo "views: timing model and parasitics at $*"
-	@$(VIEW_SESSION) RAST_VIEWS=1 VIEW_LIBS='$(call view_libs,$(if $(filter ss,$*),SS,FF))' \
-	  VIEW_SDC=$(PROJECT_DIR)/constraints/rast_func.sdc VIEW_SPEF=$(VIEWS)/rast_$*.spef \
-	  VIEW_LIBRARY=rast_$* VIEW_LIB=$(VIEWS)/rast_$*.lib \
+	@echo "views: abstract"
+	@$(VIEW_SESSION) VIEW_LEF=$@ $(call view_session,views_abstract.tcl,views_abstract)
+
+# SCAN
+$(VIEWS)/rast.stil: $(VIEWS)/rast.v $(PROJECT_DIR)/scripts/scan_description.py $(PROJECT_DIR)/scripts/scan_shift.py
+	mkdir -p $(VIEWS)
+	@echo "views: scan chains"
+	python3 $(PROJECT_DIR)/scripts/scan_description.py --netlist $< --lef $(KIT_LEFS) --out $@
+
+# PARASITICS
+# The kit has one set of extraction rules, so every corner gets the same
+# parasitics. Each is still written, because sign-off extracts all three.
+$(VIEWS)/rast_%.spef: $(RESULTS)/6_final.odb $(PROJECT_DIR)/flow/views_spef.tcl
+	mkdir -p $(VIEWS)
+	@echo "views: parasitics at $*"
+	@$(VIEW_SESSION) VIEW_SPEF=$@ $(call view_session,views_spef.tcl,views_$*_spef)
+
+# TIMING MODELS
+$(VIEWS)/rast_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/rast_%.spef $(VIEW_TIMING_SDC) $(PROJECT_DIR)/flow/views_timing.tcl
+	@echo "views: timing model at $*"
+	@$(VIEW_SESSION) RAST_VIEWS=1 VIEW_LIBS='$(call view_libs,$(call corner_tag,$*))' \
+	  VIEW_SDC=$(VIEW_TIMING_SDC) VIEW_SPEF=$(VIEWS)/rast_$*.spef \
+	  VIEW_LIBRARY=rast_$* VIEW_LIB=$@ \
 	  $(call view_session,views_timing.tcl,views_$*)
 
+# CONSTRAINTS
 # Each mode's constraints are read on the slow corner's parasitics.
 $(VIEWS)/rast_%.sdc: $(RESULTS)/6_final.odb $(VIEWS)/rast_ss.spef $(PROJECT_DIR)/constraints/rast_%.sdc $(PROJECT_DIR)/flow/views_sdc.tcl
 	@echo "views: $* constraints"

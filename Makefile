@@ -217,8 +217,10 @@ signoff: gds
 
 # HAND-OFF VIEWS
 # The finished layout is taken as it stands, so that only the views are built.
+# The views' check compares the scan description with the shift simulation,
+# so that runs first.
 .PHONY: views
-views: gds
+views: gds check-scan
 	$(FLOW) views NETLIST=$(CURDIR)/$(SYNTH_NETLIST) -o $(FLOW_RESULTS)/$(result_final)
 
 # CI

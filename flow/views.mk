@@ -3,12 +3,15 @@
 # from a session with only its own corner loaded, because with both corners
 # loaded every model gets the slow clock-to-output delays.
 VIEWS ?= $(PROJECT_DIR)/build/views
+VIEW_CHECKS ?= $(PROJECT_DIR)/build/checks/views
+SCAN_CHECKS ?= $(PROJECT_DIR)/build/checks/scan
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VIEW_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VIEW_MODEL_CORNERS := ss ff
 VIEW_SPEF_CORNERS := ss tt ff
 VIEW_FILES := $(addprefix $(VIEWS)/rast,.gds .lef .v .stil _func.sdc _shift.sdc \
   $(foreach corner,$(VIEW_MODEL_CORNERS),_$(corner).lib) $(foreach corner,$(VIEW_SPEF_CORNERS),_$(corner).spef))
+VIEW_REPORTS := $(foreach corner,$(VIEW_MODEL_CORNERS),$(VIEW_CHECKS)/flat_$(corner).txt $(VIEW_CHECKS)/model_$(corner).txt)
 VIEW_SESSION = cd $(FLOW_WORK) && FINAL_ODB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR)
 VIEW_TIMING_SDC := $(PROJECT_DIR)/constraints/rast_func.sdc
 VIEW_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -27,9 +30,11 @@ view_libs = $(foreach vt,LVT SLVT,$(wildcard $(foreach group,AO INVBUF OA SIMPLE
 corner_tag = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
 
 # CHECK
-views: $(VIEW_FILES)
-	@cd $(FLOW_WORK) && TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEF=$(VIEWS)/rast.lef \
-	  VIEW_LIBS='$(VIEWS)/rast_ss.lib $(VIEWS)/rast_ff.lib' \
+views: $(VIEW_FILES) $(VIEW_REPORTS)
+	@cd $(FLOW_WORK) && TECH_LEF=$(VIEW_TECH_LEF) VIEWS=$(VIEWS) \
+	  VIEW_CORNERS='$(VIEW_MODEL_CORNERS)' VIEW_CHECKS=$(VIEW_CHECKS) FINAL_DEF=$(RESULTS)/6_final.def \
+	  FINAL_GDS=$(RESULTS)/6_final.gds FINAL_NETLIST=$(RESULTS)/6_final.v \
+	  SCAN_CHECKS=$(SCAN_CHECKS) STITCH_LOG=$(LOGS)/3_3_place_gp.log \
 	  $(VIEWER_EXE) -no_init -exit $(PROJECT_DIR)/flow/views_check.tcl > $(LOGS)/views_check.log 2>&1; \
 	  status=$$?; grep '^views:' $(LOGS)/views_check.log || tail -20 $(LOGS)/views_check.log; exit $$status
 
@@ -78,3 +83,23 @@ $(VIEWS)/rast_%.sdc: $(RESULTS)/6_final.odb $(VIEWS)/rast_ss.spef $(PROJECT_DIR)
 	@$(VIEW_SESSION) VIEW_LIBS='$(call view_libs,SS)' VIEW_SPEF=$(VIEWS)/rast_ss.spef \
 	  VIEW_SDC=$(PROJECT_DIR)/constraints/rast_$*.sdc VIEW_MODE_SDC=$@ \
 	  $(call view_session,views_sdc.tcl,views_$*_sdc)
+
+# PORT TIMING
+# The block's own timing at each port, on the routed database, and the same
+# figures read from the timing model alone, for the check to compare.
+$(VIEW_CHECKS)/flat_%.txt: $(RESULTS)/6_final.odb $(VIEWS)/rast_%.spef $(VIEW_TIMING_SDC) \
+    $(PROJECT_DIR)/flow/views_flat.tcl $(PROJECT_DIR)/flow/views_ports.tcl
+	mkdir -p $(VIEW_CHECKS)
+	@echo "views: flat port timing at $*"
+	@$(VIEW_SESSION) RAST_VIEWS=1 VIEW_LIBS='$(call view_libs,$(call corner_tag,$*))' \
+	  VIEW_SDC=$(VIEW_TIMING_SDC) VIEW_SPEF=$(VIEWS)/rast_$*.spef VIEW_PORTS=$@ \
+	  $(call view_session,views_flat.tcl,views_$*_flat)
+
+$(VIEW_CHECKS)/model_%.txt: $(VIEWS)/rast_%.lib $(VIEWS)/rast.lef $(VIEW_TIMING_SDC) \
+    $(PROJECT_DIR)/flow/views_model.tcl $(PROJECT_DIR)/flow/views_ports.tcl
+	mkdir -p $(VIEW_CHECKS)
+	@echo "views: model port timing at $*"
+	@$(VIEW_SESSION) RAST_VIEWS=1 VIEW_LIBS='$(VIEW_LIB_DIR)/fakeregfile_128x64.lib $(VIEW_LIB_DIR)/fakeram7_64x256.lib' \
+	  VIEW_LIB=$< VIEW_LEF=$(VIEWS)/rast.lef TECH_LEF=$(VIEW_TECH_LEF) \
+	  VIEW_SDC=$(VIEW_TIMING_SDC) VIEW_WRAPPER=$(VIEW_CHECKS)/model_$*.v VIEW_PORTS=$@ \
+	  $(call view_session,views_model.tcl,views_$*_model)

@@ -1,53 +1,173 @@
-# EDGES
-# Each pin must reach the block edge that the floorplan gives its interface.
-proc expected_edge {name} {
-  foreach {pattern edge} {prim_* west tile_* east apb_* south clk south rst_n south scan_* south} {
+set views $::env(VIEWS)
+set faults {}
+proc fault {text} {
+  global faults
+  lappend faults $text
+}
+
+proc read_text {name} {
+  if {![file exists $name]} {
+    fault "missing $name"
+    return ""
+  }
+  set in [open $name]
+  set text [read $in]
+  close $in
+  return $text
+}
+
+# Each figure of the timing models must lie within this many ps of the
+# block's own timing. The derivation is in the integration notes.
+set tolerance 3.0
+
+# EDGES AND LAYERS
+# Each pin must reach the block edge that the floorplan gives its interface,
+# on that edge's pin layer.
+proc expected_side {name} {
+  foreach {pattern side} {prim_* {west M6} tile_* {east M4} apb_* {south M5} clk {south M5} rst_n {south M5} scan_* {south M5}} {
     if {[string match $pattern $name]} {
-      return $edge
+      return $side
     }
   }
-  return none
+  return {none none}
 }
 
 read_lef $::env(TECH_LEF)
-read_lef $::env(VIEW_LEF)
+read_lef $views/rast.lef
 set master [[ord::get_db] findMaster rast]
 if {$master eq "NULL"} {
-  puts "views: FAIL  no cell rast in $::env(VIEW_LEF)"
+  puts "views: FAIL  no cell rast in $views/rast.lef"
   exit 1
 }
+set lef_dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set width [$master getWidth]
 set height [$master getHeight]
-set faults {}
 set signal_pins {}
+set supply_layers {}
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
-  if {[$mterm getSigType] ne "SIGNAL"} {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict set supply_layers $name [[$box getTechLayer] getName] 1
+      }
+    }
     continue
   }
   lappend signal_pins $name
   set edges {}
+  set layers {}
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
+      lappend layers [[$box getTechLayer] getName]
       if {[$box xMin] <= 0} { lappend edges west }
       if {[$box xMax] >= $width} { lappend edges east }
       if {[$box yMin] <= 0} { lappend edges south }
       if {[$box yMax] >= $height} { lappend edges north }
     }
   }
-  set edges [lsort -unique $edges]
-  if {$edges ne [list [expected_edge $name]]} {
-    lappend faults "$name on '$edges', expected [expected_edge $name]"
+  set found [list [lsort -unique $edges] [lsort -unique $layers]]
+  if {$found ne [expected_side $name]} {
+    fault "$name on '[lindex $found 0]' in '[lindex $found 1]', expected [expected_side $name]"
   }
 }
 puts "views: [llength $signal_pins] signal pins in the abstract"
+foreach supply {VDD VSS} {
+  if {![dict exists $supply_layers $supply] || [dict keys [dict get $supply_layers $supply]] ne "M9"} {
+    fault "supply pin $supply not on M9 alone"
+  }
+}
 
-# LIBERTY
-# Each timing model must load and hold the same signal pins as the abstract.
+# OBSTRUCTIONS
+# Every routing layer must be blocked over the whole block.
+set blocked {}
+foreach box [$master getObstructions] {
+  if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  if {$layer ni $blocked} {
+    fault "layer $layer not blocked over the block"
+  }
+}
+
+# SIZE
+set def_text [read_text $::env(FINAL_DEF)]
+if {[regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> def_dbu] &&
+    [regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $def_text -> x0 y0 x1 y1]} {
+  set die_width [expr {double($x1 - $x0) / $def_dbu}]
+  set die_height [expr {double($y1 - $y0) / $def_dbu}]
+  set lef_width [expr {double($width) / $lef_dbu}]
+  set lef_height [expr {double($height) / $lef_dbu}]
+  puts [format "views: abstract %.3f x %.3f um, die %.3f x %.3f um" $lef_width $lef_height $die_width $die_height]
+  if {abs($lef_width - $die_width) > 0.0005 || abs($lef_height - $die_height) > 0.0005} {
+    fault "abstract size differs from the die"
+  }
+} else {
+  fault "no die area in $::env(FINAL_DEF)"
+}
+unset def_text
+
+# COPIES
+# The GDS and the netlist are the flow's own files, and the netlist must be the
+# one that the equivalence proof reads.
+proc same_content {name other} {
+  if {![file exists $name] || ![file exists $other] || [file size $name] != [file size $other]} {
+    return 0
+  }
+  set first [open $name rb]
+  set second [open $other rb]
+  set same 1
+  while {$same && ![eof $first]} {
+    set same [expr {[read $first 1048576] eq [read $second 1048576]}]
+  }
+  close $first
+  close $second
+  return $same
+}
+foreach {view original} [list rast.gds $::env(FINAL_GDS) rast.v $::env(FINAL_NETLIST)] {
+  if {![same_content $views/$view $original]} {
+    fault "$view differs from $original"
+  }
+}
+
+# NETLIST PORTS
+set netlist_text [read_text $views/rast.v]
+set header [string range $netlist_text 0 [string first "\n wire " $netlist_text]]
+unset netlist_text
+set netlist_pins {}
+foreach {- direction msb lsb name} [regexp -all -inline -line {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);} $header] {
+  if {$msb eq ""} {
+    lappend netlist_pins $name
+  } else {
+    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+      lappend netlist_pins "$name\[$bit\]"
+    }
+  }
+}
+puts "views: [llength $netlist_pins] signal pins in the netlist"
+
+# Lists two pin sets' differences as one fault.
+proc compare_pins {what pins reference} {
+  set missing [lmap pin $reference {expr {$pin in $pins ? [continue] : $pin}}]
+  set extra [lmap pin $pins {expr {$pin in $reference ? [continue] : $pin}}]
+  if {[llength $missing] || [llength $extra]} {
+    fault "$what: [llength $missing] pins missing ([join [lrange $missing 0 4]]), [llength $extra] extra ([join [lrange $extra 0 4]])"
+  }
+}
+compare_pins "netlist" $netlist_pins $signal_pins
+
+# LIBERTY PINS
 # Buses are listed whole and by bit, and only the bits are compared.
-foreach file $::env(VIEW_LIBS) {
+foreach corner $::env(VIEW_CORNERS) {
+  set file $views/rast_$corner.lib
+  if {![file exists $file]} {
+    fault "missing $file"
+    continue
+  }
   read_liberty $file
-  set library [file rootname [file tail $file]]
+  set library rast_$corner
   set names [lmap pin [get_lib_pins -quiet $library/rast/*] {get_name $pin}]
   set buses [lsort -unique [lmap name $names {regexp -inline {^[^\[]+(?=\[)} $name}]]
   set model_pins {}
@@ -56,13 +176,191 @@ foreach file $::env(VIEW_LIBS) {
       lappend model_pins $name
     }
   }
-  set missing [lmap pin $signal_pins {expr {$pin in $model_pins ? [continue] : $pin}}]
-  set extra [lmap pin $model_pins {expr {$pin in $signal_pins ? [continue] : $pin}}]
-  if {[llength $missing] || [llength $extra]} {
-    lappend faults "$file: [llength $missing] pins missing ([lrange $missing 0 4]), [llength $extra] extra ([lrange $extra 0 4])"
-  }
+  compare_pins $file $model_pins $signal_pins
   puts "views: [llength $model_pins] signal pins in $library"
 }
+
+# TYPICAL-ONLY MARKS
+# Each model must state that the macros are typical only, and the count in
+# its comment must match the marked timing groups.
+foreach corner $::env(VIEW_CORNERS) {
+  set text [read_text $views/rast_$corner.lib]
+  set groups [regexp -all {\n\s+timing_type : \w+;} $text]
+  set marks [regexp -all {\n\s+typical_only_macro : true;} $text]
+  if {![regexp {define \(typical_only_macro, timing, boolean\);} $text] ||
+      ![regexp {comment : "[^"]*typical timing only[^"]*: (\d+) of (\d+) groups\.";} $text -> stated total]} {
+    fault "rast_$corner.lib does not state its typical-only macro arcs"
+  } elseif {$stated != $marks || $total != $groups} {
+    fault "rast_$corner.lib states $stated of $total typical-only groups, holds $marks of $groups"
+  } else {
+    puts "views: rast_$corner.lib marks $marks of $groups timing groups as typical only"
+  }
+}
+
+# INTERPOLATION
+# The clock-to-output tables are sampled at fixed loads. Between two samples
+# linear interpolation errs by at most h^2/8 times the curvature of delay over
+# load, and that bound must stay inside the tolerance for the tolerance to
+# hold.
+foreach corner $::env(VIEW_CORNERS) {
+  set text [read_text $views/rast_$corner.lib]
+  set loads {}
+  foreach {- name body} [regexp -all -inline {lu_table_template\((\w+)\) \{([^\}]*)\}} $text] {
+    if {[regexp {variable_2 : total_output_net_capacitance;} $body] && [regexp {index_2\("([^"]*)"\)} $body -> index]} {
+      dict set loads $name [split $index ,]
+    }
+  }
+  set bound 0.0
+  set load 0.0
+  set template ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
+      set load [expr {[string match tile_* $pin] ? 10.0 : 4.0}]
+    } elseif {[regexp {^\s+cell_(?:rise|fall)\((\w+)\)} $line -> template]} {
+    } elseif {$template ne "" && [regexp {^\s*values\("([^"]*)"} $line -> values]} {
+      if {[dict exists $loads $template]} {
+        set points [dict get $loads $template]
+        set row [split $values ,]
+        set last [expr {[llength $points] - 2}]
+        set i 0
+        while {$i < $last && [lindex $points $i+1] <= $load} {
+          incr i
+        }
+        set j [expr {min(max($i, 1), $last)}]
+        lassign [lrange $points $j-1 $j+1] x0 x1 x2
+        lassign [lrange $row $j-1 $j+1] y0 y1 y2
+        set curvature [expr {2.0 * (($y2 - $y1) / ($x2 - $x1) - ($y1 - $y0) / ($x1 - $x0)) / ($x2 - $x0)}]
+        set step [expr {[lindex $points $i+1] - [lindex $points $i]}]
+        set bound [expr {max($bound, $step * $step / 8.0 * abs($curvature))}]
+      }
+      set template ""
+    }
+  }
+  puts [format "views: %s interpolation bound %.2f ps against a tolerance of %.1f ps" $corner $bound $tolerance]
+  if {$bound >= $tolerance} {
+    fault "$corner: the load tables allow an interpolation error of [format %.2f $bound] ps"
+  }
+}
+
+# PORT TIMING
+# Each port's figures from the model must lie within the tolerance of the
+# block's own, and a port must have figures in both or in neither.
+proc read_figures {name} {
+  set figures {}
+  foreach line [split [read_text $name] "\n"] {
+    if {[llength $line] == 4} {
+      lassign $line group port kind value
+      dict set figures "$port $kind" [list $group $value]
+    } elseif {$line ne ""} {
+      fault "$name: cannot read '$line'"
+    }
+  }
+  return $figures
+}
+
+foreach corner $::env(VIEW_CORNERS) {
+  set flat [read_figures $::env(VIEW_CHECKS)/flat_$corner.txt]
+  set model [read_figures $::env(VIEW_CHECKS)/model_$corner.txt]
+  if {[lsort [dict keys $flat]] ne [lsort [dict keys $model]]} {
+    fault "$corner: the model and the block time different ports"
+    continue
+  }
+  set worst {}
+  dict for {key entry} $flat {
+    lassign $entry group flat_value
+    set model_value [lindex [dict get $model $key] 1]
+    set label "$group [lindex $key 1]"
+    if {![dict exists $worst $label]} {
+      dict set worst $label {0 0.0 -}
+    }
+    if {$flat_value eq "none" || $model_value eq "none"} {
+      if {$flat_value ne $model_value} {
+        fault "$corner $key: $flat_value in the block, $model_value in the model"
+      }
+      continue
+    }
+    set difference [expr {$model_value - $flat_value}]
+    lassign [dict get $worst $label] count largest port
+    incr count
+    if {abs($difference) >= abs($largest)} {
+      set largest $difference
+      set port [lindex $key 0]
+    }
+    dict set worst $label [list $count $largest $port]
+    if {abs($difference) > $tolerance} {
+      fault "$corner $key: model $model_value, block $flat_value"
+    }
+  }
+  dict for {label entry} $worst {
+    lassign $entry count largest port
+    puts [format "views: %s %-15s %3d ports, worst %+.3f ps at %s" $corner $label $count $largest $port]
+    if {$count == 0} {
+      fault "$corner $label: no port timed"
+    }
+  }
+}
+
+# SCAN
+# The description must hold the chains that the shift simulation traced and
+# passed, in the same order, and the domains and lengths of the stitch.
+set simulated {}
+foreach line [split [read_text $::env(SCAN_CHECKS)/chains.txt] "\n"] {
+  if {[regexp {^chain (\d+) (\d+) ([01]) (.*)$} $line -> index length parity flops]} {
+    dict set simulated $index [list $length $parity [split $flops " "]]
+  }
+}
+set shift_log [read_text $::env(SCAN_CHECKS)/scan_shift.log]
+if {![regexp {\nSHIFT PASS} $shift_log]} {
+  fault "the scan shift simulation did not pass"
+}
+set stitched {}
+foreach {- index domain length} [regexp -all -inline -line {^chain +(\d+) +(\S+) +(\d+) flops$} [read_text $::env(STITCH_LOG)]] {
+  dict set stitched $index [list $domain $length]
+}
+set described {}
+set chains {}
+foreach line [split [read_text $views/rast.stil] "\n"] {
+  if {[regexp {^\s*ScanChain "chain_(\d+)"} $line -> index]} {
+    dict set chains $index {cells {} ScanLength "" ScanIn "" ScanOut "" ScanMasterClock "" ScanInversion ""}
+  } elseif {[regexp {^\s*(ScanLength|ScanIn|ScanOut|ScanMasterClock|ScanInversion) "?([^";]+)"?;} $line -> field value]} {
+    dict set chains $index $field $value
+  } elseif {[regexp {^\s*!?\s*"([^"]+)"$} $line -> name]} {
+    dict with chains $index {
+      lappend cells $name
+    }
+  }
+}
+dict for {index chain} $chains {
+  dict with chain {}
+  dict set described $index 1
+  if {$ScanIn ne "scan_in\[$index\]" || $ScanOut ne "scan_out\[$index\]"} {
+    fault "chain $index: ports $ScanIn and $ScanOut"
+  }
+  if {![dict exists $simulated $index] || ![dict exists $stitched $index]} {
+    fault "chain $index: not in the shift simulation or the stitch"
+    continue
+  }
+  lassign [dict get $simulated $index] length parity flops
+  lassign [dict get $stitched $index] domain stitch_length
+  if {$ScanLength != [llength $cells] || $ScanLength != $length || $ScanLength != $stitch_length} {
+    fault "chain $index: length $ScanLength with [llength $cells] cells, $length simulated, $stitch_length stitched"
+  } elseif {$cells ne $flops} {
+    fault "chain $index: cells differ from the simulated chain"
+  }
+  if {$ScanInversion ne $parity} {
+    fault "chain $index: inversion $ScanInversion, $parity simulated"
+  }
+  if {$ScanMasterClock ne $domain} {
+    fault "chain $index: clock $ScanMasterClock, stitched in $domain"
+  }
+  if {![regexp -line "^chain $index: $length flops, 0 mismatches$" $shift_log]} {
+    fault "chain $index: no clean shift of $length flops in the simulation"
+  }
+}
+if {[dict size $described] != [dict size $stitched] || [dict size $described] == 0} {
+  fault "[dict size $described] chains described, [dict size $stitched] stitched"
+}
+puts "views: [dict size $described] scan chains described"
 
 foreach fault $faults {
   puts "views: $fault"

@@ -84,7 +84,7 @@ equivalence tools named in `tools/README.rst`.
 
     make synth           # synthesis
     make gds             # floorplan to GDS, each stage restarting from the last saved one
-    make views           # hand-off views in build/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
+    make views           # hand-off views in build/views (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains), then their check
     make report-paths    # worst slack by path class and the cell inventory of the final layout, in build/paths
     make signoff         # everything from a clean checkout, then the whole sign-off and the own checks
     make ci              # the test command that CI runs

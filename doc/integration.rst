@@ -60,7 +60,14 @@ No timed path from or to a port of ``rast`` passes through a macro, so in the
 views of the r06 layout no group is marked (0 of 1,088 at SS and at FF).
 
 The kit has one set of extraction rules, so the three SPEF files hold the
-same parasitics. The mode constraints count each port delay from the clock
+same parasitics. They come from the router's own extraction, which is not
+the one that sign-off runs. We timed the r06 layout once at SS with each
+file in the same session: the worst setup slack inside the block was
++15.0 ps on the views' SPEF and +21.0 ps on sign-off's, and the port figures
+of the view check moved by up to 11 ps (APB input setup), 6 ps on the
+outputs and 4.6 ps on the ``prim_*`` hold requirement, which is smaller on
+the views' SPEF. A chip hold check at the ``prim_*`` inputs should therefore
+keep that much margin, or be run flat on sign-off's parasitics. The mode constraints count each port delay from the clock
 arrival at one register near the mean (``-reference_pin``). They therefore
 apply to the netlist with its SPEF, for flat timing at the chip, and not to
 the timing models.

@@ -16,8 +16,9 @@ proc read_text {name} {
   return $text
 }
 
-# Each figure of the timing models must lie within this many ps of the
-# block's own timing. The derivation is in the integration notes.
+# A model's figure may differ from the block's own by this many ps. It covers
+# the linear interpolation between the load points of the clock-to-output
+# tables, whose bound is checked below.
 set tolerance 3.0
 
 # EDGES AND LAYERS

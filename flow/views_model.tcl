@@ -1,3 +1,5 @@
+# The model is read first, so that its units (ps, fF) become the session's.
+# The macros' views are in ns and pF.
 read_liberty $::env(VIEW_LIB)
 foreach file $::env(VIEW_LIBS) {
   read_liberty $file

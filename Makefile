@@ -219,9 +219,18 @@ signoff: gds
 # The finished layout is taken as it stands, so that only the views are built.
 # The views' check compares the scan description with the shift simulation,
 # so that runs first.
+# The views take sign-off's extraction. A whole sign-off of the same layout
+# leaves it in its report folder, and otherwise the extraction alone is run
+# into a folder of its own.
+VIEW_PARASITICS = $(if $(shell test $(SIGNOFF_PARASITICS)/SS.spef -nt $(FINAL_ODB) && echo yes),$(SIGNOFF_PARASITICS),$(BUILD)/signoff-parasitics/parasitics)
+
+$(addprefix $(BUILD)/signoff-parasitics/parasitics/,SS.spef TT.spef FF.spef) &: $(FLOW_STAMPS)/gds.done
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/signoff-parasitics
+
 .PHONY: views
-views: gds check-scan
-	$(FLOW) views NETLIST=$(CURDIR)/$(SYNTH_NETLIST) -o $(FLOW_RESULTS)/$(result_final)
+views: gds check-scan $(addprefix $(VIEW_PARASITICS)/,SS.spef TT.spef FF.spef)
+	$(FLOW) views NETLIST=$(CURDIR)/$(SYNTH_NETLIST) VIEW_PARASITICS=$(CURDIR)/$(VIEW_PARASITICS) \
+	  -o $(FLOW_RESULTS)/$(result_final)
 
 # CI
 ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan

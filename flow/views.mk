@@ -61,12 +61,21 @@ $(VIEWS)/rast.stil: $(VIEWS)/rast.v $(PROJECT_DIR)/scripts/scan_description.py $
 	python3 $(PROJECT_DIR)/scripts/scan_description.py --netlist $< --lef $(KIT_LEFS) --out $@
 
 # PARASITICS
-# The kit has one set of extraction rules, so every corner gets the same
-# parasitics. Each is still written, because sign-off extracts all three.
-$(VIEWS)/rast_%.spef: $(RESULTS)/6_final.odb $(PROJECT_DIR)/flow/views_spef.tcl
+# The views carry sign-off's own extraction, so that the models time the block
+# as sign-off does. The kit has one set of extraction rules, so the three
+# files hold the same parasitics, and each is written because sign-off
+# extracts all three. A file older than the layout is refused.
+VIEW_PARASITICS ?= $(PROJECT_DIR)/build/signoff/rast/parasitics
+
+define view_spef
+$(VIEWS)/rast_$(1).spef: $(VIEW_PARASITICS)/$(2).spef $(RESULTS)/6_final.odb
+	@test $$< -nt $(RESULTS)/6_final.odb || { echo "views: FAIL  $$< is older than the layout"; exit 1; }
 	mkdir -p $(VIEWS)
-	@echo "views: parasitics at $*"
-	@$(VIEW_SESSION) VIEW_SPEF=$@ $(call view_session,views_spef.tcl,views_$*_spef)
+	cp $$< $$@
+endef
+$(eval $(call view_spef,ss,SS))
+$(eval $(call view_spef,tt,TT))
+$(eval $(call view_spef,ff,FF))
 
 # TIMING MODELS
 $(VIEWS)/rast_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/rast_%.spef $(VIEW_TIMING_SDC) $(PROJECT_DIR)/flow/views_timing.tcl

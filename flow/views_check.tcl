@@ -18,8 +18,10 @@ proc read_text {name} {
 
 # A model's figure may differ from the block's own by this many ps. It covers
 # the linear interpolation between the load points of the clock-to-output
-# tables, whose bound is checked below.
-set tolerance 3.0
+# tables, whose bound is checked below. On sign-off's parasitics that bound
+# reached 3.83 ps at SS, and 5 ps keeps clear of it while staying under the
+# 8 ps of hold uncertainty that the block's own constraints carry.
+set tolerance 5.0
 
 # EDGES AND LAYERS
 # Each pin must reach the block edge that the floorplan gives its interface,

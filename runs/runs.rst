@@ -85,6 +85,24 @@ Runs
      - 0 router markers
      - not run
      - 26,463
+   * - r09
+     - e194efa, clean checkout
+     - GDS, whole sign-off: SIGNOFF PASS, recorded
+     - +39.1
+     - 0
+     - +7.5
+     - 0 router markers
+     - 0 beyond stock
+     - 26,463
+   * - r10
+     - layout of r09
+     - DRC alone on seeds 1 and 2
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond stock in 130 of 294 windows
+     - 26,463
 
 RTL freeze
 ----------

@@ -34,7 +34,7 @@ views: $(VIEW_FILES) $(VIEW_REPORTS)
 	@cd $(FLOW_WORK) && TECH_LEF=$(VIEW_TECH_LEF) VIEWS=$(VIEWS) \
 	  VIEW_CORNERS='$(VIEW_MODEL_CORNERS)' VIEW_CHECKS=$(VIEW_CHECKS) FINAL_DEF=$(RESULTS)/6_final.def \
 	  FINAL_GDS=$(RESULTS)/6_final.gds FINAL_NETLIST=$(RESULTS)/6_final.v \
-	  SCAN_CHECKS=$(SCAN_CHECKS) STITCH_LOG=$(LOGS)/3_3_place_gp.log \
+	  SCAN_CHECKS=$(SCAN_CHECKS) STITCH_LOG=$(LOGS)/4_1_cts.log \
 	  $(VIEWER_EXE) -no_init -exit $(PROJECT_DIR)/flow/views_check.tcl > $(LOGS)/views_check.log 2>&1; \
 	  status=$$?; grep '^views:' $(LOGS)/views_check.log || tail -20 $(LOGS)/views_check.log; exit $$status
 

@@ -305,7 +305,8 @@ foreach corner $::env(VIEW_CORNERS) {
 
 # SCAN
 # The description must hold the chains that the shift simulation traced and
-# passed, in the same order, and the domains and lengths of the stitch.
+# passed, in the same order, and the domains and lengths that the walk after
+# the clock tree gave them.
 set simulated {}
 foreach line [split [read_text $::env(SCAN_CHECKS)/chains.txt] "\n"] {
   if {[regexp {^chain (\d+) (\d+) ([01]) (.*)$} $line -> index length parity flops]} {

@@ -67,12 +67,12 @@ Runs
      - 0 router markers
      - 0 beyond stock
      - 26,463
-   * - r07 (draft)
-     - layout of r06, 4d8895c
-     - timing by path class, no new layout
-     - +21.0 (router's timer)
+   * - r07
+     - layout of r09, e194efa
+     - timing by path class and cell inventory, no new layout
+     - +32.3 (router's timer)
      - 0
-     - +6.4
+     - +7.5
      - 
      - 
      - 26,463

@@ -634,10 +634,14 @@ a macro tree of their own. The insertion cap also bounds how early a clock
 gate sees its enable, because the gate sits near the root of its subtree and
 its enable comes from a stall copy beside it.
 
-Full scan uses 16 chains, separate for each clock domain and of near-equal
-length. No chain ends on a synchronizer's first stage. Clock gates pass the
-clock while ``scan_en`` is high. The flops are swapped for scan flops after
-the floorplan and stitched by location after the first global placement.
+Full scan uses 16 chains, separate for each clock domain, whose lengths
+differ by at most one flop within a domain. No chain ends on a
+synchronizer's first stage. Clock gates pass the clock while ``scan_en`` is
+high. The flops are swapped for scan flops after the floorplan and stitched
+by location after the first global placement, each scan port behind a port
+buffer of its own. Once the clock tree is built, each domain is walked again
+leaf by leaf, so that almost every link joins two flops on one leaf net and
+needs no hold buffer for the skew between leaves.
 
 Floorplan
 ---------

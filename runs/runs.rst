@@ -103,6 +103,15 @@ Runs
      - 
      - 0 beyond stock in 174 of 294 windows
      - 26,463
+   * - r11
+     - 90afaf1, clean checkout, release 1.0
+     - GDS, whole sign-off: SIGNOFF PASS, release bars passed, views built and checked
+     - +39.1
+     - 0
+     - +7.5
+     - 0 router markers
+     - 0 beyond stock
+     - 26,463
 
 RTL freeze
 ----------

@@ -3,7 +3,7 @@ r11: release 1.0
 
 A fresh clone of the release commit 90afaf1 was built in an empty build
 folder by three steps in a row, on the machine's 15 cores. CI and two DRC
-runs of r10 ran beside the first 20 minutes of ``make signoff``.
+runs of r10 ran beside the first 11 minutes of ``make signoff``.
 
 =============================================  ========  ===========
 Step                                           Exit      Time

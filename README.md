@@ -12,54 +12,87 @@ with `SAMPLES_PER_CYCLE` = 8.
 
 ![layout](doc/layout.png)
 
-**Status: signed off.** A clean checkout of commit 4d8895c was rebuilt to GDS
-by `make signoff` and judged `SIGNOFF PASS` by the installed `signoff`
-command, with every own check passed (run r06); r05 did the same at 848720e.
-`signoff run --release` passed on both builds. Nothing is open: `signoff/pending`,
-the project's one list of open items, is empty (sign-off refuses a second
-list in `tb/pending`). Commits after 4d8895c change only the documents and
-`runs/`.
+**Release 1.0.** A clean checkout of commit 90afaf1 was rebuilt to GDS by
+`make signoff`, judged `SIGNOFF PASS` by the installed `signoff` command with
+every own check and both equivalence proofs passed, then passed
+`signoff run --release`, and `make views` built the hand-off views and passed
+their check (run r11). Commits after 90afaf1 change only the documents and
+`runs/`. The same two commands, `make signoff` and then `make views`, rebuild
+the release from a clean checkout. Nothing stands in `signoff/pending`, the
+project's one list of open items (sign-off refuses a second list in
+`tb/pending`).
 
 ## Targets and results
 
-Figures from the whole sign-off runs r05 (clean checkout of 848720e) and r06
-(clean checkout of 4d8895c), both on the RTL of f5b1584, whose layouts and
-layout figures are equal; r06 adds the testbench of f4c61cc. Each run is
-recorded in `runs/`.
+Figures from the release run r11 (clean checkout of 90afaf1), whose layout
+is byte for byte that of r09 (clean checkout of e194efa), on the RTL of
+f5b1584. Each run is recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more | +23.1 ps (estimate on SRAM paths) | r05 |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | +6.4 ps (estimate on SRAM paths) | r05 |
-| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 275 ps (SS), 162 ps (FF) | r05, own check |
-| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 66 ps (SS), 42 ps (FF) | r05, own check |
-| Clock latency / skew as sign-off reads them (registers) | | 256 / 27 ps (SS) | r05 |
-| Port budgets | 450 / 500 ps, APB 4 ns | met (port skew 9 ps) | r05 |
-| Starting utilization | 54% | 54.0% at the floorplan, 57.6% placed | r05 |
-| Outline ratio | 1.5 +/- 0.1 | 203.5 x 137.2 um, 1.484 | r05, own check |
-| SLVT share | 32% of cells or less | 4.5% | r05, own check |
-| Static IR drop | 2.5% per rail | 0.18% (estimate) | r05 |
-| Power, workload activity at TT | | 30.2 mW, 23.8 mW in the macros (estimate) | r05 |
-| Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload`, r06 |
-| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload`, r06 |
-| Setup rate | 3 cycles per triangle | 3.000 | bench `workload`, r06 |
-| DRC, LVS | clean | 0 markers beyond the stock set, LVS clean | r05 |
-| Scan shift, 16 chains | no break, planned lengths | 16 chains, 11,423 flops, 0 mismatches | r05, own check |
-| Coverage, lines and branches | 90% | 100% / 100% | r06 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 | r06 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more | +39.1 ps (estimate on SRAM paths) | r11, 90afaf1 |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | +7.5 ps (estimate on SRAM paths) | r11, 90afaf1 |
+| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 274 ps (SS), 160 ps (FF) | r11, 90afaf1, own check |
+| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 63 ps (SS), 40 ps (FF) | r11, 90afaf1, own check |
+| Clock latency / skew as sign-off reads them (registers) | | 253 / 29 ps (SS) | r11, 90afaf1 |
+| Port budgets | 450 / 500 ps, APB 4 ns | met (port skew 14 ps) | r11, 90afaf1 |
+| Starting utilization | 54% | 54.0% at the floorplan, 56.9% placed | r11, 90afaf1 |
+| Outline | fixed at RTL freeze, 27,900 to 27,930 um2 | 203.526 x 137.160 um, 27,915.6 um2, ratio 1.484 | r11, 90afaf1 |
+| SLVT share | 32% of cells or less | 8.1% | r11, 90afaf1, own check |
+| Static IR drop | 2.5% per rail | 0.34%, 2.35 mV (estimate) | r11, 90afaf1 |
+| Power, workload activity at TT | | 30.2 mW, 23.8 mW in the macros (estimate) | r11, 90afaf1 |
+| Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload`, r11, 90afaf1 |
+| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload`, r11, 90afaf1 |
+| Setup rate | 3 cycles per triangle | 3.000 | bench `workload`, r11, 90afaf1 |
+| DRC, LVS | clean | 0 markers beyond the stock set in 174 of 294 windows, LVS clean | r11, 90afaf1; r10 |
+| Scan shift, 16 chains | no break, lengths within one flop per clock | 16 chains, 11,423 flops, 0 mismatches | r11, 90afaf1, own check |
+| Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | r11, 90afaf1, own check |
+| Hand-off netlist | proved equal to the RTL | RTL to synthesized, synthesized to final, both proved | r11, 90afaf1 |
+| Coverage, lines and branches | 90% | 100% / 100% | r11, 90afaf1 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 by the testbench, 29 of 30 with the gate checks | r11, 90afaf1 |
+| Hand-off views | built and checked | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, STIL; model within 0.85 ps of the block | r11, 90afaf1 |
 
-Three mutants survive; the specification's verification section says why no
-test at the ports reaches them. The DRC deck runs on 59 of the die's 294
-windows, and 84,046 markers in 14 rules that stock blocks break too are not
-judged (r05). Figures marked as estimates rest on the SRAM macros'
-typical-only timing views (taken with a 10% derate) or on their power as
-Liberty and the specification state it; the static drop is fed over all 19
-M9 pin shapes of each rail, as no bump map is given.
+## Closed and open
 
-**RTL freeze** holds from commit f5b1584: the first whole sign-off (r03) has
-judged every check on that RTL. An RTL change now needs a reason from a
-report, a review or a failing test, written in its commit and in `runs/`.
-No RTL file has changed since.
+Closed in this release: the outline as a locked limit; the scan chains
+walked by clock leaf after the tree, which took the hold buffers from 6,577
+to 3,556 and those on scan links from 4,416 to 296 (r08); timing by path
+class and the cell inventory of the signed-off layout (r07); the proof of
+the final netlist against the synthesized one; the four-state check of the
+final netlist; tests for two of the three surviving mutants; DRC on four more
+draws of windows (r10); the hand-off views with their check.
+
+Open, each written down in its record:
+
+- One mutant survives (the reset of the back-end stall register), which is
+  equivalent at every port, register and gated clock; the specification's
+  verification section gives the tests tried. Two more are caught only by
+  the second bench, which does not count at a release.
+- DRC has judged 174 of the die's 294 windows (r09, r10). The other 120 were
+  not judged, and the 82,000 to 86,000 markers of each draw in rules that
+  stock blocks also break are not judged.
+- LVS traces metal and vias to the cell pins only, as the kit has no LVS
+  deck.
+- Timing through the SRAM macros rests on typical-only views with a 10%
+  derate, and power and IR drop on the macros' stated power. The static drop
+  is fed over every M9 pin shape, as no bump map is given. These figures are
+  estimates.
+- Sign-off's own RTL check leaves 939 of 35,985 compare points to random
+  cycles; the project's proofs cover the netlist in full.
+- The netlist four-state check runs without delays and watches only the
+  four control outputs.
+- The timing models carry no arcs on `scan_en` and drop the `-to` and
+  `-through` exceptions; the integration notes say how to time the block
+  instead.
+- About 2,300 hold buffers pad functional paths that would meet hold without
+  them (r07); they were kept.
+
+**RTL freeze** holds from commit f5b1584. An RTL change needs a reason from a
+report, a review or a failing test, written in its commit and in `runs/`. No
+RTL file has changed since.
+
+The picture is `doc/layout.png`, drawn from the final DEF by
+`make -f flow/flow.mk picture` (`flow/picture.tcl`).
 
 ## Layout of the repository
 
@@ -89,7 +122,7 @@ equivalence tools named in `tools/README.rst`.
     make signoff         # everything from a clean checkout, then the whole sign-off and the own checks
     make ci              # the test command that CI runs
 
-`make ci` runs `signoff run signoff/rast.toml --only lock,design,bench`,
+`make ci` runs `signoff run signoff/rast.toml --only lock,design,bench,coverage,mutants`,
 synthesis and the layout through global placement, the equivalence proofs,
 `signoff run --early` on the placed design and the floorplan check.
 

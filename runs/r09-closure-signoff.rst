@@ -73,6 +73,13 @@ router violations                          0           0
 mutants, all / control                     27 / 20     29 / 20 (27 / 20 by the main bench)
 =========================================  ==========  ==========
 
-The static drop rose from 1.24 to 2.35 mV. It is still a seventh of the
-specification's 2.5%, and we did not trace where it rose. The figures
+The static drop rose from 1.24 to 2.35 mV (VDD) and from 1.20 to 2.23 mV
+(VSS). It is still a seventh of the specification's 2.5%. We ran sign-off's
+``ir`` check alone on the layout of r06 to compare the maps. There the
+worst point lay in the front end, at (107.3, 94.2) um. Here it lies on both
+rails at ``clkbuf_leaf_21_clk``, a BUFx12 leaf of the clock tree that the
+tree builder put at the west end of a row segment at (186.4, 60.2) um, just
+east of the output queue's high-bank macro and its 5.4 um halo. The core's
+M5 straps stop short of the macro there, so that row end is fed from the
+east along its rails. The figures
 written to ``runs/signoff.csv`` are those of this run.

@@ -76,7 +76,8 @@ Open, each written down in its record:
 - Timing through the SRAM macros rests on typical-only views with a 10%
   derate, and power and IR drop on the macros' stated power. The static drop
   is fed over every M9 pin shape, as no bump map is given. These figures are
-  estimates.
+  estimates. The worst point of the static drop (2.35 mV) sits at a clock
+  leaf buffer beside the output queue's macro halo (r09).
 - Sign-off's own RTL check leaves 939 of 35,985 compare points to random
   cycles; the project's proofs cover the netlist in full.
 - The netlist four-state check runs without delays and watches only the

@@ -322,8 +322,8 @@ Caveats
 - The mode constraints count each port delay from one register near the
   mean clock arrival (``-reference_pin``), so they apply to the netlist with
   its SPEF and not to the models.
-- DRC was judged on 174 of the die's 294 windows by five draws of sign-off's
-  deck (r09 and r10); the other 120 were not judged. Markers in the rules that
+- DRC was judged on 216 of the die's 294 windows by nine draws of sign-off's
+  deck (r09 and r10); the other 78 were not judged. Markers in the rules that
   stock blocks also break are not judged.
 - LVS traces the GDS's metal and vias to every cell pin, supplies too, but
   extracts no devices, since the kit has no LVS deck.

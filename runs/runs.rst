@@ -96,12 +96,12 @@ Runs
      - 26,463
    * - r10
      - layout of r09
-     - DRC alone on seeds 1 to 4
+     - DRC alone on seeds 1 to 8
      - 
      - 
      - 
      - 
-     - 0 beyond stock in 174 of 294 windows
+     - 0 beyond stock in 216 of 294 windows
      - 26,463
    * - r11
      - 90afaf1, clean checkout, release 1.0

@@ -19,8 +19,8 @@ def fail(message):
 
 # The deck runs on windows of the die cut into 21 x 14, each streamed with a
 # margin. Wires and rails that pass through keep their full length on some
-# layers, so a window is known by the median centre of the layers whose
-# extent is near one window's.
+# layers, and a sparse layer may hold a small piece only, so a window is
+# known by the median centre of the layers whose extent is near one window's.
 def window_of(gds, die):
     layout = db.Layout()
     layout.read(gds)
@@ -34,7 +34,7 @@ def window_of(gds, die):
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
-        if box.width() < 1.5 * size_x and box.height() < 1.5 * size_y:
+        if 0.7 * size_x < box.width() < 1.5 * size_x and 0.7 * size_y < box.height() < 1.5 * size_y:
             centres_x.append((box.left + box.right) / 2)
             centres_y.append((box.bottom + box.top) / 2)
     if not centres_x:

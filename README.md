@@ -44,7 +44,7 @@ f5b1584. Each run is recorded in `runs/`.
 | Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload`, r11, 90afaf1 |
 | Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload`, r11, 90afaf1 |
 | Setup rate | 3 cycles per triangle | 3.000 | bench `workload`, r11, 90afaf1 |
-| DRC, LVS | clean | 0 markers beyond the stock set in 174 of 294 windows, LVS clean | r11, 90afaf1; r10 |
+| DRC, LVS | clean | 0 markers beyond the stock set in 216 of 294 windows, LVS clean | r11, 90afaf1; r10 |
 | Scan shift, 16 chains | no break, lengths within one flop per clock | 16 chains, 11,423 flops, 0 mismatches | r11, 90afaf1, own check |
 | Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | r11, 90afaf1, own check |
 | Hand-off netlist | proved equal to the RTL | RTL to synthesized, synthesized to final, both proved | r11, 90afaf1 |
@@ -59,7 +59,7 @@ walked by clock leaf after the tree, which took the hold buffers from 6,577
 to 3,556 and those on scan links from 4,416 to 296 (r08); timing by path
 class and the cell inventory of the signed-off layout (r07); the proof of
 the final netlist against the synthesized one; the four-state check of the
-final netlist; tests for two of the three surviving mutants; DRC on four more
+final netlist; tests for two of the three surviving mutants; DRC on eight more
 draws of windows (r10); the hand-off views with their check.
 
 Open, each written down in its record:
@@ -68,8 +68,8 @@ Open, each written down in its record:
   equivalent at every port, register and gated clock; the specification's
   verification section gives the tests tried. Two more are caught only by
   the second bench, which does not count at a release.
-- DRC has judged 174 of the die's 294 windows (r09, r10). The other 120 were
-  not judged, and the 82,000 to 86,000 markers of each draw in rules that
+- DRC has judged 216 of the die's 294 windows (r09, r10). The other 78 were
+  not judged, and the 82,000 to 88,000 markers of each draw in rules that
   stock blocks also break are not judged.
 - LVS traces metal and vias to the cell pins only, as the kit has no LVS
   deck.

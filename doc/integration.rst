@@ -5,8 +5,8 @@ Integration notes
 (27,915.6 um2). It rasterizes an ordered triangle stream at 1.0 GHz at SS
 (0.63 V, 100 C) and emits one coverage mask for each covered 8x8 tile, in
 primitive order. This note is for the chip team that places it. The figures
-are those of the release run r11 unless another run is named. The layout of
-r11 is byte for byte that of r09 (the same final DEF).
+are those of the release run r12 unless another run is named. The layout of
+r12 is byte for byte that of r09 (the same final DEF).
 
 Hand-off views
 --------------
@@ -143,7 +143,7 @@ The port budgets count from the mean clock arrival at the registers, as the
 specification gives them: 450 ps outside the block on ``prim_*``, 500 ps on
 ``tile_*``, 4 ns on APB, and 40% of the clock's period on the scan ports.
 The timing models state them as arcs from the clock pin, with the block's
-clock tree included. The worst arc of each port group (ps, r11):
+clock tree included. The worst arc of each port group (ps, r12):
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +282,7 @@ low, so shift timing at the chip uses the netlist with ``rast_shift.sdc``.
 Performance
 -----------
 
-The sustained workload of the testbench, run by sign-off in r11, measured:
+The sustained workload of the testbench, run by sign-off in r12, measured:
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +351,9 @@ timed with the same constraints and propagated clocks. The tolerance covers
 the linear interpolation between the load points of the clock-to-output
 tables, which errs by at most one eighth of the squared step times the
 curvature of delay over load. That bound was 3.83 ps at SS and 2.07 ps at FF
-in r11, and the check fails when it reaches 5 ps, which stays under the 8 ps
+in r12, and the check fails when it reaches 5 ps, which stays under the 8 ps
 of hold uncertainty of the block's constraints. The largest difference
-between model and block in r11 was 0.85 ps (``scan_out`` at SS). The check
+between model and block in r12 was 0.85 ps (``scan_out`` at SS). The check
 was seen to fail on damaged copies of the views: a ``prim_*`` pin moved to
 the east edge, 8 ps added to the timing tables of one input (with the 5 ps
 tolerance; 5 ps failed under the earlier 3 ps), two scan cells swapped, the

@@ -1,5 +1,11 @@
-r11: release 1.0
-================
+r11: first release run of 1.0
+=============================
+
+This run released commit 90afaf1. A later commit changed
+``scripts/drc_windows.py``, which reads DRC reports for r10 and takes no
+part in the build, so the release was run again on that commit (r12) to
+keep the rule that only documents and ``runs/`` change after a release
+commit. The figures below hold for both.
 
 A fresh clone of the release commit 90afaf1 was built in an empty build
 folder by three steps in a row, on the machine's 15 cores. CI and two DRC

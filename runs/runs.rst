@@ -104,7 +104,16 @@ Runs
      - 0 beyond stock in 216 of 294 windows
      - 26,463
    * - r11
-     - 90afaf1, clean checkout, release 1.0
+     - 90afaf1, clean checkout, first release run
+     - GDS, whole sign-off: SIGNOFF PASS, release bars passed, views built and checked
+     - +39.1
+     - 0
+     - +7.5
+     - 0 router markers
+     - 0 beyond stock
+     - 26,463
+   * - r12
+     - 4955444, clean checkout, release 1.0
      - GDS, whole sign-off: SIGNOFF PASS, release bars passed, views built and checked
      - +39.1
      - 0

@@ -12,11 +12,11 @@ with `SAMPLES_PER_CYCLE` = 8.
 
 ![layout](doc/layout.png)
 
-**Release 1.0.** A clean checkout of commit 90afaf1 was rebuilt to GDS by
+**Release 1.0.** A clean checkout of commit 4955444 was rebuilt to GDS by
 `make signoff`, judged `SIGNOFF PASS` by the installed `signoff` command with
 every own check and both equivalence proofs passed, then passed
 `signoff run --release`, and `make views` built the hand-off views and passed
-their check (run r11). Commits after 90afaf1 change only the documents and
+their check (run r12). Commits after 4955444 change only the documents and
 `runs/`. The same two commands, `make signoff` and then `make views`, rebuild
 the release from a clean checkout. Nothing stands in `signoff/pending`, the
 project's one list of open items (sign-off refuses a second list in
@@ -24,33 +24,33 @@ project's one list of open items (sign-off refuses a second list in
 
 ## Targets and results
 
-Figures from the release run r11 (clean checkout of 90afaf1), whose layout
-is byte for byte that of r09 (clean checkout of e194efa), on the RTL of
-f5b1584. Each run is recorded in `runs/`.
+Figures from the release run r12 (clean checkout of 4955444), whose layout
+is byte for byte that of r09 (clean checkout of e194efa) and of the first
+release run r11 (90afaf1), on the RTL of f5b1584. Each run is recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more | +39.1 ps (estimate on SRAM paths) | r11, 90afaf1 |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | +7.5 ps (estimate on SRAM paths) | r11, 90afaf1 |
-| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 274 ps (SS), 160 ps (FF) | r11, 90afaf1, own check |
-| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 63 ps (SS), 40 ps (FF) | r11, 90afaf1, own check |
-| Clock latency / skew as sign-off reads them (registers) | | 253 / 29 ps (SS) | r11, 90afaf1 |
-| Port budgets | 450 / 500 ps, APB 4 ns | met (port skew 14 ps) | r11, 90afaf1 |
-| Starting utilization | 54% | 54.0% at the floorplan, 56.9% placed | r11, 90afaf1 |
-| Outline | fixed at RTL freeze, 27,900 to 27,930 um2 | 203.526 x 137.160 um, 27,915.6 um2, ratio 1.484 | r11, 90afaf1 |
-| SLVT share | 32% of cells or less | 8.1% | r11, 90afaf1, own check |
-| Static IR drop | 2.5% per rail | 0.34%, 2.35 mV (estimate) | r11, 90afaf1 |
-| Power, workload activity at TT | | 30.2 mW, 23.8 mW in the macros (estimate) | r11, 90afaf1 |
-| Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload`, r11, 90afaf1 |
-| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload`, r11, 90afaf1 |
-| Setup rate | 3 cycles per triangle | 3.000 | bench `workload`, r11, 90afaf1 |
-| DRC, LVS | clean | 0 markers beyond the stock set in 216 of 294 windows, LVS clean | r11, 90afaf1; r10 |
-| Scan shift, 16 chains | no break, lengths within one flop per clock | 16 chains, 11,423 flops, 0 mismatches | r11, 90afaf1, own check |
-| Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | r11, 90afaf1, own check |
-| Hand-off netlist | proved equal to the RTL | RTL to synthesized, synthesized to final, both proved | r11, 90afaf1 |
-| Coverage, lines and branches | 90% | 100% / 100% | r11, 90afaf1 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 by the testbench, 29 of 30 with the gate checks | r11, 90afaf1 |
-| Hand-off views | built and checked | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, STIL; model within 0.85 ps of the block | r11, 90afaf1 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more | +39.1 ps (estimate on SRAM paths) | r12, 4955444 |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | +7.5 ps (estimate on SRAM paths) | r12, 4955444 |
+| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 274 ps (SS), 160 ps (FF) | r12, 4955444, own check |
+| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 63 ps (SS), 40 ps (FF) | r12, 4955444, own check |
+| Clock latency / skew as sign-off reads them (registers) | | 253 / 29 ps (SS) | r12, 4955444 |
+| Port budgets | 450 / 500 ps, APB 4 ns | met (port skew 14 ps) | r12, 4955444 |
+| Starting utilization | 54% | 54.0% at the floorplan, 56.9% placed | r12, 4955444 |
+| Outline | fixed at RTL freeze, 27,900 to 27,930 um2 | 203.526 x 137.160 um, 27,915.6 um2, ratio 1.484 | r12, 4955444 |
+| SLVT share | 32% of cells or less | 8.1% | r12, 4955444, own check |
+| Static IR drop | 2.5% per rail | 0.34%, 2.35 mV (estimate) | r12, 4955444 |
+| Power, workload activity at TT | | 30.2 mW, 23.8 mW in the macros (estimate) | r12, 4955444 |
+| Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload`, r12, 4955444 |
+| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload`, r12, 4955444 |
+| Setup rate | 3 cycles per triangle | 3.000 | bench `workload`, r12, 4955444 |
+| DRC, LVS | clean | 0 markers beyond the stock set in 216 of 294 windows, LVS clean | r12, 4955444; r10 |
+| Scan shift, 16 chains | no break, lengths within one flop per clock | 16 chains, 11,423 flops, 0 mismatches | r12, 4955444, own check |
+| Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | r12, 4955444, own check |
+| Hand-off netlist | proved equal to the RTL | RTL to synthesized, synthesized to final, both proved | r12, 4955444 |
+| Coverage, lines and branches | 90% | 100% / 100% | r12, 4955444 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 by the testbench, 29 of 30 with the gate checks | r12, 4955444 |
+| Hand-off views | built and checked | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, STIL; model within 0.85 ps of the block | r12, 4955444 |
 
 ## Closed and open
 

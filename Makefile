@@ -232,6 +232,48 @@ views: gds check-scan $(addprefix $(VIEW_PARASITICS)/,SS.spef TT.spef FF.spef)
 	$(FLOW) views NETLIST=$(CURDIR)/$(SYNTH_NETLIST) VIEW_PARASITICS=$(CURDIR)/$(VIEW_PARASITICS) \
 	  -o $(FLOW_RESULTS)/$(result_final)
 
+
+# ECO 1
+# Release 1.0 is rebuilt from the sources above, which stay as released. The
+# ECO's RTL and test changes are patches in eco/, applied in order to a copy
+# in the build folder, and that copy is synthesized with the same script.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := eco/design.json
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_SRC)/inputs.sha256: FORCE | $(BUILD)
+	@$(call stamp,$@,$(RTL_FILES) $(RTL_INCLUDES) $(wildcard tb/* model/*) $(ECO_PATCHES),eco source)
+
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch: $$(head -1 $$patch)"; \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/patched FORCE
+	@$(call stamp,$@,$(ECO_RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(TOP) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_VERSION))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@rm -rf $(ECO_SYNTH_DIR)/stages
+	$(call synthesize,$(TOP),$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(SYNTH_PARAMETERS),$(SYNTH_SDC))
+
+.PHONY: eco-src eco-synth eco-equiv
+eco-src: $(ECO_SRC)/patched
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# The patched netlist against the patched RTL
+eco-equiv: RTL_FILES := $(ECO_RTL_FILES)
+eco-equiv: SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-equiv: $(ECO_SYNTH_NETLIST)
+	$(call prove,$(TOP),$(ECO_SYNTH_NETLIST),rtl,$(ECO_DIR)/equiv/synth)
+
 # CI
 ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
 

@@ -210,10 +210,17 @@ check-x-netlist: $(FINAL_DEPS)
 
 checks: check-x check-x-netlist check-targets check-clocks check-scan
 
-# A failed sign-off still runs the own checks and proofs, and make then fails.
-signoff: gds
-	status=0; $(SIGNOFF) $(SIGNOFF_CONFIG) || status=1; \
-	  $(MAKE) --no-print-directory -k checks equiv equiv-final || status=1; exit $$status
+# Release 1.0 and the ECO are judged side by side, each by its own
+# configuration. A failed sign-off still runs the own checks and proofs, and
+# make then fails.
+signoff: gds eco
+	status=0; \
+	  $(SIGNOFF) $(SIGNOFF_CONFIG) > $(BUILD)/signoff-$(TOP).log 2>&1 & release=$$!; \
+	  $(SIGNOFF) $(ECO_CONFIG) > $(BUILD)/signoff-$(TOP)_eco.log 2>&1 & eco=$$!; \
+	  wait $$release || status=1; wait $$eco || status=1; \
+	  for log in $(BUILD)/signoff-$(TOP).log $(BUILD)/signoff-$(TOP)_eco.log; do echo "== $$log"; tail -3 $$log; done; \
+	  $(MAKE) --no-print-directory -k checks equiv equiv-final eco-check-x eco-checks eco-equiv eco-equiv-final || status=1; \
+	  exit $$status
 
 # HAND-OFF VIEWS
 # The finished layout is taken as it stands, so that only the views are built.
@@ -274,8 +281,26 @@ eco-equiv: SYNTH_DIR := $(ECO_SYNTH_DIR)
 eco-equiv: $(ECO_SYNTH_NETLIST)
 	$(call prove,$(TOP),$(ECO_SYNTH_NETLIST),rtl,$(ECO_DIR)/equiv/synth)
 
+# ECO 1 SIGN-OFF AND OWN CHECKS
+# The own checks of the release run again on the ECO's final files, through
+# the same rules with the ECO's folders.
+ECO_RESULTS := $(ECO_DIR)/flow/results/asap7/rast/eco
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_CHECK_VARS = FINAL_DEPS= FLOW_RESULTS=$(CURDIR)/$(ECO_RESULTS) CHECKS_DIR=$(ECO_DIR)/checks
+
+.PHONY: eco-signoff-bench eco-checks eco-equiv-final
+eco-signoff-bench: eco-src
+	$(SIGNOFF) $(ECO_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-eco-bench
+
+eco-checks: eco
+	$(MAKE) --no-print-directory -k check-targets check-clocks check-scan check-x-netlist $(ECO_CHECK_VARS)
+
+eco-equiv-final: EQUIV_WALL_S = 600
+eco-equiv-final: eco
+	$(call prove,$(TOP),$(ECO_RESULTS)/6_final.v,$(ECO_SYNTH_NETLIST),$(ECO_DIR)/equiv/final)
+
 # CI
-ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
+ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan eco-signoff-bench
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -1,8 +1,10 @@
 Wilhelmite-RAST interface
 =========================
 
-This is what is seen at the ports and registers of ``rast``. The arithmetic
-behind the tile stream is in the specification (``doc/plan.rst``).
+This is what is seen at the ports and registers of ``rast`` in revision 1
+(release 1.1), with the differences from revision 0 (release 1.0) marked
+where they occur. The arithmetic behind the tile stream, the drain handshake
+and its timing are in the specification (``doc/plan.rst``).
 
 Ports
 -----
@@ -111,7 +113,7 @@ Ports
      - 1
      - ``apb_clk``
      - south
-     - error: address outside the map, or a write to STATUS
+     - error: address outside the map, or a write to STATUS or INFO
    * - ``scan_en``
      - in
      - 1
@@ -138,7 +140,8 @@ A primitive is transferred in a cycle where ``prim_valid`` and
 ``prim_ready`` are both high. ``prim_data`` must be stable while
 ``prim_valid`` is high and ``prim_ready`` low. ``prim_ready`` comes from a
 register. It is low during ``rst_n`` and after it until the core has fetched
-the committed configuration.
+the committed configuration. In revision 1 it is also low while a drain
+request stands (CONTROL.drain, below).
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +200,11 @@ handshake with the core has ended (about eight ``apb_clk`` cycles) and ends at
 once while the core is in reset. Unused bits read as zero and are not
 written.
 
+The map runs from 0x000 to 0x02C. An access above 0x02C, or a write to
+STATUS or INFO, ends with ``apb_pslverr`` high, changes no register and, for
+a read, returns 0. In revision 0 (release 1.0) the map ended at 0x028, so an
+access to 0x02C was an error there.
+
 .. list-table::
    :header-rows: 1
 
@@ -253,21 +261,38 @@ written.
        the core; reads 0
    * - 0x024
      - STATUS
-     - 0 idle, 1 applied, 2 core_reset
+     - 0 idle, 1 applied, 2 core_reset, 3 drained
      - 
      - read only; idle: port register, input queue and front end through
        edge setup empty; applied: the last committed set is the core's
-       working set; core_reset: the core is in reset
-
+       working set; core_reset: the core is in reset; drained: the drain
+       request is set and the core holds no work (specification, section
+       Drain handshake)
    * - 0x028
      - INFO
-     - 7:0 samples_per_cycle
+     - 7:0 samples_per_cycle, 15:8 revision
      - 
-     - read only: the coverage array's ``SAMPLES_PER_CYCLE``
+     - read only: the coverage array's ``SAMPLES_PER_CYCLE`` (8), and the
+       revision, 1 (0x0000_0108 at 8 samples per cycle)
+   * - 0x02C
+     - CONTROL
+     - 0 drain
+     - 0
+     - drain request; read back in the next access, not part of the
+       committed set, reset by ``apb_rst_n`` only
 
 The registers at 0x000 to 0x01C are the write registers. They read back what
 was written, not the committed or working set. STATUS bits are synchronized
 from the core and lag it by up to three ``apb_clk`` cycles.
+
+CONTROL bits 31:1 read 0, and a write to them has no effect. A CONTROL write
+acts at once and never waits for the core. STATUS.drained reads 1 only while
+``drain`` is set, and only from a value that the core sampled after it had
+seen the request.
+
+Revision 1 differs from revision 0 at the registers in CONTROL, STATUS bit 3
+and INFO bits 15:8, which read 0 in revision 0, and in the error response at
+0x02C. All other registers and bits are as in revision 0.
 
 Shared resources
 ----------------
@@ -301,3 +326,29 @@ Shared resources
    * - Shared reciprocal
      - The splitter owns it in every cycle that classify's input is held for
        a split; projection has nothing to send then.
+   * - Drain request and a primitive handshake in one cycle
+     - Every handshake while ``prim_ready`` is still high, including one in
+       the cycle in which the synchronized request arrives, is completed.
+       The primitive is rasterized, and STATUS.drained reads 1 only after
+       its last tile has been taken.
+   * - Drain request and a commit
+     - Both proceed, in either order. The commit's handshake and the apply
+       are unchanged, and no primitive enters meanwhile. STATUS.drained
+       reads 0 from the COMMIT write until its handshake has ended and the
+       core has applied the set, and 1 again once the synchronized drained
+       value is 1. ``clk`` must run through the commit.
+   * - Drain request and ``rst_n``
+     - ``drain`` is kept. The core drops its work, ``prim_ready`` stays low
+       after the release because the request is seen again long before the
+       fetch of the committed set ends, and the core reports drained again
+       once the fetched set is applied. STATUS.drained reads 0 in between,
+       from the lag given in the specification's reset table.
+   * - Drain request and ``apb_rst_n``
+     - The reset clears ``drain``, so the request is withdrawn and
+       STATUS.drained reads 0. Once ``clk`` runs, the core raises
+       ``prim_ready`` again as after a withdrawal. Software must request
+       again after the reset.
+   * - Withdrawal and a new request
+     - Any spacing that the APB allows, down to back-to-back CONTROL writes,
+       gives a correct STATUS.drained: the guard takes no 1 that the core
+       reported before it saw the new request.

@@ -12,6 +12,25 @@ This document is the specification. The reference model
 compares every tile of the RTL against it. Ports, register fields and record
 layouts are tabulated in the interface document (``doc/interface.rst``).
 
+Revisions
+---------
+
+This is revision 1 of the block, release 1.1. It is release 1.0
+(revision 0) with one functional change, made as an ECO on the routed
+layout of release 1.0: a drain request and a drained status, so that the
+SoC's clock controller can stop ``clk`` safely, and a revision number in INFO.
+Revision 1 differs from revision 0 only in:
+
+- the register CONTROL at 0x02C with bit 0 ``drain``, where revision 0 had
+  no register and answered with an error;
+- STATUS bit 3 ``drained``, which read 0 in revision 0;
+- INFO bits 15:8 ``revision``, which read 0 in revision 0 and read 1 now;
+- ``prim_ready``, which is also held low while the drain request stands.
+
+The tile stream, the configuration transfer, the stall and every other
+register bit are as in revision 0. With ``drain`` left at 0, revision 1
+behaves as revision 0 except for those read values and the answer at 0x02C.
+
 Data flow
 ---------
 
@@ -427,13 +446,14 @@ synchronizer output is timed to all flops as an ordinary path.
      - drops all queued and in-flight primitives and tiles and lowers
        ``prim_ready`` and ``tile_valid``; after release the core fetches the
        committed set through the handshake and raises ``prim_ready`` only
-       then, so the working and holding sets need no reset
+       then, so the working and holding sets need no reset; clears
+       ``drained`` and keeps ``drain`` (section Drain handshake)
    * - ``apb_rst_n`` alone
      - 4 ``apb_clk`` cycles
      - sets the write registers and the committed set to their reset values
        and withdraws a handshake in flight; a commit whose capture has not
        happened is cancelled, and the core's working and holding sets stay as
-       they are
+       they are; clears ``drain``
    * - both
      - the longer of the two
      - as both; the core fetches the reset values after release
@@ -453,6 +473,302 @@ applied, because the committed set then differs from the core's working set.
 Only a COMMIT write holds ``apb_pready`` low, for about seven ``apb_clk``
 cycles; the fetch after a core reset never stalls other accesses, and a
 commit that meets it waits for its own handshake.
+
+Drain handshake
+---------------
+
+The SoC's clock controller stops ``clk`` while the raster unit holds no work.
+In revision 0 it could not tell when that was: STATUS.idle covers only the
+port register through edge setup, and ``prim_ready`` stays high in an empty
+block, so a primitive offered while ``clk`` is stopped would be counted as
+sent by primitive assembly and lost. Revision 1 adds a four-phase handshake
+between software and the core. Software sets CONTROL.drain, the core stops
+taking primitives and reports drained once every primitive that it took has
+left as tiles, and software stops ``clk``. To restart, software starts
+``clk`` and clears ``drain``.
+
+Request
+~~~~~~~
+
+``drain`` is the APB register ``u_apb_regs.drain``. It is reset to 0 by
+``apb_rst_n`` and by nothing else, is loaded by a CONTROL write at the end of
+its access phase and reads back in the next access. It is not part of the
+committed set and has no handshake of its own. The core takes it through the
+two-flop synchronizer ``u_config_sync.u_drain_sync``, which ``rst`` clears.
+Its output is called the synchronized request below.
+
+While the synchronized request is high, the input queue loads ``prim_ready``
+(register ``u_input_queue.ready``) with 0, whatever its other conditions. A
+handshake in a cycle in which ``prim_ready`` is still high completes as
+usual, including one in the cycle in which the synchronized request arrives,
+and that primitive is rasterized and drained like any other. Once the request
+is withdrawn, ``prim_ready`` follows its revision 0 conditions again (a
+working set held and room in the queue).
+
+Drained in the core
+~~~~~~~~~~~~~~~~~~~
+
+``u_config_sync.drained`` is reset to 0 by ``rst`` and loads at every ``clk``
+edge the AND of these terms:
+
+- the synchronized request is 1;
+- ``prim_ready`` is low (``u_input_queue.ready`` is 0);
+- the core is out of reset and holds a working set (``u_config_sync.valid``
+  is 1);
+- no configuration handshake or unapplied set is outstanding
+  (``u_config_sync.u_req_sync.second_stage``, ``u_config_sync.ack`` and
+  ``u_config_sync.pending`` are 0);
+- every register that can hold a primitive, subtriangle, setup record or tile
+  is empty, by the valid bits in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register (empty when 0)
+     - Holds
+   * - port register
+     - ``u_input_queue.port_valid``
+     - a primitive taken at the port
+   * - input queue
+     - ``u_input_queue.write_pointer`` not equal to ``read_pointer``
+     - entries in the five register files (at most 127, so equal pointers
+       mean none)
+   * - 
+     - ``u_input_queue.read_first``, ``read_second``
+     - a read in flight
+   * - 
+     - ``u_input_queue.next_valid``
+     - the capture register's entry behind the head
+   * - 
+     - ``u_input_queue.head_valid``
+     - the head register, which the flow-through path also loads
+   * - convert
+     - ``u_front_end.u_convert.stage1_valid``, ``conv_valid``
+     - a primitive in either stage
+   * - classify
+     - ``u_front_end.u_classify.issue_history[1:0]``, ``split_start``
+     - a triangle being sent vertex by vertex, a split decided
+   * - splitter
+     - ``u_front_end.u_splitter.step[4:0]``, any bit
+     - a split in progress
+   * - reinsertion stack
+     - ``u_front_end.u_splitter.depth[2:0]``, any bit
+     - subtriangles on the stack
+   * - projection
+     - ``u_front_end.u_project.valid[7:0]``, ``vtx_valid``
+     - vertices beside the reciprocal, in projection and at its output
+   * - edge setup
+     - ``u_edge_setup.step[5:1]``, ``record_pending``
+     - a triangle from its third vertex to its record
+   * - setup queue
+     - ``u_setup_queue.stored_count[6:0]``, any bit
+     - records in the SRAMs
+   * - 
+     - ``u_setup_queue.hold_valid``
+     - a record waiting for a write slot
+   * - 
+     - ``u_setup_queue.read_pending``, ``fetch_valid``
+     - a read in flight, the fetched next head
+   * - 
+     - ``u_setup_queue.head_valid``
+     - the head register, which is also the flow-through register
+   * - tile walker
+     - ``u_tile_walker.candidate_valid``
+     - the record being walked and its next tile
+   * - coverage array
+     - ``u_tile_walker.broadcast_valid``
+     - the tile in the sample lanes and in the partial mask register
+   * - 
+     - ``u_coverage.tile_wr_valid``
+     - the finished tile record
+   * - output queue
+     - ``u_output_queue.count[7:0]``, any bit
+     - tile records in the register files (up to 128, so the pointers
+       cannot tell)
+   * - 
+     - ``u_output_queue.read_issued[1:0]``
+     - reads in flight
+   * - output register
+     - ``u_output_queue.tile_valid``, ``skid_valid``
+     - both entries
+
+The other registers on the data path have no valid bit of their own and hold
+work only while a bit above is set. Edge setup's vertex registers hold
+vertices 0 and 1 only while the later vertices of the same triangle are in
+``u_project.valid`` or ``vtx_valid``. The reciprocal's stages run beside
+``u_project.valid``. Classify's triangle register and the splitter's result
+registers hold a triangle only while ``issue_history``, ``split_start`` or
+``step`` is set. ``fill_from_queue`` repeats ``read_issued[1]``.
+
+Every transfer between these registers clears the valid bit of its source at
+the same ``clk`` edge at which it sets the valid bit of its destination, and
+both hold on the stall. A primitive, record or tile that is dropped (discard,
+cull, a zero mask) clears its bit. So from the handshake at the port to the
+tile handshake at the east edge, some term holds the work at every edge, and
+``drained`` cannot read 1 while a record moves between stages. No term is a
+present-cycle handshake (``prim_valid``, ``iq_take``, ``sq_take``,
+``tile_ready``). Each is a register output, so every path into ``drained``
+has a whole ``clk`` cycle.
+
+Drained in the APB domain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two-flop synchronizer ``u_apb_regs.u_drained_sync`` carries
+``u_config_sync.drained`` into the APB domain. Like the other status
+synchronizers it has no reset. STATUS.drained is the AND of:
+
+- the synchronized drained value is 1;
+- ``drain`` is 1;
+- ``u_apb_regs.drained_low_seen`` is 1;
+- no commit or fetch handshake is in flight on the APB side and the core is
+  not seen in reset (``commit_pending``, ``copied``, ``request``,
+  ``releasing``, ``stale`` and the output of ``u_core_reset_sync`` in
+  ``u_apb_regs`` are 0).
+
+``drained_low_seen`` is the guard against a stale 1. It is cleared by
+``apb_rst_n`` and in every cycle in which ``drain`` is 0, and it is set at the
+first ``apb_clk`` edge after ``drain`` has risen at which the synchronized
+drained value is 0. A 1 that the core reported under an earlier request and
+that is still on its way through the synchronizer is therefore never read as
+drained for a new request. STATUS is read through the read data register, so
+a read returns the terms as they stand at the edge that ends its setup phase.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Lag
+   * - CONTROL write, at the ``apb_clk`` edge that ends its access phase
+     - the synchronized request changes
+     - the second or third ``clk`` edge after it
+   * - the same write
+     - ``prim_ready`` falls after a request, or may rise after a withdrawal
+     - the third or fourth ``clk`` edge after it
+   * - the ``clk`` edge that clears the last term, such as the last tile
+       handshake
+     - ``u_config_sync.drained`` rises
+     - the next ``clk`` edge
+   * - ``u_config_sync.drained`` changes
+     - the synchronized drained value changes
+     - the second or third ``apb_clk`` edge after it
+   * - the synchronized drained value and the guard are 1
+     - STATUS.drained reads 1
+     - in a read whose setup phase ends at a later ``apb_clk`` edge
+   * - CONTROL write of ``drain`` = 0
+     - STATUS.drained reads 0
+     - in every later read
+
+At the planned clocks (``clk`` at 1.0 GHz, ``apb_clk`` at 100 MHz) a request
+into an empty block therefore gives ``drained`` in the core by the fifth
+``clk`` edge after the write, before the next ``apb_clk`` edge. A STATUS read
+in the access right after the write returns 0, and a read whose setup phase
+ends at the third ``apb_clk`` edge after the write or later returns 1.
+
+Spacing of request, withdrawal and new request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at least four times as fast as ``apb_clk``. The core sees a
+change of ``drain`` by its third ``clk`` edge after the write and updates
+``prim_ready`` and ``drained`` at the fourth. That edge comes before the next
+``apb_clk`` edge, with almost one ``clk`` cycle to spare, so the APB
+synchronizer samples the new ``drained`` at the first ``apb_clk`` edge after
+the write and shows it from the second. Hence the shortest spacing that the
+design supports is the APB's own, two ``apb_clk`` cycles between CONTROL
+writes in consecutive accesses:
+
+- Request to withdrawal. A request that stands for one access still lasts
+  eight ``clk`` cycles or more, so the core always sees it. ``prim_ready`` is
+  low for about that long, and the block goes on as before.
+- Withdrawal to new request. The new request's guard is first evaluated at
+  the first ``apb_clk`` edge after its write, from the synchronizer output of
+  the edge before, which already carries the 0 that the core loaded after the
+  withdrawal. The guard is therefore set by a 0 from after the withdrawal, and
+  every later 1 comes from the core after it has seen the new request.
+
+Software sequence
+~~~~~~~~~~~~~~~~~
+
+To stop:
+
+1. Write CONTROL.drain = 1.
+2. Read STATUS until drained reads 1.
+3. Stop ``clk``. ``prim_ready`` stays low, so primitive assembly cannot hand
+   over a primitive.
+
+To restart:
+
+1. Start ``clk``.
+2. Write CONTROL.drain = 0. ``prim_ready`` rises with the lag above.
+3. STATUS.drained reads 0 from the next access, so a new request may follow
+   at once.
+
+``clk`` must run in these cases, because each needs the core to act:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``clk`` runs from
+     - until
+   * - a commit
+     - the setup phase of the COMMIT write
+     - the core has applied the set (STATUS.applied reads 1)
+   * - release of the core reset
+     - ``rst_n`` rising
+     - the core has applied the fetched set (STATUS.applied reads 1)
+   * - a change of ``drain``
+     - the CONTROL write, or the APB reset that clears ``drain``
+     - four ``clk`` cycles after it
+
+While ``clk`` is stopped, software may read any register and write the write
+registers, but must not write COMMIT or CONTROL. An APB reset while ``clk``
+is stopped clears ``drain``, and the core lets primitives in again once
+``clk`` runs. ``drain`` must not be set again before ``clk`` has run for the
+four cycles that the table asks, or the core would never see it at 0 and the
+guard would keep STATUS.drained at 0.
+
+Resets and the drain handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - ``drain``
+     - Core
+     - STATUS.drained
+     - First access after the reset ends
+   * - ``rst_n`` alone
+     - kept
+     - ``drained`` and the synchronized request are 0 from the first edge of
+       the reset, ``prim_ready`` is low as in revision 0, and after release it
+       stays low while ``drain`` is set, because the request is seen again
+       two edges after release, long before the fetch ends
+     - can still read 1 in a read whose setup phase ends up to three
+       ``apb_clk`` edges after the core's reset takes effect; then 0 until the
+       fetched set has been applied and the core has drained again
+     - CONTROL reads the kept ``drain``; STATUS.drained reads 0
+   * - ``apb_rst_n`` alone
+     - 0 from the first edge of the reset
+     - sees ``drain`` at 0 once ``clk`` runs; ``prim_ready`` rises if the core
+       holds a working set and has room
+     - 0 until a new request has drained
+     - CONTROL reads 0, STATUS.drained reads 0, INFO reads 0x0000_0108
+   * - both
+     - 0
+     - as for ``rst_n``, and ``prim_ready`` rises after the fetch
+     - 0 until a new request has drained
+     - as for ``apb_rst_n``
+
+The minimum reset lengths of revision 0 still hold. A core reset clears
+``drained`` and ``u_drain_sync`` at its first edge, and an APB reset of four
+``apb_clk`` cycles keeps ``drain`` at 0 for longer than the core needs to see
+it.
 
 Unit interfaces
 ---------------
@@ -531,6 +847,25 @@ on ``scan_en``.
      - input queue
      - ``cfg_valid``
      - the core holds a working set; ``prim_ready`` stays low until then
+   * - configuration transfer
+     - input queue
+     - ``drain_seen``
+     - the synchronized drain request; ``prim_ready`` is loaded low while it
+       is high
+   * - APB registers
+     - configuration transfer
+     - ``drain_request``
+     - ``u_apb_regs.drain``, a level, into ``u_drain_sync``
+   * - configuration transfer
+     - APB registers
+     - ``core_drained``
+     - ``u_config_sync.drained``, a level, into ``u_drained_sync``
+   * - input queue, setup queue, tile walker, coverage array, output queue
+     - configuration transfer
+     - ``prim_ready``, ``iq_busy``, ``sq_empty``, ``walk_busy``,
+       ``tile_wr_valid``, ``oq_busy``
+     - the drained terms of these units, each the OR (for ``sq_empty`` the
+       NOR) of the valid bits listed in section Drain handshake
 
 The working set signals are ``cfg_vp_scale_x[23:0]``, ``cfg_vp_scale_y[23:0]``,
 ``cfg_vp_offset_x[23:0]``, ``cfg_vp_offset_y[23:0]``,

@@ -246,11 +246,13 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
 $(ECO_SRC)/inputs.sha256: FORCE | $(BUILD)
-	@$(call stamp,$@,$(RTL_FILES) $(RTL_INCLUDES) $(wildcard tb/* model/*) $(ECO_PATCHES),eco source)
+	@$(call stamp,$@,$(RTL_FILES) $(RTL_INCLUDES) $(wildcard tb/* model/* tests/*.sv) $(ECO_PATCHES),eco source)
 
 $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model $(ECO_SRC)/
+	cp tests/*.sv $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch: $$(head -1 $$patch)"; \
 	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
@@ -264,7 +266,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	@rm -rf $(ECO_SYNTH_DIR)/stages
 	$(call synthesize,$(TOP),$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(SYNTH_PARAMETERS),$(SYNTH_SDC))
 
-.PHONY: eco-src eco-synth eco-equiv
+.PHONY: eco-src eco-synth eco-equiv eco-check-x
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_SYNTH_NETLIST)
 
@@ -273,6 +275,11 @@ eco-equiv: RTL_FILES := $(ECO_RTL_FILES)
 eco-equiv: SYNTH_DIR := $(ECO_SYNTH_DIR)
 eco-equiv: $(ECO_SYNTH_NETLIST)
 	$(call prove,$(TOP),$(ECO_SYNTH_NETLIST),rtl,$(ECO_DIR)/equiv/synth)
+
+# The four-state check on the patched RTL, with the patched copy of its bench
+eco-check-x: RTL_FILES := $(ECO_RTL_FILES)
+eco-check-x: $(ECO_SRC)/patched
+	$(call simulate,xcheck_tb,$(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,$(MODELS)) $(ECO_SRC)/tests/xcheck_tb.sv)
 
 # CI
 ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan

@@ -245,8 +245,12 @@ ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
+# The released sources, taken before eco-equiv and eco-check-x point
+# RTL_FILES at the patched copy for their own recipes.
+ECO_BASE_FILES := $(RTL_FILES) $(RTL_INCLUDES)
+
 $(ECO_SRC)/inputs.sha256: FORCE | $(BUILD)
-	@$(call stamp,$@,$(RTL_FILES) $(RTL_INCLUDES) $(wildcard tb/* model/* tests/*.sv) $(ECO_PATCHES),eco source)
+	@$(call stamp,$@,$(ECO_BASE_FILES) $(wildcard tb/* model/* tests/*.sv) $(ECO_PATCHES),eco source)
 
 $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
@@ -279,7 +283,7 @@ eco-equiv: $(ECO_SYNTH_NETLIST)
 # The four-state check on the patched RTL, with the patched copy of its bench
 eco-check-x: RTL_FILES := $(ECO_RTL_FILES)
 eco-check-x: $(ECO_SRC)/patched
-	$(call simulate,xcheck_tb,$(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,$(MODELS)) $(ECO_SRC)/tests/xcheck_tb.sv)
+	$(call simulate,xcheck_tb,$(RTL_FILES) $(addprefix $(ECO_SRC)/,$(MODELS)) $(ECO_SRC)/tests/xcheck_tb.sv)
 
 # CI
 ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan

@@ -121,6 +121,15 @@ Runs
      - 0 router markers
      - 0 beyond stock
      - 26,463
+   * - r13
+     - d293a15, ECO 1 patch
+     - synthesis of the patched RTL, its proof and the changed registers
+     - +5 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 
 
 RTL freeze
 ----------

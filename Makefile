@@ -252,12 +252,18 @@ ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
+# The released sources, taken before eco-equiv and eco-check-x point
+# RTL_FILES at the patched copy for their own recipes.
+ECO_BASE_FILES := $(RTL_FILES) $(RTL_INCLUDES)
+
 $(ECO_SRC)/inputs.sha256: FORCE | $(BUILD)
-	@$(call stamp,$@,$(RTL_FILES) $(RTL_INCLUDES) $(wildcard tb/* model/*) $(ECO_PATCHES),eco source)
+	@$(call stamp,$@,$(ECO_BASE_FILES) $(wildcard tb/* model/* tests/*.sv) $(ECO_PATCHES),eco source)
 
 $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model $(ECO_SRC)/
+	cp tests/*.sv $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch: $$(head -1 $$patch)"; \
 	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
@@ -271,7 +277,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	@rm -rf $(ECO_SYNTH_DIR)/stages
 	$(call synthesize,$(TOP),$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(SYNTH_PARAMETERS),$(SYNTH_SDC))
 
-.PHONY: eco-src eco-synth eco-equiv
+.PHONY: eco-src eco-synth eco-equiv eco-check-x
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_SYNTH_NETLIST)
 
@@ -280,6 +286,11 @@ eco-equiv: RTL_FILES := $(ECO_RTL_FILES)
 eco-equiv: SYNTH_DIR := $(ECO_SYNTH_DIR)
 eco-equiv: $(ECO_SYNTH_NETLIST)
 	$(call prove,$(TOP),$(ECO_SYNTH_NETLIST),rtl,$(ECO_DIR)/equiv/synth)
+
+# The four-state check on the patched RTL, with the patched copy of its bench
+eco-check-x: RTL_FILES := $(ECO_RTL_FILES)
+eco-check-x: $(ECO_SRC)/patched
+	$(call simulate,xcheck_tb,$(RTL_FILES) $(addprefix $(ECO_SRC)/,$(MODELS)) $(ECO_SRC)/tests/xcheck_tb.sv)
 
 # ECO 1 SIGN-OFF AND OWN CHECKS
 # The own checks of the release run again on the ECO's final files, through

@@ -43,6 +43,7 @@ plusargs = [
   "+test=backpressure +seed=6",
   "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
   "+test=reset_handshake +seed=9",
+  "+test=drain +seed=11",
 ]
 
 # CROSSINGS

@@ -221,7 +221,7 @@ Testbench for revision 1: a drain run (CONTROL, STATUS.drained against the model
            apb_read(ADDR_VP_SCALE_X, data);
            if (data != REGISTER_RESET[0])
              bench_fail($sformatf("VP_SCALE_X reads %08h after an APB reset", data));
-@@ -1844,15 +1942,26 @@
+@@ -1844,15 +1942,31 @@
        // register map edges
        apb_read(ADDR_INFO, data);
        samples_per_cycle = int'(data[7:0]);
@@ -247,10 +247,15 @@ Testbench for revision 1: a drain run (CONTROL, STATUS.drained against the model
 +      apb_read(ADDR_INFO, data);
 +      if (data[31:8] != {16'h0, 8'(REVISION)})
 +        bench_fail($sformatf("INFO reads %08h after a write", data));
++      apb_write(12'h030, 32'hFFFF_FFFF, 1);
++      apb_write(12'h42C, 32'hFFFF_FFFF, 1);
++      apb_read(ADDR_CONTROL, data);
++      if (data != 0 || !prim_ready)
++        bench_fail($sformatf("CONTROL reads %08h after writes outside the map", data));
        apb_write(ADDR_CULL, 32'hFFFF_FFFF);
        apb_write(ADDR_VP_SCALE_X, 32'hFFFF_FFFF);
        apb_write(12'h00B, 32'hA5A5_A5A5);
-@@ -1918,6 +2027,355 @@
+@@ -1918,6 +2032,378 @@
        check_idle();
      endtask
  
@@ -370,8 +375,8 @@ Testbench for revision 1: a drain run (CONTROL, STATUS.drained against the model
 +      wait_drained(0, 1);
 +
 +      // request, drained, withdrawal and a new request at the shortest
-+      // spacing, and a request withdrawn in the next access, with a stream
-+      // offered all the time
++      // spacing, the last two also back to back, and a request withdrawn in
++      // the next access, with a stream offered all the time
 +      for (int round = 0; round < 4; round++) begin
 +        for (int n = 0; n < 80; n++)
 +          send(random_prim(cfg, KIND_SMALL));
@@ -381,6 +386,9 @@ Testbench for revision 1: a drain run (CONTROL, STATUS.drained against the model
 +        write_drain(0);
 +        ready_after_write();
 +        wait_drained(0, 1);
++        write_drain(1);
++        wait_drained(1, 400);
++        write_drain(0);
 +        write_drain(1);
 +        wait_drained(1, 400);
 +        write_drain(0);
@@ -419,9 +427,9 @@ Testbench for revision 1: a drain run (CONTROL, STATUS.drained against the model
 +      for (int round = 0; round < 3; round++) begin
 +        sink_mode = SINK_RANDOM;
 +        sink_percent = 30 + 25 * round;
-+        for (int n = 0; n < 400; n++)
++        for (int n = 0; n < 300; n++)
 +          send(random_prim(cfg, (n % 6 == 0) ? KIND_MEDIUM : KIND_SMALL));
-+        wait_cycles($urandom_range(300, 50));
++        wait_cycles($urandom_range(200, 50));
 +        write_drain(1);
 +        wait_drained(1, 4000);
 +        if (!prim_valid)
@@ -433,12 +441,12 @@ Testbench for revision 1: a drain run (CONTROL, STATUS.drained against the model
 +
 +      // drains while the output stalls and the walker crosses empty tiles, so
 +      // that each stage in turn holds the last work
-+      for (int round = 0; round < 6; round++) begin
++      for (int round = 0; round < 4; round++) begin
 +        send(sliver_prim());
-+        for (int n = 0; n < 30; n++)
-+          send(mixed_prim(cfg));
++        for (int n = 0; n < 24; n++)
++          send(random_prim(cfg, (n % 3 == 0) ? KIND_MEDIUM : (n % 3 == 1) ? KIND_DEGENERATE : KIND_SMALL));
 +        sink_mode = SINK_BURST;
-+        wait_cycles($urandom_range(1500, 50));
++        wait_cycles($urandom_range(800, 50));
 +        write_drain(1);
 +        sink_mode = SINK_NEVER;
 +        for (int n = $urandom_range(30, 4); n > 0; n--)
@@ -463,6 +471,24 @@ Testbench for revision 1: a drain run (CONTROL, STATUS.drained against the model
 +      for (int action = 0; action < 4; action++)
 +        drained_stopped_case(cfg, action);
 +
++      // A core reset of a drained block: drained reads 0 from the fourth
++      // apb_clk edge after the reset acts until the core has drained again.
++      write_drain(1);
++      wait_drained(1, 20);
++      pin_rst_n = 1'b0;
++      ->pins_written;
++      repeat (2) @(posedge clk);
++      repeat (4) @(posedge apb_clk);
++      for (int n = 0; n < 4; n++) begin
++        read_status(data);
++        if (data[STATUS_DRAINED] || !data[STATUS_CORE_RESET])
++          bench_fail($sformatf("STATUS %08h during a core reset of a drained block", data));
++      end
++      pulse_resets(1, 0);
++      wait_drained(1, 400);
++      write_drain(0);
++      ready_after_write();
++
 +      check_idle();
 +    endtask
 +
@@ -473,6 +499,8 @@ Testbench for revision 1: a drain run (CONTROL, STATUS.drained against the model
 +      bit core = (action == 1 || action == 3);
 +      bit apb = (action >= 2);
 +
++      // Primitives still in the input queue take a new set when it applies.
++      exact_configs = (action != 0);
 +      sink_mode = SINK_RANDOM;
 +      sink_percent = 50;
 +      for (int n = 0; n < 12; n++)
@@ -501,7 +529,6 @@ Testbench for revision 1: a drain run (CONTROL, STATUS.drained against the model
 +      repeat (delay) @(posedge apb_clk);
 +      #(random_real(0.2, 9.8));
 +      if (action == 0) begin
-+        exact_configs = 0;
 +        commit(completed);
 +        if (!completed)
 +          bench_fail("COMMIT aborted without a reset");
@@ -551,9 +578,10 @@ Testbench for revision 1: a drain run (CONTROL, STATUS.drained against the model
 +
 +      case (action)
 +        0: begin
-+          // a commit needs clk, so it runs before the next stop
++          // The write registers may change with clk stopped, but a commit needs clk.
 +          next = random_config();
 +          write_config(next);
++          apb_check_registers();
 +          start_clock();
 +          commit(completed);
 +          if (!completed)
@@ -606,7 +634,7 @@ Testbench for revision 1: a drain run (CONTROL, STATUS.drained against the model
    endclass
  
  
-@@ -1942,6 +2400,7 @@
+@@ -1942,6 +2428,7 @@
        "reset_traffic":   steps.test_reset_traffic();
        "reset_handshake": steps.test_reset_handshake();
        "reset_config":    steps.test_reset_config();

@@ -162,3 +162,97 @@ testbench run (``+test=NAME``) or flow run that covers it.
        the memory and one at the head), and ``prim_ready`` stays low until a
        place is free.
      - ``backpressure`` (queue filled with the output stalled)
+
+ECO 1
+-----
+
+The first draft of ECO 1 (a drained bit in STATUS and a revision in INFO,
+with no request) was read against the requirements and the plan in one pass
+that had no part in writing it, hunting faults in operation, at limits and
+in the budgets. Its findings D1 to D8 were checked and the change was
+redesigned around a drain request. The ``drain`` run and the drained check
+of the second bench are part of the ECO's testbench patch, and the ECO's
+layout record is r14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A drained block accepts one primitive and primitive assembly stops.
+       STATUS is read within the synchronizer's lag and still shows the old
+       1, so ``clk`` is stopped with the triangle in the front end.
+     - serious
+     - CONTROL.drain lowers ``prim_ready``. STATUS.drained reads 1 only from
+       a value that the core sampled after it saw the request, guarded in the
+       APB domain by a 0 seen since the request rose.
+     - ``drain`` (one-tile triangle at twelve offsets around the request
+       with STATUS read back to back; request, withdrawal and new request in
+       consecutive accesses)
+   * - D2
+     - A one-tile triangle into an empty block passes the setup queue's
+       flow-through register. For that cycle every "empty" term is true, so
+       drained loads 1 while the tile is ten cycles from the east edge.
+     - serious
+     - Drained is the AND of the valid bit of every register that can hold
+       work, listed by name in the specification, flow-through registers
+       and reads in flight included.
+     - drained check of the second bench (every ``clk`` cycle, RTL and the
+       synthesized netlist); ``drain`` (the one-tile directed case)
+   * - D3
+     - An ECO flop clocked from the nearest leaf lands behind a clock gate.
+       With reads only, the synchronizer never gets an edge and drained never
+       rises. Scan shift opens every gate and hides it.
+     - serious
+     - Each new flop hangs on an ungated leaf of its clock, found by query,
+       with no gate between its clock pin and the root.
+     - ECO record r14 (clock path, insertion delay and skew of each new
+       flop); ``drain`` on the final netlist
+   * - D4
+     - Drained reads 1 and ``clk`` stops, then software commits. The core
+       never acknowledges and ``apb_pready`` holds the bus. The same happens
+       if ``clk`` stops inside a capture window or a core reset release.
+     - serious
+     - Drained needs the core out of reset with a working set and no
+       handshake or unapplied set outstanding, and STATUS.drained needs no
+       commit in flight on the APB side. ``clk`` must run during a commit,
+       a reset release and a change of ``drain``.
+     - ``drain`` (a commit, a core reset, an APB reset and both resets in
+       each phase of the handshake, again with ``clk`` stopped)
+   * - D5
+     - The block is drained with ``prim_ready`` high and ``clk`` stops.
+       Primitive assembly sees ``prim_ready`` high and counts a triangle as
+       sent that the block never captures.
+     - serious
+     - The request holds ``prim_ready`` low until it is withdrawn, and the
+       restart order is ``clk`` first, then ``drain`` = 0.
+     - ``drain`` (``prim_valid`` held high through a drain, a clock stop and
+       the restart, under back-pressure, every tile checked)
+   * - D6
+     - The frozen comparison fails on the removed gates of the changed read
+       data cones and on the fill that new cells displace.
+     - minor
+     - The ECO starts before fill, fill is not compared, the removed gates
+       are listed with their reason, and cells removed has a goal.
+     - ECO sign-off, frozen check (r14)
+   * - D7
+     - The output register's term runs about 250 um, and a present-cycle
+       handshake term would start at ``prim_valid`` with 450 ps of input
+       delay.
+     - minor
+     - Repeaters are allowed and counted. The handshake term is replaced by
+       ``prim_ready`` low, a register.
+     - ECO record r14 (timing of the new paths by class)
+   * - D8
+     - An APB reset alone while drained reads 1 makes it read 0 for some
+       cycles with no handshake, against the first draft's rule that it
+       stays 1.
+     - minor
+     - The specification states that the APB reset clears ``drain`` and
+       that drained reads 0 after it until a new request has drained.
+     - ``drain`` (STATUS read as the first access after each reset)

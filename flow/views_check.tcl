@@ -191,7 +191,7 @@ foreach corner $::env(VIEW_CORNERS) {
   set groups [regexp -all {\n\s+timing_type : \w+;} $text]
   set marks [regexp -all {\n\s+typical_only_macro : true;} $text]
   if {![regexp {define \(typical_only_macro, timing, boolean\);} $text] ||
-      ![regexp {comment : "[^"]*typical timing only[^"]*: (\d+) of (\d+) groups\.";} $text -> stated total]} {
+      ![regexp {comment : "[^"]*typical timing only[^"]*: (\d+) of (\d+) groups\.[^"]*";} $text -> stated total]} {
     fault "rast_$corner.lib does not state its typical-only macro arcs"
   } elseif {$stated != $marks || $total != $groups} {
     fault "rast_$corner.lib states $stated of $total typical-only groups, holds $marks of $groups"
@@ -245,15 +245,43 @@ foreach corner $::env(VIEW_CORNERS) {
   }
 }
 
+# SCAN ENABLE ARCS
+# Each model must hold setup and hold arcs from scan_en against both clocks.
+foreach corner $::env(VIEW_CORNERS) {
+  set text [read_text $views/rast_$corner.lib]
+  set arcs {}
+  if {[regexp {\n    pin\("scan_en"\) \{(.*?)\n    \}} $text -> body]} {
+    foreach {- clock type} [regexp -all -inline {related_pin : "(\w+)";\s+timing_type : (\w+);} $body] {
+      lappend arcs "$clock $type"
+    }
+  }
+  set missing {}
+  foreach clock {clk apb_clk} {
+    foreach type {setup_rising hold_rising} {
+      if {"$clock $type" ni $arcs} {
+        lappend missing "$type at $clock"
+      }
+    }
+  }
+  if {[llength $missing]} {
+    fault "rast_$corner.lib: scan_en lacks [join $missing {, }]"
+  } else {
+    puts "views: rast_$corner.lib holds [llength $arcs] scan_en arcs"
+  }
+}
+
 # PORT TIMING
 # Each port's figures from the model must lie within the tolerance of the
-# block's own, and a port must have figures in both or in neither.
+# block's own, and a port must have figures in both or in neither. In func
+# scan_en must have none in either, since both hold it at 0. In shift only
+# scan_en is timed, against each clock, and its figures must cover every test
+# enable of the block.
 proc read_figures {name} {
   set figures {}
   foreach line [split [read_text $name] "\n"] {
     if {[llength $line] == 4} {
       lassign $line group port kind value
-      dict set figures "$port $kind" [list $group $value]
+      dict set figures "$group $port $kind" $value
     } elseif {$line ne ""} {
       fault "$name: cannot read '$line'"
     }
@@ -261,44 +289,81 @@ proc read_figures {name} {
   return $figures
 }
 
-foreach corner $::env(VIEW_CORNERS) {
-  set flat [read_figures $::env(VIEW_CHECKS)/flat_$corner.txt]
-  set model [read_figures $::env(VIEW_CHECKS)/model_$corner.txt]
-  if {[lsort [dict keys $flat]] ne [lsort [dict keys $model]]} {
-    fault "$corner: the model and the block time different ports"
-    continue
-  }
-  set worst {}
-  dict for {key entry} $flat {
-    lassign $entry group flat_value
-    set model_value [lindex [dict get $model $key] 1]
-    set label "$group [lindex $key 1]"
-    if {![dict exists $worst $label]} {
-      dict set worst $label {0 0.0 -}
-    }
-    if {$flat_value eq "none" || $model_value eq "none"} {
-      if {$flat_value ne $model_value} {
-        fault "$corner $key: $flat_value in the block, $model_value in the model"
+set static_groups {func {scan_en} shift {}}
+set required_groups {func {prim_in prim_out tile_out tile_in apb_in apb_out scan_in scan_out} shift {scan_en_clk scan_en_apb_clk}}
+foreach mode $::env(VIEW_MODES) {
+  foreach corner $::env(VIEW_CORNERS) {
+    set flat [read_figures $::env(VIEW_CHECKS)/flat_${mode}_$corner.txt]
+    set model [read_figures $::env(VIEW_CHECKS)/model_${mode}_$corner.txt]
+
+    # Test enables
+    set enables [dict filter $flat key {test_enables *}]
+    set flat [dict filter $flat script {key value} {expr {![string match {test_enables *} $key]}}]
+    if {$mode eq "shift"} {
+      set pins [expr {[dict exists $enables "test_enables all pins"] ? [dict get $enables "test_enables all pins"] : 0}]
+      foreach kind {setup hold} {
+        set reached 0
+        dict for {key value} $enables {
+          if {[lindex $key 2] eq $kind && [lindex $key 1] ne "all"} {
+            incr reached $value
+          }
+        }
+        puts "views: $corner scan_en $kind reaches $reached of $pins test enables"
+        if {$pins == 0 || $reached != $pins} {
+          fault "$corner: scan_en $kind reaches $reached of $pins test enables"
+        }
       }
+    }
+
+    if {[lsort [dict keys $flat]] ne [lsort [dict keys $model]]} {
+      fault "$mode $corner: the model and the block time different ports"
       continue
     }
-    set difference [expr {$model_value - $flat_value}]
-    lassign [dict get $worst $label] count largest port
-    incr count
-    if {abs($difference) >= abs($largest)} {
-      set largest $difference
-      set port [lindex $key 0]
+    set worst {}
+    dict for {key flat_value} $flat {
+      lassign $key group port kind
+      set model_value [dict get $model $key]
+      set label "$group $kind"
+      if {$group in [dict get $static_groups $mode]} {
+        if {$flat_value ne "none" || $model_value ne "none"} {
+          fault "$mode $corner $key: $flat_value in the block, $model_value in the model, expected none in both"
+        } else {
+          puts [format "views: %s %-5s %-21s untimed in the block and the model" $corner $mode $label]
+        }
+        continue
+      }
+      if {![dict exists $worst $label]} {
+        dict set worst $label {0 0.0 -}
+      }
+      if {$flat_value eq "none" || $model_value eq "none"} {
+        if {$flat_value ne $model_value} {
+          fault "$mode $corner $key: $flat_value in the block, $model_value in the model"
+        }
+        continue
+      }
+      set difference [expr {$model_value - $flat_value}]
+      lassign [dict get $worst $label] count largest worst_port
+      incr count
+      if {abs($difference) >= abs($largest)} {
+        set largest $difference
+        set worst_port $port
+      }
+      dict set worst $label [list $count $largest $worst_port]
+      if {abs($difference) > $tolerance} {
+        fault "$mode $corner $key: model $model_value, block $flat_value"
+      }
     }
-    dict set worst $label [list $count $largest $port]
-    if {abs($difference) > $tolerance} {
-      fault "$corner $key: model $model_value, block $flat_value"
+    foreach group [dict get $required_groups $mode] {
+      if {![llength [dict filter $worst key "$group *"]]} {
+        fault "$mode $corner $group: no figures"
+      }
     }
-  }
-  dict for {label entry} $worst {
-    lassign $entry count largest port
-    puts [format "views: %s %-15s %3d ports, worst %+.3f ps at %s" $corner $label $count $largest $port]
-    if {$count == 0} {
-      fault "$corner $label: no port timed"
+    dict for {label entry} $worst {
+      lassign $entry count largest port
+      puts [format "views: %s %-5s %-21s %3d ports, worst %+.3f ps at %s" $corner $mode $label $count $largest $port]
+      if {$count == 0} {
+        fault "$mode $corner $label: no port timed"
+      }
     }
   }
 }

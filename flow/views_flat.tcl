@@ -11,4 +11,8 @@ read_sdc $::env(VIEW_SDC)
 # any arc, so it is taken out here and in the model's session alike.
 set_clock_uncertainty 0 [all_clocks]
 source [file join [file dirname [info script]] views_ports.tcl]
-write_port_timing $::env(VIEW_PORTS)
+if {$::env(VIEW_MODE) eq "shift"} {
+  write_scan_enable_timing $::env(VIEW_PORTS) 1
+} else {
+  write_port_timing $::env(VIEW_PORTS)
+}

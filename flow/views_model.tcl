@@ -49,4 +49,8 @@ set_clock_uncertainty 0 [all_clocks]
 
 # PORT TIMING
 source [file join [file dirname [info script]] views_ports.tcl]
-write_port_timing $::env(VIEW_PORTS)
+if {$::env(VIEW_MODE) eq "shift"} {
+  write_scan_enable_timing $::env(VIEW_PORTS) 0
+} else {
+  write_port_timing $::env(VIEW_PORTS)
+}

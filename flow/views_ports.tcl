@@ -8,6 +8,7 @@ set port_groups {
   apb_out  {apb_prdata[*] apb_pready apb_pslverr}
   scan_in  {scan_in[*]}
   scan_out {scan_out[*]}
+  scan_en  {scan_en}
 }
 
 # Each figure is the one that a timing model holds for the port: the setup and
@@ -55,6 +56,39 @@ proc write_port_timing {file_name} {
         puts $out "$group [get_full_name $port] $kind [port_figure $port $kind]"
       }
     }
+  }
+  close $out
+}
+
+# SCAN ENABLE
+# Both modes hold scan_en by case analysis, so its own arcs are timed here
+# with that lifted. The constraints give scan_en an input delay against clk
+# alone, so it is set against one clock at a time instead, and every path then
+# starts and ends on that clock, clear of the bound on the crossings.
+proc write_scan_enable_timing {file_name count_endpoints} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  unset_input_delay -clock [get_clocks clk] $port
+  set out [open $file_name w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set_input_delay 0 -clock $clock $port
+    foreach kind {setup hold} {
+      puts $out "scan_en_$name scan_en $kind [port_figure $port $kind]"
+    }
+    if {$count_endpoints} {
+      foreach {kind delay} {setup max hold min} {
+        set paths [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
+        set endpoints [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
+        puts $out "test_enables $name $kind [llength $endpoints]"
+      }
+    }
+    unset_input_delay -clock $clock $port
+  }
+
+  # Every scan flop and clock gate has its test enable on a pin named SE.
+  if {$count_endpoints} {
+    puts $out "test_enables all pins [llength [get_pins -hierarchical */SE]]"
   }
   close $out
 }

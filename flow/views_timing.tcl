@@ -11,6 +11,15 @@ read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
+# SCAN ENABLE
+# The constraints hold scan_en at 0 by case analysis, which would leave the
+# model without arcs on it. The case analysis is lifted here, so that the
+# model carries setup and hold arcs from scan_en to every scan flop and clock
+# gate at each clock, and the integrating design can time its test mode, where
+# scan_en changes between shift and capture. scan_en feeds only the test
+# enables, so no other arc changes.
+unset_case_analysis [get_ports scan_en]
+
 # TIMING MODEL
 write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name rast $::env(VIEW_LIB)
 
@@ -66,7 +75,9 @@ foreach line $lines {
   }
 }
 set note "The register files and SRAMs inside have typical timing only, taken with a 10% derate.\
- Timing groups with typical_only_macro true rest on a path through them: $count of $groups groups."
+ Timing groups with typical_only_macro true rest on a path through them: $count of $groups groups.\
+ The scan_en arcs apply in test, where scan_en changes between shift and capture with both clocks at 10 ns.\
+ In functional operation scan_en is held at 0 by case analysis, which leaves them untimed."
 set text [join $result "\n"]
 set text [regsub {\n  comment : "";} $text "\n  comment : \"$note\";\n  define (typical_only_macro, timing, boolean);"]
 set out [open $::env(VIEW_LIB) w]

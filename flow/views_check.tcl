@@ -272,7 +272,9 @@ foreach corner $::env(VIEW_CORNERS) {
 
 # PORT TIMING
 # Each port's figures from the model must lie within the tolerance of the
-# block's own, and a port must have figures in both or in neither. In func
+# block's own, and a port must have figures in both or in neither. The worst
+# arc of each group is printed for the integration notes: the largest setup,
+# hold and late clock-to-output figure, and the smallest early one. In func
 # scan_en must have none in either, since both hold it at 0. In shift only
 # scan_en is timed, against each clock, and its figures must cover every test
 # enable of the block.
@@ -333,7 +335,7 @@ foreach mode $::env(VIEW_MODES) {
         continue
       }
       if {![dict exists $worst $label]} {
-        dict set worst $label {0 0.0 -}
+        dict set worst $label {0 0.0 - {}}
       }
       if {$flat_value eq "none" || $model_value eq "none"} {
         if {$flat_value ne $model_value} {
@@ -342,13 +344,16 @@ foreach mode $::env(VIEW_MODES) {
         continue
       }
       set difference [expr {$model_value - $flat_value}]
-      lassign [dict get $worst $label] count largest worst_port
+      lassign [dict get $worst $label] count largest worst_port arc
       incr count
       if {abs($difference) >= abs($largest)} {
         set largest $difference
         set worst_port $port
       }
-      dict set worst $label [list $count $largest $worst_port]
+      if {$arc eq "" || ($kind eq "early" ? $model_value < $arc : $model_value > $arc)} {
+        set arc $model_value
+      }
+      dict set worst $label [list $count $largest $worst_port $arc]
       if {abs($difference) > $tolerance} {
         fault "$mode $corner $key: model $model_value, block $flat_value"
       }
@@ -359,8 +364,9 @@ foreach mode $::env(VIEW_MODES) {
       }
     }
     dict for {label entry} $worst {
-      lassign $entry count largest port
-      puts [format "views: %s %-5s %-21s %3d ports, worst %+.3f ps at %s" $corner $mode $label $count $largest $port]
+      lassign $entry count largest port arc
+      puts [format "views: %s %-5s %-21s %3d ports, model %7s ps, worst difference %+.3f ps at %s" \
+        $corner $mode $label $count [expr {$arc eq "" ? "-" : [format %.1f $arc]}] $largest $port]
       if {$count == 0} {
         fault "$mode $corner $label: no port timed"
       }

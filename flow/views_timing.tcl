@@ -17,7 +17,7 @@ read_sdc $::env(VIEW_SDC)
 # model carries setup and hold arcs from scan_en to every scan flop and clock
 # gate at each clock, and the integrating design can time its test mode, where
 # scan_en changes between shift and capture. scan_en feeds only the test
-# enables, so no other arc changes.
+# enables, so the port arcs stay as they were.
 unset_case_analysis [get_ports scan_en]
 
 # TIMING MODEL

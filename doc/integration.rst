@@ -4,16 +4,60 @@ Integration notes
 ``rast`` is delivered as one flat hard macro of 203.526 x 137.160 um
 (27,915.6 um2). It rasterizes an ordered triangle stream at 1.0 GHz at SS
 (0.63 V, 100 C) and emits one coverage mask for each covered 8x8 tile, in
-primitive order. This note is for the chip team that places it. The figures
-are those of the release run r12 unless another run is named. The layout of
-r12 is byte for byte that of r09 (the same final DEF).
+primitive order. This note is for the chip team that places it.
+
+These notes cover release 1.1, which is revision 1 of the block. It is the
+routed layout of release 1.0 with one functional ECO, which adds a drain
+request, a drained status and a revision number, so that the SoC's clock
+controller can stop ``clk`` without losing a primitive. The ECO changes no
+port, pin, macro, clock or outline. Every fact of release 1.0 below still
+holds for release 1.1 unless the text says otherwise. Figures are those of
+the release 1.0 run r12 unless another run is named. The layout of r12 is byte
+for byte that of r09 (the same final DEF). A place marked **[ECO run: ...]**
+holds a figure that only the sign-off and the view check of the ECO's layout
+can give, and names the figure and where it is read.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Revision (INFO bits 15:8)
+     - Layout
+     - Differences from the release before
+   * - 1.0
+     - 0
+     - r12, commit 4955444
+     - first release
+   * - 1.1
+     - 1
+     - the ECO on the routed database of release 1.0, before fill
+     - CONTROL.drain, STATUS.drained, INFO.revision, ``prim_ready`` held low
+       while a drain request stands, and ``scan_en`` arcs in the timing
+       models
+
+With ``drain`` left at 0, revision 1 behaves at the ports as revision 0. Only
+the new register bits read differently, and an access to 0x02C, which ended
+with ``apb_pslverr`` in revision 0, is now a register access.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the finished
-layout and then checks them against it (see View check). From a clean
+``make views`` writes the views of release 1.1 into ``build/views`` from the
+ECO's final database and then checks them against it (see View check). The
+SPEF comes from sign-off's extraction of that layout under the ECO's own
+sign-off configuration, and the scan description from the ECO's final
+netlist, into whose chains the ECO has stitched its new flops. From a clean
 checkout, ``make signoff`` followed by ``make views`` rebuilds them.
+
+``make views-1.0`` builds the views of release 1.0 into ``build/views-1.0``
+from the release layout, with the same scripts. They therefore also carry the
+``scan_en`` arcs, which the views delivered with release 1.0 lacked. Their
+port arcs equal those of models written the old way, and only the minimum
+period of ``clk`` at SS differs (964.3 ps against 967.7 ps, see Caveats). The
+files delivered with release 1.0 are rebuilt from a checkout of 4955444.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +74,8 @@ checkout, ``make signoff`` followed by ``make views`` rebuilds them.
        ``6_final.v``, which is proved equal to the synthesized netlist
        register by register, as that one is proved equal to the RTL
    * - ``rast_ss.lib``, ``rast_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF
+     - timing models at SS (0.63 V, 100 C) and FF, with the ``scan_en`` arcs
+       (see Scan enable timing)
    * - ``rast_ss.spef``, ``rast_tt.spef``, ``rast_ff.spef``
      - sign-off's own extraction of the layout, one file for each corner
        that sign-off times (the kit has one set of rules, so the three are
@@ -79,7 +124,8 @@ cross it. The block's own cells stay 2.16 um inside its outline. We ask for
 a placement halo of 2.16 um around the macro as well, so that the chip's
 cells leave room for its own taps and for the pin access on M4 to M6, and
 for a routing channel along the west edge wide enough for the 322-bit
-primitive bus.
+primitive bus. The ECO places its cells in free sites inside the outline and
+keeps every pin, so none of this changes in release 1.1.
 
 Supply
 ------
@@ -89,14 +135,17 @@ pitch for each rail, running north to south over the whole block above an
 M8 mesh of the same pitch. The chip grid connects on M9, on top of these
 straps, and should match their pitch. Sign-off fed the block over all 19
 shapes of each rail, with ideal supplies, and read a static drop of
-0.34% (2.35 mV) inside the block (estimate). The chip's own drop adds to it,
+0.34% (2.35 mV) inside the block in release 1.0 (estimate), and
+**[ECO run: static drop in % and mV, sign-off report of the ECO
+configuration, check ir]** in release 1.1. The chip's own drop adds to it,
 so the specification's 2.5% is to be shared between the chip grid and the
 block.
 
 The block draws 30.2 mW at TT with the activity of the sustained workload,
-23.8 mW of it in the nine macros (estimate: the macros' power is what their
-Liberty and the specification state, 2 mW for each 128x64 and 4 mW for each
-64x256 macro, beside their internal power).
+23.8 mW of it in the nine macros (release 1.0, estimate: the macros' power
+is what their Liberty and the specification state, 2 mW for each 128x64 and
+4 mW for each 64x256 macro, beside their internal power). Release 1.1 draws
+**[ECO run: total and macro power at TT, check power]**.
 
 Clocks
 ------
@@ -119,6 +168,12 @@ Clocks
      - 88 / 65 / 51 ps
      - 93 / 54 ps
      - 3 / 3 ps
+
+These are the figures of release 1.0. In release 1.1 they are
+**[ECO run: mean arrival of each clock at SS, TT and FF from the sign-off
+report, and largest insertion and skew at SS and FF from make check-clocks
+on the ECO's layout]**. The ECO builds no new tree. Each of its seven flops
+hangs on an existing leaf of its own clock that no clock gate drives.
 
 The chip balances its own registers on ``clk`` to the mean arrival, which is
 the reference of every port budget. The insertion delay stays under the
@@ -143,47 +198,71 @@ The port budgets count from the mean clock arrival at the registers, as the
 specification gives them: 450 ps outside the block on ``prim_*``, 500 ps on
 ``tile_*``, 4 ns on APB, and 40% of the clock's period on the scan ports.
 The timing models state them as arcs from the clock pin, with the block's
-clock tree included. The worst arc of each port group (ps, r12):
+clock tree included. The worst arc of each port group, in ps, is the model
+figure that the view check prints for the group (the largest setup, hold and
+late figure, and the smallest early one):
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
      - Arc
-     - SS
-     - FF
+     - Release 1.1, SS
+     - Release 1.1, FF
+     - Release 1.0, SS
+     - Release 1.0, FF
    * - ``prim_valid``, ``prim_data``
      - setup / hold
+     - **[ECO run]**
+     - **[ECO run]**
      - 9.7 / 179.4
      - -6.7 / 112.5
    * - ``prim_ready``
      - clock to output, late / early
+     - **[ECO run]**
+     - **[ECO run]**
      - 421.4 / 356.2
      - 236.4 / 204.2
    * - ``tile_valid``, ``tile_data``
      - clock to output, late / early
+     - **[ECO run]**
+     - **[ECO run]**
      - 428.3 / 318.7
      - 236.7 / 185.1
    * - ``tile_ready``
      - setup / hold
+     - **[ECO run]**
+     - **[ECO run]**
      - 12.8 / 164.4
      - -1.0 / 105.0
    * - APB inputs
      - setup / hold
+     - **[ECO run]**
+     - **[ECO run]**
      - 740.6 / 28.7
      - 393.0 / 23.1
    * - APB outputs
      - clock to output, late / early
+     - **[ECO run]**
+     - **[ECO run]**
      - 239.7 / 181.2
      - 127.1 / 100.9
    * - ``scan_in``
      - setup / hold
+     - **[ECO run]**
+     - **[ECO run]**
      - 13.1 / 174.7
      - 0.1 / 108.8
    * - ``scan_out``
      - clock to output, late / early
+     - **[ECO run]**
+     - **[ECO run]**
      - 551.2 / 185.1
      - 309.4 / 101.2
+
+The release 1.1 columns take the lines ``views: ss func`` and
+``views: ff func`` of the view check of ``make views``. The ``scan_en`` arcs
+are in Scan enable timing.
 
 The setup and hold arcs hold the block's derates (5% on cells and nets,
 10% on the macros). The clock-to-output arcs are written without them, so
@@ -194,18 +273,94 @@ delay off every arc. The models are written from the ``func`` constraints
 without driving cells, one corner a session, so the chip's own drivers
 count once and the fast model keeps the fast clock-to-output delays.
 
-The block closed with +39.1 ps of setup at SS and +7.5 ps of hold at FF
-(estimates on the SRAM paths). Flat timing at the chip, with the chip's own
+Release 1.0 closed with +39.1 ps of setup at SS and +7.5 ps of hold at FF
+(estimates on the SRAM paths), and release 1.1 with **[ECO run: worst setup
+slack at SS and worst hold slack at FF, sign-off report of the ECO
+configuration, check slack]**. Flat timing at the chip, with the chip's own
 clock arrival at ``clk``, can read hold a few picoseconds worse than the
 block alone, so the chip's hold check should be run flat or on the FF model
 before that margin is counted on.
+
+Drain and clock stop
+--------------------
+
+Revision 1 lets software stop the block's input and learn when the block
+holds no more work, so that ``clk`` can be stopped. The registers are in the
+interface document (section Registers), and the handshake with its lags in
+the specification (section Drain handshake).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bit
+     - Field
+     - Reset
+     - Meaning
+   * - 0x02C
+     - CONTROL
+     - 0
+     - ``drain``
+     - 0, by ``apb_rst_n`` only
+     - drain request, read and write; not part of the committed set, and
+       acts without a commit
+   * - 0x024
+     - STATUS
+     - 3
+     - ``drained``
+     - 0
+     - read only; 1 while ``drain`` is set, no commit is in flight, and the
+       core has seen the request and holds no primitive, subtriangle, setup
+       record or tile
+   * - 0x028
+     - INFO
+     - 15:8
+     - ``revision``
+     - 1
+     - read only; release 1.0 reads 0 here
+
+While the request stands, the block holds ``prim_ready`` low, so primitive
+assembly cannot hand over a primitive. A handshake that was already under way
+when the request reached the core is completed, and that primitive is
+rasterized and drained like any other. STATUS.drained never shows a 1 left
+over from an earlier request.
+
+To stop ``clk``:
+
+1. Write CONTROL.drain = 1.
+2. Read STATUS until ``drained`` reads 1.
+3. Stop ``clk``.
+
+To start it again:
+
+1. Start ``clk``.
+2. Write CONTROL.drain = 0. ``prim_ready`` rises within a few core cycles.
+3. Read STATUS until ``drained`` reads 0, which it does from the next
+   access, before ``drain`` is set again.
+
+``clk`` must run during a commit (from the COMMIT write until STATUS.applied
+reads 1), while the core reset is released (until STATUS.applied reads 1),
+and for four ``clk`` cycles after every change of ``drain``, by a CONTROL
+write or by ``apb_rst_n``. While ``clk`` is stopped, software may read every
+register and write the write registers, but must not write COMMIT or
+CONTROL. At the planned clocks, a request into an empty block reads drained
+from the STATUS read whose setup phase ends at the third ``apb_clk`` edge
+after the write.
+
+Software tells the revisions apart by INFO bits 15:8. At 8 samples per cycle
+INFO reads 0x0000_0108 in release 1.1 and 0x0000_0008 in release 1.0. Driver
+code that must run on both should test the revision before it touches
+CONTROL, because release 1.0 answers an access to 0x02C with
+``apb_pslverr``.
 
 Resets
 ------
 
 Both resets are asynchronous at the pins and are asserted and released
 through a two-flop synchronizer of their own clock. No port accepts a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. The minimum lengths of
+release 1.0 still hold.
 
 .. list-table::
    :header-rows: 1
@@ -218,15 +373,19 @@ transfer while the logic behind it is in reset.
      - drops every queued and in-flight primitive and tile, lowers
        ``prim_ready`` and ``tile_valid``, and after release fetches the
        committed configuration from the APB side before ``prim_ready``
-       rises
+       rises; keeps ``drain``, so ``prim_ready`` stays low after the fetch
+       while the request stands
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
      - sets the APB registers and the committed configuration to their
        reset values and withdraws a commit in flight; the core keeps the
-       configuration that it works with
+       configuration that it works with; clears ``drain``, so the core lets
+       primitives in again once ``clk`` runs
    * - both
      - the longer of the two
      - as both, and the core fetches the reset values after release
+
+STATUS.drained reads 0 in the first access after either reset.
 
 Configuration
 -------------
@@ -237,21 +396,29 @@ low: the commit completes at once, and the core fetches the set after
 release. To change the configuration at an exact primitive, software stops
 input, waits for STATUS.idle, writes COMMIT, and waits for STATUS.applied.
 A commit without that wait takes effect at a primitive boundary that the
-ports do not show. The registers are in ``doc/interface.rst``.
+ports do not show. A commit may meet a drain request in either order, and
+``clk`` must run through it. The registers are in the interface document
+(section Registers).
 
 Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en``
 high. In shift both clocks run at 100 MHz (``rast_shift.sdc``). Chains 0 to
-14 hold the 10,984 ``clk`` registers and chain 15 the 439 ``apb_clk``
-registers, since no chain mixes clocks. The scan flops of ASAP7 have only an
-inverted output, so each link between two flops inverts the data.
+14 hold the ``clk`` registers and chain 15 the ``apb_clk`` registers, since
+no chain mixes clocks. The scan flops of ASAP7 have only an inverted output,
+so each link between two flops inverts the data.
+
+In release 1.0 the chains hold 10,984 ``clk`` registers and 439 ``apb_clk``
+registers. The ECO stitches its three new ``clk`` flops and four new
+``apb_clk`` flops into the chains of their own clock, each between two
+neighbours, so that the lengths within a clock still differ by at most one
+flop.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chains, release 1.0
      - Clock
      - Flops each
      - Data at ``scan_out`` inverted
@@ -268,6 +435,11 @@ inverted output, so each link between two flops inverts the data.
      - 439
      - yes
 
+In release 1.1 the chains are **[ECO run: a table of the same form, with
+each chain's length from the lines ``chain N: L flops, 0 mismatches`` of the
+scan shift simulation that make views runs, and its inversion from
+``ScanInversion`` in ``rast.stil``]**.
+
 ``rast.stil`` describes the chains in the ``ScanStructures`` block of
 IEEE 1450 (STIL), written from ``rast.v`` by ``scripts/scan_description.py``.
 For each chain it gives ``ScanIn``, ``ScanOut``, ``ScanEnable``,
@@ -276,8 +448,68 @@ For each chain it gives ``ScanIn``, ``ScanOut``, ``ScanEnable``,
 flops in shift order from the scan input by their instance names, with ``!``
 before each flop whose data arrives inverted. The chains were walked by clock
 leaf after the clock tree, so their order follows the tree, not the RTL.
-The timing models carry no arcs on ``scan_en``, because ``func`` holds it
-low, so shift timing at the chip uses the netlist with ``rast_shift.sdc``.
+
+Scan enable timing
+------------------
+
+``scan_en`` changes only in test, when it falls after the last shift cycle
+and rises again after the capture cycle, with both clocks at the shift
+mode's 10 ns. The timing models therefore carry setup and hold arcs from
+``scan_en`` to ``clk`` and to ``apb_clk``, which the chip times in its test
+mode. The block's constraints hold ``scan_en`` by case analysis in both
+modes (0 in ``func``, 1 in ``shift``), and ``constraints/`` stays as
+released, so the session that writes the models lifts that case analysis
+itself. ``scan_en`` drives only test enables, so the port arcs stay as they
+were.
+
+In ``func``, ``scan_en`` is static at 0. The models keep the arcs, and the
+chip's functional constraints hold ``scan_en`` at 0 by case analysis, as the
+block's own do, which leaves the arcs untimed. The view check confirms that
+with the ``func`` constraints neither the block nor the model times
+``scan_en``.
+
+The block's own figures are timed on the routed database with the ``shift``
+constraints and the case analysis lifted. The constraints give ``scan_en`` an
+input delay against ``clk`` alone, so for the measurement it is set against
+each clock in turn, and every path then starts and ends on one clock. Each
+arc covers every scan flop's ``SE`` pin and every clock gate's test enable.
+In release 1.0 that is 11,503 pins (11,423 flops and 80 gates), and the view
+check counts them in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc (ps)
+     - Release 1.1, SS
+     - Release 1.1, FF
+     - Release 1.0 database, SS
+     - Release 1.0 database, FF
+   * - ``scan_en`` setup to ``clk``
+     - **[ECO run]**
+     - **[ECO run]**
+     - 193.7
+     - 120.5
+   * - ``scan_en`` hold to ``clk``
+     - **[ECO run]**
+     - **[ECO run]**
+     - 192.4
+     - 107.7
+   * - ``scan_en`` setup to ``apb_clk``
+     - **[ECO run]**
+     - **[ECO run]**
+     - 119.5
+     - 72.0
+   * - ``scan_en`` hold to ``apb_clk``
+     - **[ECO run]**
+     - **[ECO run]**
+     - 36.4
+     - 19.2
+
+The release 1.1 columns take the lines ``views: ss shift`` and
+``views: ff shift`` of the view check of ``make views``. The release 1.0
+figures are those of ``make views-1.0``, where the models lie within
+0.005 ps of the block's own figures. At 10 ns a window of under 400 ps
+around each clock edge leaves the chip's test controller ample room.
 
 Performance
 -----------
@@ -303,6 +535,10 @@ The sustained workload of the testbench, run by sign-off in r12, measured:
      - 3.000
      - 3
 
+The ECO leaves the data path as it was, and with ``drain`` at 0 the block
+behaves as release 1.0. The workload run of the ECO's sign-off gives
+**[ECO run: the four FIGURE lines of the ECO configuration's bench check]**.
+
 A triangle that crosses the near plane or leaves the guard band holds the
 splitter for about 25 cycles, in which no new primitive enters, so
 split-heavy streams run below the setup rate.
@@ -319,6 +555,20 @@ Caveats
 - The model writer drops the exceptions given with ``-to`` or ``-through``
   (the bounded crossings between the two clocks and the reset pins), so the
   models may be tighter than the block there. The block's SDC holds them.
+- Sign-off times ``scan_en`` in neither mode, because both constraint sets
+  hold it by case analysis. Its arcs rest on the views' own sessions. On the
+  layout of release 1.0, a session of sign-off's timer (OpenSTA), with the
+  constraints' case analysis and input delay on ``scan_en`` left out, read
+  the same four arcs within 0.1 ps at SS and FF.
+- The view check takes the block's figures and the models from the same
+  timer, the layout tool's, so a fault common to both would pass it. With a
+  case analysis in force that timer takes a slower state-dependent arc of a
+  full adder than sign-off's timer does, which on one path of release 1.0
+  (``u_edge_setup.area_rows[241]`` to ``u_edge_setup.area_zero``) gave an
+  arrival 28 ps later at SS. That path set the minimum period of ``clk`` in
+  the delivered SS model of release 1.0 (967.7 ps). With ``scan_en``'s case
+  analysis lifted the two timers agree on it within 0.6 ps, and the SS model
+  reads 964.3 ps. No port arc changes.
 - The mode constraints count each port delay from one register near the
   mean clock arrival (``-reference_pin``), so they apply to the netlist with
   its SPEF and not to the models.
@@ -339,13 +589,21 @@ holds:
   the die of ``6_final.def``;
 - ``rast.gds`` and ``rast.v`` equal to the flow's files;
 - the same signal pins in the abstract, the netlist and both models;
+- setup and hold arcs from ``scan_en`` against ``clk`` and ``apb_clk`` in
+  both models;
 - each model's port arcs within 5 ps of the block's own timing of the same
-  layout, per port group, at SS and FF;
+  layout, per port group, at SS and FF, with the ``func`` constraints;
+- ``scan_en`` untimed in both the block and the models with the ``func``
+  constraints, and its arcs at each clock within 5 ps of the block's own
+  with the ``shift`` constraints and the case analysis lifted;
+- the ``scan_en`` arcs of the block reaching every ``SE`` pin of the
+  layout, for setup and for hold;
 - the chains of ``rast.stil`` equal, cell for cell, to those that the shift
-  simulation traced and passed, with the lengths of the walk after the tree.
+  simulation traced and passed, with the lengths of the stitch record (the
+  walk after the tree in release 1.0, the ECO's record in release 1.1).
 
 For the port timing, the block's figures come from the routed database with
-the ``func`` constraints (without driving cells) and that corner's SPEF, one
+the mode's constraints (without driving cells) and that corner's SPEF, one
 corner a session, and the model's from a top that holds only the model,
 timed with the same constraints and propagated clocks. The tolerance covers
 the linear interpolation between the load points of the clock-to-output
@@ -353,9 +611,17 @@ tables, which errs by at most one eighth of the squared step times the
 curvature of delay over load. That bound was 3.83 ps at SS and 2.07 ps at FF
 in r12, and the check fails when it reaches 5 ps, which stays under the 8 ps
 of hold uncertainty of the block's constraints. The largest difference
-between model and block in r12 was 0.85 ps (``scan_out`` at SS). The check
-was seen to fail on damaged copies of the views: a ``prim_*`` pin moved to
-the east edge, 8 ps added to the timing tables of one input (with the 5 ps
-tolerance; 5 ps failed under the earlier 3 ps), two scan cells swapped, the
-abstract made narrower, a false count of typical-only groups, a model pin
-renamed, a netlist bus narrowed, and a SPEF older than the layout.
+between model and block in r12 was 0.85 ps (``scan_out`` at SS), and in
+release 1.1 **[ECO run: largest difference and its port, view check of
+make views]**.
+
+The check was seen to fail on damaged copies of the views: a ``prim_*`` pin
+moved to the east edge, 8 ps added to the timing tables of one input (with
+the 5 ps tolerance; 5 ps failed under the earlier 3 ps), two scan cells
+swapped, the abstract made narrower, a false count of typical-only groups, a
+model pin renamed, a netlist bus narrowed, and a SPEF older than the layout.
+On the views of the release 1.0 layout it was also seen to fail on models
+with the four ``scan_en`` timing groups removed, on a ``scan_en`` hold
+figure of the FF model raised by 8 ps, on a ``scan_en`` setup figure given
+to the FF model in ``func``, and on a count of reached test enables one
+short.

@@ -17,8 +17,8 @@ with `SAMPLES_PER_CYCLE` = 8.
 every own check and both equivalence proofs passed, then passed
 `signoff run --release`, and `make views` built the hand-off views and passed
 their check (run r12). Commits after 4955444 change only the documents and
-`runs/`. The same two commands, `make signoff` and then `make views`, rebuild
-the release from a clean checkout. Nothing stands in `signoff/pending`, the
+`runs/`. The same two commands, `make signoff` and then `make views-1.0`,
+rebuild the release from a clean checkout. Nothing stands in `signoff/pending`, the
 project's one list of open items (sign-off refuses a second list in
 `tb/pending`).
 
@@ -82,9 +82,9 @@ Open, each written down in its record:
   cycles; the project's proofs cover the netlist in full.
 - The netlist four-state check runs without delays and watches only the
   four control outputs.
-- The timing models carry no arcs on `scan_en` and drop the `-to` and
-  `-through` exceptions; the integration notes say how to time the block
-  instead.
+- The timing models of release 1.0 carry no arcs on `scan_en`, and those of
+  release 1.1 do. Both drop the `-to` and `-through` exceptions; the
+  integration notes say how to time the block instead.
 - About 2,300 hold buffers pad functional paths that would meet hold without
   them (r07); they were kept.
 
@@ -118,7 +118,8 @@ equivalence tools named in `tools/README.rst`.
 
     make synth           # synthesis
     make gds             # floorplan to GDS, each stage restarting from the last saved one
-    make views           # hand-off views in build/views (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains), then their check
+    make views           # hand-off views of release 1.1 in build/views (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains) from the ECO's final database, then their check
+    make views-1.0       # the same for release 1.0, from the release layout, in build/views-1.0
     make report-paths    # worst slack by path class and the cell inventory of the final layout, in build/paths
     make signoff         # everything from a clean checkout, then the whole sign-off and the own checks
     make ci              # the test command that CI runs

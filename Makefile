@@ -219,7 +219,7 @@ signoff: gds eco
 	  $(SIGNOFF) $(ECO_CONFIG) > $(BUILD)/signoff-$(TOP)_eco.log 2>&1 & eco=$$!; \
 	  wait $$release || status=1; wait $$eco || status=1; \
 	  for log in $(BUILD)/signoff-$(TOP).log $(BUILD)/signoff-$(TOP)_eco.log; do echo "== $$log"; tail -3 $$log; done; \
-	  $(MAKE) --no-print-directory -k checks equiv equiv-final eco-check-x eco-checks eco-equiv eco-equiv-final || status=1; \
+	  $(MAKE) --no-print-directory -k checks equiv equiv-final eco-check-x eco-checks eco-check-drained eco-equiv eco-equiv-final || status=1; \
 	  exit $$status
 
 # HAND-OFF VIEWS
@@ -332,6 +332,26 @@ eco-checks: eco
 eco-equiv-final: EQUIV_WALL_S = 600
 eco-equiv-final: eco
 	$(call prove,$(TOP),$(ECO_RESULTS)/6_final.v,$(ECO_SYNTH_NETLIST),$(ECO_DIR)/equiv/final)
+
+# The drain run with the second bench on a netlist of the ECO, so that the
+# drained check sees the flop that the ECO placed. The clock gates keep their
+# own model, which the second bench binds to.
+ECO_DRAINED_NETLIST ?= $(ECO_RESULTS)/6_final.v
+ECO_DRAINED_DIR = $(ECO_DIR)/checks/drained_netlist
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,model/rast_model_pkg.sv tb/rast_tb.sv tb/rast_gate_checks.sv)
+
+.PHONY: eco-check-drained
+eco-check-drained: $(ECO_SRC)/patched
+	python3 scripts/gate_models.py --netlist $(ECO_DRAINED_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
+	  --models model/fakeregfile_128x64.v model/fakeram7_64x256.v model/ICGx1_ASAP7_75t_L.v \
+	  --keep ICGx1_ASAP7_75t_L --out $(ECO_DRAINED_DIR)
+	status=0; timeout 900 $(call simulate_netlist,rast_tb,$$(cat $(ECO_DRAINED_DIR)/sources.txt) $(ECO_BENCH_FILES)) \
+	  +test=drain +seed=11 +period_ns=1 > $(ECO_DRAINED_DIR)/drain.log 2>&1 || status=$$?; \
+	  tail -3 $(ECO_DRAINED_DIR)/drain.log; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(ECO_DRAINED_DIR)/drain.log \
+	    || grep -q 'BENCH FAIL\|[Ee]rror:\|[Aa]ssertion' $(ECO_DRAINED_DIR)/drain.log; then \
+	    echo "drain run FAIL on $(ECO_DRAINED_NETLIST) (exit $$status)"; exit 1; \
+	  fi; echo "drain run PASS on $(ECO_DRAINED_NETLIST)"
 
 # CI
 ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan eco-signoff-bench

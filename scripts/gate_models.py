@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--top", default="rast")
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
     parser.add_argument("--models", nargs="+", required=True, help="macro models of the project")
+    parser.add_argument("--keep", nargs="*", default=[], help="cells simulated by the project's own model under their own name")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -77,6 +78,10 @@ def main():
     wrapper = []
     missing = []
     for cell in cells:
+        if cell in arguments.keep:
+            if cell not in project:
+                missing.append(cell)
+            continue
         target = VT_SUFFIX.sub("_ASAP7_75t_R", cell)
         if target in kit:
             ports = kit[target][1]

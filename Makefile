@@ -134,9 +134,10 @@ FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 CHECKS_DIR := $(BUILD)/checks
+FLOORPLAN_DEF = $(FLOW_RESULTS)/2_floorplan.def
 
 check-targets: $(FINAL_DEPS)
-	DESIGN_FILE=$(FINAL_DEF) FLOORPLAN_FILE=$(FLOW_RESULTS)/2_floorplan.def FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_FILE=$(FINAL_DEF) FLOORPLAN_FILE=$(FLOORPLAN_DEF) FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_SCRIPT) scripts/design_targets.tcl
 
 check-clocks: $(FINAL_DEPS)
@@ -320,7 +321,10 @@ eco-check-x: $(ECO_SRC)/patched
 # the same rules with the ECO's folders.
 ECO_RESULTS := $(ECO_DIR)/flow/results/asap7/rast/eco
 ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_CHECK_VARS = FINAL_DEPS= FLOW_RESULTS=$(CURDIR)/$(ECO_RESULTS) CHECKS_DIR=$(ECO_DIR)/checks
+# The ECO keeps release 1.0's floorplan, which its targets are measured
+# against.
+ECO_CHECK_VARS = FINAL_DEPS= FLOW_RESULTS=$(CURDIR)/$(ECO_RESULTS) CHECKS_DIR=$(ECO_DIR)/checks \
+  FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def
 
 .PHONY: eco-signoff-bench eco-checks eco-equiv-final
 eco-signoff-bench: eco-src

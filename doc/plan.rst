@@ -1143,6 +1143,36 @@ first cycle of a reset could catch it, and that value has no effect. The
 mutation check's flattened copy also merges the four copies into one unnamed
 register, which no check in the bench can name.
 
+Revision 1 adds to the testbench by a patch, which ``make eco-src`` applies
+to a copy of the release testbench, so that the release testbench stays as
+it was signed off:
+
+- A twelfth run, ``drain``, covers the drain handshake: a one-tile triangle
+  into an empty block and one primitive into a drained block with STATUS read
+  in back-to-back accesses, request, withdrawal and a new request in
+  consecutive accesses, a commit, a core reset, an APB reset and both resets
+  at zero to five ``apb_clk`` cycles after a request and after a withdrawal
+  (again with the block drained and ``clk`` stopped), ``prim_valid`` held
+  high through a drain, a clock stop and the restart under back-pressure, and
+  the revision and the end of the map at 0x02C. Every STATUS read in every
+  run checks that drained reads 1 only with ``drain`` set, the last commit
+  applied, ``prim_ready`` and ``tile_valid`` low and no tile expected by the
+  model.
+- The second bench gains a drained check: in every ``clk`` cycle in which
+  ``u_config_sync.drained`` is 1, the model holds no outstanding tile. It
+  binds to the register in the RTL and to its flop by instance name in a
+  netlist, and a census fails the run unless exactly one register matches.
+  Sign-off runs the second bench on the RTL only, and its mutation check's
+  flattened copy loses the register's name, so ``make eco-check-drained``
+  runs ``drain`` with the second bench on the ECO's final netlist.
+
+On the patched RTL of commit c95d89e (``make eco-signoff-bench``) the twelve
+runs took about 3 s of simulation, sign-off's coverage check read 100% of
+lines and branches, and its mutation check caught 28 of 30 drawn mutants with
+the testbench alone (29 with the second bench) and 20 of 20 in the control
+logic. The one survivor with both benches is the reset of ``stall_be``
+described below.
+
 The project's own checks cover what sign-off does not: ``make check-x`` (a
 four-state simulation in which no control output is unknown after reset),
 ``make check-x-netlist`` (the same simulation on the final netlist with the

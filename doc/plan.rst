@@ -1171,7 +1171,7 @@ runs took about 3 s of simulation, sign-off's coverage check read 100% of
 lines and branches, and its mutation check caught 28 of 30 drawn mutants with
 the testbench alone (29 with the second bench) and 20 of 20 in the control
 logic. The one survivor with both benches is the reset of ``stall_be``
-described below.
+described above.
 
 The project's own checks cover what sign-off does not: ``make check-x`` (a
 four-state simulation in which no control output is unknown after reset),

@@ -274,6 +274,9 @@ eco-equiv: SYNTH_DIR := $(ECO_SYNTH_DIR)
 eco-equiv: $(ECO_SYNTH_NETLIST)
 	$(call prove,$(TOP),$(ECO_SYNTH_NETLIST),rtl,$(ECO_DIR)/equiv/synth)
 
+# The layout steps of the ECO and the checks of its final files
+include flow/eco.mk
+
 # CI
 ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
 

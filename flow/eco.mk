@@ -20,7 +20,7 @@ KIT_LEFS_FOR_NETLIST := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220
 ECO_ENV = RAST_FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RAST_SCAN_EN_FREE=1 \
   ECO_SDC=$(CURDIR)/constraints/rast_func.sdc \
   ECO_SLOW_LIBS='$(call path_libs,SS)' ECO_FAST_LIBS='$(call path_libs,FF)' \
-  ECO_RELEASE_CELLS=$(ECO_RESULTS)/release_cells.tsv ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl \
+  ECO_RELEASE_CELLS=$(ECO_RESULTS)/release_cells.tsv ECO_RELEASE_DEF=$(ECO_RESULTS)/release_route.def ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl \
   ECO_REPORTS=$(ECO_REPORTS) ECO_CLOCK_REPORT=$(ECO_REPORTS)/eco_clock.txt
 
 # $(1) script, $(2) database before, $(3) database after, $(4) log name
@@ -116,3 +116,71 @@ eco-clock: $(ECO_STAMPS)/clock.done
 eco-scan: $(ECO_STAMPS)/scan.done
 eco-route: $(ECO_STAMPS)/route.done
 eco: $(ECO_STAMPS)/final.done
+
+# REPORT
+# Cells added, removed, resized and moved against the routed release database,
+# the new flops' clock paths, and the slack of the new paths by class, in both
+# modes at SS and FF, on the flow's extraction of the final layout. The
+# release layout is timed in the same sessions for comparison.
+ECO_REPORT_DIR := $(ECO_DIR)/report
+ECO_SPEF ?= $(ECO_RESULTS)/6_final.spef
+RELEASE_ODB := $(FLOW_RESULTS)/6_final.odb
+RELEASE_SPEF := $(FLOW_RESULTS)/6_final.spef
+
+# $(1) mode, $(2) corner, $(3) session prefix, $(4) final database, $(5) parasitics, $(6) settings
+define eco_timing_session
+@echo "ECO timing: $(3)$(1) at $(2)"
+@$(ECO_ENV) ECO_MODE=$(1) ECO_CORNER=$(2) ECO_LIBS='$(call path_libs,$(2))' ECO_FINAL_ODB=$(4) \
+  ECO_SPEF=$(5) PROJECT_DIR=$(CURDIR) ECO_TIMING_OUT=$(CURDIR)/$(ECO_REPORT_DIR)/$(3)$(1)_$(2).tsv \
+  ECO_CLOCK_REPORT=$(CURDIR)/$(ECO_REPORT_DIR)/clock.txt $(6) \
+  $(ECO_LAYOUT_SCRIPT) flow/eco_timing.tcl > $(ECO_REPORT_DIR)/$(3)$(1)_$(2).log 2>&1 \
+  || { grep -h 'ERROR\|rror' $(ECO_REPORT_DIR)/$(3)$(1)_$(2).log | tail -5; exit 1; }
+
+endef
+
+.PHONY: eco-report
+eco-report: $(ECO_STAMPS)/final.done
+	@mkdir -p $(ECO_REPORT_DIR)
+	@rm -f $(ECO_REPORT_DIR)/*.tsv
+	$(call eco_timing_session,func,SS,,$(ECO_RESULTS)/6_final.odb,$(ECO_SPEF))
+	$(call eco_timing_session,func,FF,,$(ECO_RESULTS)/6_final.odb,$(ECO_SPEF))
+	$(call eco_timing_session,shift,SS,,$(ECO_RESULTS)/6_final.odb,$(ECO_SPEF))
+	$(call eco_timing_session,shift,FF,,$(ECO_RESULTS)/6_final.odb,$(ECO_SPEF))
+	$(call eco_timing_session,func,SS,release_,$(RELEASE_ODB),$(RELEASE_SPEF),ECO_BLOCK_ONLY=1)
+	$(call eco_timing_session,func,FF,release_,$(RELEASE_ODB),$(RELEASE_SPEF),ECO_BLOCK_ONLY=1)
+	$(call eco_timing_session,shift,SS,release_,$(RELEASE_ODB),$(RELEASE_SPEF),ECO_BLOCK_ONLY=1)
+	$(call eco_timing_session,shift,FF,release_,$(RELEASE_ODB),$(RELEASE_SPEF),ECO_BLOCK_ONLY=1)
+	tclsh scripts/eco_record.tcl $(ECO_REPORT_DIR) > $(ECO_REPORT_DIR)/eco.rst.part
+	mv $(ECO_REPORT_DIR)/eco.rst.part $(ECO_REPORT_DIR)/eco.rst
+	@cat $(ECO_REPORT_DIR)/eco.rst $(ECO_REPORT_DIR)/clock.txt
+
+# OWN CHECKS OF THE FINAL FILES
+# The release's checks, run on the ECO's final DEF, netlist and parasitics.
+# The scan check also holds the traced chains to the lengths that the stitch
+# step printed, and the scan description is written from the same netlist.
+ECO_FINAL_FILES = FINAL_DEPS= FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
+  FINAL_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_DIR=$(ECO_DIR)/checks
+
+.PHONY: eco-checks eco-check-targets eco-check-clocks eco-check-x-netlist eco-check-scan eco-equiv-final
+eco-check-targets eco-check-clocks eco-check-x-netlist: eco-%: $(ECO_STAMPS)/final.done
+	$(MAKE) --no-print-directory $* $(ECO_FINAL_FILES)
+
+eco-check-scan: $(ECO_STAMPS)/final.done
+	python3 scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v --build $(ECO_DIR)/checks/scan \
+	  --lef $(KIT_LEFS_FOR_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell --stitch-log $(ECO_LOGS)/eco_4_scan.log
+	python3 scripts/scan_description.py --netlist $(ECO_RESULTS)/6_final.v --lef $(KIT_LEFS_FOR_NETLIST) \
+	  --out $(ECO_DIR)/checks/scan/rast.stil
+
+# The proof runs in a make of its own, so that its settings for the patched
+# sources never reach the release's stamps.
+eco-equiv-final: $(ECO_STAMPS)/final.done
+	$(MAKE) --no-print-directory eco-prove-final
+
+.PHONY: eco-prove-final
+eco-prove-final: RTL_FILES := $(ECO_RTL_FILES)
+eco-prove-final: SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-prove-final: EQUIV_WALL_S = 600
+eco-prove-final:
+	$(call prove,$(TOP),$(ECO_RESULTS)/6_final.v,$(ECO_SYNTH_NETLIST),$(ECO_DIR)/equiv/final)
+
+eco-checks: eco-check-x-netlist eco-check-targets eco-check-clocks eco-check-scan eco-equiv-final

@@ -72,7 +72,9 @@ proc unlock_release_cells {} {
   }
 }
 
-# Repairs may size or buffer only what the ECO added.
+# Repairs may size or buffer only what the ECO added, and the release nets
+# that now reach a new pin, so that hold repair can pad a new scan link that
+# starts on a release net.
 proc hold_release_logic {release} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $release [$inst getName]]} {
@@ -95,10 +97,20 @@ proc free_release_logic {} {
   }
 }
 
-# A net belongs to the ECO when an added cell drives it.
-proc eco_net {net release} {
+# A net is driven by the ECO when an added cell drives it.
+proc eco_driven {net release} {
   set driver [driver_of $net]
   return [expr {$driver ne "" && ![dict exists $release [[$driver getInst] getName]]}]
+}
+
+# A net belongs to the ECO when an added cell drives it or loads it.
+proc eco_net {net release} {
+  foreach iterm [$net getITerms] {
+    if {![dict exists $release [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # WIRES

@@ -3,7 +3,12 @@ source $::env(RAST_FLOW_DIR)/eco_common.tcl
 read_db $::env(ECO_PREVIOUS_ODB)
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# RELEASE STATE
+# The sign-off's frozen check compares with the routed release database as a
+# DEF, since it cannot read this database.
 write_release_cells $::env(ECO_RELEASE_CELLS)
+write_def $::env(ECO_RELEASE_DEF)
 source $::env(ECO_CONES)
 
 # REGISTERS
@@ -81,21 +86,149 @@ proc cone_net {synth_net} {
   return [dict get $resolved $synth_net]
 }
 
+# REUSE OF RELEASE GATES
+# A cone gate whose function and input nets equal those of a gate already in
+# the database is not copied: its output is taken from that gate. Sizes, Vt
+# and the buffers that repair put on a net are looked through, so that the
+# release's sized and buffered logic serves the new cones where it can.
+proc cell_function {master} {
+  regsub {x[0-9p]+f?_ASAP7_75t_(L|SL|R)$} $master {} function
+  return $function
+}
+
+proc repeater {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc net_root {net} {
+  global root_net
+  if {[info exists root_net($net)]} {
+    return $root_net($net)
+  }
+  set root $net
+  set driver [driver_of $net]
+  if {$driver ne "" && [repeater [$driver getInst]]} {
+    set root [net_root [[[$driver getInst] findITerm A] getNet]]
+  }
+  set root_net($net) $root
+  return $root
+}
+
+# Cells fed by a net directly or through repeaters, repeaters left out
+proc loads_through {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[repeater $inst]} {
+      lappend found {*}[loads_through [[$inst findITerm Y] getNet]]
+    } else {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Root nets of a cell's inputs by pin. The inputs of AND, OR and XOR gates
+# are interchangeable, and are compared as a sorted list.
+proc input_roots {inst function pins {nets {}}} {
+  set roots {}
+  foreach pin $pins {
+    if {$inst eq ""} {
+      set net [dict get $nets $pin]
+    } else {
+      set iterm [$inst findITerm $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    lappend roots $pin [expr {$net eq "NULL" ? "" : [net_root $net]}]
+  }
+  if {[regexp {^X?N?(AND|OR)[0-9]$} $function]} {
+    return [lsort [dict values $roots]]
+  }
+  return $roots
+}
+
+# A match must also drive a net from every output pin that the cone uses.
+proc release_match {master inputs outputs} {
+  if {[llength $inputs] == 0} {
+    return ""
+  }
+  set function [cell_function $master]
+  set wanted [input_roots "" $function [dict keys $inputs] $inputs]
+  set first [net_root [lindex $inputs 1]]
+  foreach candidate [lsort -unique [loads_through $first]] {
+    set candidate_master [[$candidate getMaster] getName]
+    if {[cell_function $candidate_master] ne $function || [regexp {^(SDF|DFF|ICG)} $candidate_master]} {
+      continue
+    }
+    if {[input_roots $candidate $function [dict keys $inputs]] ne $wanted} {
+      continue
+    }
+    set driven 1
+    foreach pin [dict keys $outputs] {
+      set iterm [$candidate findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        set driven 0
+      }
+    }
+    if {$driven} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
 # GATES
-# Each gate of the cones is copied under a name of its own, since gate and net
-# names differ between the two synthesis runs.
+# Gates are taken in passes, each once all its inputs are known. A gate with no
+# match is copied under a name of its own, since gate and net names differ
+# between the two synthesis runs.
+set pending_gates $eco_gates
 set added_gates 0
-foreach entry $eco_gates {
-  lassign $entry synth_name master connections
-  set library_cell [$db findMaster $master]
-  if {$library_cell eq "NULL"} {
-    utl::error FLW 956 "no master $master for $synth_name"
+set reused_gates 0
+while {[llength $pending_gates]} {
+  set waiting {}
+  foreach entry $pending_gates {
+    lassign $entry synth_name master connections
+    set library_cell [$db findMaster $master]
+    if {$library_cell eq "NULL"} {
+      utl::error FLW 956 "no master $master for $synth_name"
+    }
+    set inputs {}
+    set outputs {}
+    set ready 1
+    foreach {pin synth_net} $connections {
+      if {[[$library_cell findMTerm $pin] getIoType] eq "OUTPUT"} {
+        lappend outputs $pin $synth_net
+      } elseif {[dict exists $resolved $synth_net]} {
+        lappend inputs $pin [dict get $resolved $synth_net]
+      } else {
+        set ready 0
+      }
+    }
+    if {!$ready} {
+      lappend waiting $entry
+      continue
+    }
+    set match [release_match $master $inputs $outputs]
+    if {$match ne ""} {
+      foreach {pin synth_net} $outputs {
+        dict set resolved $synth_net [[$match findITerm $pin] getNet]
+      }
+      incr reused_gates
+      continue
+    }
+    set inst [odb::dbInst_create $block $library_cell "eco1_cell[string trim $synth_name _]"]
+    foreach {pin synth_net} $connections {
+      reconnect [$inst findITerm $pin] [cone_net $synth_net]
+    }
+    incr added_gates
   }
-  set inst [odb::dbInst_create $block $library_cell "eco1_cell[string trim $synth_name _]"]
-  foreach {pin synth_net} $connections {
-    reconnect [$inst findITerm $pin] [cone_net $synth_net]
+  if {[llength $waiting] == [llength $pending_gates]} {
+    utl::error FLW 957 "[llength $waiting] cone gates wait on each other"
   }
-  incr added_gates
+  set pending_gates $waiting
 }
 
 foreach entry $eco_registers {
@@ -140,7 +273,7 @@ while {[llength $pending]} {
   odb::dbNet_destroy $net
 }
 
-puts "ECO patch: [llength $eco_registers] registers ([llength $new_registers] new), $added_gates gates added, [llength $removed] gates removed"
+puts "ECO patch: [llength $eco_registers] registers ([llength $new_registers] new), $reused_gates cone gates found in the release, $added_gates gates added, [llength $removed] gates removed"
 foreach line $removed {
   puts "  removed $line"
 }

@@ -74,7 +74,7 @@ set taps 0
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [eco_net $net $release]} {
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [eco_driven $net $release]} {
       continue
     }
     set driver [driver_of $net]

@@ -84,25 +84,38 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "prim_data[312]", "prim_data[313]", "pr
 reason = "registers are word-addressed, and prim_data[319:312] is reserved for primitive assembly, as the interface document states"
 
 # FROZEN
-# The ECO starts from the routed database of release 1.0 before fill, so
-# fill is not compared.
+# The ECO starts from the routed database of release 1.0 before fill, written
+# as a DEF by the ECO's patch step, so fill is not compared. The gates listed
+# first drove only the old next state of the five changed registers and were
+# removed as dead; the rest are the seven new flops, which hang on existing
+# leaves of the clock tree. The scan chains also change where each new flop
+# is stitched in, which the kept items do not compare.
 [frozen]
-start = "build/flow/results/asap7/rast/base/5_2_route.odb"
+start = "build/eco/flow/results/asap7/rast/eco/release_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled in from the first ECO run"
+except = [
+  "_067743_", "_067744_", "_067770_", "_067771_", "_075041_", "_075042_", "_075043_", "_075138_",
+  "_075139_", "_079033_", "_079034_", "_083152_", "_086532_", "_086540_", "_086890_", "_086926_",
+  "_086927_", "_101085_", "_101485_", "_101486_", "_101487_", "_101488_",
+  "u_apb_regs.drain$_DFFE_PP_", "u_apb_regs.drained_low_seen$_DFF_P_",
+  "u_apb_regs.u_drained_sync.first_stage$_DFF_P_", "u_apb_regs.u_drained_sync.second_stage$_DFF_P_",
+  "u_config_sync.drained$_DFF_P_", "u_config_sync.u_drain_sync.first_stage$_DFF_P_",
+  "u_config_sync.u_drain_sync.second_stage$_DFF_P_",
+]
+reason = "the removed gates formed the old next-state logic of prim_ready, the APB error bit and read data bits 0, 3 and 8, and drove nothing else once those registers took their new cones; the seven new flops of the drain request and drained status are clock-tree sinks on ungated leaves of their own clocks, and each is stitched into a shortest chain of its domain ahead of an existing flop"
 
 # ECO SIZE
-# Estimate before the first ECO run: seven flops and about sixty gates, a
-# few repeaters on the drained terms, and the gates of the changed read data,
-# error and prim_ready cones that are left dead.
+# From the ECO run on the release database: 120 cells of the cones (seven
+# flops and 113 gates, with 52 cone gates found in the release), 24 tap
+# buffers and the repeaters and repair cells of the new paths. The margin
+# leaves room for a revised patch of the same size.
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 200
 
 [[goal]]
 figure = "cells_removed"
-max = 60
+max = 30
 
 [[goal]]
 figure = "cells_moved"
@@ -110,4 +123,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 500

@@ -316,26 +316,15 @@ eco-check-x: RTL_FILES := $(ECO_RTL_FILES)
 eco-check-x: $(ECO_SRC)/patched
 	$(call simulate,xcheck_tb,$(RTL_FILES) $(addprefix $(ECO_SRC)/,$(MODELS)) $(ECO_SRC)/tests/xcheck_tb.sv)
 
-# ECO 1 SIGN-OFF AND OWN CHECKS
-# The own checks of the release run again on the ECO's final files, through
-# the same rules with the ECO's folders.
-ECO_RESULTS := $(ECO_DIR)/flow/results/asap7/rast/eco
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-# The ECO keeps release 1.0's floorplan, which its targets are measured
-# against.
-ECO_CHECK_VARS = FINAL_DEPS= FLOW_RESULTS=$(CURDIR)/$(ECO_RESULTS) CHECKS_DIR=$(ECO_DIR)/checks \
-  FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def
+# The layout steps of the ECO and the checks of its final files
+include flow/eco.mk
 
-.PHONY: eco-signoff-bench eco-checks eco-equiv-final
+# ECO 1 SIGN-OFF
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+.PHONY: eco-signoff-bench
 eco-signoff-bench: eco-src
 	$(SIGNOFF) $(ECO_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-eco-bench
-
-eco-checks: eco
-	$(MAKE) --no-print-directory -k check-targets check-clocks check-scan check-x-netlist $(ECO_CHECK_VARS)
-
-eco-equiv-final: EQUIV_WALL_S = 600
-eco-equiv-final: eco
-	$(call prove,$(TOP),$(ECO_RESULTS)/6_final.v,$(ECO_SYNTH_NETLIST),$(ECO_DIR)/equiv/final)
 
 # The drain run with the second bench on a netlist of the ECO, so that the
 # drained check sees the flop that the ECO placed. The clock gates keep their
@@ -364,7 +353,7 @@ ECO_PICTURE_NEW := eco1_* u_apb_regs.drain* u_apb_regs.u_drained_sync* u_config_
 .PHONY: eco-picture
 eco-picture: eco
 	cd $(ECO_DIR) && echo exit | QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PICTURE_DEF=$(CURDIR)/$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$(ECO_DIR)/layout_eco.png \
+	  PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$(ECO_DIR)/layout_eco.png \
 	  PICTURE_NEW='$(ECO_PICTURE_NEW)' openroad -gui -no_init $(CURDIR)/flow/eco_picture.tcl > picture.log 2>&1; \
 	  grep '^picture:' picture.log && test -s layout_eco.png || { tail -5 picture.log; exit 1; }
 

@@ -24,9 +24,63 @@ foreach inst [$block getInsts] {
   dict set leaves $net [list [clock_root $net] [lindex $path 0]]
 }
 
-# Each new flop takes the nearest such leaf of its own clock.
+# A new synchronizer's second stage returns its first stage: the new flop of
+# the same clock, known by name as a first stage, that feeds its D through at
+# most two gates (an inverter and the reset gate).
+proc new_source {inst} {
+  set flops [new_registers]
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $nets {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set source [$driver getInst]
+      set name [$source getName]
+      if {[dict exists $flops $name]} {
+        if {[string match "*first_stage*" $name] && [dict get $flops $name] eq [dict get $flops [$inst getName]]} {
+          return $source
+        }
+        continue
+      }
+      if {[regexp {^(SDF|DFF|ICG)} [[$source getMaster] getName]] || [[$source getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+# Each new flop takes the nearest such leaf of its own clock. The stages of a
+# new synchronizer share the leaf of the first stage, so that no skew lies
+# between them.
+set ordered {}
 dict for {name clock} [new_registers] {
+  set source [new_source [$block findInst $name]]
+  if {$source eq ""} {
+    set ordered [linsert $ordered 0 $name]
+  } else {
+    lappend ordered $name
+  }
+}
+foreach name $ordered {
+  set clock [dict get [new_registers] $name]
   set inst [$block findInst $name]
+  set source [new_source $inst]
+  if {$source ne "" && [[$source findITerm CLK] getNet] ne "NULL"} {
+    set leaf [[$source findITerm CLK] getNet]
+    reconnect [$inst findITerm CLK] $leaf
+    puts "ECO clock: $name on [$leaf getName] with [$source getName]"
+    continue
+  }
   lassign [$inst getLocation] x y
   set nearest ""
   set nearest_distance 1e18

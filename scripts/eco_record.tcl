@@ -121,7 +121,7 @@ set rows {}
 foreach figure {added removed resized moved} {
   lappend rows [list $figure [dict get $cells $figure]]
 }
-lappend rows [list "fill, taps and decap added by the finishing steps" [dict get $cells physical]]
+lappend rows [list "fill and decap added by the finishing steps" [dict get $cells physical]]
 table {Cells Count} $rows
 
 puts "Worst slack of the new paths by class (ps)"

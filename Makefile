@@ -347,12 +347,13 @@ eco-check-drained: $(ECO_SRC)/patched
 	  fi; echo "drain run PASS on $(ECO_DRAINED_NETLIST)"
 
 # The ECO's layout picture, with the new cells marked. The viewer marks a
-# selection only in its window mode, which runs here without a display.
+# selection only in its window mode, which runs here without a display and
+# leaves at the script's end.
 ECO_PICTURE_NEW := eco1_* u_apb_regs.drain* u_apb_regs.u_drained_sync* u_config_sync.drained* u_config_sync.u_drain_sync*
 
 .PHONY: eco-picture
 eco-picture: eco
-	cd $(ECO_DIR) && echo exit | QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	cd $(ECO_DIR) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$(ECO_DIR)/layout_eco.png \
 	  PICTURE_NEW='$(ECO_PICTURE_NEW)' openroad -gui -no_init $(CURDIR)/flow/eco_picture.tcl > picture.log 2>&1; \
 	  grep '^picture:' picture.log && test -s layout_eco.png || { tail -5 picture.log; exit 1; }

@@ -30,3 +30,4 @@ save_image -width 800 -area $area \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
   $::env(PICTURE_PNG)
+exit

@@ -130,6 +130,24 @@ Runs
      - 
      - 
      - 
+   * - r14
+     - 775eeef to 699234f, ECO 1 layout
+     - ECO on the routed release database to GDS, partial sign-off
+     - +39.5 (first pass), +28.6 router's timer
+     - 0
+     - +7.5
+     - 0 router markers
+     - 
+     - 26,463
+   * - r15
+     - 7512395, clean checkout; 1070316 recorded
+     - release 1.0 ``SIGNOFF PASS``; ECO ``SIGNOFF FAIL`` (equiv, record; goals open)
+     - +39.1
+     - 0
+     - +7.5
+     - 0 router markers
+     - 0 beyond stock (59 windows)
+     - 26,463
 
 RTL freeze
 ----------

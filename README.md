@@ -12,78 +12,100 @@ with `SAMPLES_PER_CYCLE` = 8.
 
 ![layout](doc/layout.png)
 
-**Release 1.0.** A clean checkout of commit 4955444 was rebuilt to GDS by
-`make signoff`, judged `SIGNOFF PASS` by the installed `signoff` command with
-every own check and both equivalence proofs passed, then passed
-`signoff run --release`, and `make views` built the hand-off views and passed
-their check (run r12). Commits after 4955444 change only the documents and
-`runs/`. The same two commands, `make signoff` and then `make views-1.0`,
-rebuild the release from a clean checkout. Nothing stands in `signoff/pending`, the
-project's one list of open items (sign-off refuses a second list in
-`tb/pending`).
+**Release 1.1 (ECO 1)** adds a drain request (CONTROL.drain at 0x02C), a
+drained status (STATUS bit 3) and the revision (INFO bits 15:8 = 1), so that
+the SoC can stop `clk` with no primitive lost. It was made as a functional
+ECO on the routed database of release 1.0: `make eco` rebuilds release 1.0,
+checks its final DEF against the released one byte for byte, copies the
+cones of the new and changed registers from the resynthesized patched RTL
+(`eco/`) into the routed database and places, clocks, stitches and routes
+only what changed (`doc/layout_eco.png` marks the new cells). A clean
+checkout of commit 7512395 was rebuilt by `make signoff` (run r15): release
+1.0 again gave `SIGNOFF PASS`, and the ECO's own configuration
+(`signoff/rast_eco.toml`) passed every check but three, which stand in
+`signoff/pending` with their figures: two size goals of the ECO (184 cells
+added against 150 estimated, 446 nets rerouted against 400) and sign-off's
+equivalence proof of the ECO's netlist against the resynthesized one, which
+leaves five registers of restructured release logic undecided while the
+project's own proof of the same pair passes. Every own check passed on both.
+`signoff run --release` on the ECO's configuration therefore fails, and
+**release 1.1 is not signed off**. `make views` built its hand-off views from
+the ECO's database. Commit 1070316 added the equivalence row to the pending
+list, and the ECO configuration was run again there with `--record`
+(r15).
+
+**Release 1.0** is the layout of commit 4955444 (run r12), signed off by
+`SIGNOFF PASS` at a clean checkout and by `signoff run --release`. It is
+rebuilt from this checkout unchanged: the RTL, testbench, model and
+constraints of the release stay as released, and `make gds` gives the
+released final DEF byte for byte (r15). `make views-1.0` builds its views.
 
 ## Targets and results
 
-Figures from the release run r12 (clean checkout of 4955444), whose layout
-is byte for byte that of r09 (clean checkout of e194efa) and of the first
-release run r11 (90afaf1), on the RTL of f5b1584. Each run is recorded in `runs/`.
+Figures of release 1.1 from r15 (clean checkout of 7512395) and of release
+1.0 from r12 (clean checkout of 4955444). Each run is recorded in `runs/`.
 
-| Target | Required | Measured | Run |
+| Target | Required | Release 1.1 (r15) | Release 1.0 (r12) |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more | +39.1 ps (estimate on SRAM paths) | r12, 4955444 |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | +7.5 ps (estimate on SRAM paths) | r12, 4955444 |
-| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 274 ps (SS), 160 ps (FF) | r12, 4955444, own check |
-| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 63 ps (SS), 40 ps (FF) | r12, 4955444, own check |
-| Clock latency / skew as sign-off reads them (registers) | | 253 / 29 ps (SS) | r12, 4955444 |
-| Port budgets | 450 / 500 ps, APB 4 ns | met (port skew 14 ps) | r12, 4955444 |
-| Starting utilization | 54% | 54.0% at the floorplan, 56.9% placed | r12, 4955444 |
-| Outline | fixed at RTL freeze, 27,900 to 27,930 um2 | 203.526 x 137.160 um, 27,915.6 um2, ratio 1.484 | r12, 4955444 |
-| SLVT share | 32% of cells or less | 8.1% | r12, 4955444, own check |
-| Static IR drop | 2.5% per rail | 0.34%, 2.35 mV (estimate) | r12, 4955444 |
-| Power, workload activity at TT | | 30.2 mW, 23.8 mW in the macros (estimate) | r12, 4955444 |
-| Latency, unsplit triangle | 42 cycles or less | 33 | bench `workload`, r12, 4955444 |
-| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | bench `workload`, r12, 4955444 |
-| Setup rate | 3 cycles per triangle | 3.000 | bench `workload`, r12, 4955444 |
-| DRC, LVS | clean | 0 markers beyond the stock set in 216 of 294 windows, LVS clean | r12, 4955444; r10 |
-| Scan shift, 16 chains | no break, lengths within one flop per clock | 16 chains, 11,423 flops, 0 mismatches | r12, 4955444, own check |
-| Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | r12, 4955444, own check |
-| Hand-off netlist | proved equal to the RTL | RTL to synthesized, synthesized to final, both proved | r12, 4955444 |
-| Coverage, lines and branches | 90% | 100% / 100% | r12, 4955444 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 by the testbench, 29 of 30 with the gate checks | r12, 4955444 |
-| Hand-off views | built and checked | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, STIL; model within 0.85 ps of the block | r12, 4955444 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more | +39.1 ps (estimate on SRAM paths) | +39.1 ps |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | +7.5 ps (estimate on SRAM paths) | +7.5 ps |
+| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 274 ps (SS), 160 ps (FF), own check | 274 ps, 160 ps |
+| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 63 ps (SS), 40 ps (FF), own check | 63 ps, 40 ps |
+| Clock latency / skew as sign-off reads them (registers) | | 254 / 29 ps (SS) | 253 / 29 ps |
+| Port budgets | 450 / 500 ps, APB 4 ns | met (port skew 14 ps) | met (14 ps) |
+| Starting utilization | 54% | 54.0% at the floorplan, 56.9% placed | 54.0%, 56.9% |
+| Outline | fixed at RTL freeze, 27,900 to 27,930 um2 | 203.526 x 137.160 um, 27,915.6 um2 | the same |
+| SLVT share | 32% of cells or less | 8.2%, own check | 8.1% |
+| Static IR drop | 2.5% per rail | 0.34%, 2.35 mV (estimate) | 0.34%, 2.35 mV |
+| Power, workload activity at TT | | 30.2 mW, 23.8 mW in the macros (estimate) | 30.2 mW |
+| Latency, unsplit triangle | 42 cycles or less | 33 | 33 |
+| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | 8.000 |
+| Setup rate | 3 cycles per triangle | 3.000 | 3.000 |
+| DRC, LVS | clean | 0 markers beyond the stock set in 59 of 294 windows, LVS clean | 216 of 294 windows (r10) |
+| Scan shift, 16 chains | no break, lengths within one flop per clock | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches | 11,423 flops |
+| Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown |
+| Hand-off netlist | proved equal to the RTL | RTL to resynthesized, resynthesized to final, both proved by the own proofs; sign-off's proof leaves 5 registers undecided (pending) | both proved |
+| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench, 29 of 30 with the gate checks | 27 / 20 |
+| ECO size (own goals, estimate before the first run) | added 150, removed 60, moved 0, rerouted 400 | 184, 22, 0, 446 (two missed, pending) | |
+| New flops on ungated leaves, insertion / skew | no clock gate on the path | 7 of 7, 97 to 271 ps, skew 66 ps (`clk`) and 5 ps (`apb_clk`) | |
+| Hand-off views | built and checked | GDS, LEF, Liberty SS and FF with `scan_en` arcs, netlist, SPEF, SDC, STIL | without `scan_en` arcs |
 
 ## Closed and open
 
-Closed in this release: the outline as a locked limit; the scan chains
-walked by clock leaf after the tree, which took the hold buffers from 6,577
-to 3,556 and those on scan links from 4,416 to 296 (r08); timing by path
-class and the cell inventory of the signed-off layout (r07); the proof of
-the final netlist against the synthesized one; the four-state check of the
-final netlist; tests for two of the three surviving mutants; DRC on eight more
-draws of windows (r10); the hand-off views with their check.
+Closed in release 1.1: the drain request, drained status and revision as a
+functional ECO on the routed release database, with its specification, the
+testbench patch (a drain run and a drained check against the model in every
+cycle), the design review rows D1 to D8, the frozen comparison against the
+release database, the new synchronizers as crossings, the own checks on the
+ECO's files, and `scan_en` setup and hold arcs in the timing models.
 
 Open, each written down in its record:
 
+- Release 1.1 is not signed off. Two size goals of the ECO are missed
+  (r14), and sign-off's proof of the ECO's netlist against the resynthesized
+  one leaves five registers undecided, a fault of the command with the
+  project's own proof standing in (`signoff/pending`, reason starting with
+  'tool:').
+- The drained check of the second bench runs on the final netlist only in
+  `make eco-check-drained`; sign-off's gate simulation runs the main bench.
 - One mutant survives (the reset of the back-end stall register), which is
   equivalent at every port, register and gated clock; the specification's
-  verification section gives the tests tried. Two more are caught only by
-  the second bench, which does not count at a release.
-- DRC has judged 216 of the die's 294 windows (r09, r10). The other 78 were
-  not judged, and the 82,000 to 88,000 markers of each draw in rules that
-  stock blocks also break are not judged.
+  verification section gives the tests tried.
+- DRC judged 59 of the die's 294 windows on the ECO's layout (r15) and 216 on
+  release 1.0's (r10). The markers of each draw in rules that stock blocks
+  also break are not judged.
 - LVS traces metal and vias to the cell pins only, as the kit has no LVS
   deck.
 - Timing through the SRAM macros rests on typical-only views with a 10%
   derate, and power and IR drop on the macros' stated power. The static drop
   is fed over every M9 pin shape, as no bump map is given. These figures are
-  estimates. The worst point of the static drop (2.35 mV) sits at a clock
-  leaf buffer beside the output queue's macro halo (r09).
-- Sign-off's own RTL check leaves 939 of 35,985 compare points to random
-  cycles; the project's proofs cover the netlist in full.
+  estimates.
+- Sign-off's own RTL check leaves compare points to random cycles; the
+  project's proofs cover the netlist in full.
 - The netlist four-state check runs without delays and watches only the
   four control outputs.
-- The timing models of release 1.0 carry no arcs on `scan_en`, and those of
-  release 1.1 do. Both drop the `-to` and `-through` exceptions; the
+- The timing models drop the `-to` and `-through` exceptions; the
   integration notes say how to time the block instead.
 - About 2,300 hold buffers pad functional paths that would meet hold without
   them (r07); they were kept.

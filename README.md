@@ -143,12 +143,22 @@ equivalence tools named in `tools/README.rst`.
     make views           # hand-off views of release 1.1 in build/views (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains) from the ECO's final database, then their check
     make views-1.0       # the same for release 1.0, from the release layout, in build/views-1.0
     make report-paths    # worst slack by path class and the cell inventory of the final layout, in build/paths
-    make signoff         # everything from a clean checkout, then the whole sign-off and the own checks
+    make eco             # release 1.0 rebuilt and checked against the released DEF, then ECO 1 to GDS in build/eco
+    make eco-report      # the ECO's cells, new paths by class and the new flops' clock paths
+    make eco-picture     # the ECO's layout with its new cells marked
+    make signoff         # both releases from a clean checkout, both sign-offs and every own check
     make ci              # the test command that CI runs
 
 `make ci` runs `signoff run signoff/rast.toml --only lock,design,bench,coverage,mutants`,
 synthesis and the layout through global placement, the equivalence proofs,
-`signoff run --early` on the placed design and the floorplan check.
+`signoff run --early` on the placed design and the floorplan check, and the same bench checks of the ECO's configuration on the patched copy
+of the sources.
+
+Release 1.0 is rebuilt by `make gds` (and judged by
+`signoff run signoff/rast.toml`), release 1.1 by `make eco` (judged by
+`signoff run signoff/rast_eco.toml`); `make signoff` does both. The ECO's RTL
+and test changes are the patches in `eco/`, which `make eco-src` applies to
+a copy of the released sources in `build/eco/src`.
 
 After the sign-off command, `make signoff` runs the own checks and proves the
 final netlist equal to the synthesized one (`make equiv-final`) and the

@@ -232,7 +232,7 @@ signoff: gds eco
 # the scan description with it.
 VIEWS_RESULTS ?= $(BUILD)/eco/flow/results/asap7/rast/eco
 VIEWS_CONFIG ?= signoff/$(TOP)_eco.toml
-VIEWS_CHAINS ?= $(BUILD)/eco/flow/logs/asap7/rast/eco/chains.log
+VIEWS_CHAINS ?= $(BUILD)/eco/flow/logs/asap7/rast/eco/eco_4_scan.log
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CHECKS ?= $(BUILD)/eco/checks
 VIEWS_LAYOUT ?= $(addprefix $(VIEWS_RESULTS)/6_final,.odb .def .gds .v)

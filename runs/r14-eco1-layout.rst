@@ -28,7 +28,8 @@ layout passed, and two items could not run to a verdict::
   change (731 more cells than release 1.0's netlist), and sign-off's proof of
   the ECO's netlist against it left registers of classify's guard-band
   products undecided. At twice its time (``patience = 2``) five remain
-  (u_front_end.u_classify.guard_y_low[0][14] to [18]). The project's own
+  (u_front_end.u_classify.guard_y_low[0][14] to [18]), and the same five at
+  four and eight times its time in trial runs. The project's own
   proof of the same two netlists, register by register, passes with every
   point decided (``make eco-equiv-final``), so the item stands in
   ``signoff/pending`` as a fault of the command.
@@ -49,8 +50,8 @@ Cells and nets
      - r14 layout, sign-off r15
    * - cells added
      - 150 or fewer
-     - 184 (7 flops, 113 cone gates, 24 tap buffers on the drained terms,
-       40 repeaters and repair cells)
+     - 184 (7 flops, 113 cone gates, 20 tap buffers beside release
+       registers that feed distant new cells, 44 repeaters and repair cells)
    * - cells removed
      - 60 or fewer
      - 22 (the dead gates of the old ``prim_ready``, error and read data

@@ -11,7 +11,9 @@ Step                                                                Time        
 side by side, every own check and proof                                          ECO ``SIGNOFF FAIL``, own
                                                                                  checks all pass
 ``signoff run signoff/rast_eco.toml --release`` (beside the above)  32 min 1 s   ``SIGNOFF FAIL``
-``make views``                                                      see below    see below
+``make views`` (first attempt)                                      9 min 42 s   view check FAIL, no chain
+                                                                                 record found
+``make views`` at 88c8d11                                           3 min 8 s    view check PASS
 ==================================================================  ===========  ============================
 
 The rebuilt release 1.0 final DEF equalled the released one byte for byte
@@ -46,6 +48,20 @@ The ECO's configuration failed three items, and its own goals are open::
 
 The ``--release`` run failed on the same items, since a release admits no
 open item. Release 1.1 is therefore not signed off.
+
+The first ``make views`` looked for the ECO's chain record under a name that
+the ECO does not write, so the view check found no stitched chain::
+
+    views: 16 chains described, 0 stitched
+    views: FAIL
+
+Commit 88c8d11 points it at the stitch step's log, and ``make views`` in the
+same clone then passed, with the new ``scan_en`` arcs within 0.004 ps of the
+block's own shift timing at SS and FF::
+
+    views: ss shift scan_en_clk setup       1 ports, model   194.0 ps, worst difference +0.004 ps at scan_en
+    views: ff scan_en setup reaches 11510 of 11510 test enables
+    views: PASS
 
 Own checks on the ECO
 ---------------------

@@ -13,9 +13,9 @@ controller can stop ``clk`` without losing a primitive. The ECO changes no
 port, pin, macro, clock or outline. Every fact of release 1.0 below still
 holds for release 1.1 unless the text says otherwise. Figures are those of
 the release 1.0 run r12 unless another run is named. The layout of r12 is byte
-for byte that of r09 (the same final DEF). A place marked **[ECO run: ...]**
-holds a figure that only the sign-off and the view check of the ECO's layout
-can give, and names the figure and where it is read.
+for byte that of r09 (the same final DEF). Figures of release 1.1 are those
+of run r15, a clean checkout of commit 7512395, from the ECO's sign-off
+configuration, our own checks of the ECO's layout and ``make views``.
 
 Releases
 --------
@@ -135,17 +135,17 @@ pitch for each rail, running north to south over the whole block above an
 M8 mesh of the same pitch. The chip grid connects on M9, on top of these
 straps, and should match their pitch. Sign-off fed the block over all 19
 shapes of each rail, with ideal supplies, and read a static drop of
-0.34% (2.35 mV) inside the block in release 1.0 (estimate), and
-**[ECO run: static drop in % and mV, sign-off report of the ECO
-configuration, check ir]** in release 1.1. The chip's own drop adds to it,
-so the specification's 2.5% is to be shared between the chip grid and the
+0.34% (2.35 mV) inside the block in release 1.0 (estimate), and again
+0.34% (2.35 mV) in release 1.1 (r15, estimate). The chip's own drop adds
+to it, so the specification's 2.5% is to be shared between the chip grid and the
 block.
 
 The block draws 30.2 mW at TT with the activity of the sustained workload,
 23.8 mW of it in the nine macros (release 1.0, estimate: the macros' power
 is what their Liberty and the specification state, 2 mW for each 128x64 and
 4 mW for each 64x256 macro, beside their internal power). Release 1.1 draws
-**[ECO run: total and macro power at TT, check power]**.
+30.2 mW at TT, 23.8 mW of it in the macros (r15, estimate on the same
+grounds).
 
 Clocks
 ------
@@ -169,11 +169,28 @@ Clocks
      - 93 / 54 ps
      - 3 / 3 ps
 
-These are the figures of release 1.0. In release 1.1 they are
-**[ECO run: mean arrival of each clock at SS, TT and FF from the sign-off
-report, and largest insertion and skew at SS and FF from make check-clocks
-on the ECO's layout]**. The ECO builds no new tree. Each of its seven flops
-hangs on an existing leaf of its own clock that no clock gate drives.
+These are the figures of release 1.0. In release 1.1 (r15) the mean
+arrival comes from the sign-off report and the insertion and skew from
+``make check-clocks`` on the ECO's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Mean arrival at the registers (sign-off, SS / TT / FF)
+     - Largest insertion, every sink (SS / FF)
+     - Skew, every sink (SS / FF)
+   * - ``clk``
+     - 253.6 / 186.0 / 147.8 ps
+     - 274.1 / 160.5 ps
+     - 63.2 / 40.1 ps
+   * - ``apb_clk``
+     - 88.6 / 64.8 / 51.4 ps
+     - 94.5 / 55.1 ps
+     - 4.6 / 4.2 ps
+
+The ECO builds no new tree. Each of its seven flops hangs on an existing leaf
+of its own clock that no clock gate drives.
 
 The chip balances its own registers on ``clk`` to the mean arrival, which is
 the reference of every port budget. The insertion delay stays under the
@@ -213,50 +230,50 @@ late figure, and the smallest early one):
      - Release 1.0, FF
    * - ``prim_valid``, ``prim_data``
      - setup / hold
-     - **[ECO run]**
-     - **[ECO run]**
+     - 9.7 / 179.4
+     - -6.7 / 112.5
      - 9.7 / 179.4
      - -6.7 / 112.5
    * - ``prim_ready``
      - clock to output, late / early
-     - **[ECO run]**
-     - **[ECO run]**
+     - 426.1 / 360.1
+     - 239.1 / 206.2
      - 421.4 / 356.2
      - 236.4 / 204.2
    * - ``tile_valid``, ``tile_data``
      - clock to output, late / early
-     - **[ECO run]**
-     - **[ECO run]**
+     - 428.3 / 318.8
+     - 236.7 / 185.1
      - 428.3 / 318.7
      - 236.7 / 185.1
    * - ``tile_ready``
      - setup / hold
-     - **[ECO run]**
-     - **[ECO run]**
+     - 12.9 / 164.5
+     - -0.9 / 105.0
      - 12.8 / 164.4
      - -1.0 / 105.0
    * - APB inputs
      - setup / hold
-     - **[ECO run]**
-     - **[ECO run]**
+     - 769.5 / 27.8
+     - 406.7 / 22.7
      - 740.6 / 28.7
      - 393.0 / 23.1
    * - APB outputs
      - clock to output, late / early
-     - **[ECO run]**
-     - **[ECO run]**
+     - 244.6 / 181.1
+     - 129.8 / 100.9
      - 239.7 / 181.2
      - 127.1 / 100.9
    * - ``scan_in``
      - setup / hold
-     - **[ECO run]**
-     - **[ECO run]**
+     - 13.4 / 174.6
+     - 0.3 / 108.8
      - 13.1 / 174.7
      - 0.1 / 108.8
    * - ``scan_out``
      - clock to output, late / early
-     - **[ECO run]**
-     - **[ECO run]**
+     - 551.5 / 185.1
+     - 309.4 / 101.2
      - 551.2 / 185.1
      - 309.4 / 101.2
 
@@ -274,9 +291,8 @@ without driving cells, one corner a session, so the chip's own drivers
 count once and the fast model keeps the fast clock-to-output delays.
 
 Release 1.0 closed with +39.1 ps of setup at SS and +7.5 ps of hold at FF
-(estimates on the SRAM paths), and release 1.1 with **[ECO run: worst setup
-slack at SS and worst hold slack at FF, sign-off report of the ECO
-configuration, check slack]**. Flat timing at the chip, with the chip's own
+(estimates on the SRAM paths), and release 1.1 with the same figures in
+r15 (+39.1 ps and +7.5 ps). Flat timing at the chip, with the chip's own
 clock arrival at ``clk``, can read hold a few picoseconds worse than the
 block alone, so the chip's hold check should be run flat or on the FF model
 before that margin is counted on.
@@ -435,10 +451,30 @@ flop.
      - 439
      - yes
 
-In release 1.1 the chains are **[ECO run: a table of the same form, with
-each chain's length from the lines ``chain N: L flops, 0 mismatches`` of the
-scan shift simulation that make views runs, and its inversion from
-``ScanInversion`` in ``rast.stil``]**.
+In release 1.1 the scan shift simulation that ``make views`` runs in r15
+traced the chains below with no mismatch, and ``rast.stil`` gives their
+inversion. The view check of r15 could not compare ``rast.stil`` with the
+ECO's stitch record (see View check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains, release 1.1
+     - Clock
+     - Flops each
+     - Data at ``scan_out`` inverted
+   * - 0 to 6
+     - ``clk``
+     - 733
+     - yes
+   * - 7 to 14
+     - ``clk``
+     - 732
+     - no
+   * - 15
+     - ``apb_clk``
+     - 443
+     - yes
 
 ``rast.stil`` describes the chains in the ``ScanStructures`` block of
 IEEE 1450 (STIL), written from ``rast.v`` by ``scripts/scan_description.py``.
@@ -485,23 +521,23 @@ check counts them in every run.
      - Release 1.0 database, SS
      - Release 1.0 database, FF
    * - ``scan_en`` setup to ``clk``
-     - **[ECO run]**
-     - **[ECO run]**
+     - 194.0
+     - 121.0
      - 193.7
      - 120.5
    * - ``scan_en`` hold to ``clk``
-     - **[ECO run]**
-     - **[ECO run]**
+     - 192.4
+     - 107.7
      - 192.4
      - 107.7
    * - ``scan_en`` setup to ``apb_clk``
-     - **[ECO run]**
-     - **[ECO run]**
+     - 119.5
+     - 72.0
      - 119.5
      - 72.0
    * - ``scan_en`` hold to ``apb_clk``
-     - **[ECO run]**
-     - **[ECO run]**
+     - 36.3
+     - 19.2
      - 36.4
      - 19.2
 
@@ -536,8 +572,13 @@ The sustained workload of the testbench, run by sign-off in r12, measured:
      - 3
 
 The ECO leaves the data path as it was, and with ``drain`` at 0 the block
-behaves as release 1.0. The workload run of the ECO's sign-off gives
-**[ECO run: the four FIGURE lines of the ECO configuration's bench check]**.
+behaves as release 1.0. The workload run of the ECO's sign-off in r15
+gives the same figures::
+
+    FIGURE samples_per_cycle 8
+    FIGURE latency_cycles 33
+    FIGURE cycles_per_tile 8.000
+    FIGURE cycles_per_triangle 3.000
 
 A triangle that crosses the near plane or leaves the guard band holds the
 splitter for about 25 cycles, in which no new primitive enters, so
@@ -612,8 +653,18 @@ curvature of delay over load. That bound was 3.83 ps at SS and 2.07 ps at FF
 in r12, and the check fails when it reaches 5 ps, which stays under the 8 ps
 of hold uncertainty of the block's constraints. The largest difference
 between model and block in r12 was 0.85 ps (``scan_out`` at SS), and in
-release 1.1 **[ECO run: largest difference and its port, view check of
-make views]**.
+r15 it was again 0.85 ps (``scan_out[9]`` at SS).
+
+In r15 the view check of release 1.1 failed, and ``make views`` exited with
+an error. The port and ``scan_en`` figures above were printed and all lie
+within the tolerance, but the chain comparison found no stitch record. Its
+first failing line was::
+
+    views: missing /work/rel11/build/eco/flow/logs/asap7/rast/eco/chains.log
+
+Every chain was then reported as found in neither the shift simulation nor
+the stitch record, so the chains of release 1.1's ``rast.stil`` were not checked cell
+for cell in r15.
 
 The check was seen to fail on damaged copies of the views: a ``prim_*`` pin
 moved to the east edge, 8 ps added to the timing tables of one input (with

@@ -46,6 +46,14 @@ The ECO's configuration failed three items, and its own goals are open::
   were committed to ``runs/signoff.csv``.
 - The two goals are the ECO's own size estimate, missed as r14 explains.
 
+The run with ``--record`` (23 min 52 s, started at 1070316; the clone moved
+to 88c8d11 during it, which changed only documents and the views' make
+rule) wrote the ECO's rows of ``runs/signoff.csv`` and ended::
+
+    OPEN  equiv        5 of 6 items passed, 1304 s
+    OPEN  goals        7 of 9 items passed, 0 s
+    SIGNOFF OPEN rast_eco (not signed off): 27 passed; open: equiv, goals; not applicable: antenna, rebuilt, levels, faults, record
+
 The ``--release`` run failed on the same items, since a release admits no
 open item. Release 1.1 is therefore not signed off.
 

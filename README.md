@@ -22,17 +22,18 @@ cones of the new and changed registers from the resynthesized patched RTL
 only what changed (`doc/layout_eco.png` marks the new cells). A clean
 checkout of commit 7512395 was rebuilt by `make signoff` (run r15): release
 1.0 again gave `SIGNOFF PASS`, and the ECO's own configuration
-(`signoff/rast_eco.toml`) passed every check but three, which stand in
-`signoff/pending` with their figures: two size goals of the ECO (184 cells
-added against 150 estimated, 446 nets rerouted against 400) and sign-off's
+(`signoff/rast_eco.toml`) passed 27 checks and failed two: sign-off's
 equivalence proof of the ECO's netlist against the resynthesized one, which
 leaves five registers of restructured release logic undecided while the
-project's own proof of the same pair passes. Every own check passed on both.
-`signoff run --release` on the ECO's configuration therefore fails, and
-**release 1.1 is not signed off**. `make views` built its hand-off views from
-the ECO's database. Commit 1070316 added the equivalence row to the pending
-list, and the ECO configuration was run again there with `--record`
-(r15).
+project's own proof of the same pair passes, and the record, which had no
+row for the new configuration yet. Two of the ECO's size goals were open
+(184 cells added against 150 estimated before the first run, 446 nets
+rerouted against 400). Every own check passed on both releases. The proof
+now stands in `signoff/pending` as a fault of the command, beside the two
+goals, and a `--record` run of the ECO's configuration on the same layout
+gave `SIGNOFF OPEN`. `signoff run --release` on the ECO's configuration
+fails on these items, and **release 1.1 is not signed off**. `make views` built its hand-off views from
+the ECO's database and passed their check at commit 88c8d11.
 
 **Release 1.0** is the layout of commit 4955444 (run r12), signed off by
 `SIGNOFF PASS` at a clean checkout and by `signoff run --release`. It is

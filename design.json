@@ -72,7 +72,8 @@
       "+test=commit +seed=7",
       "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_handshake +seed=9",
-      "+test=reset_config +seed=10"
+      "+test=reset_config +seed=10",
+      "+test=drain +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

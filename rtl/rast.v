@@ -70,6 +70,14 @@ module rast #(
   wire         iq_empty;
   wire         fe_busy;
   wire         es_busy;
+  wire         drain_request;
+  wire         drain_seen;
+  wire         core_drained;
+  wire         iq_busy;
+  wire         sq_empty;
+  wire         walk_busy;
+  wire         tile_wr_valid;
+  wire         oq_busy;
 
   rast_apb_regs #(
     .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE)
@@ -89,7 +97,9 @@ module rast #(
     .config_ack    (config_ack),
     .core_reset    (rst),
     .core_idle     (status_idle),
-    .core_applied  (status_applied)
+    .core_applied  (status_applied),
+    .drain_request (drain_request),
+    .core_drained  (core_drained)
   );
 
   rast_config_sync u_config_sync (
@@ -116,7 +126,16 @@ module rast #(
     .cfg_scissor_ymax (cfg_scissor_ymax),
     .cfg_guard_x      (cfg_guard_x),
     .cfg_guard_y      (cfg_guard_y),
-    .cfg_cull         (cfg_cull)
+    .cfg_cull         (cfg_cull),
+    .drain_request    (drain_request),
+    .drain_seen       (drain_seen),
+    .prim_ready       (prim_ready),
+    .iq_busy          (iq_busy),
+    .sq_empty         (sq_empty),
+    .walk_busy        (walk_busy),
+    .tile_wr_valid    (tile_wr_valid),
+    .oq_busy          (oq_busy),
+    .core_drained     (core_drained)
   );
 
   // STALL
@@ -153,7 +172,9 @@ module rast #(
     .iq_valid   (iq_valid),
     .iq_data    (iq_data),
     .iq_take    (iq_take),
-    .iq_empty   (iq_empty)
+    .iq_empty   (iq_empty),
+    .drain_seen (drain_seen),
+    .iq_busy    (iq_busy)
   );
 
   // FRONT END
@@ -218,7 +239,6 @@ module rast #(
   wire         sq_valid;
   wire [511:0] sq_data;
   wire         sq_take;
-  wire         sq_empty;
 
   rast_setup_queue u_setup_queue (
     .clk            (clk),
@@ -264,11 +284,11 @@ module rast #(
     .broadcast_row     (broadcast_row),
     .broadcast_x       (broadcast_x),
     .broadcast_y       (broadcast_y),
-    .broadcast_tag     (broadcast_tag)
+    .broadcast_tag     (broadcast_tag),
+    .walk_busy         (walk_busy)
   );
 
   // COVERAGE ARRAY
-  wire         tile_wr_valid;
   wire [111:0] tile_wr_data;
 
   rast_coverage #(
@@ -302,6 +322,7 @@ module rast #(
     .tile_wr_data   (tile_wr_data),
     .oq_almost_full (oq_almost_full),
     .oq_empty       (oq_empty),
+    .oq_busy        (oq_busy),
     .tile_valid     (tile_valid),
     .tile_ready     (tile_ready),
     .tile_data      (tile_data)

@@ -17,7 +17,9 @@ module rast_apb_regs #(
   input  wire         config_ack,
   input  wire         core_reset,
   input  wire         core_idle,
-  input  wire         core_applied
+  input  wire         core_applied,
+  output wire         drain_request,
+  input  wire         core_drained
 );
 
   // REGISTER MAP
@@ -32,8 +34,10 @@ module rast_apb_regs #(
   localparam [3:0] COMMIT      = 4'd8;
   localparam [3:0] STATUS      = 4'd9;
   localparam [3:0] INFO        = 4'd10;
+  localparam [3:0] CONTROL     = 4'd11;
 
   localparam [7:0] INFO_SAMPLES = SAMPLES_PER_CYCLE;
+  localparam [7:0] INFO_REVISION = 8'd1;
 
   localparam [193:0] RESET_SET = {2'd0, 32'h0100_0100, 32'h01FF_0000, 32'h01FF_0000,
                                   24'h010000, 24'h010000, 24'h010000, 24'h010000};
@@ -45,6 +49,7 @@ module rast_apb_regs #(
   wire core_reset_seen;
   wire idle_seen;
   wire applied_seen;
+  wire drained_seen;
 
   rast_sync u_ack_sync (
     .clk (apb_clk),
@@ -74,10 +79,17 @@ module rast_apb_regs #(
     .q   (applied_seen)
   );
 
+  rast_sync u_drained_sync (
+    .clk (apb_clk),
+    .rst (1'b0),
+    .d   (core_drained),
+    .q   (drained_seen)
+  );
+
   // DECODE
   wire [9:0] word = apb_paddr[11:2];
   wire       setup_phase = apb_psel & ~apb_penable;
-  wire       outside_map = (word > {6'd0, INFO});
+  wire       outside_map = (word > {6'd0, CONTROL});
   wire       read_only = (word == {6'd0, STATUS}) | (word == {6'd0, INFO});
   wire       access_error = outside_map | (apb_pwrite & read_only);
   wire       commit_write = setup_phase & apb_pwrite & (word == {6'd0, COMMIT}) & apb_pwdata[0];
@@ -165,6 +177,31 @@ module rast_apb_regs #(
     end
   end
 
+  // DRAIN REQUEST
+  // drained_low_seen guards the status against a 1 that the core reported
+  // before it saw this request: it needs a 0 from the synchronizer first.
+  reg  drain;
+  reg  drained_low_seen;
+  wire control_write = write_access & (word == {6'd0, CONTROL});
+  wire handshake_busy = busy | commit_pending | stale | core_reset_seen;
+  wire drained_status = drained_seen & drain & drained_low_seen & ~handshake_busy;
+
+  always @(posedge apb_clk) begin
+    if (apb_rst) begin
+      drain <= 1'b0;
+    end else if (control_write) begin
+      drain <= apb_pwdata[0];
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_rst) begin
+      drained_low_seen <= 1'b0;
+    end else begin
+      drained_low_seen <= drain & (drained_low_seen | ~drained_seen);
+    end
+  end
+
   // READ DATA
   reg [31:0] read_value;
 
@@ -178,8 +215,9 @@ module rast_apb_regs #(
       SCISSOR_Y:   read_value = write_set[159:128];
       GUARD:       read_value = write_set[191:160];
       CULL:        read_value = {30'd0, write_set[193:192]};
-      STATUS:      read_value = {29'd0, core_reset_seen, sent & applied_seen, idle_seen};
-      INFO:        read_value = {24'd0, INFO_SAMPLES};
+      STATUS:      read_value = {28'd0, drained_status, core_reset_seen, sent & applied_seen, idle_seen};
+      INFO:        read_value = {16'd0, INFO_REVISION, INFO_SAMPLES};
+      CONTROL:     read_value = {31'd0, drain};
       default:     read_value = 32'd0;
     endcase
   end
@@ -207,5 +245,6 @@ module rast_apb_regs #(
   assign apb_pslverr = pslverr;
   assign committed_set = committed;
   assign config_req = request;
+  assign drain_request = drain;
 
 endmodule

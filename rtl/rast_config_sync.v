@@ -23,7 +23,16 @@ module rast_config_sync (
   output wire [15:0]  cfg_scissor_ymax,
   output wire [15:0]  cfg_guard_x,
   output wire [15:0]  cfg_guard_y,
-  output wire [1:0]   cfg_cull
+  output wire [1:0]   cfg_cull,
+  input  wire         drain_request,
+  output wire         drain_seen,
+  input  wire         prim_ready,
+  input  wire         iq_busy,
+  input  wire         sq_empty,
+  input  wire         walk_busy,
+  input  wire         tile_wr_valid,
+  input  wire         oq_busy,
+  output wire         core_drained
 );
 
   // REQUEST SYNCHRONIZER
@@ -106,6 +115,28 @@ module rast_config_sync (
     idle <= iq_empty & ~fe_busy & ~es_busy;
   end
 
+  // DRAIN
+  // Every term is a register output, so that the terms from the east edge
+  // have a whole cycle to arrive.
+  rast_sync u_drain_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (drain_request),
+    .q   (drain_seen)
+  );
+
+  reg  drained;
+  wire handshake_idle = ~req_seen & ~ack & ~pending;
+  wire pipeline_empty = ~iq_busy & ~fe_busy & ~es_busy & sq_empty & ~walk_busy & ~tile_wr_valid & ~oq_busy;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= drain_seen & ~prim_ready & valid & handshake_idle & pipeline_empty;
+    end
+  end
+
   // OUTPUTS
   assign config_ack = ack;
   assign cfg_hold = pending;
@@ -123,5 +154,6 @@ module rast_config_sync (
   assign cfg_guard_x = working_set[175:160];
   assign cfg_guard_y = working_set[191:176];
   assign cfg_cull = working_set[193:192];
+  assign core_drained = drained;
 
 endmodule

@@ -10,7 +10,9 @@ module rast_input_queue (
   output wire         iq_valid,
   output wire [319:0] iq_data,
   input  wire         iq_take,
-  output wire         iq_empty
+  output wire         iq_empty,
+  input  wire         drain_seen,
+  output wire         iq_busy
 );
 
   // Bits 319:312 of a primitive are not read, so only 312 bits are stored.
@@ -75,7 +77,7 @@ module rast_input_queue (
       next_valid <= 1'b0;
       head_valid <= 1'b0;
     end else begin
-      ready <= cfg_valid & (count_next < READY_LIMIT);
+      ready <= cfg_valid & (count_next < READY_LIMIT) & ~drain_seen;
       port_valid <= handshake;
       if (write) begin
         write_pointer <= write_pointer + 7'd1;
@@ -126,5 +128,6 @@ module rast_input_queue (
   assign iq_valid = head_valid;
   assign iq_data = {{(320-WIDTH){1'b0}}, head_data};
   assign iq_empty = ~port_valid & (count == 8'd0);
+  assign iq_busy = port_valid | ~memory_empty | reading | next_valid | head_valid;
 
 endmodule

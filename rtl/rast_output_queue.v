@@ -8,6 +8,7 @@ module rast_output_queue (
   input [111:0] tile_wr_data,
   output reg oq_almost_full,
   output oq_empty,
+  output oq_busy,
 
   output reg tile_valid,
   input tile_ready,
@@ -45,6 +46,7 @@ module rast_output_queue (
   wire [7:0] next_count = count + {7'd0, write} - {7'd0, read};
 
   assign oq_empty = queue_empty & ~in_flight & ~tile_valid;
+  assign oq_busy = ~queue_empty | in_flight | tile_valid | skid_valid;
 
   always @(posedge clk) begin
     if (rst) begin

@@ -20,7 +20,8 @@ module rast_tile_walker #(
   output [SAMPLES_PER_CYCLE/4-1:0] broadcast_row,
   output reg [11:0] broadcast_x,
   output reg [11:0] broadcast_y,
-  output reg [23:0] broadcast_tag
+  output reg [23:0] broadcast_tag,
+  output walk_busy
 );
 
   localparam COPIES = SAMPLES_PER_CYCLE / 4;    // one per group of four lanes
@@ -58,6 +59,7 @@ module rast_tile_walker #(
   wire step_row = advance & last_column;
 
   assign sq_take = take;
+  assign walk_busy = candidate_valid | broadcast_valid;
   assign broadcast_last = &phase;
 
   // CLOCK GATES

@@ -120,3 +120,26 @@ build = '''sed -i "/u_core_reset\.first_stage/,/;/s/\.D([^)]*)/.D(1'bx)/" build/
 command = "make check-x-netlist FINAL_DEPS="
 says = "unknown after reset: prim_ready"
 needs = ["build/flow/results/asap7/rast/base/6_final.v"]
+
+# RELEASE 1.2 GOALS
+# Set from release 1.1's sign-off record (run r15) before the first run of the
+# recovery stage: cell area 9,876.0 um2, power 30.20 mW at TT with the
+# workload's activity, leakage 1.296 mW at TT of which the macros hold
+# 1.160 mW and the standard cells 0.136 mW (LVT 0.074, SLVT 0.062). The goals
+# ask for less area and power than release 1.1, a tenth less cell leakage,
+# and the setup slack at SS that the SRAM estimates need.
+[[goal]]
+figure = "cell_area_um2"
+max = 9875.0
+
+[[goal]]
+figure = "power_mw"
+max = 30.19
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.282
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020

@@ -6,7 +6,7 @@ BUILD := build
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-place equiv-final floorplan global_place place cts grt route final gds \
+.PHONY: all synth equiv equiv-place equiv-final floorplan global_place place cts grt route recover final gds \
         signoff signoff-bench signoff-early check-floorplan check-x check-x-netlist check-targets check-clocks check-scan \
         checks ci versions report-paths FORCE
 
@@ -57,7 +57,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 FLOW_DIR := $(BUILD)/flow
 FLOW_RESULTS := $(CURDIR)/$(FLOW_DIR)/results/asap7/rast/base
 FLOW_STAMPS := $(FLOW_DIR)/stamps
-FLOW_COMMON := flow/flow.mk flow/config.mk $(SDC_FILES)
+FLOW_COMMON := flow/flow.mk flow/config.mk tools/tools.mk $(SDC_FILES)
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 
@@ -66,14 +66,16 @@ result_global_place := 3_3_place_gp.def
 result_place := 3_place.def
 result_cts := 4_cts.def
 result_grt := 5_1_grt.def
-result_route := 5_route.def
+result_route := 5_2_route.def
+result_recover := 5_route.def
 result_final := 6_final.def
 result_gds := 6_final.gds
 
 scripts_floorplan := outline.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl scan_map.tcl
 scripts_global_place := scan_common.tcl scan_stitch.tcl write_def.tcl
 scripts_cts := cts_pre.tcl cts_post.tcl scan_common.tcl scan_restitch.tcl
-scripts_grt := route_pre.tcl
+scripts_grt := route_pre.tcl grt_post.tcl
+scripts_recover := recover.tcl
 scripts_final := final_pre.tcl
 
 # $(1) stage, $(2) stamp before it, $(3) result before it, $(4) stages before it
@@ -95,8 +97,9 @@ $(eval $(call flow_stage,place,$(FLOW_STAMPS)/global_place.sha256,$(FLOW_STAMPS)
 $(eval $(call flow_stage,cts,$(FLOW_STAMPS)/place.sha256,$(FLOW_STAMPS)/place.done,floorplan global_place place))
 $(eval $(call flow_stage,grt,$(FLOW_STAMPS)/cts.sha256,$(FLOW_STAMPS)/cts.done,floorplan global_place place cts))
 $(eval $(call flow_stage,route,$(FLOW_STAMPS)/grt.sha256,$(FLOW_STAMPS)/grt.done,floorplan global_place place cts grt))
-$(eval $(call flow_stage,final,$(FLOW_STAMPS)/route.sha256,$(FLOW_STAMPS)/route.done,floorplan global_place place cts grt route))
-$(eval $(call flow_stage,gds,$(FLOW_STAMPS)/final.sha256,$(FLOW_STAMPS)/final.done,floorplan global_place place cts grt route final))
+$(eval $(call flow_stage,recover,$(FLOW_STAMPS)/route.sha256,$(FLOW_STAMPS)/route.done,floorplan global_place place cts grt route))
+$(eval $(call flow_stage,final,$(FLOW_STAMPS)/recover.sha256,$(FLOW_STAMPS)/recover.done,floorplan global_place place cts grt route recover))
+$(eval $(call flow_stage,gds,$(FLOW_STAMPS)/final.sha256,$(FLOW_STAMPS)/final.done,floorplan global_place place cts grt route recover final))
 
 # EQUIVALENCE
 # The placed and final netlists are proved equal to the synthesized one, which

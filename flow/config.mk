@@ -24,8 +24,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The outline is derived from the netlist at 54% utilization until RTL freeze,
-# after which DIE_AREA and CORE_AREA are written here.
+# The outline was derived from the netlist at 54% utilization until RTL
+# freeze. It is now that of release 1.0, so that the abstract stays as
+# integration holds it.
+export DIE_AREA  = 0 0 203.526 137.160
+export CORE_AREA = 2.160 2.160 201.366 135.000
 export RAST_UTILIZATION  = 0.54
 export RAST_ASPECT       = 1.5
 export RAST_CORE_MARGIN  = 2.16
@@ -47,7 +50,6 @@ export RAST_SCAN_CHAINS       = 16
 export RAST_APB_SCAN_CHAINS   = 1
 # Scan enable stays free in the flow, so that shift paths get hold repair.
 export RAST_SCAN_EN_FREE      = 1
-export HOLD_SLACK_MARGIN      = 5
 
 # CLOCK TREE
 # A strong buffer and M5 wire estimates keep the insertion delay well under
@@ -60,9 +62,29 @@ export PRE_CTS_TCL            = $(RAST_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(RAST_FLOW_DIR)/cts_post.tcl
 
 # ROUTING
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
-export PRE_GLOBAL_ROUTE_TCL  = $(RAST_FLOW_DIR)/route_pre.tcl
+# The flow's own repair after global routing is replaced by that of the hook,
+# which repairs hold once. Its margin covers the router's optimism at global
+# route against sign-off's final hold at FF, at most 13.3 ps on endpoints
+# within 30 ps of the limit (r16).
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export PRE_GLOBAL_ROUTE_TCL   = $(RAST_FLOW_DIR)/route_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL  = $(RAST_FLOW_DIR)/grt_post.tcl
+export HOLD_SLACK_MARGIN      = 14
+
+# RECOVERY
+# On the routed database before fill. The hold margin covers the router's
+# optimism on routed parasitics against sign-off at FF (at most 9.6 ps, r16).
+# The router reads setup at least 2.7 ps worse than sign-off on endpoints
+# within 100 ps of the limit (r16), so 20 ps in the router keeps sign-off's
+# setup at SS above the 20 ps that the SRAM estimates ask for, with 2.7 ps
+# to spare.
+export PRE_FILLCELL_TCL           = $(RAST_FLOW_DIR)/recover.tcl
+export RAST_RECOVER_HOLD_MARGIN   = 10
+export RAST_RECOVER_SETUP_MARGIN  = 20
+export RAST_RECOVER_ROUNDS        = 6
+export RAST_RECOVER_POWER_PERCENT = 100
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(RAST_FLOW_DIR)/final_pre.tcl

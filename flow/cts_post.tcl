@@ -39,6 +39,8 @@ source $::env(RAST_SDC)
 estimate_parasitics -placement
 report_clock_skew
 
-repair_timing_helper
+# Hold is repaired once, on global-route parasitics, so that the padding
+# follows wires that the route keeps.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

@@ -39,7 +39,7 @@ cd $(FLOW_WORK) && STAGE_ODB=$(RESULTS)/$(1).odb STAGE_DEF=$(RESULTS)/$(1).def $
   $(LAYOUT_EXE) -no_init -exit -threads $(FLOW_NUM_CORES) $(PROJECT_DIR)/flow/write_def.tcl > $(LOGS)/$(1)_def.log 2>&1
 endef
 
-.PHONY: floorplan global_place place cts grt route final gds views picture flow-clean
+.PHONY: floorplan global_place place cts grt route recover final gds views picture flow-clean
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
@@ -83,14 +83,23 @@ $(RESULTS)/4_cts.def: $(RESULTS)/3_place.def $(addprefix $(PROJECT_DIR)/flow/,ct
 # ROUTING
 grt: $(RESULTS)/5_1_grt.def
 
-$(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def $(PROJECT_DIR)/flow/route_pre.tcl
+$(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def $(addprefix $(PROJECT_DIR)/flow/,route_pre.tcl grt_post.tcl)
 	$(ORFS) do-5_1_grt
 	$(call write_def,5_1_grt)
 
-route: $(RESULTS)/5_route.def
+route: $(RESULTS)/5_2_route.def
 
-$(RESULTS)/5_route.def: $(RESULTS)/5_1_grt.def
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route.def: $(RESULTS)/5_1_grt.def
+	$(ORFS) do-5_2_route
+	$(call write_def,5_2_route)
+
+# RECOVERY
+# Hold buffers, threshold swaps and sizes on the routed database, in the hook
+# ahead of fill, so that fill is placed on the recovered layout.
+recover: $(RESULTS)/5_route.def
+
+$(RESULTS)/5_route.def: $(RESULTS)/5_2_route.def $(PROJECT_DIR)/flow/recover.tcl
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,5_route)
 
 # FINISHING

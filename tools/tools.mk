@@ -53,3 +53,9 @@ define prove
 REMOVED_PORTS=scan_out WALL_S=$(EQUIV_WALL_S) THREADS=$(EQUIV_THREADS) \
 tools/equiv.sh '$(1)' '$(2)' '$(3)' '$(4)' $(RTL_FILES)
 endef
+
+# REPAIR OPTIONS
+# The router's own options for the flow's hooks. Hold repair pads only the
+# ends that miss the margin, and keeps nothing in hand at the others.
+export RAST_HOLD_REPAIR_OPTIONS = -hold_missed_only
+export RAST_RECOVER_POWER_OPTIONS =

@@ -189,6 +189,61 @@ report-paths: $(FINAL_DEPS)
 	mv $(PATHS_DIR)/path_classes.rst.part $(PATHS_DIR)/path_classes.rst
 	@echo "path classes: tables in $(PATHS_DIR)/path_classes.rst"
 
+# FIGURES
+# Power, leakage and area by kind of cell, hold buffers by place and need, and
+# the router's slack against sign-off's endpoint by endpoint, on a finished
+# layout that sign-off has judged. Nothing is built here: the variables point
+# at the final layout, its sign-off folder and a global-route database, which
+# may come from another build.
+FIGURES_DIR ?= $(BUILD)/figures
+FIGURES_RESULTS ?= $(FLOW_RESULTS)
+FIGURES_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+FIGURES_GRT_ODB ?= $(FIGURES_RESULTS)/5_1_grt.odb
+FIGURES_GRT_SIGNOFF ?= $(FIGURES_SIGNOFF)
+FIGURES_THREADS ?= 4
+FIGURES_SCAN_EN_FREE ?=
+FIGURES_LIMITS := signoff/$(TOP).limits.toml
+FIGURES_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef fakeram7_64x256.lef)
+FIGURES_INPUTS = $(FIGURES_RESULTS)/6_final.odb $(FIGURES_RESULTS)/6_final.spef $(FIGURES_GRT_ODB) \
+  $(FIGURES_SIGNOFF)/report.json $(FIGURES_SIGNOFF)/power/instances.tsv \
+  $(foreach mode,$(MODES),$(foreach corner,SS FF,$(FIGURES_SIGNOFF)/timing/$(mode)/$(corner)/sta.tsv \
+    $(FIGURES_GRT_SIGNOFF)/timing/$(mode)/$(corner)/sta.tsv))
+
+# $(1) stage, $(2) mode, $(3) layout, $(4) parasitics
+define figures_session
+@echo "figures: router slacks, $(2) at $(1)"
+@rm -f $(FIGURES_DIR)/timing/$(1)_$(2).tsv
+@FIGURES_MODE=$(2) FIGURES_PARASITICS=$(4) FIGURES_OUT=$(FIGURES_DIR)/timing/$(1)_$(2).tsv \
+  FIGURES_SLOW_LIBS='$(call path_libs,SS)' FIGURES_FAST_LIBS='$(call path_libs,FF)' FIGURES_THREADS=$(FIGURES_THREADS) \
+  FIGURES_SCAN_EN_FREE=$(if $(filter grt,$(1)),$(FIGURES_SCAN_EN_FREE)) DESIGN_FILE=$(3) PROJECT_DIR=$(CURDIR) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_SCRIPT) scripts/figures_timing.tcl > $(FIGURES_DIR)/timing/$(1)_$(2).log 2>&1 \
+  || { grep -h 'FAIL\|rror' $(FIGURES_DIR)/timing/$(1)_$(2).log | tail -20; exit 1; }
+
+endef
+
+# The hold buffers are traced on sign-off's own extraction, which must be newer
+# than the layout. The path-class rules take it from a folder named relative
+# to the project.
+.PHONY: report-figures
+report-figures:
+	@for file in $(FIGURES_INPUTS) $(FIGURES_LEFS) $(FIGURES_LIMITS); do \
+	  test -s $$file || { echo "figures: FAIL missing $$file"; exit 1; }; \
+	done
+	@for corner in SS FF; do \
+	  test $(FIGURES_SIGNOFF)/parasitics/$$corner.spef -nt $(FIGURES_RESULTS)/6_final.odb \
+	    || { echo "figures: FAIL no extraction of sign-off at $$corner newer than $(FIGURES_RESULTS)/6_final.odb"; exit 1; }; \
+	done
+	@mkdir -p $(FIGURES_DIR)/timing
+	$(MAKE) --no-print-directory report-paths FINAL_DEPS= FLOW_RESULTS=$(abspath $(FIGURES_RESULTS)) \
+	  SIGNOFF_PARASITICS=$(shell realpath -m --relative-to=$(CURDIR) $(FIGURES_SIGNOFF)/parasitics) PATHS_DIR=$(FIGURES_DIR)/paths
+	$(call figures_session,routed,func,$(abspath $(FIGURES_RESULTS))/6_final.odb,$(abspath $(FIGURES_RESULTS))/6_final.spef)
+	$(call figures_session,routed,shift,$(abspath $(FIGURES_RESULTS))/6_final.odb,$(abspath $(FIGURES_RESULTS))/6_final.spef)
+	$(call figures_session,grt,func,$(abspath $(FIGURES_GRT_ODB)),global_route)
+	$(call figures_session,grt,shift,$(abspath $(FIGURES_GRT_ODB)),global_route)
+	python3 scripts/figures.py --signoff $(FIGURES_SIGNOFF) --grt-signoff $(FIGURES_GRT_SIGNOFF) --limits $(FIGURES_LIMITS) \
+	  --lef $(FIGURES_LEFS) --paths $(FIGURES_DIR)/paths --timing $(FIGURES_DIR)/timing --out $(FIGURES_DIR)/figures.tsv
+
 MODELS := model/fakeregfile_128x64.v model/fakeram7_64x256.v model/ICGx1_ASAP7_75t_L.v
 
 check-x:

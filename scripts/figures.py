@@ -296,6 +296,7 @@ def main():
     placed = 0
     counted = 0
     slvt = 0
+    slvt_by_kind = {kind: 0 for kind in KINDS}
     macro_added_mw = 0.0
     others = []
     for name, master, internal, switching, leak, total in cells:
@@ -317,7 +318,9 @@ def main():
         # Tie cells are left out of the share, as the design-target check does.
         if info["class"] != "BLOCK" and not is_physical(master, info):
             counted += 1
-            slvt += threshold_of(master, info) == "slvt"
+            if threshold_of(master, info) == "slvt":
+                slvt += 1
+                slvt_by_kind[kind] += 1
 
     for kind in KINDS:
         count, area, internal, switching, leak, total = totals[kind]
@@ -339,6 +342,8 @@ def main():
     put("slvt_cells", slvt)
     put("slvt_share_cells", counted)
     put("slvt_share_pct", 100.0 * slvt / counted if counted else 0.0, 3)
+    for kind in KINDS:
+        put(f"slvt_cells_{kind}", slvt_by_kind[kind])
 
     # SUMS AGAINST SIGN-OFF
     power_sum = sum(totals[kind][5] for kind in KINDS) + macro_added_mw

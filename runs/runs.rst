@@ -148,6 +148,15 @@ Runs
      - 0 router markers
      - 0 beyond stock (59 windows)
      - 26,463
+   * - r16
+     - layouts of r15 (release 1.1 at 49de671, release 1.0 rebuilt); 6b08ca1
+     - figures only: power, area, hold buffers and router against sign-off, no new layout
+     - +39.1 (r15's sign-off), +27.4 router's timer
+     - 0
+     - +7.5
+     - 
+     - 
+     - 26,463
 
 RTL freeze
 ----------

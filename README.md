@@ -144,6 +144,7 @@ equivalence tools named in `tools/README.rst`.
     make views           # hand-off views of release 1.1 in build/views (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains) from the ECO's final database, then their check
     make views-1.0       # the same for release 1.0, from the release layout, in build/views-1.0
     make report-paths    # worst slack by path class and the cell inventory of the final layout, in build/paths
+    make report-figures  # power, leakage and area by kind of cell, hold buffers by need and the router's slack against sign-off's, in build/figures/figures.tsv (after a sign-off run)
     make eco             # release 1.0 rebuilt and checked against the released DEF, then ECO 1 to GDS in build/eco
     make eco-report      # the ECO's cells, new paths by class and the new flops' clock paths
     make eco-picture     # the ECO's layout with its new cells marked

@@ -8,7 +8,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv equiv-place equiv-final floorplan global_place place cts grt route final gds \
         signoff signoff-bench signoff-early check-floorplan check-x check-x-netlist check-targets check-clocks check-scan \
-        checks ci versions report-paths FORCE
+        check-abstract abstract-table checks ci versions report-paths FORCE
 
 all: synth
 
@@ -146,6 +146,21 @@ check-clocks: $(FINAL_DEPS)
 	    $(LAYOUT_SCRIPT) scripts/clock_metrics.tcl || exit 1; \
 	done
 
+# The ports, pin shapes, pin order and outline of release 1.0 stand in a
+# table, which the final layout must match. make abstract-table RELEASE_DEF=...
+# writes the table again from release 1.0's final DEF.
+ABSTRACT_TABLE := tests/cases/rast_1.0_abstract.tsv
+ABSTRACT_RELEASE := 1.0 (commit 4955444)
+
+check-abstract: $(FINAL_DEPS)
+	tclsh scripts/abstract.tcl check $(FINAL_DEF) $(ABSTRACT_TABLE)
+
+abstract-table:
+	@test -f "$(RELEASE_DEF)" || { echo "abstract-table: RELEASE_DEF must name release 1.0's final DEF"; exit 1; }
+	tclsh scripts/abstract.tcl table $(RELEASE_DEF) '$(ABSTRACT_RELEASE), sha256 '$$(sha256sum < $(RELEASE_DEF) | cut -c1-64) \
+	  > $(ABSTRACT_TABLE).part
+	mv $(ABSTRACT_TABLE).part $(ABSTRACT_TABLE)
+
 equiv-final: EQUIV_WALL_S = 600
 equiv-final: $(FINAL_DEPS)
 	$(call prove,$(TOP),$(FINAL_NETLIST),$(SYNTH_NETLIST),$(BUILD)/equiv/final)
@@ -209,7 +224,7 @@ check-x-netlist: $(FINAL_DEPS)
 	    echo "XCHECK FAIL on $(FINAL_NETLIST) (exit $$status)"; exit 1; \
 	  fi
 
-checks: check-x check-x-netlist check-targets check-clocks check-scan
+checks: check-x check-x-netlist check-targets check-clocks check-abstract check-scan
 
 # Release 1.0 and the ECO are judged side by side, each by its own
 # configuration. A failed sign-off still runs the own checks and proofs, and

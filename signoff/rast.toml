@@ -120,3 +120,10 @@ build = '''sed -i "/u_core_reset\.first_stage/,/;/s/\.D([^)]*)/.D(1'bx)/" build/
 command = "make check-x-netlist FINAL_DEPS="
 says = "unknown after reset: prim_ready"
 needs = ["build/flow/results/asap7/rast/base/6_final.v"]
+
+[[fault]]
+name = "pin_moved"
+build = '''sed -i '/^ *- tile_ready + NET/,/ FIXED /s/ FIXED ( \([0-9]*\) [0-9]* ) / FIXED ( \1 60000 ) /' build/flow/results/asap7/rast/base/6_final.def'''
+command = "make check-abstract FINAL_DEPS="
+says = "FAIL  pin tile_ready"
+needs = ["build/flow/results/asap7/rast/base/6_final.def"]

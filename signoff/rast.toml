@@ -127,3 +127,10 @@ build = '''sed -i '/^ *- tile_ready + NET/,/ FIXED /s/ FIXED ( \([0-9]*\) [0-9]*
 command = "make check-abstract FINAL_DEPS="
 says = "FAIL  pin tile_ready"
 needs = ["build/flow/results/asap7/rast/base/6_final.def"]
+
+[[fault]]
+name = "drained_on_gated_leaf"
+build = '''sed -i -e 's/ ( u_config_sync\.drained[^ ]* CLK )//' -e '0,/( u_config_sync\.u_holding_gate\.u_icg GCLK )/s//& ( u_config_sync.drained$_DFF_P_ CLK )/' build/flow/results/asap7/rast/base/6_final.def'''
+command = "make check-clocks FINAL_DEPS="
+says = "FAIL  u_config_sync.drained_path"
+needs = ["build/flow/results/asap7/rast/base/6_final.def", "build/flow/results/asap7/rast/base/6_final.spef"]

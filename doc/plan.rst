@@ -1180,6 +1180,13 @@ kit's cell models and ``scan_en`` low), ``make check-floorplan``,
 ``make check-targets``, ``make check-clocks`` and ``make check-scan`` (a
 shift through every chain of the final netlist).
 
+``make check-abstract`` compares the final layout's ports, pin shapes, pin
+order and outline with those of release 1.0, which stand in a table written
+from release 1.0's final DEF by ``make abstract-table RELEASE_DEF=...``.
+``make check-clocks`` also follows the clock path of each flop that revision
+1 adds back to its port, and fails where a clock gate or other logic lies on
+it.
+
 The netlists are also proved equal to the RTL in two steps. ``make equiv``
 proves the synthesized netlist equal to the RTL, and ``make equiv-place`` and
 ``make equiv-final`` prove the placed and the final netlist equal to the

@@ -262,6 +262,13 @@ report-figures:
 	python3 scripts/figures.py --signoff $(FIGURES_SIGNOFF) --grt-signoff $(FIGURES_GRT_SIGNOFF) --limits $(FIGURES_LIMITS) \
 	  --lef $(FIGURES_LEFS) --paths $(FIGURES_DIR)/paths --timing $(FIGURES_DIR)/timing --out $(FIGURES_DIR)/figures.tsv
 
+# OWN GOALS
+# The release's own figures against the goals that were set before the first
+# recovery run. A miss fails, and stays listed in signoff/pending.
+.PHONY: check-own-goals
+check-own-goals:
+	python3 scripts/own_goals.py --goals signoff/$(TOP).own_goals.tsv --figures $(FIGURES_DIR)/figures.tsv
+
 MODELS := model/fakeregfile_128x64.v model/fakeram7_64x256.v model/ICGx1_ASAP7_75t_L.v
 
 check-x:

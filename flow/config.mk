@@ -58,6 +58,10 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 30
 export CTS_CLUSTER_DIAMETER   = 40
 export SKIP_CTS_REPAIR_TIMING = 1
+# Setup is repaired with 25 ps in hand after the tree and at global route,
+# which the recovery stage then gives back for area and leakage down to its
+# own margin.
+export SETUP_SLACK_MARGIN     = 25
 export PRE_CTS_TCL            = $(RAST_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(RAST_FLOW_DIR)/cts_post.tcl
 

@@ -149,9 +149,9 @@ proc hold_census {label} {
 
 # THRESHOLD SWAPS
 # An SLVT cell goes back to LVT when the late slack through it keeps the setup
-# margin after its delay grows by half. Paths that fall under the margin then
-# take their swapped cells back, worst first, and a cell taken back is not
-# tried again.
+# margin after its delay grows by half. Each path that falls under the margin
+# then takes back its slowest swapped cell, pass by pass, and a cell taken
+# back is not tried again.
 proc lvt_cell {master} {
   set name [string map {_ASAP7_75t_SL _ASAP7_75t_L} [$master getName]]
   return [get_lib_cells -quiet */$name]
@@ -204,20 +204,31 @@ proc swap_to {cells flavour} {
 
 proc take_back_swaps {margin swapped} {
   set back 0
-  for {set pass 0} {$pass < 20} {incr pass} {
+  for {set pass 0} {$pass < 80} {incr pass} {
     set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_count 1]
     if {![llength $paths]} {
       break
     }
     set undo {}
     foreach path_end $paths {
+      set slowest ""
+      set slowest_delay -1e9
+      set previous ""
       foreach pin [[$path_end path] pins] {
         set name [get_full_name [get_property $pin instance]]
-        if {[dict exists $swapped $name] && [lsearch -exact $undo $name] < 0} {
-          lappend undo $name
-          dict unset swapped $name
-          dict set ::kept_slvt $name 1
+        if {$previous ne "" && [dict exists $swapped $name] && [get_property $pin direction] eq "output"} {
+          set delay [expr {[get_property $pin arrival_max] - [get_property $previous arrival_max]}]
+          if {$delay > $slowest_delay} {
+            set slowest $name
+            set slowest_delay $delay
+          }
         }
+        set previous $pin
+      }
+      if {$slowest ne "" && [lsearch -exact $undo $slowest] < 0} {
+        lappend undo $slowest
+        dict unset swapped $slowest
+        dict set ::kept_slvt $slowest 1
       }
     }
     if {![llength $undo]} {
@@ -260,6 +271,7 @@ global_route -start_incremental
 
 # ROUNDS
 for {set round 1} {$round <= $rounds} {incr round} {
+  set hold_before [llength [get_cells -quiet hold*]]
   set removed [removable_hold_buffers $hold_margin]
   if {[llength $removed]} {
     remove_buffers $removed
@@ -288,9 +300,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   puts "recover: round $round removed [llength $removed] hold buffers, swapped [expr {[llength $candidates] - $back}] cells to LVT ($back taken back), sizes changed $resized"
   slack_report "round $round:"
-  if {![llength $removed] && [llength $candidates] == $back && !$resized} {
+  # A round whose removals the hold repair put back ends the rounds too.
+  set fewer [expr {[llength [get_cells -quiet hold*]] < $hold_before}]
+  if {!$fewer && [llength $candidates] == $back && !$resized} {
     break
   }
+}
+
+# SETUP RESTORED
+# The last hold repair can leave a path under the setup margin, which the
+# repair takes back to it.
+if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+  reroute
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+  reroute
 }
 global_route -end_incremental
 

@@ -339,6 +339,7 @@ def main():
     put("power_clock_tree_switching_mw", totals["clock_gates"][3] + totals["clock_tree_buffers"][3])
     for threshold, value in leakage.items():
         put(f"leakage_{threshold}_mw", value)
+    put("leakage_cells_tt_mw", sum(value for threshold, value in leakage.items() if threshold != "macros"))
     put("slvt_cells", slvt)
     put("slvt_share_cells", counted)
     put("slvt_share_pct", 100.0 * slvt / counted if counted else 0.0, 3)

@@ -15,11 +15,14 @@ layouts are tabulated in the interface document (``doc/interface.rst``).
 Revisions
 ---------
 
-This is revision 1 of the block, release 1.1. It is release 1.0
-(revision 0) with one functional change, made as an ECO on the routed
-layout of release 1.0: a drain request and a drained status, so that the
-SoC's clock controller can stop ``clk`` safely, and a revision number in INFO.
-Revision 1 differs from revision 0 only in:
+This is revision 1 of the block, laid out from its RTL as release 1.2.
+Release 1.0 is revision 0. Release 1.1 made revision 1 as an ECO on the
+routed layout of release 1.0, and release 1.2 has the same function and the
+same abstract (outline, ports, pins and pin order) on a new layout, with the
+hold padding and the SLVT cells that release 1.0 carried beyond its need
+taken out. Revision 1 adds a drain request and a drained status, so that the
+SoC's clock controller can stop ``clk`` safely, and a revision number in
+INFO. It differs from revision 0 only in:
 
 - the register CONTROL at 0x02C with bit 0 ``drain``, where revision 0 had
   no register and answered with an error;
@@ -978,11 +981,43 @@ buffer of its own. Once the clock tree is built, each domain is walked again
 leaf by leaf, so that almost every link joins two flops on one leaf net and
 needs no hold buffer for the skew between leaves.
 
+Hold and leakage margins
+------------------------
+
+Hold is repaired once, on global-route parasitics, and only at ends that
+miss the margin. The router's early slack at global route was at most
+13.3 ps more optimistic than sign-off's final hold at FF on endpoints within
+30 ps of the limit (r16, on release 1.0), so the repair keeps 14 ps on top of
+the 8 ps uncertainty. The clock-tree stage repairs setup only.
+
+After detailed routing, a recovery stage on the routed database, before
+fill, works in rounds on the flow's own extraction at both corners, with
+``scan_en`` free so that shift paths are timed too:
+
+- A hold buffer is removed when the early slack behind it, less its delay and
+  that of the buffers of its chain already removed, keeps 10 ps. On routed
+  parasitics the router was at most 9.6 ps optimistic against sign-off at FF
+  on endpoints within 30 ps of the limit (r16). Ends that then miss the
+  margin are repaired again, and chains behind input ports are judged in the
+  same way, since the port's early delay and driver are in the constraints.
+- Repair cells and upsized cells are sized down and SLVT cells go back to
+  LVT (same footprint) while setup keeps 20 ps in the router. The router
+  read setup at least 2.7 ps worse than sign-off on every endpoint within
+  100 ps of the limit (r16), so sign-off keeps more than the 20 ps that the
+  SRAM estimates ask for. Setup is repaired with 25 ps in hand after the
+  clock tree and at global route, which the recovery then spends.
+- Clock-tree buffers, clock gates and port buffers keep their cells, so that
+  insertion delay, skew and port timing stay as built.
+
+The rounds end when none removes, swaps or resizes a cell, or when the hold
+repair puts back what a round removed.
+
 Floorplan
 ---------
 
-The outline follows from the netlist and the 54% starting utilization (cells
-and macros over the core). The synthesized netlist at 8 samples per cycle has
+The outline was derived at RTL freeze of revision 0 from the netlist and the
+54% starting utilization (cells and macros over the core), and revision 1
+keeps it, so that the abstract is unchanged. The synthesized netlist at 8 samples per cycle has
 9,212 um2 of cells once the flops are scan flops, and the nine macros take
 5,078 um2 (seven 128x64 register files of 8.36 x 33.60 um and two 64x256
 SRAMs of 33.25 x 46.80 um). So the core needs (9,212 + 5,078) / 0.54 =

@@ -211,16 +211,14 @@ check-x-netlist: $(FINAL_DEPS)
 
 checks: check-x check-x-netlist check-targets check-clocks check-scan
 
-# Release 1.0 and the ECO are judged side by side, each by its own
-# configuration. A failed sign-off still runs the own checks and proofs, and
-# make then fails.
-signoff: gds eco
+SIGNOFF_OWN_CHECKS := checks equiv equiv-final
+
+# A failed sign-off still runs the own checks and proofs, and make then fails.
+signoff: gds
 	status=0; \
-	  $(SIGNOFF) $(SIGNOFF_CONFIG) > $(BUILD)/signoff-$(TOP).log 2>&1 & release=$$!; \
-	  $(SIGNOFF) $(ECO_CONFIG) > $(BUILD)/signoff-$(TOP)_eco.log 2>&1 & eco=$$!; \
-	  wait $$release || status=1; wait $$eco || status=1; \
-	  for log in $(BUILD)/signoff-$(TOP).log $(BUILD)/signoff-$(TOP)_eco.log; do echo "== $$log"; tail -3 $$log; done; \
-	  $(MAKE) --no-print-directory -k checks equiv equiv-final eco-check-x eco-checks eco-check-drained eco-equiv eco-equiv-final || status=1; \
+	  $(SIGNOFF) $(SIGNOFF_CONFIG) > $(BUILD)/signoff-$(TOP).log 2>&1 || status=1; \
+	  tail -3 $(BUILD)/signoff-$(TOP).log; \
+	  $(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	  exit $$status
 
 # HAND-OFF VIEWS
@@ -263,103 +261,8 @@ views-1.0:
 	  VIEWS_CHAINS=$(FLOW_DIR)/logs/asap7/rast/base/4_1_cts.log VIEWS_DIR=$(BUILD)/views-1.0 \
 	  VIEWS_CHECKS=$(CHECKS_DIR) VIEWS_LAYOUT=gds
 
-
-# ECO 1
-# Release 1.0 is rebuilt from the sources above, which stay as released. The
-# ECO's RTL and test changes are patches in eco/, applied in order to a copy
-# in the build folder, and that copy is synthesized with the same script.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := eco/design.json
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-
-# The released sources, taken before eco-equiv and eco-check-x point
-# RTL_FILES at the patched copy for their own recipes.
-ECO_BASE_FILES := $(RTL_FILES) $(RTL_INCLUDES)
-
-$(ECO_SRC)/inputs.sha256: FORCE | $(BUILD)
-	@$(call stamp,$@,$(ECO_BASE_FILES) $(wildcard tb/* model/* tests/*.sv) $(ECO_PATCHES),eco source)
-
-$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp tests/*.sv $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch: $$(head -1 $$patch)"; \
-	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	done
-	touch $@
-
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/patched FORCE
-	@$(call stamp,$@,$(ECO_RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(TOP) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_VERSION))
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	@rm -rf $(ECO_SYNTH_DIR)/stages
-	$(call synthesize,$(TOP),$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(SYNTH_PARAMETERS),$(SYNTH_SDC))
-
-.PHONY: eco-src eco-synth eco-equiv eco-check-x
-eco-src: $(ECO_SRC)/patched
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-# The patched netlist against the patched RTL
-eco-equiv: RTL_FILES := $(ECO_RTL_FILES)
-eco-equiv: SYNTH_DIR := $(ECO_SYNTH_DIR)
-eco-equiv: $(ECO_SYNTH_NETLIST)
-	$(call prove,$(TOP),$(ECO_SYNTH_NETLIST),rtl,$(ECO_DIR)/equiv/synth)
-
-# The four-state check on the patched RTL, with the patched copy of its bench
-eco-check-x: RTL_FILES := $(ECO_RTL_FILES)
-eco-check-x: $(ECO_SRC)/patched
-	$(call simulate,xcheck_tb,$(RTL_FILES) $(addprefix $(ECO_SRC)/,$(MODELS)) $(ECO_SRC)/tests/xcheck_tb.sv)
-
-# The layout steps of the ECO and the checks of its final files
-include flow/eco.mk
-
-# ECO 1 SIGN-OFF
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-
-.PHONY: eco-signoff-bench
-eco-signoff-bench: eco-src
-	$(SIGNOFF) $(ECO_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-eco-bench
-
-# The drain run with the second bench on a netlist of the ECO, so that the
-# drained check sees the flop that the ECO placed. The clock gates keep their
-# own model, which the second bench binds to.
-ECO_DRAINED_NETLIST ?= $(ECO_RESULTS)/6_final.v
-ECO_DRAINED_DIR = $(ECO_DIR)/checks/drained_netlist
-ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,model/rast_model_pkg.sv tb/rast_tb.sv tb/rast_gate_checks.sv)
-
-.PHONY: eco-check-drained
-eco-check-drained: $(ECO_SRC)/patched
-	python3 scripts/gate_models.py --netlist $(ECO_DRAINED_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
-	  --models model/fakeregfile_128x64.v model/fakeram7_64x256.v model/ICGx1_ASAP7_75t_L.v \
-	  --keep ICGx1_ASAP7_75t_L --out $(ECO_DRAINED_DIR)
-	status=0; timeout 900 $(call simulate_netlist,rast_tb,$$(cat $(ECO_DRAINED_DIR)/sources.txt) $(ECO_BENCH_FILES)) \
-	  +test=drain +seed=11 +period_ns=1 > $(ECO_DRAINED_DIR)/drain.log 2>&1 || status=$$?; \
-	  tail -3 $(ECO_DRAINED_DIR)/drain.log; \
-	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(ECO_DRAINED_DIR)/drain.log \
-	    || grep -q 'BENCH FAIL\|[Ee]rror:\|[Aa]ssertion' $(ECO_DRAINED_DIR)/drain.log; then \
-	    echo "drain run FAIL on $(ECO_DRAINED_NETLIST) (exit $$status)"; exit 1; \
-	  fi; echo "drain run PASS on $(ECO_DRAINED_NETLIST)"
-
-# The ECO's layout picture, with the new cells marked. The viewer marks a
-# selection only in its window mode, which runs here without a display and
-# leaves at the script's end.
-ECO_PICTURE_NEW := eco1_* u_apb_regs.drain* u_apb_regs.u_drained_sync* u_config_sync.drained* u_config_sync.u_drain_sync*
-
-.PHONY: eco-picture
-eco-picture: eco
-	cd $(ECO_DIR) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$(ECO_DIR)/layout_eco.png \
-	  PICTURE_NEW='$(ECO_PICTURE_NEW)' openroad -gui -no_init $(CURDIR)/flow/eco_picture.tcl > picture.log 2>&1; \
-	  grep '^picture:' picture.log && test -s layout_eco.png || { tail -5 picture.log; exit 1; }
-
 # CI
-ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan eco-signoff-bench
+ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
 
 versions:
 	@$(TOOL_VERSIONS)

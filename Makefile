@@ -222,44 +222,26 @@ signoff: gds
 	  exit $$status
 
 # HAND-OFF VIEWS
-# make views builds the views of release 1.1 from the ECO's final database,
-# and make views-1.0 those of release 1.0 from the release layout. A set is
-# built from its own results folder, the extraction of its own sign-off
-# configuration and its own record of the scan chains. The scan shift
-# simulation runs first on the same netlist, because the view check compares
-# the scan description with it.
-VIEWS_RESULTS ?= $(BUILD)/eco/flow/results/asap7/rast/eco
-VIEWS_CONFIG ?= signoff/$(TOP)_eco.toml
-VIEWS_CHAINS ?= $(BUILD)/eco/flow/logs/asap7/rast/eco/eco_4_scan.log
-VIEWS_DIR ?= $(BUILD)/views
-VIEWS_CHECKS ?= $(BUILD)/eco/checks
-VIEWS_LAYOUT ?= $(addprefix $(VIEWS_RESULTS)/6_final,.odb .def .gds .v)
+# The views are built from the flow's final database, sign-off's extraction of
+# it under signoff/rast.toml and the chain lengths that the walk after the
+# clock tree prints. The scan shift simulation runs first on the same netlist,
+# because the view check compares the scan description with it.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_CHAINS := $(FLOW_DIR)/logs/asap7/rast/base/4_1_cts.log
 
-# The views take sign-off's extraction. A whole sign-off of the same layout
-# leaves it in its report folder, and otherwise the extraction alone is run
-# into a folder of its own.
-VIEWS_SIGNOFF_NAME = $(basename $(notdir $(VIEWS_CONFIG)))
-VIEWS_SIGNOFF_PARASITICS = $(BUILD)/signoff/$(VIEWS_SIGNOFF_NAME)/parasitics
-VIEWS_EXTRACTION = $(BUILD)/signoff-parasitics/$(VIEWS_SIGNOFF_NAME)
-VIEW_PARASITICS = $(if $(shell test $(VIEWS_SIGNOFF_PARASITICS)/SS.spef -nt $(VIEWS_RESULTS)/6_final.odb && echo yes),$(VIEWS_SIGNOFF_PARASITICS),$(VIEWS_EXTRACTION)/parasitics)
+# A whole sign-off of the same layout leaves its extraction in its report
+# folder, and otherwise the extraction alone is run into a folder of its own.
+VIEWS_EXTRACTION := $(BUILD)/signoff-parasitics/$(TOP)
+VIEW_PARASITICS = $(if $(shell test $(SIGNOFF_PARASITICS)/SS.spef -nt $(FINAL_ODB) && echo yes),$(SIGNOFF_PARASITICS),$(VIEWS_EXTRACTION)/parasitics)
 
-$(addprefix $(VIEWS_EXTRACTION)/parasitics/,SS.spef TT.spef FF.spef) &: $(addprefix $(VIEWS_RESULTS)/6_final,.def .gds)
-	$(SIGNOFF) $(VIEWS_CONFIG) --only parasitics --out $(VIEWS_EXTRACTION)
+$(addprefix $(VIEWS_EXTRACTION)/parasitics/,SS.spef TT.spef FF.spef) &: $(addprefix $(FLOW_RESULTS)/6_final,.def .gds)
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only parasitics --out $(VIEWS_EXTRACTION)
 
-.PHONY: views views-1.0 views-scan
-views-scan: $(VIEWS_LAYOUT)
-	$(MAKE) --no-print-directory check-scan FINAL_DEPS= FLOW_RESULTS=$(abspath $(VIEWS_RESULTS)) CHECKS_DIR=$(VIEWS_CHECKS)
-
-views: $(VIEWS_LAYOUT) views-scan $(addprefix $(VIEW_PARASITICS)/,SS.spef TT.spef FF.spef)
+.PHONY: views
+views: gds check-scan $(addprefix $(VIEW_PARASITICS)/,SS.spef TT.spef FF.spef)
 	$(FLOW) views NETLIST=$(CURDIR)/$(SYNTH_NETLIST) -o $(FLOW_RESULTS)/$(result_final) \
-	  VIEW_RESULTS=$(abspath $(VIEWS_RESULTS)) VIEWS=$(abspath $(VIEWS_DIR)) \
-	  VIEW_CHECKS=$(abspath $(VIEWS_CHECKS))/views SCAN_CHECKS=$(abspath $(VIEWS_CHECKS))/scan \
+	  VIEWS=$(abspath $(VIEWS_DIR)) VIEW_CHECKS=$(abspath $(CHECKS_DIR))/views SCAN_CHECKS=$(abspath $(CHECKS_DIR))/scan \
 	  VIEW_CHAINS=$(abspath $(VIEWS_CHAINS)) VIEW_PARASITICS=$(abspath $(VIEW_PARASITICS))
-
-views-1.0:
-	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(FLOW_RESULTS) VIEWS_CONFIG=$(SIGNOFF_CONFIG) \
-	  VIEWS_CHAINS=$(FLOW_DIR)/logs/asap7/rast/base/4_1_cts.log VIEWS_DIR=$(BUILD)/views-1.0 \
-	  VIEWS_CHECKS=$(CHECKS_DIR) VIEWS_LAYOUT=gds
 
 # CI
 ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan

@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv equiv-place equiv-final floorplan global_place place cts grt route final gds \
-        signoff signoff-bench signoff-early check-floorplan check-x check-x-netlist check-targets check-clocks check-scan \
+        signoff signoff-bench signoff-early check-floorplan check-x check-x-netlist check-targets check-clocks check-scan check-drained \
         checks ci versions report-paths FORCE
 
 all: synth
@@ -209,7 +209,24 @@ check-x-netlist: $(FINAL_DEPS)
 	    echo "XCHECK FAIL on $(FINAL_NETLIST) (exit $$status)"; exit 1; \
 	  fi
 
-checks: check-x check-x-netlist check-targets check-clocks check-scan
+# The drain run with the second bench on the final netlist, so that the drained
+# check sees the placed flop, which sign-off's mutation copy cannot name. The
+# clock gates keep their own model, which the second bench binds to.
+DRAINED_DIR := $(CHECKS_DIR)/drained_netlist
+DRAINED_BENCH_FILES := model/rast_model_pkg.sv tb/rast_tb.sv tb/rast_gate_checks.sv
+
+check-drained: $(FINAL_DEPS)
+	python3 scripts/gate_models.py --netlist $(FINAL_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
+	  --models $(MODELS) --keep ICGx1_ASAP7_75t_L --out $(DRAINED_DIR)
+	status=0; timeout 900 $(call simulate_netlist,rast_tb,$$(cat $(DRAINED_DIR)/sources.txt) $(DRAINED_BENCH_FILES)) \
+	  +test=drain +seed=11 +period_ns=1 > $(DRAINED_DIR)/drain.log 2>&1 || status=$$?; \
+	  tail -3 $(DRAINED_DIR)/drain.log; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(DRAINED_DIR)/drain.log \
+	    || grep -q 'BENCH FAIL\|[Ee]rror:\|[Aa]ssertion' $(DRAINED_DIR)/drain.log; then \
+	    echo "drain run FAIL on $(FINAL_NETLIST) (exit $$status)"; exit 1; \
+	  fi; echo "drain run PASS on $(FINAL_NETLIST)"
+
+checks: check-x check-x-netlist check-targets check-clocks check-scan check-drained
 
 SIGNOFF_OWN_CHECKS := checks equiv equiv-final
 

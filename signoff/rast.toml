@@ -42,6 +42,7 @@ plusargs = [
   "+test=backpressure +seed=6",
   "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
   "+test=reset_handshake +seed=9",
+  "+test=drain +seed=11",
 ]
 
 # CROSSINGS
@@ -60,6 +61,16 @@ reason = "commit request, a level held until the acknowledge is seen"
 scheme = "synchroniser"
 from = ["u_config_sync.ack*", "u_config_sync.idle*", "u_config_sync.applied*", "u_core_reset.second_stage*"]
 reason = "acknowledge and status levels of the core, each read through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.drain"]
+reason = "drain request, a level that software changes only while clk runs, into the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.drained"]
+reason = "drained status, a core level read in the APB domain through a two-flop synchronizer and guarded there against a stale value"
 
 [[crossing]]
 scheme = "qualified"
@@ -119,4 +130,11 @@ name = "core_reset_unknown"
 build = '''sed -i "/u_core_reset\.first_stage/,/;/s/\.D([^)]*)/.D(1'bx)/" build/flow/results/asap7/rast/base/6_final.v'''
 command = "make check-x-netlist FINAL_DEPS="
 says = "unknown after reset: prim_ready"
+needs = ["build/flow/results/asap7/rast/base/6_final.v"]
+
+[[fault]]
+name = "drained_stuck"
+build = '''sed -i "/SDFH[^ ]* .u_config_sync\.drained\$_DFF_P_ /,/;/s/\.D([^)]*)/.D(1'b1)/" build/flow/results/asap7/rast/base/6_final.v'''
+command = "make check-drained FINAL_DEPS="
+says = "drain run FAIL"
 needs = ["build/flow/results/asap7/rast/base/6_final.v"]

@@ -12,34 +12,49 @@ with `SAMPLES_PER_CYCLE` = 8.
 
 ![layout](doc/layout.png)
 
-**Release 1.1 (ECO 1)** adds a drain request (CONTROL.drain at 0x02C), a
-drained status (STATUS bit 3) and the revision (INFO bits 15:8 = 1), so that
-the SoC can stop `clk` with no primitive lost. It was made as a functional
-ECO on the routed database of release 1.0: `make eco` rebuilds release 1.0,
-checks its final DEF against the released one byte for byte, copies the
-cones of the new and changed registers from the resynthesized patched RTL
-(`eco/`) into the routed database and places, clocks, stitches and routes
-only what changed (`doc/layout_eco.png` marks the new cells). A clean
-checkout of commit 7512395 was rebuilt by `make signoff` (run r15): release
-1.0 again gave `SIGNOFF PASS`, and the ECO's own configuration
-(`signoff/rast_eco.toml`) passed 27 checks and failed two: sign-off's
-equivalence proof of the ECO's netlist against the resynthesized one, which
-leaves five registers of restructured release logic undecided while the
-project's own proof of the same pair passes, and the record, which had no
-row for the new configuration yet. Two of the ECO's size goals were open
-(184 cells added against 150 estimated before the first run, 446 nets
-rerouted against 400). Every own check passed on both releases. The proof
-now stands in `signoff/pending` as a fault of the command, beside the two
-goals, and a `--record` run of the ECO's configuration on the same layout
-gave `SIGNOFF OPEN`. `signoff run --release` on the ECO's configuration
-fails on these items, and **release 1.1 is not signed off**. `make views` built its hand-off views from
-the ECO's database and passed their check at commit 88c8d11.
+**Release 1.2** lays revision 1 out anew from its RTL with the release flow,
+so that the netlist that is proved is the one that was placed. Revision 1 is
+the RTL of release 1.1: release 1.0 with a drain request (CONTROL.drain at
+0x02C), a drained status (STATUS bit 3) and the revision (INFO bits 15:8 =
+1), so that the SoC can stop `clk` with no primitive lost. Ports, pins,
+outline, macros, power grid, clock structure, scan architecture and
+constraints stay as in release 1.0. Release 1.2 is built on the main branch, and its
+figures are not yet recorded.
+
+**Release 1.1 (ECO 1)** is revision 1 made as a functional ECO on the
+routed database of release 1.0, at commit 49de671. A clean checkout of
+commit 7512395 was rebuilt by `make signoff` (run r15): release 1.0 again
+gave `SIGNOFF PASS`, and the ECO's own configuration passed 27 checks and
+failed two: sign-off's equivalence proof of the ECO's netlist against the
+resynthesized one, which leaves five registers of restructured release logic
+undecided while the project's own proof of the same pair passes, and the
+record, which had no row for the new configuration yet. Two of the ECO's
+size goals were open (184 cells added against 150 estimated before the first
+run, 446 nets rerouted against 400). Every own check passed on both
+releases. The proof then stood in the pending list as a fault of the
+command, beside the two goals, and a `--record` run of the ECO's
+configuration on the same layout gave `SIGNOFF OPEN`. `signoff run
+--release` on the ECO's configuration fails on these items, and **release
+1.1 is not signed off**. Its hand-off views passed their check at commit
+88c8d11.
 
 **Release 1.0** is the layout of commit 4955444 (run r12), signed off by
-`SIGNOFF PASS` at a clean checkout and by `signoff run --release`. It is
-rebuilt from this checkout unchanged: the RTL, testbench, model and
-constraints of the release stay as released, and `make gds` gives the
-released final DEF byte for byte (r15). `make views-1.0` builds its views.
+`SIGNOFF PASS` at a clean checkout and by `signoff run --release`.
+
+## Rebuilding a release
+
+Each release is rebuilt from a clean checkout of its own commit, in an empty
+build folder:
+
+| Release | Commands | Judged by |
+|---|---|---|
+| 1.0 | `git checkout 4955444 && make signoff` | `signoff/rast.toml` |
+| 1.1 | `git checkout 49de671 && make signoff` | `signoff/rast.toml` and `signoff/rast_eco.toml` |
+| 1.2 | `make signoff` on the main branch | `signoff/rast.toml` |
+
+At 49de671, `make signoff` rebuilds release 1.0 first, checks its final DEF
+against the released one byte for byte and then runs the ECO on it.
+`make views` then builds the hand-off views of the release that was rebuilt.
 
 ## Targets and results
 
@@ -86,10 +101,10 @@ Open, each written down in its record:
 - Release 1.1 is not signed off. Two size goals of the ECO are missed
   (r14), and sign-off's proof of the ECO's netlist against the resynthesized
   one leaves five registers undecided, a fault of the command with the
-  project's own proof standing in (`signoff/pending`, reason starting with
-  'tool:').
-- The drained check of the second bench runs on the final netlist only in
-  `make eco-check-drained`; sign-off's gate simulation runs the main bench.
+  project's own proof standing in (the pending list of commit 49de671,
+  reason starting with 'tool:').
+- Sign-off's gate simulation runs the main bench only, so the drained check
+  of the second bench runs on the final netlist in `make check-drained`.
 - One mutant survives (the reset of the back-end stall register), which is
   equivalent at every port, register and gated clock; the specification's
   verification section gives the tests tried.
@@ -112,8 +127,9 @@ Open, each written down in its record:
   them (r07); they were kept.
 
 **RTL freeze** holds from commit f5b1584. An RTL change needs a reason from a
-report, a review or a failing test, written in its commit and in `runs/`. No
-RTL file has changed since.
+report, a review or a failing test, written in its commit and in `runs/`. The
+only change since is revision 1 (r13), which the sources hold from commit
+406e3b6.
 
 The picture is `doc/layout.png`, drawn from the final DEF by
 `make -f flow/flow.mk picture` (`flow/picture.tcl`).
@@ -141,29 +157,21 @@ equivalence tools named in `tools/README.rst`.
 
     make synth           # synthesis
     make gds             # floorplan to GDS, each stage restarting from the last saved one
-    make views           # hand-off views of release 1.1 in build/views (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains) from the ECO's final database, then their check
-    make views-1.0       # the same for release 1.0, from the release layout, in build/views-1.0
+    make views           # hand-off views in build/views (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains) from the flow's final database, then their check
     make report-paths    # worst slack by path class and the cell inventory of the final layout, in build/paths
-    make eco             # release 1.0 rebuilt and checked against the released DEF, then ECO 1 to GDS in build/eco
-    make eco-report      # the ECO's cells, new paths by class and the new flops' clock paths
-    make eco-picture     # the ECO's layout with its new cells marked
-    make signoff         # both releases from a clean checkout, both sign-offs and every own check
+    make checks          # the own checks of the final layout, the drain run on its netlist included
+    make signoff         # GDS from a clean checkout, the sign-off command, every own check and the proofs
     make ci              # the test command that CI runs
 
 `make ci` runs `signoff run signoff/rast.toml --only lock,design,bench,coverage,mutants`,
-synthesis and the layout through global placement, the equivalence proofs,
-`signoff run --early` on the placed design and the floorplan check, and the same bench checks of the ECO's configuration on the patched copy
-of the sources.
-
-Release 1.0 is rebuilt by `make gds` (and judged by
-`signoff run signoff/rast.toml`), release 1.1 by `make eco` (judged by
-`signoff run signoff/rast_eco.toml`); `make signoff` does both. The ECO's RTL
-and test changes are the patches in `eco/`, which `make eco-src` applies to
-a copy of the released sources in `build/eco/src`.
+the four-state check of the RTL, synthesis and the layout through global
+placement, the equivalence proofs, `signoff run --early` on the placed design
+and the floorplan check.
 
 After the sign-off command, `make signoff` runs the own checks and proves the
 final netlist equal to the synthesized one (`make equiv-final`) and the
 synthesized one equal to the RTL (`make equiv`). Among the own checks,
 `make check-x-netlist` runs the four-state simulation of `make check-x` on
-the final netlist with the kit's cell models. `tools/README.rst` says which
-tool runs each step.
+the final netlist with the kit's cell models, and `make check-drained` runs
+the second bench's drain run there. `tools/README.rst` says which tool runs
+each step.

@@ -661,7 +661,7 @@ r15 it was again 0.85 ps (``scan_out[9]`` at SS).
 In r15 the first ``make views`` of release 1.1 failed, because the check
 looked for the ECO's chain record under a name that the ECO does not write::
 
-    views: missing /work/rel11/build/eco/flow/logs/asap7/rast/eco/chains.log
+    views: missing build/eco/flow/logs/asap7/rast/eco/chains.log
 
 Commit 88c8d11 points the check at the chain lengths that the ECO's stitch
 step prints, and ``make views`` in the same clone then passed

@@ -81,7 +81,7 @@ clock metrics (``clk`` insertion 274.1 ps and skew 63.2 ps at SS, 160.5 and
 mismatches), both proofs, and the drain run with the drained check on the
 final netlist::
 
-    drain run PASS on /work/rel11/build/eco/flow/results/asap7/rast/eco/6_final.v
+    drain run PASS on build/eco/flow/results/asap7/rast/eco/6_final.v
 
 Figures
 -------

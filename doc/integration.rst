@@ -6,19 +6,26 @@ Integration notes
 (0.63 V, 100 C) and emits one coverage mask for each covered 8x8 tile, in
 primitive order. This note is for the chip team that places it.
 
-These notes cover release 1.1, which is revision 1 of the block. It is the
-routed layout of release 1.0 with one functional ECO, which adds a drain
-request, a drained status and a revision number, so that the SoC's clock
-controller can stop ``clk`` without losing a primitive. The ECO changes no
-port, pin, macro, clock or outline. Every fact of release 1.0 below still
-holds for release 1.1 unless the text says otherwise. Figures are those of
-the release 1.0 run r12 unless another run is named. The layout of r12 is byte
-for byte that of r09 (the same final DEF). Figures of release 1.1 are those
-of run r15, a clean checkout of commit 7512395, from the ECO's sign-off
-configuration, our own checks of the ECO's layout and ``make views``.
-Release 1.1 is not signed off: its sign-off leaves two of the ECO's own size
-goals and one proof open (see the README and ``signoff/pending``), and every
-own check passed.
+These notes cover revision 1 of the block, which adds a drain request, a
+drained status and a revision number to revision 0, so that the SoC's clock
+controller can stop ``clk`` without losing a primitive. Release 1.1 made
+revision 1 as a functional ECO on the routed layout of release 1.0. Release
+1.2 lays the same revision 1 RTL out anew with the release flow. It has the
+function of release 1.1 and the same abstract (ports, pins, outline and the
+set of timing arcs in the models, ``scan_en`` arcs included) on a new
+layout. Only the figures of the arcs follow the new layout, so a chip that
+integrates release 1.1 takes release 1.2 without a change to its floorplan
+or constraints. Every fact of release 1.0 below still holds for releases 1.1
+and 1.2 unless the text says otherwise.
+
+Figures are those of the release 1.0 run r12 unless another run is named.
+The layout of r12 is byte for byte that of r09 (the same final DEF). Figures
+of release 1.1 are those of run r15, a clean checkout of commit 7512395,
+from the ECO's sign-off configuration, our own checks of the ECO's layout
+and ``make views``. Release 1.1 is not signed off: its sign-off leaves two
+of the ECO's own size goals and one proof open (see the README and the
+pending list of commit 49de671), and every own check passed. The figures of
+release 1.2 are not yet recorded here.
 
 Releases
 --------
@@ -36,10 +43,16 @@ Releases
      - first release
    * - 1.1
      - 1
-     - the ECO on the routed database of release 1.0, before fill
+     - the ECO on the routed database of release 1.0, before fill, commit
+       49de671
      - CONTROL.drain, STATUS.drained, INFO.revision, ``prim_ready`` held low
        while a drain request stands, and ``scan_en`` arcs in the timing
        models
+   * - 1.2
+     - 1
+     - revision 1 laid out from its RTL by the release flow, main branch
+     - none at the ports, pins, outline or registers; a new placement and
+       routing inside the outline
 
 With ``drain`` left at 0, revision 1 behaves at the ports as revision 0. Only
 the new register bits read differently, and an access to 0x02C, which ended
@@ -48,19 +61,37 @@ with ``apb_pslverr`` in revision 0, is now a register access.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.1 into ``build/views`` from the
-ECO's final database and then checks them against it (see View check). The
-SPEF comes from sign-off's extraction of that layout under the ECO's own
-sign-off configuration, and the scan description from the ECO's final
-netlist, into whose chains the ECO has stitched its new flops. From a clean
+``make views`` writes the views of the release into ``build/views`` from the
+flow's final database and then checks them against it (see View check). The
+SPEF comes from sign-off's extraction of that layout under
+``signoff/rast.toml``, and the scan description from the final netlist,
+whose chain lengths are those of the walk after the clock tree. From a clean
 checkout, ``make signoff`` followed by ``make views`` rebuilds them.
 
-``make views-1.0`` builds the views of release 1.0 into ``build/views-1.0``
-from the release layout, with the same scripts. They therefore also carry the
-``scan_en`` arcs, which the views delivered with release 1.0 lacked. Their
-port arcs equal those of models written the old way, and only the minimum
-period of ``clk`` at SS differs (964.3 ps against 967.7 ps, see Caveats). The
-files delivered with release 1.0 are rebuilt from a checkout of 4955444.
+Integration rebuilds each release's views from a clean checkout of its own
+commit with the same two commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Views
+   * - 1.0
+     - 4955444
+     - as delivered, without the ``scan_en`` arcs
+   * - 1.1
+     - 49de671
+     - from the ECO's final database; ``make views-1.0`` there builds the
+       views of the release 1.0 layout with the ``scan_en`` arcs
+   * - 1.2
+     - the main branch
+     - from the flow's final database, with the ``scan_en`` arcs
+
+The views of the release 1.0 layout that commit 49de671 builds carry the
+``scan_en`` arcs that the views delivered with release 1.0 lacked. Their port
+arcs equal those of models written the old way, and only the minimum period
+of ``clk`` at SS differs (964.3 ps against 967.7 ps, see Caveats).
 
 .. list-table::
    :header-rows: 1
@@ -546,8 +577,8 @@ check counts them in every run.
 
 The release 1.1 columns take the lines ``views: ss shift`` and
 ``views: ff shift`` of the view check of ``make views``. The release 1.0
-figures are those of ``make views-1.0``, where the models lie within
-0.005 ps of the block's own figures. At 10 ns a window of under 400 ps
+figures are those of ``make views-1.0`` at commit 49de671, where the models
+lie within 0.005 ps of the block's own figures. At 10 ns a window of under 400 ps
 around each clock edge leaves the chip's test controller ample room.
 
 Performance
@@ -644,7 +675,8 @@ holds:
   layout, for setup and for hold;
 - the chains of ``rast.stil`` equal, cell for cell, to those that the shift
   simulation traced and passed, with the lengths of the stitch record (the
-  walk after the tree in release 1.0, the ECO's record in release 1.1).
+  walk after the tree in releases 1.0 and 1.2, the ECO's record in release
+  1.1).
 
 For the port timing, the block's figures come from the routed database with
 the mode's constraints (without driving cells) and that corner's SPEF, one

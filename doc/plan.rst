@@ -15,10 +15,11 @@ layouts are tabulated in the interface document (``doc/interface.rst``).
 Revisions
 ---------
 
-This is revision 1 of the block, release 1.1. It is release 1.0
-(revision 0) with one functional change, made as an ECO on the routed
-layout of release 1.0: a drain request and a drained status, so that the
-SoC's clock controller can stop ``clk`` safely, and a revision number in INFO.
+This is revision 1 of the block. It is release 1.0 (revision 0) with one
+functional change, made first as an ECO on the routed layout of release 1.0
+(release 1.1) and then laid out from its RTL (release 1.2): a drain request
+and a drained status, so that the SoC's clock controller can stop ``clk``
+safely, and a revision number in INFO.
 Revision 1 differs from revision 0 only in:
 
 - the register CONTROL at 0x02C with bit 0 ``drain``, where revision 0 had
@@ -1143,9 +1144,7 @@ first cycle of a reset could catch it, and that value has no effect. The
 mutation check's flattened copy also merges the four copies into one unnamed
 register, which no check in the bench can name.
 
-Revision 1 adds to the testbench by a patch, which ``make eco-src`` applies
-to a copy of the release testbench, so that the release testbench stays as
-it was signed off:
+Revision 1 adds to the testbench:
 
 - A twelfth run, ``drain``, covers the drain handshake: a one-tile triangle
   into an empty block and one primitive into a drained block with STATUS read
@@ -1163,10 +1162,10 @@ it was signed off:
   binds to the register in the RTL and to its flop by instance name in a
   netlist, and a census fails the run unless exactly one register matches.
   Sign-off runs the second bench on the RTL only, and its mutation check's
-  flattened copy loses the register's name, so ``make eco-check-drained``
-  runs ``drain`` with the second bench on the ECO's final netlist.
+  flattened copy loses the register's name, so ``make check-drained`` runs
+  ``drain`` with the second bench on the final netlist.
 
-On the patched RTL of commit c95d89e (``make eco-signoff-bench``) the twelve
+On the revision 1 RTL of commit c95d89e (sign-off's bench checks) the twelve
 runs took about 3 s of simulation, sign-off's coverage check read 100% of
 lines and branches, and its mutation check caught 28 of 30 drawn mutants with
 the testbench alone (29 with the second bench) and 20 of 20 in the control

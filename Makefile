@@ -8,7 +8,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv equiv-place equiv-final floorplan global_place place cts grt route recover final gds \
         signoff signoff-bench signoff-early check-floorplan check-x check-x-netlist check-targets check-clocks check-scan \
-        check-abstract abstract-table checks ci versions report-paths FORCE
+        check-abstract abstract-table check-drained checks ci versions report-paths FORCE
 
 all: synth
 
@@ -289,157 +289,59 @@ check-x-netlist: $(FINAL_DEPS)
 	    echo "XCHECK FAIL on $(FINAL_NETLIST) (exit $$status)"; exit 1; \
 	  fi
 
-checks: check-x check-x-netlist check-targets check-clocks check-abstract check-scan
+# The drain run with the second bench on the final netlist, so that the drained
+# check sees the placed flop, which sign-off's mutation copy cannot name. The
+# clock gates keep their own model, which the second bench binds to.
+DRAINED_DIR := $(CHECKS_DIR)/drained_netlist
+DRAINED_BENCH_FILES := model/rast_model_pkg.sv tb/rast_tb.sv tb/rast_gate_checks.sv
 
-# Release 1.0 and the ECO are judged side by side, each by its own
-# configuration. A failed sign-off still runs the own checks and proofs, and
-# make then fails.
-signoff: gds eco
+check-drained: $(FINAL_DEPS)
+	python3 scripts/gate_models.py --netlist $(FINAL_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
+	  --models $(MODELS) --keep ICGx1_ASAP7_75t_L --out $(DRAINED_DIR)
+	status=0; timeout 900 $(call simulate_netlist,rast_tb,$$(cat $(DRAINED_DIR)/sources.txt) $(DRAINED_BENCH_FILES)) \
+	  +test=drain +seed=11 +period_ns=1 > $(DRAINED_DIR)/drain.log 2>&1 || status=$$?; \
+	  tail -3 $(DRAINED_DIR)/drain.log; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(DRAINED_DIR)/drain.log \
+	    || grep -q 'BENCH FAIL\|[Ee]rror:\|[Aa]ssertion' $(DRAINED_DIR)/drain.log; then \
+	    echo "drain run FAIL on $(FINAL_NETLIST) (exit $$status)"; exit 1; \
+	  fi; echo "drain run PASS on $(FINAL_NETLIST)"
+
+checks: check-x check-x-netlist check-targets check-clocks check-abstract check-scan check-drained
+
+SIGNOFF_OWN_CHECKS := checks equiv equiv-final report-figures check-own-goals
+
+# A failed sign-off still runs the own checks and proofs, and make then fails.
+signoff: gds
 	status=0; \
-	  $(SIGNOFF) $(SIGNOFF_CONFIG) > $(BUILD)/signoff-$(TOP).log 2>&1 & release=$$!; \
-	  $(SIGNOFF) $(ECO_CONFIG) > $(BUILD)/signoff-$(TOP)_eco.log 2>&1 & eco=$$!; \
-	  wait $$release || status=1; wait $$eco || status=1; \
-	  for log in $(BUILD)/signoff-$(TOP).log $(BUILD)/signoff-$(TOP)_eco.log; do echo "== $$log"; tail -3 $$log; done; \
-	  $(MAKE) --no-print-directory -k checks equiv equiv-final eco-check-x eco-checks eco-check-drained eco-equiv eco-equiv-final || status=1; \
+	  $(SIGNOFF) $(SIGNOFF_CONFIG) > $(BUILD)/signoff-$(TOP).log 2>&1 || status=1; \
+	  tail -3 $(BUILD)/signoff-$(TOP).log; \
+	  $(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	  exit $$status
 
 # HAND-OFF VIEWS
-# make views builds the views of release 1.1 from the ECO's final database,
-# and make views-1.0 those of release 1.0 from the release layout. A set is
-# built from its own results folder, the extraction of its own sign-off
-# configuration and its own record of the scan chains. The scan shift
-# simulation runs first on the same netlist, because the view check compares
-# the scan description with it.
-VIEWS_RESULTS ?= $(BUILD)/eco/flow/results/asap7/rast/eco
-VIEWS_CONFIG ?= signoff/$(TOP)_eco.toml
-VIEWS_CHAINS ?= $(BUILD)/eco/flow/logs/asap7/rast/eco/eco_4_scan.log
-VIEWS_DIR ?= $(BUILD)/views
-VIEWS_CHECKS ?= $(BUILD)/eco/checks
-VIEWS_LAYOUT ?= $(addprefix $(VIEWS_RESULTS)/6_final,.odb .def .gds .v)
+# The views are built from the flow's final database, sign-off's extraction of
+# it under signoff/rast.toml and the chain lengths that the walk after the
+# clock tree prints. The scan shift simulation runs first on the same netlist,
+# because the view check compares the scan description with it.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_CHAINS := $(FLOW_DIR)/logs/asap7/rast/base/4_1_cts.log
 
-# The views take sign-off's extraction. A whole sign-off of the same layout
-# leaves it in its report folder, and otherwise the extraction alone is run
-# into a folder of its own.
-VIEWS_SIGNOFF_NAME = $(basename $(notdir $(VIEWS_CONFIG)))
-VIEWS_SIGNOFF_PARASITICS = $(BUILD)/signoff/$(VIEWS_SIGNOFF_NAME)/parasitics
-VIEWS_EXTRACTION = $(BUILD)/signoff-parasitics/$(VIEWS_SIGNOFF_NAME)
-VIEW_PARASITICS = $(if $(shell test $(VIEWS_SIGNOFF_PARASITICS)/SS.spef -nt $(VIEWS_RESULTS)/6_final.odb && echo yes),$(VIEWS_SIGNOFF_PARASITICS),$(VIEWS_EXTRACTION)/parasitics)
+# A whole sign-off of the same layout leaves its extraction in its report
+# folder, and otherwise the extraction alone is run into a folder of its own.
+VIEWS_EXTRACTION := $(BUILD)/signoff-parasitics/$(TOP)
+VIEW_PARASITICS = $(if $(shell test $(SIGNOFF_PARASITICS)/SS.spef -nt $(FINAL_ODB) && echo yes),$(SIGNOFF_PARASITICS),$(VIEWS_EXTRACTION)/parasitics)
 
-$(addprefix $(VIEWS_EXTRACTION)/parasitics/,SS.spef TT.spef FF.spef) &: $(addprefix $(VIEWS_RESULTS)/6_final,.def .gds)
-	$(SIGNOFF) $(VIEWS_CONFIG) --only parasitics --out $(VIEWS_EXTRACTION)
+$(addprefix $(VIEWS_EXTRACTION)/parasitics/,SS.spef TT.spef FF.spef) &: $(addprefix $(FLOW_RESULTS)/6_final,.def .gds)
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only parasitics --out $(VIEWS_EXTRACTION)
 
-.PHONY: views views-1.0 views-scan
-views-scan: $(VIEWS_LAYOUT)
-	$(MAKE) --no-print-directory check-scan FINAL_DEPS= FLOW_RESULTS=$(abspath $(VIEWS_RESULTS)) CHECKS_DIR=$(VIEWS_CHECKS)
-
-views: $(VIEWS_LAYOUT) views-scan $(addprefix $(VIEW_PARASITICS)/,SS.spef TT.spef FF.spef)
+.PHONY: views
+views: gds check-scan $(addprefix $(VIEW_PARASITICS)/,SS.spef TT.spef FF.spef)
 	$(FLOW) views NETLIST=$(CURDIR)/$(SYNTH_NETLIST) -o $(FLOW_RESULTS)/$(result_final) \
-	  VIEW_RESULTS=$(abspath $(VIEWS_RESULTS)) VIEWS=$(abspath $(VIEWS_DIR)) \
-	  VIEW_CHECKS=$(abspath $(VIEWS_CHECKS))/views SCAN_CHECKS=$(abspath $(VIEWS_CHECKS))/scan \
+	  VIEWS=$(abspath $(VIEWS_DIR)) VIEW_CHECKS=$(abspath $(CHECKS_DIR))/views SCAN_CHECKS=$(abspath $(CHECKS_DIR))/scan \
 	  VIEW_CHAINS=$(abspath $(VIEWS_CHAINS)) VIEW_PARASITICS=$(abspath $(VIEW_PARASITICS))
 
-views-1.0:
-	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(FLOW_RESULTS) VIEWS_CONFIG=$(SIGNOFF_CONFIG) \
-	  VIEWS_CHAINS=$(FLOW_DIR)/logs/asap7/rast/base/4_1_cts.log VIEWS_DIR=$(BUILD)/views-1.0 \
-	  VIEWS_CHECKS=$(CHECKS_DIR) VIEWS_LAYOUT=gds
-
-
-# ECO 1
-# Release 1.0 is rebuilt from the sources above, which stay as released. The
-# ECO's RTL and test changes are patches in eco/, applied in order to a copy
-# in the build folder, and that copy is synthesized with the same script.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := eco/design.json
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-
-# The released sources, taken before eco-equiv and eco-check-x point
-# RTL_FILES at the patched copy for their own recipes.
-ECO_BASE_FILES := $(RTL_FILES) $(RTL_INCLUDES)
-
-$(ECO_SRC)/inputs.sha256: FORCE | $(BUILD)
-	@$(call stamp,$@,$(ECO_BASE_FILES) $(wildcard tb/* model/* tests/*.sv) $(ECO_PATCHES),eco source)
-
-$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp tests/*.sv $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch: $$(head -1 $$patch)"; \
-	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	done
-	touch $@
-
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/patched FORCE
-	@$(call stamp,$@,$(ECO_RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(TOP) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_VERSION))
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	@rm -rf $(ECO_SYNTH_DIR)/stages
-	$(call synthesize,$(TOP),$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(SYNTH_PARAMETERS),$(SYNTH_SDC))
-
-.PHONY: eco-src eco-synth eco-equiv eco-check-x
-eco-src: $(ECO_SRC)/patched
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-# The patched netlist against the patched RTL
-eco-equiv: RTL_FILES := $(ECO_RTL_FILES)
-eco-equiv: SYNTH_DIR := $(ECO_SYNTH_DIR)
-eco-equiv: $(ECO_SYNTH_NETLIST)
-	$(call prove,$(TOP),$(ECO_SYNTH_NETLIST),rtl,$(ECO_DIR)/equiv/synth)
-
-# The four-state check on the patched RTL, with the patched copy of its bench
-eco-check-x: RTL_FILES := $(ECO_RTL_FILES)
-eco-check-x: $(ECO_SRC)/patched
-	$(call simulate,xcheck_tb,$(RTL_FILES) $(addprefix $(ECO_SRC)/,$(MODELS)) $(ECO_SRC)/tests/xcheck_tb.sv)
-
-# The layout steps of the ECO and the checks of its final files
-include flow/eco.mk
-
-# ECO 1 SIGN-OFF
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-
-.PHONY: eco-signoff-bench
-eco-signoff-bench: eco-src
-	$(SIGNOFF) $(ECO_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-eco-bench
-
-# The drain run with the second bench on a netlist of the ECO, so that the
-# drained check sees the flop that the ECO placed. The clock gates keep their
-# own model, which the second bench binds to.
-ECO_DRAINED_NETLIST ?= $(ECO_RESULTS)/6_final.v
-ECO_DRAINED_DIR = $(ECO_DIR)/checks/drained_netlist
-ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,model/rast_model_pkg.sv tb/rast_tb.sv tb/rast_gate_checks.sv)
-
-.PHONY: eco-check-drained
-eco-check-drained: $(ECO_SRC)/patched
-	python3 scripts/gate_models.py --netlist $(ECO_DRAINED_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
-	  --models model/fakeregfile_128x64.v model/fakeram7_64x256.v model/ICGx1_ASAP7_75t_L.v \
-	  --keep ICGx1_ASAP7_75t_L --out $(ECO_DRAINED_DIR)
-	status=0; timeout 900 $(call simulate_netlist,rast_tb,$$(cat $(ECO_DRAINED_DIR)/sources.txt) $(ECO_BENCH_FILES)) \
-	  +test=drain +seed=11 +period_ns=1 > $(ECO_DRAINED_DIR)/drain.log 2>&1 || status=$$?; \
-	  tail -3 $(ECO_DRAINED_DIR)/drain.log; \
-	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(ECO_DRAINED_DIR)/drain.log \
-	    || grep -q 'BENCH FAIL\|[Ee]rror:\|[Aa]ssertion' $(ECO_DRAINED_DIR)/drain.log; then \
-	    echo "drain run FAIL on $(ECO_DRAINED_NETLIST) (exit $$status)"; exit 1; \
-	  fi; echo "drain run PASS on $(ECO_DRAINED_NETLIST)"
-
-# The ECO's layout picture, with the new cells marked. The viewer marks a
-# selection only in its window mode, which runs here without a display and
-# leaves at the script's end.
-ECO_PICTURE_NEW := eco1_* u_apb_regs.drain* u_apb_regs.u_drained_sync* u_config_sync.drained* u_config_sync.u_drain_sync*
-
-.PHONY: eco-picture
-eco-picture: eco
-	cd $(ECO_DIR) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$(ECO_DIR)/layout_eco.png \
-	  PICTURE_NEW='$(ECO_PICTURE_NEW)' openroad -gui -no_init $(CURDIR)/flow/eco_picture.tcl > picture.log 2>&1; \
-	  grep '^picture:' picture.log && test -s layout_eco.png || { tail -5 picture.log; exit 1; }
-
 # CI
-ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan eco-signoff-bench
+ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -79,13 +79,16 @@ export HOLD_SLACK_MARGIN      = 14
 
 # RECOVERY
 # On the routed database before fill. The hold margin covers the router's
-# optimism on routed parasitics against sign-off at FF (at most 9.6 ps, r16).
+# optimism on its routed extraction against sign-off near the hold limit. It
+# was at most 9.6 ps on release 1.1 (r16, all on one register group) and at
+# most 4.2 ps at SS and 3.6 ps at FF on the first layout of release 1.2 with
+# the single repair (r17).
 # The router reads setup at least 2.7 ps worse than sign-off on endpoints
 # within 100 ps of the limit (r16), so 20 ps in the router keeps sign-off's
 # setup at SS above the 20 ps that the SRAM estimates ask for, with 2.7 ps
 # to spare.
 export PRE_FILLCELL_TCL           = $(RAST_FLOW_DIR)/recover.tcl
-export RAST_RECOVER_HOLD_MARGIN   = 10
+export RAST_RECOVER_HOLD_MARGIN   = 5
 export RAST_RECOVER_SETUP_MARGIN  = 20
 export RAST_RECOVER_ROUNDS        = 6
 export RAST_RECOVER_POWER_PERCENT = 100

@@ -295,10 +295,12 @@ check-x-netlist: $(FINAL_DEPS)
 DRAINED_DIR := $(CHECKS_DIR)/drained_netlist
 DRAINED_BENCH_FILES := model/rast_model_pkg.sv tb/rast_tb.sv tb/rast_gate_checks.sv
 
+# The recipe is not echoed, so that its failure message shows only on a
+# failure.
 check-drained: $(FINAL_DEPS)
 	python3 scripts/gate_models.py --netlist $(FINAL_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
 	  --models $(MODELS) --keep ICGx1_ASAP7_75t_L --out $(DRAINED_DIR)
-	status=0; timeout 900 $(call simulate_netlist,rast_tb,$$(cat $(DRAINED_DIR)/sources.txt) $(DRAINED_BENCH_FILES)) \
+	@status=0; timeout 900 $(call simulate_netlist,rast_tb,$$(cat $(DRAINED_DIR)/sources.txt) $(DRAINED_BENCH_FILES)) \
 	  +test=drain +seed=11 +period_ns=1 > $(DRAINED_DIR)/drain.log 2>&1 || status=$$?; \
 	  tail -3 $(DRAINED_DIR)/drain.log; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(DRAINED_DIR)/drain.log \

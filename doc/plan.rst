@@ -995,9 +995,12 @@ fill, works in rounds on the flow's own extraction at both corners, with
 ``scan_en`` free so that shift paths are timed too:
 
 - A hold buffer is removed when the early slack behind it, less its delay and
-  that of the buffers of its chain already removed, keeps 10 ps. On routed
-  parasitics the router was at most 9.6 ps optimistic against sign-off at FF
-  on endpoints within 30 ps of the limit (r16). Ends that then miss the
+  that of the buffers of its chain already removed, keeps 5 ps. On its routed
+  extraction the router was at most 9.6 ps optimistic against sign-off at FF
+  on endpoints within 30 ps of the limit of release 1.1 (r16), all of them in
+  one register group, and at most 4.2 ps at SS and 3.6 ps at FF on the first
+  layout of release 1.2 (r17), whose 10 ps margin kept 755 functional buffers
+  that sign-off did not need. Ends that then miss the
   margin are repaired again, and chains behind input ports are judged in the
   same way, since the port's early delay and driver are in the constraints.
 - Repair cells and upsized cells are sized down and SLVT cells go back to

@@ -157,6 +157,24 @@ Runs
      - 
      - 
      - 26,463
+   * - r17d
+     - 61de00a
+     - GDS, whole sign-off (crossings and record open, one hold repair, recovery at 10 ps)
+     - +27.6
+     - 0
+     - +8.7
+     - 0 router markers
+     - 0 beyond stock (59 windows)
+     - 26,463
+   * - r17e
+     - dc21da3
+     - GDS, whole sign-off with --record (faults open, recovery at 5 ps)
+     - +25.3
+     - 0
+     - +3.8
+     - 0 router markers
+     - 0 beyond stock (59 windows)
+     - 26,463
 
 RTL freeze
 ----------

@@ -24,8 +24,9 @@ of release 1.1 are those of run r15, a clean checkout of commit 7512395,
 from the ECO's sign-off configuration, our own checks of the ECO's layout
 and ``make views``. Release 1.1 is not signed off: its sign-off leaves two
 of the ECO's own size goals and one proof open (see the README and the
-pending list of commit 49de671), and every own check passed. The figures of
-release 1.2 are not yet recorded here.
+pending list of commit 49de671), and every own check passed. Figures of
+release 1.2 are those of run r18, a clean checkout of commit babfee9, and
+are gathered in the section on release 1.2.
 
 Releases
 --------
@@ -50,13 +51,59 @@ Releases
        models
    * - 1.2
      - 1
-     - revision 1 laid out from its RTL by the release flow, main branch
+     - revision 1 laid out from its RTL by the release flow, r18, commit
+       babfee9
      - none at the ports, pins, outline or registers; a new placement and
        routing inside the outline
 
 With ``drain`` left at 0, revision 1 behaves at the ports as revision 0. Only
 the new register bits read differently, and an access to 0x02C, which ended
 with ``apb_pslverr`` in revision 0, is now a register access.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function and the abstract of release 1.1 on a new
+layout. Our abstract check compares every port's name, direction, use,
+shapes and placement, the pin order and the outline with a table written
+from release 1.0's final layout, and it passed in r18. The placement inside
+the outline, the clock tree and the scan chains are new, so every timing
+figure of the views moves a little. The layout carries fewer hold buffers
+and SLVT cells than release 1.1 (986 and 6.05% against 3,559 and 8.2%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r18)
+     - Release 1.2
+     - Release 1.1 (r15)
+   * - setup at SS / hold at FF, sign-off
+     - +25.3 / +3.8 ps
+     - +39.1 / +7.5 ps
+   * - ``clk`` insertion / skew at SS, every sink
+     - 275 / 60 ps
+     - 274 / 63 ps
+   * - ``clk`` latency / skew as sign-off reads them
+     - 254 / 28 ps
+     - 254 / 29 ps
+   * - ``apb_clk`` insertion / skew at SS
+     - 91 / 2 ps
+     - 
+   * - power at TT, workload activity (estimate)
+     - 30.17 mW, 23.8 mW in the macros
+     - 30.20 mW
+   * - static IR drop (estimate)
+     - 0.34%, 2.36 mV
+     - 0.34%, 2.35 mV
+   * - scan chains
+     - 15 on ``clk`` of 732 or 733 flops, 1 on ``apb_clk`` of 443
+     - the same lengths
+
+The hold margin inside the block is smaller than in release 1.1, because the
+padding that release 1.0 put on paths that met hold without it is gone. A
+chip whose own hold at the block's pins reads a few picoseconds worse than
+the block alone should time the block flat with its SPEF, as the section on
+timing budgets describes.
 
 Hand-off views
 --------------
@@ -85,7 +132,7 @@ commit with the same two commands:
      - from the ECO's final database; ``make views-1.0`` there builds the
        views of the release 1.0 layout with the ``scan_en`` arcs
    * - 1.2
-     - the main branch
+     - babfee9
      - from the flow's final database, with the ``scan_en`` arcs
 
 The views of the release 1.0 layout that commit 49de671 builds carry the
@@ -325,8 +372,9 @@ without driving cells, one corner a session, so the chip's own drivers
 count once and the fast model keeps the fast clock-to-output delays.
 
 Release 1.0 closed with +39.1 ps of setup at SS and +7.5 ps of hold at FF
-(estimates on the SRAM paths), and release 1.1 with the same figures in
-r15 (+39.1 ps and +7.5 ps). Flat timing at the chip, with the chip's own
+(estimates on the SRAM paths), release 1.1 with the same figures in r15
+(+39.1 ps and +7.5 ps), and release 1.2 with +25.3 ps and +3.8 ps in r18.
+Flat timing at the chip, with the chip's own
 clock arrival at ``clk``, can read hold a few picoseconds worse than the
 block alone, so the chip's hold check should be run flat or on the FF model
 before that margin is counted on.

@@ -175,6 +175,15 @@ Runs
      - 0 router markers
      - 0 beyond stock (59 windows)
      - 26,463
+   * - r18
+     - babfee9, clean checkout
+     - GDS, whole sign-off: SIGNOFF PASS, --release PASS; own goal on SLVT share missed
+     - +25.3
+     - 0
+     - +3.8
+     - 0 router markers
+     - 0 beyond stock (59 windows)
+     - 26,463
 
 RTL freeze
 ----------

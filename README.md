@@ -12,14 +12,24 @@ with `SAMPLES_PER_CYCLE` = 8.
 
 ![layout](doc/layout.png)
 
-**Release 1.2** lays revision 1 out anew from its RTL with the release flow,
-so that the netlist that is proved is the one that was placed. Revision 1 is
-the RTL of release 1.1: release 1.0 with a drain request (CONTROL.drain at
-0x02C), a drained status (STATUS bit 3) and the revision (INFO bits 15:8 =
-1), so that the SoC can stop `clk` with no primitive lost. Ports, pins,
-outline, macros, power grid, clock structure, scan architecture and
-constraints stay as in release 1.0. Release 1.2 is built on the main branch, and its
-figures are not yet recorded.
+**Release 1.2** is revision 1 laid out anew from its RTL with the release
+flow, at commit babfee9 (run r18), so that the netlist that is proved is the
+one that was placed. Revision 1 is the RTL of release 1.1: release 1.0 with
+a drain request (CONTROL.drain at 0x02C), a drained status (STATUS bit 3) and
+the revision (INFO bits 15:8 = 1), so that the SoC can stop `clk` with no
+primitive lost. Ports, pins, pin order and outline equal release 1.0's (own
+check against a table written from release 1.0's final layout), as do the
+macros, power grid, clock structure, scan architecture and constraints. Hold
+is repaired once, at global route, and a recovery stage on the routed
+database removes hold buffers that no path needs, sizes cells down and
+returns SLVT cells to LVT. Against release 1.1 this leaves 986 hold buffers
+in place of 3,559, 6.05% SLVT cells in place of 8.2%, 9,583.4 um2 of cells
+in place of 9,876.0 and 30.17 mW in place of 30.20 mW. A clean checkout of babfee9 through `make signoff` (47 min 25 s) gave
+`SIGNOFF PASS` with every own check and proof passing but one own goal:
+`make check-own-goals` fails on the SLVT share (6.05% against 5.0%), which
+stands in `signoff/pending`, so `make signoff` exits non-zero. `signoff run
+signoff/rast.toml --release` on the same build gave `SIGNOFF PASS`
+(35 min 47 s). The hand-off views of release 1.2 were not built in r18.
 
 **Release 1.1 (ECO 1)** is revision 1 made as a functional ECO on the
 routed database of release 1.0, at commit 49de671. A clean checkout of
@@ -50,7 +60,7 @@ build folder:
 |---|---|---|
 | 1.0 | `git checkout 4955444 && make signoff` | `signoff/rast.toml` |
 | 1.1 | `git checkout 49de671 && make signoff` | `signoff/rast.toml` and `signoff/rast_eco.toml` |
-| 1.2 | `make signoff` on the main branch | `signoff/rast.toml` |
+| 1.2 | `git checkout babfee9 && make signoff` (or the main branch) | `signoff/rast.toml` |
 
 At 49de671, `make signoff` rebuilds release 1.0 first, checks its final DEF
 against the released one byte for byte and then runs the ECO on it.
@@ -58,73 +68,72 @@ against the released one byte for byte and then runs the ECO on it.
 
 ## Targets and results
 
-Figures of release 1.1 from r15 (clean checkout of 7512395) and of release
-1.0 from r12 (clean checkout of 4955444). Each run is recorded in `runs/`.
+Figures of release 1.2 from r18 (clean checkout of babfee9), of release 1.1
+from r15 (clean checkout of 7512395) and of release 1.0 from r12 (clean
+checkout of 4955444). Each run is recorded in `runs/`. Figures on paths
+through the SRAM macros, power and IR drop rest on typical-only views and
+stated macro power, and are estimates.
 
-| Target | Required | Release 1.1 (r15) | Release 1.0 (r12) |
-|---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more | +39.1 ps (estimate on SRAM paths) | +39.1 ps |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | +7.5 ps (estimate on SRAM paths) | +7.5 ps |
-| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 274 ps (SS), 160 ps (FF), own check | 274 ps, 160 ps |
-| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 63 ps (SS), 40 ps (FF), own check | 63 ps, 40 ps |
-| Clock latency / skew as sign-off reads them (registers) | | 254 / 29 ps (SS) | 253 / 29 ps |
-| Port budgets | 450 / 500 ps, APB 4 ns | met (port skew 14 ps) | met (14 ps) |
-| Starting utilization | 54% | 54.0% at the floorplan, 56.9% placed | 54.0%, 56.9% |
-| Outline | fixed at RTL freeze, 27,900 to 27,930 um2 | 203.526 x 137.160 um, 27,915.6 um2 | the same |
-| SLVT share | 32% of cells or less | 8.2%, own check | 8.1% |
-| Static IR drop | 2.5% per rail | 0.34%, 2.35 mV (estimate) | 0.34%, 2.35 mV |
-| Power, workload activity at TT | | 30.2 mW, 23.8 mW in the macros (estimate) | 30.2 mW |
-| Latency, unsplit triangle | 42 cycles or less | 33 | 33 |
-| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | 8.000 |
-| Setup rate | 3 cycles per triangle | 3.000 | 3.000 |
-| DRC, LVS | clean | 0 markers beyond the stock set in 59 of 294 windows, LVS clean | 216 of 294 windows (r10) |
-| Scan shift, 16 chains | no break, lengths within one flop per clock | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches | 11,423 flops |
-| Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown |
-| Hand-off netlist | proved equal to the RTL | RTL to resynthesized, resynthesized to final, both proved by the own proofs; sign-off's proof leaves 5 registers undecided (pending) | both proved |
-| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench, 29 of 30 with the gate checks | 27 / 20 |
-| ECO size (own goals, estimate before the first run) | added 150, removed 60, moved 0, rerouted 400 | 184, 22, 0, 446 (two missed, pending) | |
-| New flops on ungated leaves, insertion / skew | no clock gate on the path | 7 of 7, 97 to 271 ps, skew 66 ps (`clk`) and 5 ps (`apb_clk`) | |
-| Hand-off views | built and checked | GDS, LEF, Liberty SS and FF with `scan_en` arcs, netlist, SPEF, SDC, STIL | without `scan_en` arcs |
+| Target | Required | Release 1.2 (r18) | Release 1.1 (r15) | Release 1.0 (r12) |
+|---|---|---|---|---|
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more, release 1.2 goal +20 ps | +25.3 ps | +39.1 ps | +39.1 ps |
+| Hold at FF, 8 ps uncertainty, both modes | slack 0 or more | +3.8 ps (+19.9 ps at SS) | +7.5 ps | +7.5 ps |
+| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 275 ps (SS), 164 ps (FF), own check | 274 ps, 160 ps | 274 ps, 160 ps |
+| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 60 ps (SS), 39 ps (FF), own check | 63 ps, 40 ps | 63 ps, 40 ps |
+| Clock latency / skew as sign-off reads them (registers) | | 254 / 28 ps (SS) | 254 / 29 ps | 253 / 29 ps |
+| Port budgets | 450 / 500 ps, APB 4 ns | met | met | met |
+| Starting utilization | 54% | 54.2% at the floorplan, 55.8% placed | 54.0%, 56.9% | 54.0%, 56.9% |
+| Outline and pins | fixed at RTL freeze, 27,900 to 27,930 um2 | 203.526 x 137.160 um, 27,915.6 um2; ports, pins and order equal release 1.0's (own check) | the same | the same |
+| SLVT share | 32% of cells or less; own goal 5.0% | 6.05% (goal missed, pending) | 8.2% | 8.1% |
+| Hold buffers, functional / scan links | own goals 1,300 / 150 | 880 / 106 (657 / 43 needed at sign-off without margin) | 3,260 / 299 | 3,260 / 296 |
+| Cell area | release 1.2 goal under release 1.1's | 9,583.4 um2 | 9,876.0 um2 | 9,858.5 um2 |
+| Power, workload activity at TT | release 1.2 goal under release 1.1's | 30.17 mW, 23.8 mW in the macros | 30.20 mW | 30.18 mW |
+| Leakage at TT, cells / macros | own goal for cells 0.122 mW | 0.107 / 1.160 mW | 0.136 / 1.160 mW | |
+| Static IR drop | 2.5% per rail | 0.34%, 2.36 mV | 0.34%, 2.35 mV | 0.34%, 2.35 mV |
+| Latency, unsplit triangle | 42 cycles or less | 33 | 33 | 33 |
+| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | 8.000 | 8.000 |
+| Setup rate | 3 cycles per triangle | 3.000 | 3.000 | 3.000 |
+| DRC, LVS | clean | 0 markers beyond the stock set in 59 of 294 windows, LVS clean | 59 of 294 windows | 216 of 294 windows (r10) |
+| Scan shift, 16 chains | no break, lengths within one flop per clock | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches | the same lengths | 11,423 flops |
+| Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown | none unknown |
+| Hand-off netlist | proved equal to the RTL | sign-off's proof and the own proofs pass | own proofs; sign-off's proof undecided on 5 registers | both proved |
+| Drained check on the final netlist | no drained while a tile is outstanding | passes (own check) | passes | |
+| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench | 28 / 20 | 27 / 20 |
+| New flops on ungated leaves | no clock gate on the path | 7 of 7; insertion 90 ps (`apb_clk`) and 262 ps (`clk`) at SS, skew at their pins 1.5 and 47 ps | 7 of 7 | |
+| Hand-off views | built and checked | not built in r18 (`make views` not run) | GDS, LEF, Liberty SS and FF with `scan_en` arcs, netlist, SPEF, SDC, STIL | without `scan_en` arcs |
 
 ## Closed and open
 
-Closed in release 1.1: the drain request, drained status and revision as a
-functional ECO on the routed release database, with its specification, the
-testbench patch (a drain run and a drained check against the model in every
-cycle), the design review rows D1 to D8, the frozen comparison against the
-release database, the new synchronizers as crossings, the own checks on the
-ECO's files, and `scan_en` setup and hold arcs in the timing models.
+Closed in release 1.2: revision 1 laid out from its RTL with the abstract of
+release 1.0, one hold repair at global route with a margin measured against
+sign-off (r16), the recovery stage on the routed database, the goals on cell
+area, power, leakage and setup at SS, and the own goals on hold buffers and
+cell leakage.
 
 Open, each written down in its record:
 
-- Release 1.1 is not signed off. Two size goals of the ECO are missed
-  (r14), and sign-off's proof of the ECO's netlist against the resynthesized
-  one leaves five registers undecided, a fault of the command with the
-  project's own proof standing in (the pending list of commit 49de671,
-  reason starting with 'tool:').
-- Sign-off's gate simulation runs the main bench only, so the drained check
-  of the second bench runs on the final netlist in `make check-drained`.
+- The SLVT share is 6.05% against the own goal of 5.0% (r17, in
+  `signoff/pending`). The setup repair aims at 25 ps after the clock tree
+  and at global route, and the recovery returns cells to LVT only while
+  setup keeps 20 ps in the router.
+- Release 1.1 is not signed off (the pending list of commit 49de671).
 - One mutant survives (the reset of the back-end stall register), which is
   equivalent at every port, register and gated clock; the specification's
   verification section gives the tests tried.
-- DRC judged 59 of the die's 294 windows on the ECO's layout (r15) and 216 on
-  release 1.0's (r10). The markers of each draw in rules that stock blocks
-  also break are not judged.
+- Sign-off's gate simulation runs the main bench only, so the drained check
+  of the second bench runs on the final netlist in `make check-drained`.
+- DRC judged 59 of the die's 294 windows. The markers of each draw in rules
+  that stock blocks also break are not judged.
 - LVS traces metal and vias to the cell pins only, as the kit has no LVS
   deck.
 - Timing through the SRAM macros rests on typical-only views with a 10%
   derate, and power and IR drop on the macros' stated power. The static drop
-  is fed over every M9 pin shape, as no bump map is given. These figures are
-  estimates.
-- Sign-off's own RTL check leaves compare points to random cycles; the
-  project's proofs cover the netlist in full.
+  is fed over every M9 pin shape, as no bump map is given.
 - The netlist four-state check runs without delays and watches only the
   four control outputs.
 - The timing models drop the `-to` and `-through` exceptions; the
   integration notes say how to time the block instead.
-- About 2,300 hold buffers pad functional paths that would meet hold without
-  them (r07); they were kept.
 
 **RTL freeze** holds from commit f5b1584. An RTL change needs a reason from a
 report, a review or a failing test, written in its commit and in `runs/`. The
@@ -160,7 +169,6 @@ equivalence tools named in `tools/README.rst`.
     make views           # hand-off views in build/views (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains) from the flow's final database, then their check
     make report-paths    # worst slack by path class and the cell inventory of the final layout, in build/paths
     make report-figures  # power, leakage and area by kind of cell, hold buffers by need and the router's slack against sign-off's, in build/figures/figures.tsv (after a sign-off run)
-    make signoff         # both releases from a clean checkout, both sign-offs and every own check
     make checks          # the own checks of the final layout, the drain run on its netlist included
     make signoff         # GDS from a clean checkout, the sign-off command, every own check and the proofs
     make ci              # the test command that CI runs
@@ -175,5 +183,7 @@ final netlist equal to the synthesized one (`make equiv-final`) and the
 synthesized one equal to the RTL (`make equiv`). Among the own checks,
 `make check-x-netlist` runs the four-state simulation of `make check-x` on
 the final netlist with the kit's cell models, and `make check-drained` runs
-the second bench's drain run there. `tools/README.rst` says which tool runs
-each step.
+the second bench's drain run there. Last, `make report-figures` reads the
+sign-off run's power table and endpoint slacks, and `make check-own-goals`
+holds its figures to the own goals in `signoff/rast.own_goals.tsv`.
+`tools/README.rst` says which tool runs each step.

@@ -133,7 +133,8 @@ commit with the same two commands:
        views of the release 1.0 layout with the ``scan_en`` arcs
    * - 1.2
      - babfee9
-     - from the flow's final database, with the ``scan_en`` arcs
+     - from the flow's final database, with the ``scan_en`` arcs; built by
+       ``make views`` alone from a clean checkout and checked in r19
 
 The views of the release 1.0 layout that commit 49de671 builds carry the
 ``scan_en`` arcs that the views delivered with release 1.0 lacked. Their port

@@ -184,6 +184,15 @@ Runs
      - 0 router markers
      - 0 beyond stock (59 windows)
      - 26,463
+   * - r19
+     - babfee9, clean checkout
+     - GDS and hand-off views (``make views``): view check PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26,463
 
 RTL freeze
 ----------
@@ -191,8 +200,16 @@ RTL freeze
 The RTL is frozen at commit f5b1584. The first whole sign-off (r03) judged
 every check on that RTL, and r05 and r06 rebuilt it from a clean checkout to
 SIGNOFF PASS. From here an RTL change needs a reason from a report, a review
-or a failing test, written in its commit and in a record here. No RTL file
-has changed since f5b1584.
+or a failing test, written in its commit and in a record here.
+
+The RTL has changed once since f5b1584: revision 1 (r13), which the sources
+hold from commit 406e3b6 and which releases 1.1 and 1.2 implement. It adds
+the drain request (CONTROL at 0x02C), the drained status (STATUS bit 3) and
+the revision in INFO, so that the SoC can stop ``clk`` with no primitive
+lost. It touches ``rast.v``, ``rast_apb_regs.v``, ``rast_config_sync.v``,
+``rast_input_queue.v``, ``rast_output_queue.v`` and ``rast_tile_walker.v``,
+and the bench gained its drain run. Release 2.0 keeps the revision 1 RTL
+and changes the constraints only (``clk`` at 0.909 ns).
 
 At 54% starting utilization the frozen netlist (9,212 um2 of cells with scan
 flops, 5,078 um2 of macros) gives a core of 199.206 x 132.840 um

@@ -29,7 +29,8 @@ in place of 9,876.0 and 30.17 mW in place of 30.20 mW. A clean checkout of babfe
 `make check-own-goals` fails on the SLVT share (6.05% against 5.0%), which
 stands in `signoff/pending`, so `make signoff` exits non-zero. `signoff run
 signoff/rast.toml --release` on the same build gave `SIGNOFF PASS`
-(35 min 47 s). The hand-off views of release 1.2 were not built in r18.
+(35 min 47 s). Its hand-off views were built from another clean checkout of
+babfee9 by `make views` and passed their check (r19, 11 min 39 s).
 
 **Release 1.1 (ECO 1)** is revision 1 made as a functional ECO on the
 routed database of release 1.0, at commit 49de671. A clean checkout of
@@ -54,13 +55,16 @@ configuration on the same layout gave `SIGNOFF OPEN`. `signoff run
 ## Rebuilding a release
 
 Each release is rebuilt from a clean checkout of its own commit, in an empty
-build folder:
+build folder, and is judged by the limits committed with it
+(`signoff/rast.limits.toml` of that commit). Releases 1.0 to 1.2 are the
+1.0 GHz grade, so their checkout must stand where `signoff lock` finds no
+later limits to compare with.
 
-| Release | Commands | Judged by |
-|---|---|---|
-| 1.0 | `git checkout 4955444 && make signoff` | `signoff/rast.toml` |
-| 1.1 | `git checkout 49de671 && make signoff` | `signoff/rast.toml` and `signoff/rast_eco.toml` |
-| 1.2 | `git checkout babfee9 && make signoff` (or the main branch) | `signoff/rast.toml` |
+| Release | Grade | Commands | Judged by |
+|---|---|---|---|
+| 1.0 | 1.0 GHz | `git checkout 4955444 && make signoff` | `signoff/rast.toml` and the limits of 4955444 |
+| 1.1 | 1.0 GHz | `git checkout 49de671 && make signoff` | `signoff/rast.toml` and `signoff/rast_eco.toml`, with the limits of 49de671 |
+| 1.2 | 1.0 GHz | `git checkout babfee9 && make signoff` | `signoff/rast.toml` and the limits of babfee9 |
 
 At 49de671, `make signoff` rebuilds release 1.0 first, checks its final DEF
 against the released one byte for byte and then runs the ECO on it.
@@ -101,7 +105,7 @@ stated macro power, and are estimates.
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench | 28 / 20 | 27 / 20 |
 | New flops on ungated leaves | no clock gate on the path | 7 of 7; insertion 90 ps (`apb_clk`) and 262 ps (`clk`) at SS, skew at their pins 1.5 and 47 ps | 7 of 7 | |
-| Hand-off views | built and checked | not built in r18 (`make views` not run) | GDS, LEF, Liberty SS and FF with `scan_en` arcs, netlist, SPEF, SDC, STIL | without `scan_en` arcs |
+| Hand-off views | built and checked | built and checked from a clean checkout (r19) | GDS, LEF, Liberty SS and FF with `scan_en` arcs, netlist, SPEF, SDC, STIL | without `scan_en` arcs |
 
 ## Closed and open
 

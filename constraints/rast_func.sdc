@@ -1,4 +1,4 @@
-set core_period 1000
+set core_period 909
 set apb_period 10000
 
 # CORE CLOCK

@@ -4,8 +4,9 @@ Wilhelmite-RAST specification
 Wilhelmite-RAST is the GPU's only triangle rasterizer. It takes an ordered
 stream of triangles in FP32 clip space and emits one 64-bit coverage mask for
 each covered 8x8 tile, in primitive order. It is closed as one flat ASAP7 hard
-macro (level and top module ``rast``) at 1.0 GHz at SS, 0.63 V, 100 C, with
-about 50,000 cells and nine SRAM macros.
+macro (level and top module ``rast``) at SS, 0.63 V, 100 C, with about 50,000
+cells and nine SRAM macros, in two speed grades of the same function and
+abstract: 1.1 GHz (release 2.0) and 1.0 GHz (release 1.2).
 
 This document is the specification. The reference model
 (``model/rast_model_pkg.sv``) implements it bit for bit, and the testbench
@@ -33,6 +34,11 @@ INFO. It differs from revision 0 only in:
 The tile stream, the configuration transfer, the stall and every other
 register bit are as in revision 0. With ``drain`` left at 0, revision 1
 behaves as revision 0 except for those read values and the answer at 0x02C.
+
+Release 2.0 is revision 1 closed at 1.1 GHz (``clk`` at 0.909 ns in
+``func``). Its function, ports, pins, pin order and outline are those of
+release 1.2, so that integration can exchange one grade for the other. The
+grade and its budgets are given under Speed grades below.
 
 Data flow
 ---------
@@ -384,6 +390,7 @@ record by its flow-through path in that case.
      - 1
      - 33 / 29 / 27
 
+In time, the 33 cycles are 33.0 ns at 1.0 GHz and 30.0 ns at 1.1 GHz.
 Against the 42 allowed, this leaves 9 cycles at 8 samples per cycle for
 stages that closure may add. Any stage added later is entered here. Classify
 issues vertex 0 into the reciprocal in the cycle it is chosen and decides
@@ -666,7 +673,7 @@ Timing
      - STATUS.drained reads 0
      - in every later read
 
-At the planned clocks (``clk`` at 1.0 GHz, ``apb_clk`` at 100 MHz) a request
+At the planned clocks (``clk`` at 1.0 or 1.1 GHz, ``apb_clk`` at 100 MHz) a request
 into an empty block therefore gives ``drained`` in the core by the fifth
 ``clk`` edge after the write, before the next ``apb_clk`` edge. A STATUS read
 in the access right after the write returns 0, and a read whose setup phase
@@ -960,8 +967,8 @@ the stall, so a stall never loses a read.
 Clocks and test
 ---------------
 
-``clk`` runs at 1.0 ns in ``func`` and 10 ns in ``shift``; ``apb_clk`` at
-10 ns in both. The two are asynchronous. Setup uncertainty is 30 ps and hold
+``clk`` runs at 0.909 ns in ``func`` (1.0 ns in release 1.2) and 10 ns in
+``shift``; ``apb_clk`` at 10 ns in both. The two are asynchronous. Setup uncertainty is 30 ps and hold
 8 ps in every mode, with 5% derates early and late on cells and nets, and 10%
 on the macros, whose views are typical only. Figures that rest on those views
 are estimates.
@@ -980,6 +987,69 @@ by location after the first global placement, each scan port behind a port
 buffer of its own. Once the clock tree is built, each domain is walked again
 leaf by leaf, so that almost every link joins two flops on one leaf net and
 needs no hold buffer for the skew between leaves.
+
+Speed grades
+------------
+
+Release 2.0 runs ``clk`` at 0.909 ns (1.1 GHz) and release 1.2 at 1.0 ns.
+Everything else is shared: the RTL, the reference model, the testbench, the
+counts in cycles (33 cycles of latency, 8 cycles a tile, 3 cycles a
+triangle), ``apb_clk`` and the ``shift`` mode at 10 ns, uncertainty,
+derates, insertion delay and skew. The port budgets outside the block are
+absolute, because the neighbours' logic does not speed up with this part, so
+the block gives up the whole 91 ps inside. Bounds that the specification
+ties to the core period follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz (release 1.2)
+     - 1.1 GHz (release 2.0)
+   * - ``clk`` period in ``func``
+     - 1,000 ps
+     - 909 ps
+   * - ``prim_*``: outside / left inside the block
+     - 450 / 550 ps
+     - 450 / 459 ps
+   * - ``tile_*``: outside / left inside the block
+     - 500 / 500 ps
+     - 500 / 409 ps
+   * - APB ports, on ``apb_clk``
+     - 4 ns outside
+     - 4 ns outside
+   * - scan ports on ``clk``, 40% of the period outside
+     - 400 ps
+     - 363.6 ps
+   * - crossings between ``clk`` and ``apb_clk``, and the reset pins
+     - 1,000 ps
+     - 909 ps
+   * - latency of an unsplit triangle, 33 cycles
+     - 33.0 ns
+     - 30.0 ns
+   * - tile rate, 8 cycles a tile
+     - 8.0 ns
+     - 7.27 ns
+
+At 1.0 GHz the worst classes of release 1.2 kept +25 ps at sign-off, and
+release 1.0's path classes (r07) had between +32 ps (edge setup) and +62 ps
+(projection) on the arithmetic cones and +93 ps on the stall copies to the
+pipeline enables. At 0.909 ns each loses 91 ps, so the arithmetic classes
+must gain 29 to 59 ps (3% to 7% of their data delay) and the stall copies
+are at the flow's own setup margin. The gain comes first from the layout:
+the kit's SLVT cells are 15% to 19% faster than the LVT cells of the same
+footprint at SS, and the share of SLVT cells is held to the specification's
+32%. Each stage that repairs setup repairs against 0.909 ns, and the
+recovery stage returns to LVT every SLVT cell that the period does not need.
+If the layout alone leaves a class short and its paths show that logic
+depth limits it, one timing-only RTL change may follow: a register moved or
+added in a feed-forward stage, or copied, within the 42 cycles of latency,
+with the latency table and every count of data in flight updated.
+
+Synthesis reads the functional constraints, so the new period changes the
+netlist. The outline is fixed and the floorplan check holds starting
+utilization to 54% within 2 points, which leaves about 470 um2 of growth in
+the synthesized cells against release 1.2's netlist.
 
 Hold and leakage margins
 ------------------------

@@ -5,10 +5,12 @@ cells = 100000
 [limits]
 ir_drop_pct = 2.5
 
+# Release 2.0 is the 1.1 GHz speed grade. Release 1.2 and earlier are the
+# 1.0 GHz grade and keep period_ns = 1.0 in their own commits.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

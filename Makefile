@@ -301,7 +301,7 @@ check-drained: $(FINAL_DEPS)
 	python3 scripts/gate_models.py --netlist $(FINAL_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
 	  --models $(MODELS) --keep ICGx1_ASAP7_75t_L --out $(DRAINED_DIR)
 	@status=0; timeout 900 $(call simulate_netlist,rast_tb,$$(cat $(DRAINED_DIR)/sources.txt) $(DRAINED_BENCH_FILES)) \
-	  +test=drain +seed=11 +period_ns=1 > $(DRAINED_DIR)/drain.log 2>&1 || status=$$?; \
+	  +test=drain +seed=11 +period_ns=0.909 > $(DRAINED_DIR)/drain.log 2>&1 || status=$$?; \
 	  tail -3 $(DRAINED_DIR)/drain.log; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(DRAINED_DIR)/drain.log \
 	    || grep -q 'BENCH FAIL\|[Ee]rror:\|[Aa]ssertion' $(DRAINED_DIR)/drain.log; then \

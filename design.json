@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "apb_clk",
@@ -62,18 +62,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=split +seed=3",
-      "+test=corner +seed=4",
-      "+test=bigtri +seed=5",
-      "+test=backpressure +seed=6",
-      "+test=commit +seed=7",
-      "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=reset_handshake +seed=9",
-      "+test=reset_config +seed=10",
-      "+test=drain +seed=11"
+      "+test=workload +period_ns=0.909",
+      "+test=random +seed=1 +period_ns=0.909",
+      "+test=random +seed=2 +period_ns=0.909",
+      "+test=split +seed=3 +period_ns=0.909",
+      "+test=corner +seed=4 +period_ns=0.909",
+      "+test=bigtri +seed=5 +period_ns=0.909",
+      "+test=backpressure +seed=6 +period_ns=0.909",
+      "+test=commit +seed=7 +period_ns=0.909",
+      "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=0.909",
+      "+test=reset_handshake +seed=9 +period_ns=0.909",
+      "+test=reset_config +seed=10 +period_ns=0.909",
+      "+test=drain +seed=11 +period_ns=0.909"
     ]
   },
   "spec": "doc/plan.rst",

@@ -193,6 +193,15 @@ Runs
      - 
      - 
      - 26,463
+   * - r20
+     - layout of r19 (release 1.2) at 0.909 ns; constraints of af67a67
+     - timing and power only, no new layout (release 2.0 baseline)
+     - -65.7 (sign-off), -71.9 (path report)
+     - -29,930 (1,013 endpoints)
+     - +3.8
+     - 
+     - 
+     - 26,463
 
 RTL freeze
 ----------

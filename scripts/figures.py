@@ -158,6 +158,29 @@ def report_figures(path):
 # HOLD BUFFERS
 # The path-class sessions give each hold buffer its place and its slack
 # without its chain, in each mode at FF.
+def read_macro_classes(folder):
+    # Setup at SS of the classes into and out of the SRAM macros, which rest
+    # on typical-only views and keep a margin of their own.
+    path = need_file(os.path.join(folder, "func_SS.tsv"))
+    slacks = {}
+    ended = False
+    with open(path) as table:
+        for line, text in enumerate(table, 1):
+            fields = text.rstrip("\n").split("\t")
+            if fields[0] == "end":
+                ended = fields[1:2] == ["ok"]
+            if fields[0] != "class" or "macros (estimate)" not in fields[1]:
+                continue
+            if len(fields) < 5 or fields[3] != "ok":
+                raise Failure(f"{path} line {line}: class {fields[1]} has no slack")
+            slacks[fields[1]] = number(fields[4], f"{path} line {line}")
+    if not ended:
+        raise Failure(f"{path}: the session did not end cleanly")
+    if len(slacks) != 6:
+        raise Failure(f"{path}: {len(slacks)} macro classes, expected 6")
+    return slacks
+
+
 def read_hold_buffers(folder):
     buffers = {}
     for mode in MODES:
@@ -367,6 +390,10 @@ def main():
         raise Failure(f"the groups add up to {power_sum:.4f} mW against sign-off's {reported['power_mw']:.4f} mW")
     if abs(leakage_sum - reported["leakage_power_mw"]) > 1e-3:
         raise Failure(f"leakage adds up to {leakage_sum:.4f} mW against sign-off's {reported['leakage_power_mw']:.4f} mW")
+
+    # MACRO PATHS
+    macro_classes = read_macro_classes(arguments.paths)
+    put("macro_classes_setup_worst_ps", min(macro_classes.values()), 2)
 
     # HOLD BUFFERS BY PLACE AND NEED
     buffers = read_hold_buffers(arguments.paths)

@@ -192,6 +192,55 @@ proc report_class {name checks modes from to {through {}}} {
   set finish [get_full_name [get_property $end endpoint]]
   set clock [ps [expr {[$end target_clk_delay] * 1e12}]]
   emit class $name $::check ok [ps [expr {[$end slack] * 1e12}]] $start $finish $depth $share $data $clock
+  if {$::check eq "max"} {
+    report_failing $name [expr {$from eq "all" ? {} : $from}] [expr {$to eq "all" ? {} : $to}] $through
+  }
+}
+
+# FAILING ENDPOINTS
+# Every endpoint of a class with negative setup slack, its total, and the
+# cells on those paths by threshold voltage, each cell counted once.
+proc vt_of {master} {
+  if {[string match *_SL $master]} {
+    return slvt
+  } elseif {[string match *_L $master]} {
+    return lvt
+  } elseif {[string match *_R $master]} {
+    return rvt
+  }
+  return other
+}
+
+proc report_failing {name from to {through {}}} {
+  set options [list -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  foreach {option pins} [list -from $from -to $to -through $through] {
+    if {[llength $pins]} {
+      lappend options $option $pins
+    }
+  }
+  set count 0
+  set total 0.0
+  set seen [dict create]
+  foreach end [find_timing_paths {*}$options] {
+    if {[$end slack] >= 0} {
+      continue
+    }
+    incr count
+    set total [expr {$total + [$end slack]}]
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_property $pin instance]
+      dict set seen [get_full_name $cell] [vt_of [get_property $cell ref_name]]
+    }
+  }
+  set vts [dict create lvt 0 slvt 0 rvt 0 other 0]
+  dict for {cell vt} $seen {
+    dict incr vts $vt
+  }
+  emit failing $name $count [ps [expr {$total * 1e12}]] {*}[dict values $vts]
 }
 
 proc nonempty {pins} {
@@ -213,6 +262,9 @@ set units {
   "output queue control" u_output_queue.
   "APB registers" u_apb_regs.
   "configuration transfer" u_config_sync.
+}
+if {$check eq "max"} {
+  report_failing "whole design" {} {}
 }
 set both {func shift}
 foreach {label prefix} $units {

@@ -1,7 +1,7 @@
 set folder [lindex $argv 0]
 set sessions {func_SS func_FF shift_SS shift_FF}
 set failures 0
-foreach name {source worst classes order stalls holds cells group_count group_area} {
+foreach name {source worst classes order stalls holds cells group_count group_area failing} {
   set $name {}
 }
 
@@ -43,6 +43,12 @@ foreach session $sessions {
       }
       stall {
         dict set stalls $session [lindex $fields 1] [lrange $fields 2 end]
+      }
+      failing {
+        if {[llength $fields] != 8} {
+          fail "$session: unread line: $line"
+        }
+        dict set failing $session [lindex $fields 1] [lrange $fields 2 end]
       }
       hold_buffer {
         dict set holds $session [lindex $fields 1] [lrange $fields 2 end]
@@ -155,6 +161,32 @@ foreach name $order {
   lappend rows [list $name {*}[lmap session $sessions { cell_text [dict get $classes $session $name] }]]
 }
 table {Class "func, setup at SS" "func, hold at FF" "shift, setup at SS" "shift, hold at FF"} $rows
+
+foreach session {func_SS shift_SS} {
+  if {![dict exists $failing $session "whole design"]} {
+    fail "$session: no count of failing endpoints"
+  }
+}
+if {$failures} {
+  exit 1
+}
+foreach session {func_SS shift_SS} title {"Failing setup endpoints by class, func at SS" "Failing setup endpoints by class, shift at SS"} {
+  puts $title
+  puts [string repeat ~ [string length $title]]
+  puts ""
+  set rows {}
+  foreach name [list "whole design" {*}$order] {
+    if {![dict exists $failing $session $name]} {
+      continue
+    }
+    lassign [dict get $failing $session $name] count total lvt slvt rvt other
+    if {$count == 0 && $name ne "whole design"} {
+      continue
+    }
+    lappend rows [list $name $count $total $lvt $slvt $rvt $other]
+  }
+  table {Class "Failing endpoints" "TNS (ps)" "LVT cells" "SLVT cells" "RVT cells" "Other cells"} $rows
+}
 
 foreach session {func_SS func_FF} title {"Worst setup path of each class, func at SS" "Worst hold path of each class, func at FF"} {
   puts $title

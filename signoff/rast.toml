@@ -38,11 +38,11 @@ reason = "the flops are swapped for scan flops after the floorplan, stitched int
 top = "rast_tb"
 files = ["model/rast_model_pkg.sv", "tb/rast_tb.sv", "tb/rast_gate_checks.sv"]
 plusargs = [
-  "+test=workload",
-  "+test=backpressure +seed=6",
-  "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-  "+test=reset_handshake +seed=9",
-  "+test=drain +seed=11",
+  "+test=workload +period_ns=0.909",
+  "+test=backpressure +seed=6 +period_ns=0.909",
+  "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=0.909",
+  "+test=reset_handshake +seed=9 +period_ns=0.909",
+  "+test=drain +seed=11 +period_ns=0.909",
 ]
 
 # CROSSINGS
@@ -152,25 +152,27 @@ build = '''sed -i -e 's/ ( u_config_sync\.drained[^ ]* CLK )//' -e '0,/( u_confi
 command = "make check-clocks FINAL_DEPS="
 says = "FAIL  u_config_sync.drained_path"
 needs = ["build/flow/results/asap7/rast/base/6_final.def", "build/flow/results/asap7/rast/base/6_final.spef"]
-# RELEASE 1.2 GOALS
-# Set from release 1.1's sign-off record (run r15) before the first run of the
-# recovery stage: cell area 9,876.0 um2, power 30.20 mW at TT with the
-# workload's activity, leakage 1.296 mW at TT of which the macros hold
-# 1.160 mW and the standard cells 0.136 mW (LVT 0.074, SLVT 0.062). The goals
-# ask for less area and power than release 1.1, a tenth less cell leakage,
-# and the setup slack at SS that the SRAM estimates need.
+# RELEASE 2.0 GOALS
+# Set from the baseline of r20, before the first layout at 0.909 ns. Release
+# 1.2's layout timed and simulated at 1.1 GHz gives 31.45 mW at TT with the
+# workload's activity, 1.269 mW of leakage with 6.05% SLVT cells and
+# 9,583.4 um2 of cells (r18). The synthesized netlist grows by 144 um2, the
+# repair at 0.909 ns adds buffers and sizes, and each 10% of cells moved to
+# SLVT adds about 0.05 mW of leakage at TT. The ceilings allow an SLVT share
+# up to 20% and about 370 um2 of growth, and the setup slack at SS keeps a
+# guard over the limit.
 [[goal]]
 figure = "cell_area_um2"
-max = 9875.0
+max = 9950.0
 
 [[goal]]
 figure = "power_mw"
-max = 30.19
+max = 31.80
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.282
+max = 1.35
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.020
+min = 0.010

@@ -4,7 +4,9 @@ Design review
 The plan was read against the requirements in three independent passes that
 had no part in writing it, each working concrete cases through the plan; their
 findings are R1 to R12. A second reading of the plan against the requirements,
-in which nothing was run, raised the cases C1 to C6. Each row gives
+in which nothing was run, raised the cases C1 to C6. The plan of release 2.0
+(the 1.1 GHz grade) was read in one more pass against the budgets and the
+records of releases 1.0 to 1.2, which raised S1 to S4. Each row gives
 the failing case, its severity, the fix or the reason for none, and the
 testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -256,3 +258,44 @@ layout record is r14.
      - The specification states that the APB reset clears ``drain`` and
        that drained reads 0 after it until a new request has drained.
      - ``drain`` (STATUS read as the first access after each reset)
+   * - S1
+     - The 0.909 ns budget took release 1.0's path classes from a layout
+       with 4.5% SLVT cells, where it had 8.1%. Most of release 1.2's SLVT
+       cells already sit on the arithmetic cones, release 1.2 misses
+       0.909 ns by 66 ps, the stall copies keep 2 ps, under the flow's own
+       setup margin, and two classes (setup queue control, the shared
+       reciprocal into the splitter) were missing from the list.
+     - serious
+     - The budget is restated with these figures. Closure by the layout
+       alone is likely, not certain. The stall class is repaired like the
+       arithmetic classes, and one timing-only RTL change is kept in
+       reserve after the layout attempts.
+     - baseline of release 1.2 at 0.909 ns by class (r20), record of each
+       layout attempt (r21)
+   * - S2
+     - Release 1.2's goals (30.19 mW, 1.282 mW of leakage, 5.0% SLVT) fail
+       at 1.1 GHz with every target met, since the cells' switching alone
+       raises the power and leakage crosses 1.282 mW at about 8.9% SLVT.
+     - serious
+     - Release 1.2's goals stay in its commit. Release 2.0 sets its own
+       from a baseline at the new period before its first layout.
+     - goals of r20, and the goals and own-goals checks of release 2.0's
+       sign-off
+   * - S3
+     - Synthesis reads the functional constraints, so 0.909 ns changes the
+       netlist on the fixed outline, whose floorplan check allows 56%
+       at most, about 470 um2 of growth.
+     - minor
+     - The plan states the growth budget and the record compares the two
+       netlists.
+     - netlists compared in r20 (+144.0 um2); floorplan check on the first
+       layout of r21 (55.75%)
+   * - S4
+     - The hold margin at global route was to come from the router against
+       sign-off on this job's layout, but the recovery stage changes the
+       netlist after global route, so the comparison would measure two
+       netlists (up to +34 ps on release 1.2) and pad every end within that.
+     - minor
+     - The margin is measured on a layout of this job routed with the
+       recovery stage off.
+     - the margin's record in r21

@@ -1058,7 +1058,13 @@ Hold is repaired once, on global-route parasitics, and only at ends that
 miss the margin. The router's early slack at global route was at most
 13.3 ps more optimistic than sign-off's final hold at FF on endpoints within
 30 ps of the limit (r16, on release 1.0), so the repair keeps 14 ps on top of
-the 8 ps uncertainty. The clock-tree stage repairs setup only.
+the 8 ps uncertainty. On a 0.909 ns layout routed without the recovery stage
+(r21) the same comparison gave 13.5 ps at the 99.9th percentile and 15.7 ps
+at most. A run with 16 ps padded about 1,600 more scan links before routing
+and ended with more area and hold buffers for the same hold at sign-off,
+because the recovery stage repairs every end again on the routed
+extraction, so the margin stays at 14 ps. The clock-tree stage repairs setup
+only.
 
 After detailed routing, a recovery stage on the routed database, before
 fill, works in rounds on the flow's own extraction at both corners, with

@@ -68,8 +68,12 @@ export POST_CTS_TCL           = $(RAST_FLOW_DIR)/cts_post.tcl
 # ROUTING
 # The flow's own repair after global routing is replaced by that of the hook,
 # which repairs hold once. Its margin covers the router's optimism at global
-# route against sign-off's final hold at FF, at most 13.3 ps on endpoints
-# within 30 ps of the limit (r16).
+# route against sign-off's final hold at FF on endpoints within 30 ps of the
+# limit: at most 13.3 ps on release 1.0 (r16), and 13.5 ps at the 99.9th
+# percentile and 15.7 ps at most on a 0.909 ns layout without the recovery
+# stage (r21). The recovery stage repairs hold again on the routed
+# extraction, and 16 ps gave more area and hold buffers for the same final
+# hold, so the margin stays at 14 ps.
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(RAST_FLOW_DIR)/route_pre.tcl

@@ -202,6 +202,33 @@ Runs
      - 
      - 
      - 26,463
+   * - r21a
+     - b287d1c
+     - GDS, whole sign-off (record open), 0.909 ns
+     - +26.3
+     - 0
+     - +3.9
+     - 1 track on 1 gcell edge; 0 router markers
+     - 0 beyond stock (59 windows)
+     - 26,463
+   * - r21b
+     - b287d1c, recovery stage off
+     - GDS, placement, timing and power only
+     - +46.1
+     - 0
+     - +6.1
+     - 
+     - 
+     - 26,463
+   * - r21c
+     - b287d1c, hold margin 16 ps at global route
+     - GDS, placement, timing and power only
+     - +25.6
+     - 0
+     - +4.3
+     - 
+     - 
+     - 26,463
 
 RTL freeze
 ----------

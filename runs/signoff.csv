@@ -3,20 +3,20 @@ rast,bench_cycles_per_tile,8
 rast,bench_cycles_per_triangle,3
 rast,bench_latency_cycles,33
 rast,bench_samples_per_cycle,8
-rast,cell_area_um2,9583.43
+rast,cell_area_um2,9780.23
 rast,core_area_um2,26462.5
 rast,die_area_um2,27915.6
 rast,excepted_endpoints,812
 rast,exceptions,14
-rast,hold_slack_ns,0.003819
-rast,max_delays_ns,11
-rast,period_ns,1
-rast,power_mw,30.1654
+rast,hold_slack_ns,0.003899
+rast,max_delays_ns,10.909
+rast,period_ns,0.909
+rast,power_mw,31.4473
 rast,samples_per_tile_interval,64
-rast,setup_slack_ns,0.025255
-rast,synth_cells,56394
+rast,setup_slack_ns,0.026266
+rast,synth_cells,57992
 rast,timed_endpoints,47912
-rast,wire_length_um,438009
+rast,wire_length_um,442564
 rast_eco,bench_cycles_per_tile,8
 rast_eco,bench_cycles_per_triangle,3
 rast_eco,bench_latency_cycles,33

@@ -2,9 +2,11 @@ Integration notes
 =================
 
 ``rast`` is delivered as one flat hard macro of 203.526 x 137.160 um
-(27,915.6 um2). It rasterizes an ordered triangle stream at 1.0 GHz at SS
-(0.63 V, 100 C) and emits one coverage mask for each covered 8x8 tile, in
-primitive order. This note is for the chip team that places it.
+(27,915.6 um2). It rasterizes an ordered triangle stream at SS (0.63 V,
+100 C) and emits one coverage mask for each covered 8x8 tile, in primitive
+order. It comes in two speed grades with the same function, pins and
+outline: 1.1 GHz (release 2.0) and 1.0 GHz (release 1.2). This note is for
+the chip team that places it.
 
 These notes cover revision 1 of the block, which adds a drain request, a
 drained status and a revision number to revision 0, so that the SoC's clock
@@ -26,7 +28,9 @@ and ``make views``. Release 1.1 is not signed off: its sign-off leaves two
 of the ECO's own size goals and one proof open (see the README and the
 pending list of commit 49de671), and every own check passed. Figures of
 release 1.2 are those of run r18, a clean checkout of commit babfee9, and
-are gathered in the section on release 1.2.
+are gathered in the section on release 1.2. Figures of release 2.0, the
+1.1 GHz grade, are those of run r22, a clean checkout of commit b47b6c0,
+and are gathered in the section on speed grades.
 
 Releases
 --------
@@ -55,10 +59,137 @@ Releases
        babfee9
      - none at the ports, pins, outline or registers; a new placement and
        routing inside the outline
+   * - 2.0
+     - 1
+     - revision 1 closed at 1.1 GHz (``clk`` at 0.909 ns), r22,
+       commit b47b6c0
+     - none at the ports, pins, outline or registers; the 1.1 GHz grade,
+       with a new placement and routing inside the outline
 
 With ``drain`` left at 0, revision 1 behaves at the ports as revision 0. Only
 the new register bits read differently, and an access to 0x02C, which ended
 with ``apb_pslverr`` in revision 0, is now a register access.
+
+Speed grades
+------------
+
+Release 2.0 and release 1.2 are the same revision 1 at two clock periods.
+The function, the registers, the ports, pin shapes, pin order and outline,
+the macros, the power grid, the clock structure and the 16 scan chains are
+the same, and our abstract check against release 1.0's table passed on
+both, so a chip can exchange one grade for the other without a change to its
+floorplan. Only the period of ``clk`` in ``func`` and the figures of the
+views differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0, 1.1 GHz (r22)
+     - Release 1.2, 1.0 GHz (r18)
+   * - commit
+     - b47b6c0
+     - babfee9
+   * - ``clk`` period in ``func``
+     - 0.909 ns
+     - 1.0 ns
+   * - setup at SS / hold at FF, sign-off
+     - +26.3 / +3.9 ps
+     - +25.3 / +3.8 ps
+   * - latency of an unsplit triangle, 33 cycles
+     - 30.0 ns
+     - 33.0 ns
+   * - tile rate, 8 cycles a tile
+     - 7.27 ns
+     - 8.0 ns
+   * - ``clk`` insertion / skew at SS, every sink
+     - 271 / 62 ps
+     - 275 / 60 ps
+   * - ``clk`` latency / skew as sign-off reads them
+     - 244 / 38 ps
+     - 254 / 28 ps
+   * - power at TT, workload activity (estimate)
+     - 31.45 mW, 24.0 mW in the macros
+     - 30.17 mW, 23.8 mW in the macros
+   * - leakage at TT (estimate)
+     - 1.281 mW
+     - 1.267 mW
+   * - static IR drop (estimate)
+     - 0.35%, 2.47 mV
+     - 0.34%, 2.36 mV
+   * - SLVT cells
+     - 7.0%
+     - 6.05%
+
+The port budgets outside the block are the same absolute figures in both
+grades: 450 ps on ``prim_*``, 500 ps on ``tile_*`` and 4 ns on APB, counted
+from the mean clock arrival at the registers. At 1.1 GHz the block keeps
+91 ps less for its own logic behind them, so the chip's side of each port
+stays as it is. The scan ports keep 40% of the period outside, 363.6 ps at
+0.909 ns. The worst model arc of each port group in ``func``, in ps, as the
+view check of ``make views`` prints them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Arc
+     - Release 2.0, SS
+     - Release 2.0, FF
+     - Release 1.2, SS
+     - Release 1.2, FF
+   * - ``prim_valid``, ``prim_data``
+     - setup / hold
+     - 19.8 / 179.3
+     - -2.6 / 114.3
+     - 11.9 / 195.3
+     - -7.6 / 122.0
+   * - ``prim_ready``
+     - clock to output, late / early
+     - 515.8 / 437.5
+     - 286.8 / 248.8
+     - 554.0 / 480.0
+     - 310.4 / 268.5
+   * - ``tile_valid``, ``tile_data``
+     - clock to output, late / early
+     - 485.7 / 317.0
+     - 267.4 / 183.6
+     - 478.3 / 325.4
+     - 265.0 / 189.2
+   * - ``tile_ready``
+     - setup / hold
+     - -1.7 / 158.7
+     - -8.2 / 101.2
+     - 4.6 / 179.0
+     - -8.0 / 112.8
+   * - APB inputs
+     - setup / hold
+     - 591.2 / 26.6
+     - 310.4 / 22.2
+     - 546.6 / 27.4
+     - 288.0 / 21.7
+   * - APB outputs
+     - clock to output, late / early
+     - 254.6 / 191.0
+     - 134.5 / 106.8
+     - 230.9 / 179.7
+     - 122.2 / 99.3
+   * - ``scan_in``
+     - setup / hold
+     - 42.0 / 174.6
+     - 16.7 / 110.0
+     - 31.7 / 174.5
+     - 12.6 / 109.5
+   * - ``scan_out``
+     - clock to output, late / early
+     - 588.3 / 204.8
+     - 320.4 / 112.4
+     - 633.9 / 187.1
+     - 348.9 / 102.4
+
+The release 2.0 columns are those of r22 and the release 1.2 columns those
+of r19. Each release's views are built from its own commit (see Hand-off
+views).
 
 Release 1.2
 -----------
@@ -135,6 +266,10 @@ commit with the same two commands:
      - babfee9
      - from the flow's final database, with the ``scan_en`` arcs; built by
        ``make views`` alone from a clean checkout and checked in r19
+   * - 2.0
+     - b47b6c0
+     - from the flow's final database at 0.909 ns, with the ``scan_en``
+       arcs; built from a clean checkout and checked in r22
 
 The views of the release 1.0 layout that commit 49de671 builds carry the
 ``scan_en`` arcs that the views delivered with release 1.0 lacked. Their port
@@ -241,7 +376,7 @@ Clocks
      - Largest insertion, every sink (SS / FF)
      - Skew, every sink (SS / FF)
    * - ``clk``
-     - 1.0 ns in func, 10 ns in shift
+     - 0.909 ns in func (1.0 ns in releases 1.0 to 1.2), 10 ns in shift
      - 253 / 186 / 148 ps
      - 274 / 160 ps
      - 63 / 40 ps

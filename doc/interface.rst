@@ -23,7 +23,7 @@ Ports
      - 1
      - 
      - south
-     - core clock, 1.0 GHz in func, 100 MHz in shift
+     - core clock, 1.1 GHz in func (1.0 GHz in releases 1.0 to 1.2), 100 MHz in shift
    * - ``rst_n``
      - in
      - 1

@@ -268,6 +268,22 @@ went back to LVT.
 
 The layout picture of r21a is ``doc/layout.png``.
 
+New checks seen to fail
+-----------------------
+
+The path report's count of failing endpoints, the figure of the macro
+classes and its own goal were each run once on a damaged copy of r21a's
+outputs:
+
+- ``scripts/own_goals.py`` with ``macro_classes_setup_worst_ps`` set to
+  12.5 in a copy of ``figures.tsv``: ``FAIL macro_classes_setup_worst_ps
+  12.5 (min 20)`` and exit 1.
+- ``scripts/path_record.tcl`` on a copy of the path tables without the
+  whole design's count: ``path_record: FAIL func_SS: no count of failing
+  endpoints`` and exit 1.
+- ``read_macro_classes`` of ``scripts/figures.py`` on a copy without the
+  row of the setup queue's inputs: ``5 macro classes, expected 6``.
+
 Not checked
 -----------
 

@@ -229,6 +229,15 @@ Runs
      - 
      - 
      - 26,463
+   * - r22
+     - b47b6c0, clean checkout
+     - GDS, whole sign-off: SIGNOFF PASS, --release PASS, views PASS; DRC seeds 1 to 8
+     - +26.3
+     - 0
+     - +3.9
+     - 1 track on 1 gcell edge; 0 router markers
+     - 0 beyond stock (210 windows)
+     - 26,463
 
 RTL freeze
 ----------

@@ -1051,6 +1051,11 @@ netlist. The outline is fixed and the floorplan check holds starting
 utilization to 54% within 2 points, which leaves about 470 um2 of growth in
 the synthesized cells against release 1.2's netlist.
 
+Release 1.2's layout timed at 0.909 ns missed by 65.7 ps at sign-off, with
+the stall copies at -21 ps (r20). The release flow aimed at the new period
+closed it with the layout alone, at 7.0% SLVT cells and 144 um2 of
+synthesis growth (r21), so the RTL change was not needed.
+
 Hold and leakage margins
 ------------------------
 

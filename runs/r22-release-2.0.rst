@@ -138,3 +138,28 @@ Markers in the rules that sign-off does not judge, by draw::
 The windows that no draw judged gather in the first columns, where the
 input queue's macros stand, in columns 12 to 15, which hold the setup
 queue's macros, and in the last column, as in r10.
+
+CI
+--
+
+A fresh clone of commit a063f0f (this record's figures, the release
+commit's design and flow) ran ``.ci/run`` with an empty HOME and only PATH
+set, and passed in 8 min 29 s: the lock, design, bench, coverage and
+mutation checks, the four-state check of the RTL, synthesis and the flow
+through global placement at 0.909 ns, both proofs, ``signoff run --early``
+on the placed design and the floorplan check.
+
+Release 1.1's pending proof, tried again
+----------------------------------------
+
+Release 1.1 (commit 49de671) was rebuilt by ``make eco`` from a clean clone
+in a folder with no lock beside it (4 min 29 s), and sign-off's equivalence
+check of its own configuration ran again with signoff 1.6d
+(``--only equiv``, 18 min 37 s). It left the same five registers of
+classify's guard-band products undecided::
+
+    OPEN  equiv        5 of 6 items passed, 1114 s
+            error registers: 5 of 11446 registers' next states are undecided: u_front_end.u_classify.guard_y_low[0][14], ...
+
+so the row stays in that commit's pending list and release 1.1 stays not
+signed off.

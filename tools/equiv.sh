@@ -20,6 +20,7 @@ if [ "$golden" = rtl ]; then
   # guide the search.
   reference_options=(--top "$top" -I rtl -o "$job/in/ref.v" --findings "$job/in/ref.found")
   for parameter in $PARAMETERS; do reference_options+=(-G "$parameter"); done
+  for define in $DEFINES; do reference_options+=(-D "$define"); done
   for lib in $libs; do reference_options+=(--lib "$lib"); done
   for port in $REMOVED_PORTS; do reference_options+=(--remove-port "$port"); done
   if ! gatesyn ref "${reference_options[@]}" "$@" > "$job/ref.log" 2>&1; then

@@ -41,6 +41,9 @@ set rtl_options [list -top $top -include rtl]
 foreach parameter $::env(SYNTH_PARAMETERS) {
   lappend rtl_options -parameter $parameter
 }
+foreach define $::env(SYNTH_DEFINES) {
+  lappend rtl_options -define $define
+}
 read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 
 # REGISTERS

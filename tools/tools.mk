@@ -22,7 +22,7 @@ SYNTH_EFFORT ?= 3
 # $(1) top, $(2) output folder, $(3) sources, $(4) parameters, $(5) constraints
 define synthesize
 @echo "synthesis of $(1) into $(2)"
-@SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_PARAMETERS='$(4)' SYNTH_SDC='$(5)' \
+@SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_PARAMETERS='$(4)' SYNTH_SDC='$(5)' SYNTH_DEFINES='$(RTL_DEFINES)' \
 SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR='$(PLATFORM_DIR)' \
 $(SYNTH) tools/synth.tcl > '$(2)/synth.log' 2>&1 || { tail -20 '$(2)/synth.log'; exit 1; }
 @grep -h '\[FLOW-040\]' '$(2)/synth.log'
@@ -31,7 +31,7 @@ endef
 # SIMULATION
 # $(1) top, $(2) sources
 define simulate
-$(SIM) sim -I rtl --top $(1) --seed 1 --threads 4 $(2)
+$(SIM) sim -I rtl $(addprefix -D ,$(RTL_DEFINES)) --top $(1) --seed 1 --threads 4 $(2)
 endef
 
 # The netlist carries no delays, so the cell models run without their specify
@@ -49,7 +49,7 @@ EQUIV_THREADS ?= 4
 # $(1) top, $(2) netlist, $(3) golden netlist or rtl, $(4) job folder
 define prove
 @echo "equivalence of $(2) with $(3)"
-@CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' PARAMETERS='$(SYNTH_PARAMETERS)' HINTS='$(SYNTH_DIR)/stages' \
+@CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' PARAMETERS='$(SYNTH_PARAMETERS)' DEFINES='$(RTL_DEFINES)' HINTS='$(SYNTH_DIR)/stages' \
 REMOVED_PORTS=scan_out WALL_S=$(EQUIV_WALL_S) THREADS=$(EQUIV_THREADS) \
 tools/equiv.sh '$(1)' '$(2)' '$(3)' '$(4)' $(RTL_FILES)
 endef

@@ -1,7 +1,24 @@
-TOP ?= rast
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# LEVELS
+# rast is the 8-sample block and rast16 the 16-sample derivative. Both build
+# the top module rast from the same sources, each from its own design
+# description, flow settings and sign-off configuration, into its own build
+# folder: make LEVEL=rast16 ...
+LEVEL ?= rast
+ifeq ($(LEVEL),rast)
+DESIGN_JSON := design.json
+FLOW_CONFIG := flow/config.mk
 BUILD := build
+else
+DESIGN_JSON := designs/$(LEVEL).json
+FLOW_CONFIG := flow/$(LEVEL).mk
+BUILD := build/$(LEVEL)
+endif
+ifeq ($(wildcard $(DESIGN_JSON) $(FLOW_CONFIG)),)
+$(error level $(LEVEL) has no design description $(DESIGN_JSON) or flow settings $(FLOW_CONFIG))
+endif
 
 include tools/tools.mk
 
@@ -17,10 +34,23 @@ $(BUILD):
 	mkdir -p $@
 
 # SOURCES
-RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))
+# The top, the files and the defines come from the level's design description
+# alone, so that every tool builds the same size.
+design_field = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); $(1)')
+TOP := $(call design_field,print(design["top"]))
+RTL_FILES := $(call design_field,print(" ".join(design["files"])))
+RTL_DEFINES := $(call design_field,print(" ".join(f"{name}={value}" for name, value in (design.get("defines") or {}).items())))
 RTL_INCLUDES := $(wildcard rtl/*.vh)
 MODES := func shift
 SDC_FILES := $(foreach mode,$(MODES),constraints/rast_$(mode).sdc)
+
+# The functional SDC takes the core period of the level from its flow
+# settings.
+export RAST_CORE_PERIOD := $(shell sed -n 's/^export *RAST_CORE_PERIOD *:*= *\([0-9.]*\).*/\1/p' $(FLOW_CONFIG))
+ifeq ($(RAST_CORE_PERIOD),)
+$(error $(FLOW_CONFIG) sets no RAST_CORE_PERIOD)
+endif
+PERIOD_NS := $(shell python3 -c 'print($(RAST_CORE_PERIOD) / 1000)')
 
 # STAGE STAMPS
 # A stage reruns when the content of its inputs changes. Each stamp holds one
@@ -40,7 +70,7 @@ SYNTH_SDC ?= constraints/rast_func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE | $(BUILD)
-	@$(call stamp,$@,$(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(TOP) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_VERSION))
+	@$(call stamp,$@,$(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(TOP) $(RTL_DEFINES) $(RAST_CORE_PERIOD) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@rm -rf $(SYNTH_DIR)/stages
@@ -48,16 +78,31 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_NETLIST)
 
+# Release 2.0 must not move while the derivative is built beside it. Its
+# synthesized netlist is held to the digest of r22's, taken without comments
+# and attributes.
+NETLIST_REFERENCE := tests/cases/rast_2.0_netlist.sha256
+SYNTH_DEPS ?= synth
+
+.PHONY: check-netlist
+check-netlist: $(SYNTH_DEPS)
+ifeq ($(LEVEL),rast)
+	python3 scripts/netlist_digest.py $(SYNTH_NETLIST) --expect $(NETLIST_REFERENCE)
+else
+	@echo "check-netlist: only rast has a reference netlist"; exit 1
+endif
+
 # LAYOUT
 # The layout scripts live in flow/. Each stage restarts from the saved database
 # of the stage before it, and reruns when that database or its own scripts
 # change. The stage's result is removed first and the results before it are
 # marked old, so that file dates never start a stage on their own.
-FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 FLOW_DIR := $(BUILD)/flow
+FLOW := $(MAKE) --no-print-directory -f flow/flow.mk FLOW_CONFIG=$(CURDIR)/$(FLOW_CONFIG) FLOW_WORK=$(CURDIR)/$(FLOW_DIR)
 FLOW_RESULTS := $(CURDIR)/$(FLOW_DIR)/results/asap7/rast/base
 FLOW_STAMPS := $(FLOW_DIR)/stamps
-FLOW_COMMON := flow/flow.mk flow/config.mk tools/tools.mk $(SDC_FILES)
+FLOW_COMMON := flow/flow.mk $(FLOW_CONFIG) tools/tools.mk $(SDC_FILES)
+FLOW_SETTINGS := $(LEVEL) $(RAST_CORE_PERIOD)
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 
@@ -81,7 +126,7 @@ scripts_final := final_pre.tcl
 # $(1) stage, $(2) stamp before it, $(3) result before it, $(4) stages before it
 define flow_stage
 $(FLOW_STAMPS)/$(1).sha256: $(2) FORCE | $(BUILD)
-	@$$(call stamp,$$@,$(2) $(FLOW_COMMON) $$(wildcard $(addprefix flow/,$(scripts_$(1)))),$(1))
+	@$$(call stamp,$$@,$(2) $(FLOW_COMMON) $$(wildcard $(addprefix flow/,$(scripts_$(1)))),$(1) $(FLOW_SETTINGS))
 
 $(FLOW_STAMPS)/$(1).done: $(FLOW_STAMPS)/$(1).sha256 $(3)
 	rm -f $(FLOW_RESULTS)/$(result_$(1))
@@ -111,7 +156,8 @@ equiv-place: equiv global_place
 	$(call prove,$(TOP),$(PLACED_NETLIST),$(SYNTH_NETLIST),$(BUILD)/equiv/place)
 
 # SIGN-OFF
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)
 SIGNOFF := signoff run -j 4
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
@@ -128,7 +174,7 @@ PLACED_DEPS ?= global_place
 FINAL_DEPS ?= final
 
 check-floorplan: $(PLACED_DEPS)
-	DESIGN_FILE=$(PLACED_DEF) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+	DESIGN_FILE=$(PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
 
 # OWN CHECKS
 # These cover the targets that the sign-off command does not measure, on the
@@ -149,17 +195,23 @@ check-clocks: $(FINAL_DEPS)
 	    $(LAYOUT_SCRIPT) scripts/clock_metrics.tcl || exit 1; \
 	done
 
-# The ports, pin shapes, pin order and outline of release 1.0 stand in a
-# table, which the final layout must match. make abstract-table RELEASE_DEF=...
-# writes the table again from release 1.0's final DEF.
+# The ports, pin shapes, pin order and outline of a reference layout stand in
+# a table, which the final layout must match: release 1.0's for rast, and the
+# first full pass on the frozen outline for rast16. make abstract-table
+# RELEASE_DEF=... writes the level's table again from that final DEF.
+ifeq ($(LEVEL),rast)
 ABSTRACT_TABLE := tests/cases/rast_1.0_abstract.tsv
 ABSTRACT_RELEASE := 1.0 (commit 4955444)
+else
+ABSTRACT_TABLE := tests/cases/$(LEVEL)_abstract.tsv
+ABSTRACT_RELEASE ?= $(LEVEL) reference layout
+endif
 
 check-abstract: $(FINAL_DEPS)
 	tclsh scripts/abstract.tcl check $(FINAL_DEF) $(ABSTRACT_TABLE)
 
 abstract-table:
-	@test -f "$(RELEASE_DEF)" || { echo "abstract-table: RELEASE_DEF must name release 1.0's final DEF"; exit 1; }
+	@test -f "$(RELEASE_DEF)" || { echo "abstract-table: RELEASE_DEF must name the reference layout's final DEF"; exit 1; }
 	tclsh scripts/abstract.tcl table $(RELEASE_DEF) '$(ABSTRACT_RELEASE), sha256 '$$(sha256sum < $(RELEASE_DEF) | cut -c1-64) \
 	  > $(ABSTRACT_TABLE).part
 	mv $(ABSTRACT_TABLE).part $(ABSTRACT_TABLE)
@@ -182,7 +234,7 @@ check-scan: $(FINAL_DEPS)
 PATHS_DIR := $(BUILD)/paths
 PATHS_THREADS ?= 2
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
-SIGNOFF_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
 path_spef = $(or $(shell test $(SIGNOFF_PARASITICS)/$(1).spef -nt $(FINAL_ODB) && echo $(CURDIR)/$(SIGNOFF_PARASITICS)/$(1).spef),$(FINAL_SPEF))
 path_libs = $(foreach vt,LVT SLVT,$(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(MACRO_LIBS)
 
@@ -215,12 +267,12 @@ report-paths: $(FINAL_DEPS)
 # may come from another build.
 FIGURES_DIR ?= $(BUILD)/figures
 FIGURES_RESULTS ?= $(FLOW_RESULTS)
-FIGURES_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+FIGURES_SIGNOFF ?= $(SIGNOFF_OUT)
 FIGURES_GRT_ODB ?= $(FIGURES_RESULTS)/5_1_grt.odb
 FIGURES_GRT_SIGNOFF ?= $(FIGURES_SIGNOFF)
 FIGURES_THREADS ?= 4
 FIGURES_SCAN_EN_FREE ?=
-FIGURES_LIMITS := signoff/$(TOP).limits.toml
+FIGURES_LIMITS := signoff/$(LEVEL).limits.toml
 FIGURES_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef fakeram7_64x256.lef)
 FIGURES_INPUTS = $(FIGURES_RESULTS)/6_final.odb $(FIGURES_RESULTS)/6_final.spef $(FIGURES_GRT_ODB) \
@@ -267,7 +319,7 @@ report-figures:
 # recovery run. A miss fails, and stays listed in signoff/pending.
 .PHONY: check-own-goals
 check-own-goals:
-	python3 scripts/own_goals.py --goals signoff/$(TOP).own_goals.tsv --figures $(FIGURES_DIR)/figures.tsv
+	python3 scripts/own_goals.py --goals signoff/$(LEVEL).own_goals.tsv --figures $(FIGURES_DIR)/figures.tsv
 
 MODELS := model/fakeregfile_128x64.v model/fakeram7_64x256.v model/ICGx1_ASAP7_75t_L.v
 
@@ -301,7 +353,7 @@ check-drained: $(FINAL_DEPS)
 	python3 scripts/gate_models.py --netlist $(FINAL_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
 	  --models $(MODELS) --keep ICGx1_ASAP7_75t_L --out $(DRAINED_DIR)
 	@status=0; timeout 900 $(call simulate_netlist,rast_tb,$$(cat $(DRAINED_DIR)/sources.txt) $(DRAINED_BENCH_FILES)) \
-	  +test=drain +seed=11 +period_ns=0.909 > $(DRAINED_DIR)/drain.log 2>&1 || status=$$?; \
+	  +test=drain +seed=11 +period_ns=$(PERIOD_NS) > $(DRAINED_DIR)/drain.log 2>&1 || status=$$?; \
 	  tail -3 $(DRAINED_DIR)/drain.log; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(DRAINED_DIR)/drain.log \
 	    || grep -q 'BENCH FAIL\|[Ee]rror:\|[Aa]ssertion' $(DRAINED_DIR)/drain.log; then \
@@ -315,8 +367,8 @@ SIGNOFF_OWN_CHECKS := checks equiv equiv-final report-figures check-own-goals
 # A failed sign-off still runs the own checks and proofs, and make then fails.
 signoff: gds
 	status=0; \
-	  $(SIGNOFF) $(SIGNOFF_CONFIG) > $(BUILD)/signoff-$(TOP).log 2>&1 || status=1; \
-	  tail -3 $(BUILD)/signoff-$(TOP).log; \
+	  $(SIGNOFF) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(BUILD)/signoff-$(LEVEL).log 2>&1 || status=1; \
+	  tail -3 $(BUILD)/signoff-$(LEVEL).log; \
 	  $(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	  exit $$status
 
@@ -330,7 +382,7 @@ VIEWS_CHAINS := $(FLOW_DIR)/logs/asap7/rast/base/4_1_cts.log
 
 # A whole sign-off of the same layout leaves its extraction in its report
 # folder, and otherwise the extraction alone is run into a folder of its own.
-VIEWS_EXTRACTION := $(BUILD)/signoff-parasitics/$(TOP)
+VIEWS_EXTRACTION := $(BUILD)/signoff-parasitics/$(LEVEL)
 VIEW_PARASITICS = $(if $(shell test $(SIGNOFF_PARASITICS)/SS.spef -nt $(FINAL_ODB) && echo yes),$(SIGNOFF_PARASITICS),$(VIEWS_EXTRACTION)/parasitics)
 
 $(addprefix $(VIEWS_EXTRACTION)/parasitics/,SS.spef TT.spef FF.spef) &: $(addprefix $(FLOW_RESULTS)/6_final,.def .gds)
@@ -343,7 +395,19 @@ views: gds check-scan $(addprefix $(VIEW_PARASITICS)/,SS.spef TT.spef FF.spef)
 	  VIEW_CHAINS=$(abspath $(VIEWS_CHAINS)) VIEW_PARASITICS=$(abspath $(VIEW_PARASITICS))
 
 # CI
-ci: signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
+# Each level in a make of its own, side by side.
+CI_LEVELS := rast rast16
+ci_checks := signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
+ci_checks_rast := check-netlist
+
+.PHONY: ci ci-level $(addprefix ci-,$(CI_LEVELS))
+ci: $(addprefix ci-,$(CI_LEVELS))
+
+$(addprefix ci-,$(CI_LEVELS)): ci-%: | $(BUILD)
+	$(MAKE) --no-print-directory LEVEL=$* ci-level > $(BUILD)/ci-$*.log 2>&1 || { tail -40 $(BUILD)/ci-$*.log; exit 1; }
+	tail -5 $(BUILD)/ci-$*.log
+
+ci-level: $(ci_checks) $(ci_checks_$(LEVEL))
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -1,4 +1,6 @@
-set core_period 909
+# The core period (ps) is the level's, set by its flow settings or its
+# sign-off configuration.
+set core_period $::env(RAST_CORE_PERIOD)
 set apb_period 10000
 
 # CORE CLOCK

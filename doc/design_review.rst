@@ -6,7 +6,9 @@ had no part in writing it, each working concrete cases through the plan; their
 findings are R1 to R12. A second reading of the plan against the requirements,
 in which nothing was run, raised the cases C1 to C6. The plan of release 2.0
 (the 1.1 GHz grade) was read in one more pass against the budgets and the
-records of releases 1.0 to 1.2, which raised S1 to S4. Each row gives
+records of releases 1.0 to 1.2, which raised S1 to S4. The plan of the
+16-sample derivative ``rast16`` (release 3.0) was read in one pass against
+the requirements and the whole plan, which raised T1 to T3. Each row gives
 the failing case, its severity, the fix or the reason for none, and the
 testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -299,3 +301,38 @@ layout record is r14.
      - The margin is measured on a layout of this job routed with the
        recovery stage off.
      - the margin's record in r21
+   * - T1
+     - The derivative's design description spells the define differently
+       from ``rast.v``, or one tool does not get it. Every step then builds 8
+       samples under the name ``rast16``, the bench measures 8 cycles a tile
+       and passes at 8 x 8 = 64, and sign-off passes.
+     - serious
+     - The locked limits hold ``rast16`` to 16 samples and 4 cycles a tile
+       and ``rast`` to 8 and 8. Every tool takes the define from the one
+       design description, and ``rast.v`` stops elaboration on any size
+       other than 8, 16 or 32.
+     - bench figures against the locked goals of both levels; the run with
+       the define misspelt, which fails (r23)
+   * - T2
+     - Release 2.0 is shown unmoved once. A later fix in logic that both
+       sizes build, or a closure setting of the derivative in a shared flow
+       script, moves its netlist or layout, and CI, which stops at global
+       placement, compares nothing with r22.
+     - serious
+     - The derivative's closure settings stay in its own flow settings. CI
+       holds the synthesized ``rast`` netlist to release 2.0's. A change to a
+       file that both builds read is followed by a flow run of ``rast``
+       compared with r22's final DEF. A fault in shared logic stops the
+       derivative.
+     - ``make check-netlist`` in CI, seen to fail on a changed netlist; the
+       ``rast`` flow runs after each shared change (r23 onwards)
+   * - T3
+     - A setup queue at 0.53 of the derivative's width leaves the west band
+       about 14,460 um2 against the 15,080 um2 in which the front end closed
+       at 1.0 GHz, and puts the extra density on the tightest classes.
+     - minor
+     - The west band keeps its area. The setup queue's west edge is computed
+       from the front end's cell area and the input queue's macros at
+       release 1.2's density, near 112 um (0.54 of the core width).
+     - the derivative's first placement: density and congestion maps and
+       the worst paths by class (r24)

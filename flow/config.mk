@@ -11,6 +11,9 @@ export SDC_FILE            ?= $(PROJECT_DIR)/constraints/rast_func.sdc
 export RAST_SDC             = $(SDC_FILE)
 export NUM_CORES           ?= 6
 
+# The core period in ps, which the functional SDC reads
+export RAST_CORE_PERIOD = 909
+
 # LIBRARIES AND CORNERS
 export ASAP7_USE_VT = LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \

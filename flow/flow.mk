@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NETLIST ?= $(PROJECT_DIR)/build/synth/rast.v
 SDC ?= $(PROJECT_DIR)/constraints/rast_func.sdc
 FLOW_WORK ?= $(PROJECT_DIR)/build/flow
+FLOW_CONFIG ?= $(PROJECT_DIR)/flow/config.mk
 FLOW_NUM_CORES ?= 6
 
 RESULTS := $(FLOW_WORK)/results/asap7/rast/base
@@ -22,7 +23,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* INVxp*_ASAP7* N*xp*_ASAP7
 # The netlist is handed over as the flow's synthesis result, and make is told
 # that it is up to date so that the flow's own synthesis never runs.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  DESIGN_CONFIG=$(FLOW_CONFIG) \
   FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
@@ -53,8 +54,8 @@ $(RESULTS)/1_2_yosys.sdc: $(SDC)
 # Outline, macros, pins, taps, power grid and the scan swap
 floorplan: $(RESULTS)/2_floorplan.def
 
-$(RESULTS)/2_floorplan.def: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \
-    $(addprefix $(PROJECT_DIR)/flow/,config.mk outline.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl scan_map.tcl)
+$(RESULTS)/2_floorplan.def: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_CONFIG) \
+    $(addprefix $(PROJECT_DIR)/flow/,outline.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl scan_map.tcl)
 	$(ORFS) do-1_synth do-floorplan
 	$(call write_def,2_floorplan)
 

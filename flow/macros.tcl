@@ -177,6 +177,14 @@ set free_total [expr {$core_width * $core_height - 7 * $regfile_width * $regfile
   - 2 * $sram_width * $sram_height}]
 set area_x [expr {$front_west + ($front_share * $free_total - $free_west) / $core_height}]
 
+# A level that sets RAST_WEST_BAND_DENSITY gives the front end and the input
+# queue a west band filled to that density instead, so that the band keeps the
+# area in which the front end has met timing however large the back end grows.
+if {[info exists ::env(RAST_WEST_BAND_DENSITY)]} {
+  set west_area [expr {$front_area + [llength $input_queue] * $regfile_width * $regfile_height}]
+  set area_x [expr {$core_llx + $west_area / $::env(RAST_WEST_BAND_DENSITY) / $core_height}]
+}
+
 # The walker and the coverage array need a full channel between the setup
 # queue and the output queue, which caps the setup queue's west edge.
 set channel_x [expr {$oq_x - $port_channel - $sram_width}]

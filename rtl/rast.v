@@ -1,6 +1,10 @@
 // Triangle rasterizer top level.
 module rast #(
+`ifdef SAMPLES_PER_CYCLE
+  parameter SAMPLES_PER_CYCLE = `SAMPLES_PER_CYCLE
+`else
   parameter SAMPLES_PER_CYCLE = 8
+`endif
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -327,6 +331,15 @@ module rast #(
     .tile_ready     (tile_ready),
     .tile_data      (tile_data)
   );
+
+  // SIZE
+  // Only 8, 16 and 32 samples per cycle are built, so any other value stops
+  // elaboration.
+  generate
+    if (SAMPLES_PER_CYCLE != 8 && SAMPLES_PER_CYCLE != 16 && SAMPLES_PER_CYCLE != 32) begin : unsupported_size
+      $fatal(1, "SAMPLES_PER_CYCLE is %0d; it must be 8, 16 or 32", SAMPLES_PER_CYCLE);
+    end
+  endgenerate
 
   // SCAN
   // The chains are stitched after placement; until then the outputs are low.

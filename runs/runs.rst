@@ -238,6 +238,16 @@ Runs
      - 1 track on 1 gcell edge; 0 router markers
      - 0 beyond stock (210 windows)
      - 26,463
+   * - r23
+     - rast16 configuration
+     - ``rast``: synthesis to GDS, netlist and DEF equal to r22's; ``rast16``:
+       lock, design, bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 RTL freeze
 ----------

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] layout_rules.tcl]
 
 set insertion_max {clk 350.0}
 set skew_max {clk 80.0 apb_clk 80.0}
-set periods {clk 909 apb_clk 10000}
+set periods [list clk $::env(RAST_CORE_PERIOD) apb_clk 10000]
 set macro_clock clk
 set library_corner {slow SS fast FF}
 

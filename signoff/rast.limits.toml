@@ -77,6 +77,15 @@ figure = "bench_latency_cycles"
 max = 42
 
 [[goal]]
+figure = "bench_samples_per_cycle"
+min = 8
+max = 8
+
+[[goal]]
+figure = "bench_cycles_per_tile"
+max = 8.0
+
+[[goal]]
 figure = "samples_per_tile_interval"
 value = "bench_cycles_per_tile * bench_samples_per_cycle"
 max = 64.0

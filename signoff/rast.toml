@@ -10,6 +10,7 @@ gds = "build/flow/results/asap7/rast/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rast_func.sdc"]
+vars = { RAST_CORE_PERIOD = "909" }
 
 [[mode]]
 name = "shift"
@@ -152,6 +153,12 @@ build = '''sed -i -e 's/ ( u_config_sync\.drained[^ ]* CLK )//' -e '0,/( u_confi
 command = "make check-clocks FINAL_DEPS="
 says = "FAIL  u_config_sync.drained_path"
 needs = ["build/flow/results/asap7/rast/base/6_final.def", "build/flow/results/asap7/rast/base/6_final.spef"]
+[[fault]]
+name = "netlist_moved"
+build = '''sed -i '0,/ NAND2x1_ASAP7_75t_L /s// NOR2x1_ASAP7_75t_L /' build/synth/rast.v'''
+command = "make check-netlist SYNTH_DEPS="
+says = "netlist_digest: FAIL"
+needs = ["build/synth/rast.v"]
 # RELEASE 2.0 GOALS
 # Set from the baseline of r20, before the first layout at 0.909 ns. Release
 # 1.2's layout timed and simulated at 1.1 GHz gives 31.45 mW at TT with the

@@ -176,6 +176,21 @@ FINAL_DEPS ?= final
 check-floorplan: $(PLACED_DEPS)
 	DESIGN_FILE=$(PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
 
+# MAPS
+# Placement density and global-route congestion of one stage's database, as
+# pictures for the run records: make maps MAPS_STAGE=3_3_place_gp
+MAPS_STAGE ?= 5_1_grt
+MAPS_DIR = $(BUILD)/maps/$(MAPS_STAGE)
+
+.PHONY: maps
+maps:
+	DESIGN_FILE=$(FLOW_RESULTS)/$(MAPS_STAGE).odb MAPS_OUT=$(MAPS_DIR) $(LAYOUT_SCRIPT) scripts/layout_maps.tcl
+	for map in density congestion; do \
+	  if [ -f $(MAPS_DIR)/$$map.tsv ]; then \
+	    python3 scripts/heatmap.py $(MAPS_DIR)/$$map.tsv $(MAPS_DIR)/$$map.png --title "$(LEVEL) $(MAPS_STAGE) $$map" || exit 1; \
+	  fi; \
+	done
+
 # OWN CHECKS
 # These cover the targets that the sign-off command does not measure, on the
 # finished layout.

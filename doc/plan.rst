@@ -40,6 +40,9 @@ Release 2.0 is revision 1 closed at 1.1 GHz (``clk`` at 0.909 ns in
 release 1.2, so that integration can exchange one grade for the other. The
 grade and its budgets are given under Speed grades below.
 
+The level ``rast16`` builds revision 1 at 16 samples per cycle, at 1.0 GHz
+on an outline of its own. It is given under Sample-rate derivative below.
+
 Data flow
 ---------
 
@@ -1055,6 +1058,76 @@ Release 1.2's layout timed at 0.909 ns missed by 65.7 ps at sign-off, with
 the stall copies at -21 ps (r20). The release flow aimed at the new period
 closed it with the layout alone, at 7.0% SLVT cells and 144 um2 of
 synthesis growth (r21), so the RTL change was not needed.
+
+Sample-rate derivative
+----------------------
+
+The level ``rast16`` is revision 1 with ``SAMPLES_PER_CYCLE`` = 16: sixteen
+coverage lanes, four broadcast copies of the edge coefficients (one for each
+group of four lanes) and a tile every 4 cycles. Every other function, port and
+register is that of ``rast``, and INFO reads 16 samples per cycle, revision 1.
+It is closed at 1.0 GHz (``clk`` at 1.0 ns in ``func``) at SS, 0.63 V, 100 C,
+on an outline of its own at 54% starting utilization. It will be release 3.0
+and is not released yet.
+
+The size reaches the top as a define from the level's design description,
+which ``rast.v`` reads for the parameter's default (8 without it). Elaboration
+stops on any size other than 8, 16 or 32. Synthesis, the simulator, the
+proofs and sign-off take the define from that one description, and the
+locked limits hold ``rast16`` to 16 samples and at most 4 cycles a tile and
+``rast`` to 8 and 8, so that no tool can build 8 samples under the
+derivative's name unnoticed. One SDC for each mode serves both levels, with
+the core period from the level's settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rast`` (release 1.2 at 1.0 GHz)
+     - ``rast16``
+   * - samples per cycle, cycles a tile
+     - 8, 8
+     - 16, 4
+   * - latency of an unsplit triangle
+     - 33 cycles
+     - 29 cycles
+   * - synthesized cells (registers), at 1.0 ns
+     - 56,403 (11,430)
+     - 58,614 (11,909)
+   * - synthesized cell area, without macros
+     - 8,426.6 um2
+     - 8,797.3 um2
+   * - cell area with scan flops
+     - 9,212 um2
+     - 9,665 um2
+   * - die
+     - 203.526 x 137.160 um
+     - 206.550 x 139.320 um
+
+The derivative's first synthesis (r24) came to 58,614 cells against about
+58,500 expected from the trial synthesis of r01. The tile walker grew by
+1,646 cells and 487 registers (the two extra broadcast copies) and the
+coverage array by 893 cells. Through layout the 8-sample block grew by about
+9%, so about 64,000 cells are expected after layout.
+
+The outline follows from the first synthesis at 54% starting utilization and
+1.5:1, as the outline script derives it: (9,665 + 5,078) / 0.54 =
+27,302 um2 of core, which at 1.5:1 is 202.2 x 134.9 um, on the row and site
+grid 202.230 x 135.000 um, inside a die of 206.550 x 139.320 um
+(28,776.5 um2) with the 2.16 um ring. It is frozen after the first full pass.
+
+The floorplan keeps ``rast``'s order from west to east. The west band keeps
+the area in which the front end met 1.0 GHz in release 1.2, where 6,774 um2 of
+front-end cells and the five input-queue register files filled
+111.19 x 132.84 um at a density of 0.554. The setup queue's west edge is
+placed so that the derivative's front end and input queue fill the band at
+0.55, which puts it at 112.0 um, 0.54 of the core width. The east band takes
+the growth of the tile walker and the coverage array. Each broadcast copy
+feeds only its own four lanes, so the placer puts it among them. The output
+queue sits at the east edge with its pins facing the array. Ports keep
+release 1.0's sides and order, spread over the new edges, and the power grid,
+clock tree and scan chains are derived from the new outline by the same
+scripts.
 
 Hold and leakage margins
 ------------------------

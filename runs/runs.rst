@@ -248,6 +248,15 @@ Runs
      - 
      - 
      - 
+   * - r24
+     - rast16 floorplan
+     - ``rast16``: synthesis, floorplan, placement, global route
+     - +33.4 (router, global route)
+     - 0
+     - 
+     - 2 tracks on 2 gcell edges
+     - 
+     - 27,302
 
 RTL freeze
 ----------

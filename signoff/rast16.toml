@@ -1,10 +1,14 @@
 include = "signoff/rast16.limits.toml"
 design = "designs/rast16.json"
 
+# A layout built in another folder is judged with -D build=FOLDER.
+[vars]
+build = "build/rast16"
+
 [files]
-synth = "build/rast16/synth/rast.v"
-def = "build/rast16/flow/results/asap7/rast/base/6_final.def"
-gds = "build/rast16/flow/results/asap7/rast/base/6_final.gds"
+synth = "$build/synth/rast.v"
+def = "$build/flow/results/asap7/rast/base/6_final.def"
+gds = "$build/flow/results/asap7/rast/base/6_final.gds"
 
 # MODES
 [[mode]]

@@ -59,3 +59,9 @@ endef
 # ends that miss the margin, and keeps nothing in hand at the others.
 export RAST_HOLD_REPAIR_OPTIONS = -hold_missed_only
 export RAST_RECOVER_POWER_OPTIONS =
+
+# TIMER SETTINGS
+# The path report times each input of a gate on its own, as sign-off's timer
+# does. The router's default model of inputs that switch together read single
+# ends up to 33 ps worse than sign-off on release 2.0 (r26).
+export RAST_TIMER_SETTINGS = set_joint_inputs 0

@@ -253,12 +253,12 @@ SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
 path_spef = $(or $(shell test $(SIGNOFF_PARASITICS)/$(1).spef -nt $(FINAL_ODB) && echo $(CURDIR)/$(SIGNOFF_PARASITICS)/$(1).spef),$(FINAL_SPEF))
 path_libs = $(foreach vt,LVT SLVT,$(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(MACRO_LIBS)
 
-# $(1) mode, $(2) corner
+# $(1) mode, $(2) corner, $(3) database, $(4) SPEF or the stage's estimate
 define path_session
 @echo "path classes: $(1) at $(2)"
 @rm -f $(PATHS_DIR)/$(1)_$(2).tsv
 @PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_OUT=$(PATHS_DIR)/$(1)_$(2).tsv PATHS_LIBS='$(call path_libs,$(2))' \
-  DESIGN_FILE=$(FINAL_ODB) SPEF_FILE=$(call path_spef,$(2)) PROJECT_DIR=$(CURDIR) PATHS_THREADS=$(PATHS_THREADS) \
+  DESIGN_FILE=$(3) SPEF_FILE=$(4) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) PATHS_THREADS=$(PATHS_THREADS) \
   $(LAYOUT_SCRIPT) scripts/path_classes.tcl > $(PATHS_DIR)/$(1)_$(2).log 2>&1 \
   || { grep -h 'FAIL\|rror' $(PATHS_DIR)/$(1)_$(2).log | tail -20; exit 1; }
 
@@ -266,13 +266,24 @@ endef
 
 report-paths: $(FINAL_DEPS)
 	@mkdir -p $(PATHS_DIR)
-	$(call path_session,func,SS)
-	$(call path_session,func,FF)
-	$(call path_session,shift,SS)
-	$(call path_session,shift,FF)
+	$(call path_session,func,SS,$(FINAL_ODB),$(call path_spef,SS))
+	$(call path_session,func,FF,$(FINAL_ODB),$(call path_spef,FF))
+	$(call path_session,shift,SS,$(FINAL_ODB),$(call path_spef,SS))
+	$(call path_session,shift,FF,$(FINAL_ODB),$(call path_spef,FF))
 	tclsh scripts/path_record.tcl $(PATHS_DIR) > $(PATHS_DIR)/path_classes.rst.part
 	mv $(PATHS_DIR)/path_classes.rst.part $(PATHS_DIR)/path_classes.rst
 	@echo "path classes: tables in $(PATHS_DIR)/path_classes.rst"
+
+# The functional setup classes before routing, on the detailed placement or
+# the global route with estimated parasitics: make report-paths-early
+# PATHS_STAGE=3_place (or 5_1_grt)
+PATHS_STAGE ?= 5_1_grt
+
+.PHONY: report-paths-early
+report-paths-early: PATHS_DIR = $(BUILD)/paths_$(PATHS_STAGE)
+report-paths-early:
+	@mkdir -p $(PATHS_DIR)
+	$(call path_session,func,SS,$(FLOW_RESULTS)/$(PATHS_STAGE).odb,$(if $(filter 5_1_grt,$(PATHS_STAGE)),global_route,placement))
 
 # FIGURES
 # Power, leakage and area by kind of cell, hold buffers by place and need, and

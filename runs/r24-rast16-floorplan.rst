@@ -160,10 +160,12 @@ full because the macros' obstructions count as usage.
 
 Worst setup slack by class at SS with scan flops, clock gates, OCV and
 uncertainty, on the detailed placement (ideal clocks, placement parasitics)
-and at global route (the built tree, global-route parasitics). These were
-timed with a working copy of ``scripts/path_classes.tcl`` that estimates the
-parasitics instead of reading a SPEF, which the committed script gains with
-the first full pass:
+and at global route (the built tree, global-route parasitics), by ``make
+LEVEL=rast16 report-paths-early PATHS_STAGE=3_place`` (and ``5_1_grt``). The
+path report gained the estimated parasitics and the timer setting of r26 for
+this, and the figures below are from that script. A working copy without the
+timer setting read the same stages 2 to 12 ps worse (edge setup +1.9 ps at
+placement and +33.4 ps at global route).
 
 .. list-table::
    :header-rows: 1
@@ -171,39 +173,39 @@ the first full pass:
    * - Class
      - Placement (ps)
      - Global route (ps)
-   * - edge setup
-     - +1.9
-     - +33.4
    * - projection
-     - +13.3
-     - +35.5
-   * - splitter
-     - +16.8
-     - +41.8
+     - +13.7
+     - +35.7
+   * - edge setup
+     - +14.0
+     - +46.1
    * - tile walker
-     - +18.4
-     - +46.3
+     - +18.6
+     - +46.8
+   * - splitter
+     - +20.9
+     - +42.3
    * - shared reciprocal into projection
-     - +18.5
-     - +42.2
+     - +21.8
+     - +42.3
    * - classify
-     - +26.8
-     - +40.9
+     - +27.2
+     - +45.8
    * - coefficient broadcast into the coverage array
-     - +34.3
-     - +41.2
+     - +36.7
+     - +42.0
    * - reciprocal
      - +42.8
-     - +52.1
+     - +52.5
    * - convert
-     - +49.0
-     - +43.5
+     - +54.2
+     - +44.8
    * - stall copies to pipeline enables
-     - +86.7
-     - +116.8
+     - +87.1
+     - +117.3
    * - every other class
-     - +144 or more
-     - +139 or more
+     - +157 or more
+     - +135 or more
 
 No class misses the period at either stage. The clock tree came out at
 210 to 276 ps of latency with 65 ps of skew on ``clk``. Nothing in the paths

@@ -257,6 +257,15 @@ Runs
      - 2 tracks on 2 gcell edges
      - 
      - 27,302
+   * - r26
+     - release 2.0's layout
+     - path report against sign-off, traced
+     - +26.3 (path report, was +3.2)
+     - 
+     - +3.9
+     - 
+     - 
+     - 
 
 RTL freeze
 ----------

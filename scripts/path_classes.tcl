@@ -30,22 +30,46 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(DESIGN_FILE)
-read_spef $::env(SPEF_FILE)
+
+# A stage before routing is timed on estimated parasitics (SPEF_FILE set to
+# placement or global_route), and detailed placement with ideal clocks since
+# it has no tree yet.
+set parasitics $::env(SPEF_FILE)
+proc load_parasitics {} {
+  if {$::parasitics eq "placement"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+  } elseif {$::parasitics eq "global_route"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -global_routing
+  } else {
+    read_spef $::parasitics
+  }
+}
+load_parasitics
+
+# TIMER SETTINGS
+# The tool include's settings have the router's timer take each input of a
+# gate on its own, as sign-off's timer does. Its default model of inputs that
+# switch together puts single ends up to 33 ps worse than sign-off.
+eval $::env(RAST_TIMER_SETTINGS)
 
 # CONSTRAINTS
 # The mode's SDC is read as sign-off reads it, behind the built tree and with
 # every real clock propagated. The SDC sets the 5% derates and the 10% derate
 # on the register files' and SRAMs' typical-only views.
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {$parasitics ne "placement"}]
 source $::env(PROJECT_DIR)/constraints/rast_$mode.sdc
-foreach clock [all_clocks] {
-  set_propagated_clock $clock
+if {$::clock_tree_built} {
+  foreach clock [all_clocks] {
+    set_propagated_clock $clock
+  }
 }
 set_operating_conditions -analysis_type on_chip_variation
 
 # The SDC set port loads after asking for clock arrivals, and such loads are
 # timed only once the parasitics are read again.
-read_spef $::env(SPEF_FILE)
+load_parasitics
 
 emit session $mode $corner $check $::env(DESIGN_FILE) $::env(SPEF_FILE)
 emit worst $check [ps [expr {[sta::worst_slack_cmd $check] * 1e12}]]
@@ -273,6 +297,10 @@ foreach {label prefix} $units {
 }
 
 # PORTS
+# The output rows read up to 32 ps worse than sign-off. The router's timer
+# derates the clock of an output delay's reference register as a capture
+# clock, with reconvergence credit, where sign-off's timer derates it like the
+# data path and gives no credit.
 set prim_inputs [get_ports {prim_valid prim_data[*]}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]

@@ -27,8 +27,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The outline is derived from the netlist at 54% utilization until it is
-# frozen after the first full pass.
+# The outline was derived from the trial netlist at 54% utilization and
+# 1.5:1 by the outline script (r24: 206.550 x 139.320 um die, 202.230 x
+# 135.000 um core) and is frozen here after the first full pass (r25). The
+# script still reports the starting utilization against 54% and warns beyond
+# 3 points.
+export DIE_AREA  = 0 0 206.550 139.320
+export CORE_AREA = 2.160 2.160 204.390 137.160
 export RAST_UTILIZATION  = 0.54
 export RAST_ASPECT       = 1.5
 export RAST_CORE_MARGIN  = 2.16

@@ -17,21 +17,3 @@ rast,setup_slack_ns,0.026266
 rast,synth_cells,57992
 rast,timed_endpoints,47912
 rast,wire_length_um,442564
-rast_eco,bench_cycles_per_tile,8
-rast_eco,bench_cycles_per_triangle,3
-rast_eco,bench_latency_cycles,33
-rast_eco,bench_samples_per_cycle,8
-rast_eco,cell_area_um2,9876.01
-rast_eco,core_area_um2,26462.5
-rast_eco,die_area_um2,27915.6
-rast_eco,excepted_endpoints,812
-rast_eco,exceptions,14
-rast_eco,hold_slack_ns,0.007546
-rast_eco,max_delays_ns,11
-rast_eco,period_ns,1
-rast_eco,power_mw,30.2003
-rast_eco,samples_per_tile_interval,64
-rast_eco,setup_slack_ns,0.039096
-rast_eco,synth_cells,56394
-rast_eco,timed_endpoints,47912
-rast_eco,wire_length_um,436683

@@ -157,3 +157,29 @@ build = '''sed -i -e 's/ ( u_config_sync\.drained[^ ]* CLK )//' -e '0,/( u_confi
 command = "make LEVEL=rast16 check-clocks FINAL_DEPS="
 says = "FAIL  u_config_sync.drained_path"
 needs = ["build/rast16/flow/results/asap7/rast/base/6_final.def", "build/rast16/flow/results/asap7/rast/base/6_final.spef"]
+
+# RAST16 GOALS
+# Set from the baseline of the first full pass on the frozen outline (r27),
+# before the first closure run. That pass gave 10,212.2 um2 of cells,
+# 33.41 mW at TT with the workload, 1.278 mW of leakage (0.118 mW in cells)
+# with 6.4% SLVT cells, and +25.9 ps of setup at SS. The closure raises the
+# hold margins to their measurement (r28), which adds hold buffers of about
+# 0.08 um2 each (1,172 take 91.7 um2 in r27), so the ceilings leave about
+# 190 um2 for them and for repair, and the setup floor keeps the recovery's
+# 20 ps less the router's pessimism near the limit (2.6 ps in r27) over the
+# limit.
+[[goal]]
+figure = "cell_area_um2"
+max = 10400.0
+
+[[goal]]
+figure = "power_mw"
+max = 33.80
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.32
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020

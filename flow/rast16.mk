@@ -78,31 +78,30 @@ export POST_CTS_TCL           = $(RAST_FLOW_DIR)/cts_post.tcl
 # ROUTING
 # The flow's own repair after global routing is replaced by that of the hook,
 # which repairs hold once. Its margin covers the router's optimism at global
-# route against sign-off's final hold at FF on endpoints within 30 ps of the
-# limit: at most 13.3 ps on release 1.0 (r16), and 13.5 ps at the 99.9th
-# percentile and 15.7 ps at most on a 0.909 ns layout without the recovery
-# stage (r21). The recovery stage repairs hold again on the routed
-# extraction, and 16 ps gave more area and hold buffers for the same final
-# hold, so the margin stays at 14 ps.
+# route against sign-off's final hold on endpoints within 30 ps of the limit,
+# measured on this derivative's own layout routed without the recovery stage
+# (r28, the netlist of r27): at most 21.8 ps at SS (300 near ends) and
+# 16.8 ps at FF (16,277 near ends, 12.0 ps at the 99.9th percentile). The
+# margin covers the largest.
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(RAST_FLOW_DIR)/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(RAST_FLOW_DIR)/grt_post.tcl
-export HOLD_SLACK_MARGIN      = 14
+export HOLD_SLACK_MARGIN      = 22
 
 # RECOVERY
 # On the routed database before fill. The hold margin covers the router's
-# optimism on its routed extraction against sign-off near the hold limit. It
-# was at most 9.6 ps on release 1.1 (r16, all on one register group) and at
-# most 4.2 ps at SS and 3.6 ps at FF on the first layout of release 1.2 with
-# the single repair (r17).
+# optimism on its routed extraction against sign-off near the hold limit,
+# measured on this derivative: at most 7.35 ps at SS and 4.79 ps at FF on the
+# final layout of r27, and 3.6 ps at SS and 4.77 ps at FF on the layout
+# without the recovery stage (r28). The margin covers the largest.
 # The router reads setup at least 2.7 ps worse than sign-off on endpoints
-# within 100 ps of the limit (r16), so 20 ps in the router keeps sign-off's
+# within 100 ps of the limit (r16; 2.6 ps in r27), so 20 ps in the router keeps sign-off's
 # setup at SS above the 20 ps that the SRAM estimates ask for, with 2.7 ps
 # to spare.
 export PRE_FILLCELL_TCL           = $(RAST_FLOW_DIR)/recover.tcl
-export RAST_RECOVER_HOLD_MARGIN   = 5
+export RAST_RECOVER_HOLD_MARGIN   = 8
 export RAST_RECOVER_SETUP_MARGIN  = 20
 export RAST_RECOVER_ROUNDS        = 6
 export RAST_RECOVER_POWER_PERCENT = 100

@@ -204,10 +204,14 @@ check-targets: $(FINAL_DEPS)
 	DESIGN_FILE=$(FINAL_DEF) FLOORPLAN_FILE=$(FLOORPLAN_DEF) FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_SCRIPT) scripts/design_targets.tcl
 
+# Each corner's report is kept in $(CHECKS_DIR)/clocks for the comparison
+# tables.
 check-clocks: $(FINAL_DEPS)
+	mkdir -p $(CHECKS_DIR)/clocks
 	for corner in slow fast; do \
-	  DESIGN_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
-	    $(LAYOUT_SCRIPT) scripts/clock_metrics.tcl || exit 1; \
+	  status=0; DESIGN_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_SCRIPT) scripts/clock_metrics.tcl > $(CHECKS_DIR)/clocks/$$corner.txt 2>&1 || status=$$?; \
+	  cat $(CHECKS_DIR)/clocks/$$corner.txt; test $$status -eq 0 || exit 1; \
 	done
 
 # The ports, pin shapes, pin order and outline of a reference layout stand in
@@ -339,6 +343,23 @@ report-figures:
 	$(call figures_session,grt,shift,$(abspath $(FIGURES_GRT_ODB)),global_route)
 	python3 scripts/figures.py --signoff $(FIGURES_SIGNOFF) --grt-signoff $(FIGURES_GRT_SIGNOFF) --limits $(FIGURES_LIMITS) \
 	  --lef $(FIGURES_LEFS) --paths $(FIGURES_DIR)/paths --timing $(FIGURES_DIR)/timing --out $(FIGURES_DIR)/figures.tsv
+
+# COMPARISON
+# The figures of one layout gathered for scripts/compare_runs.py: sign-off's
+# report, the figures and path classes of make report-figures, the clock
+# metrics of make check-clocks and the cells by unit of the final netlist.
+# make compare-bundle COMPARE_DIR=... after those three.
+COMPARE_DIR ?= $(BUILD)/compare
+.PHONY: compare-bundle
+compare-bundle:
+	@for file in $(FIGURES_SIGNOFF)/report.json $(FIGURES_DIR)/figures.tsv $(FIGURES_DIR)/paths/func_SS.tsv \
+	    $(CHECKS_DIR)/clocks/slow.txt $(CHECKS_DIR)/clocks/fast.txt $(FINAL_NETLIST); do \
+	  test -s $$file || { echo "compare-bundle: FAIL missing $$file"; exit 1; }; \
+	done
+	mkdir -p $(COMPARE_DIR)
+	cp $(FIGURES_SIGNOFF)/report.json $(FIGURES_DIR)/figures.tsv $(FIGURES_DIR)/paths/func_SS.tsv $(COMPARE_DIR)/
+	cp $(CHECKS_DIR)/clocks/slow.txt $(CHECKS_DIR)/clocks/fast.txt $(COMPARE_DIR)/
+	python3 scripts/unit_cells.py $(FINAL_NETLIST) --lef $(FIGURES_LEFS) > $(COMPARE_DIR)/units.tsv
 
 # OWN GOALS
 # The release's own figures against the goals that were set before the first

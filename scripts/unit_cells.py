@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Cells, registers and cell area of a flat netlist by unit."""
+"""Cells, registers and cell area of a flat netlist by unit.
+
+Areas come from the synthesis cell report (synthesized netlist) or from the
+cell LEFs (a layout's netlist, with the cells that the layout added)."""
 import argparse
 import collections
 import re
@@ -16,6 +19,21 @@ def cell_areas(report):
         fields = line.split()
         if len(fields) == 3 and fields[0].isdigit() and "_ASAP7_" in fields[2]:
             areas[fields[2]] = float(fields[1]) / int(fields[0])
+    return areas
+
+
+def lef_areas(paths):
+    areas = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            fields = line.split()
+            if len(fields) >= 2 and fields[0] == "MACRO":
+                name = fields[1]
+            elif name and len(fields) >= 4 and fields[0] == "SIZE" and fields[2] == "BY":
+                areas[name] = float(fields[1]) * float(fields[3].rstrip(";"))
+            elif name and fields[:2] == ["END", name]:
+                name = None
     return areas
 
 
@@ -37,9 +55,15 @@ def unit_of(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--cells", required=True, help="synthesis cell usage report with areas")
+    parser.add_argument("--cells", help="synthesis cell usage report with areas")
+    parser.add_argument("--lef", nargs="+", help="cell LEFs, for the areas of a layout's netlist")
     args = parser.parse_args()
-    areas = cell_areas(args.cells)
+    if bool(args.cells) == bool(args.lef):
+        parser.error("give either --cells or --lef")
+    areas = cell_areas(args.cells) if args.cells else lef_areas(args.lef)
+    if not areas:
+        print("unit_cells: FAIL no cell area read")
+        return 1
 
     driver = {}
     loads = collections.defaultdict(list)

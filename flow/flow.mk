@@ -21,8 +21,11 @@ FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* INVxp*_ASAP7* N*xp*_ASAP7
   HAxp*_ASAP7* MAJIxp*_ASAP7* X*xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # The netlist is handed over as the flow's synthesis result, and make is told
-# that it is up to date so that the flow's own synthesis never runs.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+# that it is up to date so that the flow's own synthesis never runs. The
+# steps of one stage run one after the other (-j 1) even under make -j, where
+# the floorplan step otherwise started before the database of the synthesis
+# step existed.
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
   FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) \

@@ -895,3 +895,30 @@ with the four ``scan_en`` timing groups removed, on a ``scan_en`` hold
 figure of the FF model raised by 8 ps, on a ``scan_en`` setup figure given
 to the FF model in ``func``, and on a count of reached test enables one
 short.
+
+Sample-rate derivative, not yet released
+----------------------------------------
+
+The derivative ``rast16`` (to be release 3.0) is revision 1 with sixteen
+sample lanes. It is not released: its outline is not yet in the locked
+limits, and no hand-off views are built for it. These figures are of its
+closure run r29, so that a floorplan can reserve its place.
+
+- Outline: 206.550 x 139.320 um (28,776.5 um2), 3.024 um wider and
+  2.160 um taller than ``rast``; the cells stay 2.16 um inside it, and the
+  power straps follow the new outline.
+- Ports: the same 556 ports as ``rast``, with the same names and directions,
+  on the same sides, in release 1.0's order, spread over the new edges
+  (``prim_*`` and APB west, ``tile_*`` east). The pin positions differ from
+  ``rast``'s, so a chip that exchanges the two must move its pin access.
+- Rates: 16 samples a cycle, a tile every 4 cycles (twice ``rast``'s),
+  3 cycles a triangle, 29 cycles of latency for an unsplit triangle, with
+  ``clk`` at 1.0 GHz. INFO reads 16 samples per cycle, revision 1.
+- Power at TT with the workload: 33.44 mW, 24.29 mW of it in the macros
+  (stated figures), against 30.17 mW for ``rast`` at 1.0 GHz; leakage
+  1.279 mW. Static IR drop 0.35% fed over every M9 pin shape.
+- Clock: ``clk`` insertion 266 ps at SS and 157 ps at FF over every sink
+  with the macro clock pins, skew 66 ps and 42 ps.
+- Port budgets, registers, the drain handshake, resets and scan (16 chains,
+  765 or 764 ``clk`` flops a chain, 443 in the APB chain) are as for
+  ``rast``.

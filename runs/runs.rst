@@ -266,6 +266,45 @@ Runs
      - 
      - 
      - 
+   * - r25
+     - rast16 first full pass (8e85c32)
+     - ``rast16``: GDS, whole sign-off: SIGNOFF FAIL on the record only
+     - +25.9 (as r27, same DEF)
+     - 0
+     - +2.7
+     - 
+     - clean in the default draw
+     - 27,301
+   * - r27
+     - rast16 frozen outline (4b1fd6f)
+     - ``rast16``: GDS, whole sign-off, baseline: SIGNOFF FAIL on the record
+       only; ``rast``: GDS, netlist and DEF equal to r22's
+     - +25.9
+     - 0
+     - +2.7
+     - 0 router markers
+     - clean in the default draw
+     - 27,301
+   * - r28
+     - rast16 without recovery (87f5de5)
+     - ``rast16``: GDS, sign-off of parasitics, slack, power, placement;
+       hold margins measured
+     - +51.0
+     - 0
+     - +4.7
+     - 
+     - 
+     - 27,301
+   * - r29
+     - rast16 closure (b03478c; DEF equal at c713256)
+     - ``rast16``: GDS, whole sign-off; --record run SIGNOFF PASS; own goals
+       pass; DRC seeds 1 and 2; ``rast``: DEF equal to r22's at c713256
+     - +25.8
+     - 0
+     - +5.9
+     - 0 router markers
+     - clean in 127 of 294 windows (three draws)
+     - 27,301
 
 RTL freeze
 ----------

@@ -25,6 +25,22 @@ goal passing. `signoff run signoff/rast.toml --release` on the same build
 gave `SIGNOFF PASS` (37 min 20 s), and `make views` built the hand-off
 views and passed their check (3 min 30 s after `make signoff`).
 
+**rast16, not released**, is the 16-sample derivative that will be release
+3.0: revision 1 with `SAMPLES_PER_CYCLE` = 16 (sixteen lanes, four broadcast
+copies, a tile every 4 cycles), closed at 1.0 GHz at SS on an outline of its
+own, built beside `rast` as the level `rast16` (`make LEVEL=rast16 ...`). Its
+outline is frozen at 206.550 x 139.320 um (28,776.5 um2 of die, core
+202.230 x 135.000 um) after its first full pass (r25, r27); the locked
+limits do not hold it yet. The closure run r29 (settings of commit b03478c;
+the same final DEF from commit c713256) gave `SIGNOFF PASS` in its
+`--record` run, every own check, proof and own goal passing, and its goals
+met: setup +25.8 ps at SS, hold +5.9 ps at FF, 10,250.1 um2 of cells,
+33.44 mW at TT. The whole `make LEVEL=rast16 signoff` of r29 ran before
+its record rows existed, so its sign-off run failed on `record` alone, and
+it was not run again after they were committed. Its DRC judged 127 of the
+294 windows (three draws). Release 2.0's netlist and final DEF rebuild
+byte for byte at c713256.
+
 **Release 1.2** is the 1.0 GHz grade: revision 1 laid out anew from its
 RTL with the release flow, at commit babfee9 (run r18), so that the
 netlist that is proved is the one that was placed. Revision 1 is the RTL of release 1.1: release 1.0 with
@@ -89,40 +105,42 @@ against the released one byte for byte and then runs the ECO on it.
 ## Targets and results
 
 Figures of release 2.0 from r22 (clean checkout of b47b6c0) and of release
-1.2 from r18 (clean checkout of babfee9), each at its own period. The figures
+1.2 from r18 (clean checkout of babfee9), each at its own period. The
+derivative's from r29 (`rast16`, 1.0 GHz, its own limits: 16 samples, at
+most 4 cycles a tile, 3 a triangle, 42 cycles of latency). The figures
 of releases 1.0 and 1.1 are in r12 and r15. Each run is recorded in
 `runs/`. Figures on paths through the SRAM macros, power and IR drop rest on
 typical-only views and stated macro power, and are estimates.
 
-| Target | Required | Release 2.0, 1.1 GHz (r22) | Release 1.2, 1.0 GHz (r18) |
-|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack 0 or more at the grade's period; release 2.0 goal +10 ps | +26.3 ps at 0.909 ns | +25.3 ps at 1.0 ns |
-| Setup of the paths into and out of the SRAM macros | own goal +20 ps (typical-only views) | +107.6 ps or more (path report) | |
-| Hold at FF, 8 ps uncertainty, both modes | slack 0 or more | +3.9 ps (+12.8 ps at SS) | +3.8 ps (+19.9 ps at SS) |
-| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 271 ps (SS), 161 ps (FF), own check | 275 ps, 164 ps |
-| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 62 ps (SS), 41 ps (FF), own check | 60 ps, 39 ps |
-| Clock latency / skew as sign-off reads them (registers) | | 244 / 38 ps (SS) | 254 / 28 ps |
-| Port budgets | 450 / 500 ps, APB 4 ns | met | met |
-| Starting utilization | 54% | 54.7% at the floorplan | 54.2% |
-| Outline and pins | fixed at RTL freeze, 27,900 to 27,930 um2 | 203.526 x 137.160 um, 27,915.6 um2; ports, pins and order equal release 1.0's (own check) | the same |
-| SLVT share | 32% of cells or less; release 2.0 own goal 20% | 7.0% | 6.05% (release 1.2's own goal of 5.0% missed) |
-| Hold buffers, functional / scan links | own goals 1,300 / 150 | 1,283 / 111 (792 / 50 needed at sign-off without margin) | 880 / 106 |
-| Cell area | release 2.0 goal 9,950 um2 | 9,780.2 um2 | 9,583.4 um2 |
-| Power, workload activity at TT | release 2.0 goal 31.80 mW | 31.45 mW, 24.0 mW in the macros | 30.17 mW, 23.8 mW |
-| Leakage at TT | release 2.0 goal 1.35 mW | 1.281 mW (cells 0.121, macros 1.160) | 1.267 mW |
-| Static IR drop | 2.5% per rail | 0.35%, 2.47 mV | 0.34%, 2.36 mV |
-| Latency, unsplit triangle | 42 cycles or less | 33 (30.0 ns) | 33 (33.0 ns) |
-| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | 8.000 |
-| Setup rate | 3 cycles per triangle | 3.000 | 3.000 |
-| DRC, LVS | clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean | 59 of 294 windows, LVS clean |
-| Scan shift, 16 chains | no break, lengths within one flop per clock | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches | the same |
-| Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown |
-| Hand-off netlist | proved equal to the RTL | sign-off's proof and the own proofs pass | the same |
-| Drained check on the final netlist | no drained while a tile is outstanding | passes (own check) | passes |
-| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) | 28 of 30 / 20 of 20 |
-| New flops on ungated leaves | no clock gate on the path | 7 of 7 | 7 of 7 |
-| Hand-off views | built and checked | built and checked from a clean checkout (r22) | built and checked from a clean checkout (r19) |
+| Target | Required | Release 2.0, 1.1 GHz (r22) | Release 1.2, 1.0 GHz (r18) | rast16, 1.0 GHz, not released (r29) |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack 0 or more at the grade's period; release 2.0 goal +10 ps | +26.3 ps at 0.909 ns | +25.3 ps at 1.0 ns | +25.8 ps at 1.0 ns; goal +20 ps |
+| Setup of the paths into and out of the SRAM macros | own goal +20 ps (typical-only views) | +107.6 ps or more (path report) | | +164.5 ps or more (path report); own goal +20 ps |
+| Hold at FF, 8 ps uncertainty, both modes | slack 0 or more | +3.9 ps (+12.8 ps at SS) | +3.8 ps (+19.9 ps at SS) | +5.9 ps (+17.1 ps at SS) |
+| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 271 ps (SS), 161 ps (FF), own check | 275 ps, 164 ps | 266 ps (SS), 157 ps (FF), own check |
+| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 62 ps (SS), 41 ps (FF), own check | 60 ps, 39 ps | 66 ps (SS), 42 ps (FF), own check |
+| Clock latency / skew as sign-off reads them (registers) | | 244 / 38 ps (SS) | 254 / 28 ps | 249 / 28 ps (SS) |
+| Port budgets | 450 / 500 ps, APB 4 ns | met | met | met |
+| Starting utilization | 54% | 54.7% at the floorplan | 54.2% | 54.0% from the outline script |
+| Outline and pins | fixed at RTL freeze, 27,900 to 27,930 um2 | 203.526 x 137.160 um, 27,915.6 um2; ports, pins and order equal release 1.0's (own check) | the same | 206.550 x 139.320 um, 28,776.5 um2, frozen after r25; release 1.0's ports and order on the new edges (own check against r25's table) |
+| SLVT share | 32% of cells or less; release 2.0 own goal 20% | 7.0% | 6.05% (release 1.2's own goal of 5.0% missed) | 6.52%; own goal 10% |
+| Hold buffers, functional / scan links | own goals 1,300 / 150 | 1,283 / 111 (792 / 50 needed at sign-off without margin) | 880 / 106 | 1,506 / 138 (917 / 43 needed at sign-off); own goals 1,600 / 200 |
+| Cell area | release 2.0 goal 9,950 um2 | 9,780.2 um2 | 9,583.4 um2 | 10,250.1 um2; goal 10,400 um2 |
+| Power, workload activity at TT | release 2.0 goal 31.80 mW | 31.45 mW, 24.0 mW in the macros | 30.17 mW, 23.8 mW | 33.44 mW, 24.29 mW in the macros; goal 33.80 mW |
+| Leakage at TT | release 2.0 goal 1.35 mW | 1.281 mW (cells 0.121, macros 1.160) | 1.267 mW | 1.279 mW (cells 0.119, macros 1.160); goal 1.32 mW |
+| Static IR drop | 2.5% per rail | 0.35%, 2.47 mV | 0.34%, 2.36 mV | 0.35%, 2.48 mV |
+| Latency, unsplit triangle | 42 cycles or less | 33 (30.0 ns) | 33 (33.0 ns) | 29 (29.0 ns) |
+| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | 8.000 | 4.000 (64 / 16 = 4 required) |
+| Setup rate | 3 cycles per triangle | 3.000 | 3.000 | 3.000 |
+| DRC, LVS | clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean | 59 of 294 windows, LVS clean | 0 markers beyond the stock set in 127 of 294 windows over the default draw and seeds 1 and 2 (r29), LVS clean |
+| Scan shift, 16 chains | no break, lengths within one flop per clock | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches | the same | 11,909 flops, 765 or 764 a `clk` chain, 443 in the APB chain, 0 mismatches |
+| Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown | none unknown |
+| Hand-off netlist | proved equal to the RTL | sign-off's proof and the own proofs pass | the same | sign-off's proof (983 of 37,443 points by simulation) and the own proofs pass |
+| Drained check on the final netlist | no drained while a tile is outstanding | passes (own check) | passes | passes (own check) |
+| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
+| New flops on ungated leaves | no clock gate on the path | 7 of 7 | 7 of 7 | 7 of 7 |
+| Hand-off views | built and checked | built and checked from a clean checkout (r22) | built and checked from a clean checkout (r19) | not built (not released) |
 
 ## Closed and open
 
@@ -131,6 +149,33 @@ Closed in release 2.0: revision 1 at 0.909 ns with the abstract of release
 from it before the first layout, the hold margin at global route measured
 on a layout without the recovery stage (r21), and every goal and own goal.
 Nothing of release 2.0 stands in `signoff/pending`.
+
+Closed for `rast16` (r23 to r29): the configuration from one design
+description with the define, release 2.0 unmoved (T2: netlist digest in CI,
+final DEF equal to r22's at r23, r27 and r29), the trial netlist and its
+outline and floorplan (r24), the first full pass and the frozen outline
+(r25, r27), the baseline and the goals set from it (r27), the hold margins
+measured on the derivative's own layouts (r28) and the closure run with
+them (r29), whose figures stand in `runs/signoff.csv`. Nothing of `rast16`
+stands in `signoff/pending`.
+
+Open for `rast16`:
+
+- No whole `make LEVEL=rast16 signoff` ran after the record rows were
+  committed: `SIGNOFF PASS` comes from the `--record` run on the same layout,
+  and the own checks and goals from the earlier whole run (r29).
+- DRC judged 127 of 294 windows (default draw, seeds 1 and 2); seeds 3 to 8
+  were not finished.
+- Sign-off's equivalence check of `rast16` settles 983 of its 37,443 compare
+  points (in the coverage array's partial sums) by 20,000 random cycles, not
+  by proof; the own proofs of both netlists end EQUIVALENT.
+- The outline is not yet in the locked limits, and the derivative has no
+  release, hand-off views or clean-checkout rebuild.
+- The path report reads the output port rows 8 to 32 ps low against
+  sign-off (r26).
+- `make report-figures` on the first full pass (r25, an earlier machine)
+  found no sign-off extraction newer than the final database; the cause was
+  not found, and it did not recur in r27 or r29.
 
 Open, each written down in its record:
 
@@ -196,11 +241,14 @@ equivalence tools named in `tools/README.rst`.
     make checks          # the own checks of the final layout, the drain run on its netlist included
     make signoff         # GDS from a clean checkout, the sign-off command, every own check and the proofs
     make ci              # the test command that CI runs
+    make LEVEL=rast16 signoff   # the same for the 16-sample derivative, in build/rast16
 
-`make ci` runs `signoff run signoff/rast.toml --only lock,design,bench,coverage,mutants`,
+`make ci` runs, for each level (`rast` and `rast16`, side by side),
+`signoff run --only lock,design,bench,coverage,mutants` on its configuration,
 the four-state check of the RTL, synthesis and the layout through global
 placement, the equivalence proofs, `signoff run --early` on the placed design
-and the floorplan check.
+and the floorplan check, and for `rast` the comparison of the synthesized
+netlist with release 2.0's (`make check-netlist`).
 
 After the sign-off command, `make signoff` runs the own checks and proves the
 final netlist equal to the synthesized one (`make equiv-final`) and the

@@ -349,8 +349,23 @@ also break; ``scripts/drc_windows.py`` counts them::
      1  ..x.x..x.xx.....xx.x.
      0  ......x..x......x....
 
-Seeds 3 and 4 were started and seeds 5 to 8 were not run before this
-record was written, so 167 windows (56.8% of the die) stand unjudged by
-DRC.
+Seeds 3 and 4 were started and stopped unfinished at the end of the
+session, and seeds 5 to 8 were not run, so 167 windows (56.8% of the die)
+stand unjudged by DRC.
+
+CI
+--
+
+A fresh clone of commit c713256 ran ``.ci/run`` with an empty HOME and only
+PATH set, and passed in 7 min 25 s: for each level side by side, the
+design, bench, coverage and mutation checks (the lock is not applicable in a
+clone that has no lock to compare), the four-state check of the RTL,
+synthesis and the flow through global placement, both proofs
+(EQUIVALENT), ``signoff run --early`` on the placed design and the floorplan
+check (``rast`` 55.75%, ``rast16`` 54.99%, 54 +/- 2), and for ``rast`` the
+netlist digest against release 2.0 (PASS). The run before it, at commit
+accf7cb, failed in both levels: under ``make -j 2`` the flow started its
+floorplan step before the synthesis step had written its database, which
+commit c713256 mends.
 
 The layout picture is ``runs/r29-rast16-layout.png``.

@@ -39,7 +39,8 @@ met: setup +25.8 ps at SS, hold +5.9 ps at FF, 10,250.1 um2 of cells,
 its record rows existed, so its sign-off run failed on `record` alone, and
 it was not run again after they were committed. Its DRC judged 127 of the
 294 windows (three draws). Release 2.0's netlist and final DEF rebuild
-byte for byte at c713256.
+byte for byte at c713256, and CI passed on a fresh clone of c713256
+(7 min 25 s, both levels).
 
 **Release 1.2** is the 1.0 GHz grade: revision 1 laid out anew from its
 RTL with the release flow, at commit babfee9 (run r18), so that the
@@ -164,8 +165,8 @@ Open for `rast16`:
 - No whole `make LEVEL=rast16 signoff` ran after the record rows were
   committed: `SIGNOFF PASS` comes from the `--record` run on the same layout,
   and the own checks and goals from the earlier whole run (r29).
-- DRC judged 127 of 294 windows (default draw, seeds 1 and 2); seeds 3 to 8
-  were not finished.
+- DRC judged 127 of 294 windows (default draw, seeds 1 and 2); seeds 3 and 4
+  were stopped unfinished and seeds 5 to 8 not run.
 - Sign-off's equivalence check of `rast16` settles 983 of its 37,443 compare
   points (in the coverage array's partial sums) by 20,000 random cycles, not
   by proof; the own proofs of both netlists end EQUIVALENT.

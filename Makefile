@@ -419,6 +419,46 @@ signoff: gds
 	  $(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	  exit $$status
 
+# DRC DRAWS
+# Sign-off's DRC judges a sample of the die's windows in each draw. The whole
+# sign-off above holds the default draw, and each seed runs alone into a
+# folder of its own, three threads each, so that make -j 4 keeps four side by
+# side. drc-windows then counts the windows judged over all draws, and the
+# markers per rule, and maps the windows (scripts/drc_windows.py). It fails
+# while any draw is missing. The stream's digest with its dates zeroed
+# (scripts/gds_digest.py) keys the seeds: a seed runs unless its folder holds
+# a report and the digest of the stream that it judged equals the current
+# one, so that a GDS streamed again from the same layout judges nothing anew.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8
+DRC_DIR := $(BUILD)/drc
+DRC_LAYOUT := $(DRC_DIR)/layout.digest
+DIE_SIZE := $(shell sed -n 's/^export *DIE_AREA *= *0 0 \([0-9.]*\) \([0-9.]*\).*/\1 \2/p' $(FLOW_CONFIG))
+
+$(DRC_LAYOUT): FORCE | gds
+	@mkdir -p $(DRC_DIR)
+	@python3 scripts/gds_digest.py $(FLOW_RESULTS)/$(result_gds) > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: drc-seeds drc-windows $(addprefix drc-seed-,$(DRC_SEEDS))
+$(addprefix drc-seed-,$(DRC_SEEDS)): drc-seed-%: $(DRC_LAYOUT)
+	@if [ -f $(DRC_DIR)/seed_$*/report.json ] && cmp -s $(DRC_LAYOUT) $(DRC_DIR)/seed_$*/layout.digest; then \
+	  echo "DRC seed $*: judged on this stream already"; \
+	else \
+	  echo "DRC seed $*: signoff run --only drc --seed $*"; \
+	  cp $(DRC_LAYOUT) $(BUILD)/drc-seed-$*.digest; \
+	  signoff run -j 3 $(SIGNOFF_CONFIG) --only drc --seed $* --out $(DRC_DIR)/seed_$* > $(BUILD)/drc-seed-$*.log 2>&1 \
+	    || { tail -5 $(BUILD)/drc-seed-$*.log; exit 1; }; \
+	  mv $(BUILD)/drc-seed-$*.digest $(DRC_DIR)/seed_$*/layout.digest; \
+	  tail -1 $(BUILD)/drc-seed-$*.log; \
+	fi
+
+drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
+
+drc-windows: drc-seeds
+	python3 scripts/drc_windows.py --die $(DIE_SIZE) default=$(SIGNOFF_OUT)/drc \
+	  $(foreach seed,$(DRC_SEEDS),seed_$(seed)=$(DRC_DIR)/seed_$(seed)/drc) > $(DRC_DIR)/windows.txt
+	cat $(DRC_DIR)/windows.txt
+
 # HAND-OFF VIEWS
 # The views are built from the flow's final database, sign-off's extraction of
 # it under signoff/rast.toml and the chain lengths that the walk after the

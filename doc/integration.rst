@@ -902,7 +902,8 @@ Sample-rate derivative, not yet released
 The derivative ``rast16`` (to be release 3.0) is revision 1 with sixteen
 sample lanes. It is not released: its outline is not yet in the locked
 limits, and no hand-off views are built for it. These figures are of its
-closure run r29, so that a floorplan can reserve its place.
+closure run r29, whose layout the whole sign-off of r30 passed, so that a
+floorplan can reserve its place.
 
 - Outline: 206.550 x 139.320 um (28,776.5 um2), 3.024 um wider and
   2.160 um taller than ``rast``; the cells stay 2.16 um inside it, and the

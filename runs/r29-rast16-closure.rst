@@ -351,7 +351,8 @@ also break; ``scripts/drc_windows.py`` counts them::
 
 Seeds 3 and 4 were started and stopped unfinished at the end of the
 session, and seeds 5 to 8 were not run, so 167 windows (56.8% of the die)
-stand unjudged by DRC.
+stand unjudged by DRC. r30 ran the whole sign-off again after the record
+and DRC seeds 1 to 8 on the same final DEF (206 of 294 windows).
 
 CI
 --

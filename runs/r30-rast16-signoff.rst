@@ -1,0 +1,158 @@
+r30: rast16, whole sign-off after the record and DRC over nine draws
+=====================================================================
+
+r29 closed ``rast16``, but its whole ``make LEVEL=rast16 signoff`` ran
+before the derivative's rows stood in ``runs/signoff.csv``, so its sign-off
+run failed on ``record`` alone and ``SIGNOFF PASS`` came from the
+``--record`` run; and its DRC had judged 127 of the 294 windows. This run
+repeats the whole sign-off on the same build and runs the remaining DRC
+draws. No setting, script or source of the layout changed.
+
+What was run
+------------
+
+- ``make LEVEL=rast16 signoff`` at commit 6fbd0f0, in the build folder of
+  r29, from 15:01 to 15:45 (44 min 40 s). The flow's stages ran again
+  (4 min to GDS), because ``flow/flow.mk`` had changed at c713256 after
+  r29's flow had run. The sign-off run took 34 min at four threads; the own
+  checks, both proofs, ``make report-figures`` and ``make check-own-goals``
+  followed. The make steps after the sign-off run read the Makefile with
+  the DRC targets of cac0341 added, which change none of them.
+- ``signoff run signoff/rast16.toml --only drc --seed N`` for seeds 3 to 8,
+  each with its own ``--out``, three threads each: seeds 3 to 5 by hand from
+  15:01, seeds 6 to 8 by ``make -j 3 LEVEL=rast16 drc-seeds DRC_SEEDS="6 7
+  8"`` from 15:21.
+- ``make -j 5 LEVEL=rast16 drc-windows`` at commit cac0341, from 15:50 to
+  16:01: it ran seeds 1 to 5 again, found seeds 6 to 8 judged on the current
+  stream, and wrote the table below.
+- ``make LEVEL=rast16 drc-windows`` once more (34 s): every seed judged on
+  this stream already, the same table.
+
+The final DEF
+-------------
+
+The flow wrote the same final DEF as r29 (sha256 38df4681..., as at
+c713256). The GDS stream it wrote differs from r29's in its plain sha256
+(6c42c9e4... against 5aaedabd...) and not in size (92,702,860 bytes): the
+stream carries the time of writing in the header of the library and of
+each structure. ``scripts/gds_digest.py`` hashes a stream with those dates
+zeroed. r29's stream was removed when the flow ran again, so it was compared
+through the DRC windows that sign-off cut from each: 165 windows cut from
+r29's stream by seeds 1 to 5 (before they ran again), 153 from this run's
+stream by the default draw and seeds 6 to 8, 112 windows in both, and all
+112 have equal digests. Seeds 1 to 5, run again on this run's stream, gave
+the same marker counts as on r29's (89,370, 88,198, 91,754, 88,929 and
+87,302 stock markers, none beyond the stock set).
+
+The DRC targets key each seed by the digest of the stream that it judged
+(``DRC_DIR/seed_N/layout.digest``). Seeds 6 to 8 started at 15:21 and 15:22,
+after this run's stream was written (15:05:20) and before any later write;
+their digest files were copied from the current digest by hand once the
+target existed, and seeds 1 to 5 were run again by the target.
+
+Sign-off
+--------
+
+``make LEVEL=rast16 signoff``::
+
+    figures: ... cell_area_um2=10250 wire_length_um=4.5279e+05 power_mw=33.437 period_ns=1 setup_slack_ns=0.025793 hold_slack_ns=0.005947 ...
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 330 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rast16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The four not applicable: the configuration freezes nothing, no rebuilt view
+is listed, the kit has no antenna rules, and no macro is a hardened block.
+Sign-off's equivalence check again settles 983 of its 37,443 compare points
+by 20,000 random cycles (``u_coverage.partial``), as in r29.
+
+Every own check passed: the four-state check on the RTL and on the final
+netlist (132 tiles each), the design targets, the clock metrics at both
+corners, the abstract against r25's table, the scan shift through 16 chains
+(11,909 flops), the drain run on the final netlist, and both proofs
+(EQUIVALENT). The figures add up to sign-off's power (33.4372 mW, leakage
+1.2791 mW), and the own goals::
+
+    pass  slvt_share_pct  6.521 (max 10)
+    pass  functional_hold_buffers  1506 (max 1600)
+    pass  scan_hold_buffers  138 (max 200)
+    pass  macro_classes_setup_worst_ps  164.5 (min 20)
+    own goals: PASS
+
+The figures equal r29's: setup +25.8 ps at SS, hold +5.9 ps at FF, 10,250.1
+um2 of cells, 33.44 mW at TT. The layout picture is r29's
+(``runs/r29-rast16-layout.png``), since the DEF is the same.
+
+DRC windows
+-----------
+
+Each draw judges 59 of the die's 294 windows. Every draw passed, with no
+marker beyond the rules that stock blocks also break. ``make LEVEL=rast16
+drc-windows``::
+
+    Seed        Windows    New  Judged so far
+    default          59     59      59 of 294
+    seed_1           59     38      97 of 294
+    seed_2           59     30     127 of 294
+    seed_3           59     18     145 of 294
+    seed_4           59     18     163 of 294
+    seed_5           59     12     175 of 294
+    seed_6           59     16     191 of 294
+    seed_7           59      9     200 of 294
+    seed_8           59      6     206 of 294
+
+    206 of 294 windows judged (70.1% of the die), 88 not judged
+
+    13  .xxxxxxx.xxx...xxxxxx
+    12  ..x.xxxxxxx.x..xxxxxx
+    11  .xx.xxxxxxx....xx.xxx
+    10  x.x.xxxxxxx....xxxxxx
+     9  .xx.xxxx.xx....xxx.xx
+     8  .xxx.xxxxxxxxxxxxxxx.
+     7  .xxx.xxxxxxxxx.xxx.x.
+     6  .xx..xxx.xxxxxxxx..x.
+     5  .xx.xxxxxxxxxxxxx..x.
+     4  ..xx.xxx.xxx...x...x.
+     3  x.xxxxxxxxx.....xxxxx
+     2  .xxxxxxxxx.x...xxxxxx
+     1  .xxxxxxxxxx....xxxxxx
+     0  .x..x.x.xxx.x...xxxxx
+
+Rows count from the south edge, columns from the west, x judged. Stock
+markers per draw, by rule, from the same table (default draw and seed 8):
+
+    Rule             default      seed_8
+    V7.M8.AUX.2        29143       29350
+    V6.M7.AUX.2        21473       21762
+    V4.M5.AUX.2        14430       14486
+    V5.M6.AUX.2         8343        8655
+    V2.M3.AUX.2         6912        7169
+    M1.S.2              3226        3400
+    LIG.S.4-5           3125        3305
+    M4.S.5              1280        1495
+    total              88513       90219
+
+The 88 windows that no draw judged stand unjudged: 12 in column 0 (the west
+edge), 36 in columns 11 to 14, and 40 spread over the rest of the die.
+Release 2.0 judged 210 of 294 over the same nine draws (r22).
+
+CI and release 2.0
+------------------
+
+A fresh clone of commit cac0341 ran ``.ci/run`` with an empty HOME and only
+PATH set, and passed in 5 min 33 s: for each level, the design, bench,
+coverage and mutation checks, the four-state check of the RTL, synthesis and
+the flow through global placement, both proofs (EQUIVALENT), ``signoff run
+--early`` on the placed design and the floorplan check (``rast`` 55.75%),
+and for ``rast`` the netlist digest against release 2.0 (PASS, d3051f55...).
+``make final`` in the same clone then took ``rast`` to its final DEF in
+2 min 1 s: sha256 e841e288..., r22's (T2), since cac0341 changed the
+Makefile, which both builds read.
+
+What was not done
+-----------------
+
+- No draw beyond seed 8 was run, so 88 windows stand unjudged.
+- The outline is not in the locked limits, and the derivative has no
+  release, hand-off views or clean-checkout rebuild; these follow once the
+  locked limits hold the outline.

@@ -31,16 +31,15 @@ copies, a tile every 4 cycles), closed at 1.0 GHz at SS on an outline of its
 own, built beside `rast` as the level `rast16` (`make LEVEL=rast16 ...`). Its
 outline is frozen at 206.550 x 139.320 um (28,776.5 um2 of die, core
 202.230 x 135.000 um) after its first full pass (r25, r27); the locked
-limits do not hold it yet. The closure run r29 (settings of commit b03478c;
-the same final DEF from commit c713256) gave `SIGNOFF PASS` in its
-`--record` run, every own check, proof and own goal passing, and its goals
-met: setup +25.8 ps at SS, hold +5.9 ps at FF, 10,250.1 um2 of cells,
-33.44 mW at TT. The whole `make LEVEL=rast16 signoff` of r29 ran before
-its record rows existed, so its sign-off run failed on `record` alone, and
-it was not run again after they were committed. Its DRC judged 127 of the
-294 windows (three draws). Release 2.0's netlist and final DEF rebuild
-byte for byte at c713256, and CI passed on a fresh clone of c713256
-(7 min 25 s, both levels).
+limits do not hold it yet. The closure run r29 (settings of commit b03478c)
+met its goals: setup +25.8 ps at SS, hold +5.9 ps at FF, 10,250.1 um2 of
+cells, 33.44 mW at TT. The whole `make LEVEL=rast16 signoff` of r30, on the
+same final DEF at commit 6fbd0f0 (44 min 40 s), gave `SIGNOFF PASS` with
+every own check, proof and own goal passing. DRC over the default draw and
+seeds 1 to 8 (`make LEVEL=rast16 drc-windows`, commit cac0341) found no
+marker beyond the stock set in 206 of the 294 windows. Release 2.0's
+netlist and final DEF rebuild byte for byte at cac0341, and CI passed on a
+fresh clone of cac0341 (5 min 33 s, both levels).
 
 **Release 1.2** is the 1.0 GHz grade: revision 1 laid out anew from its
 RTL with the release flow, at commit babfee9 (run r18), so that the
@@ -107,13 +106,13 @@ against the released one byte for byte and then runs the ECO on it.
 
 Figures of release 2.0 from r22 (clean checkout of b47b6c0) and of release
 1.2 from r18 (clean checkout of babfee9), each at its own period. The
-derivative's from r29 (`rast16`, 1.0 GHz, its own limits: 16 samples, at
+derivative's from r29 and r30, one layout (`rast16`, 1.0 GHz, its own limits: 16 samples, at
 most 4 cycles a tile, 3 a triangle, 42 cycles of latency). The figures
 of releases 1.0 and 1.1 are in r12 and r15. Each run is recorded in
 `runs/`. Figures on paths through the SRAM macros, power and IR drop rest on
 typical-only views and stated macro power, and are estimates.
 
-| Target | Required | Release 2.0, 1.1 GHz (r22) | Release 1.2, 1.0 GHz (r18) | rast16, 1.0 GHz, not released (r29) |
+| Target | Required | Release 2.0, 1.1 GHz (r22) | Release 1.2, 1.0 GHz (r18) | rast16, 1.0 GHz, not released (r29, r30) |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV, 30 ps uncertainty | slack 0 or more at the grade's period; release 2.0 goal +10 ps | +26.3 ps at 0.909 ns | +25.3 ps at 1.0 ns | +25.8 ps at 1.0 ns; goal +20 ps |
 | Setup of the paths into and out of the SRAM macros | own goal +20 ps (typical-only views) | +107.6 ps or more (path report) | | +164.5 ps or more (path report); own goal +20 ps |
@@ -133,7 +132,7 @@ typical-only views and stated macro power, and are estimates.
 | Latency, unsplit triangle | 42 cycles or less | 33 (30.0 ns) | 33 (33.0 ns) | 29 (29.0 ns) |
 | Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | 8.000 | 4.000 (64 / 16 = 4 required) |
 | Setup rate | 3 cycles per triangle | 3.000 | 3.000 | 3.000 |
-| DRC, LVS | clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean | 59 of 294 windows, LVS clean | 0 markers beyond the stock set in 127 of 294 windows over the default draw and seeds 1 and 2 (r29), LVS clean |
+| DRC, LVS | clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean | 59 of 294 windows, LVS clean | 0 markers beyond the stock set in 206 of 294 windows over the default draw and seeds 1 to 8 (r30), LVS clean |
 | Scan shift, 16 chains | no break, lengths within one flop per clock | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches | the same | 11,909 flops, 765 or 764 a `clk` chain, 443 in the APB chain, 0 mismatches |
 | Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown | none unknown |
 | Hand-off netlist | proved equal to the RTL | sign-off's proof and the own proofs pass | the same | sign-off's proof (983 of 37,443 points by simulation) and the own proofs pass |
@@ -151,22 +150,20 @@ from it before the first layout, the hold margin at global route measured
 on a layout without the recovery stage (r21), and every goal and own goal.
 Nothing of release 2.0 stands in `signoff/pending`.
 
-Closed for `rast16` (r23 to r29): the configuration from one design
+Closed for `rast16` (r23 to r30): the configuration from one design
 description with the define, release 2.0 unmoved (T2: netlist digest in CI,
-final DEF equal to r22's at r23, r27 and r29), the trial netlist and its
+final DEF equal to r22's at r23, r27, r29 and r30), the trial netlist and its
 outline and floorplan (r24), the first full pass and the frozen outline
 (r25, r27), the baseline and the goals set from it (r27), the hold margins
-measured on the derivative's own layouts (r28) and the closure run with
-them (r29), whose figures stand in `runs/signoff.csv`. Nothing of `rast16`
-stands in `signoff/pending`.
+measured on the derivative's own layouts (r28), the closure run with
+them (r29), whose figures stand in `runs/signoff.csv`, the whole sign-off
+after the record with every own check and own goal (r30), and DRC over
+nine draws (r30). Nothing of `rast16` stands in `signoff/pending`.
 
 Open for `rast16`:
 
-- No whole `make LEVEL=rast16 signoff` ran after the record rows were
-  committed: `SIGNOFF PASS` comes from the `--record` run on the same layout,
-  and the own checks and goals from the earlier whole run (r29).
-- DRC judged 127 of 294 windows (default draw, seeds 1 and 2); seeds 3 and 4
-  were stopped unfinished and seeds 5 to 8 not run.
+- DRC judged 206 of 294 windows over the default draw and seeds 1 to 8
+  (r30); 88 windows stand unjudged.
 - Sign-off's equivalence check of `rast16` settles 983 of its 37,443 compare
   points (in the coverage array's partial sums) by 20,000 random cycles, not
   by proof; the own proofs of both netlists end EQUIVALENT.
@@ -176,7 +173,7 @@ Open for `rast16`:
   sign-off (r26).
 - `make report-figures` on the first full pass (r25, an earlier machine)
   found no sign-off extraction newer than the final database; the cause was
-  not found, and it did not recur in r27 or r29.
+  not found, and it did not recur in r27, r29 or r30.
 
 Open, each written down in its record:
 
@@ -194,7 +191,7 @@ Open, each written down in its record:
 - Sign-off's gate simulation runs the main bench only, so the drained check
   of the second bench runs on the final netlist in `make check-drained`.
 - DRC judged a sample of the die's 294 windows (210 on release
-  2.0, over nine draws). The markers in rules that stock blocks also break are not judged.
+  2.0 and 206 on `rast16`, each over nine draws). The markers in rules that stock blocks also break are not judged.
 - LVS traces metal and vias to the cell pins only, as the kit has no LVS
   deck.
 - Timing through the SRAM macros rests on typical-only views with a 10%
@@ -243,6 +240,7 @@ equivalence tools named in `tools/README.rst`.
     make signoff         # GDS from a clean checkout, the sign-off command, every own check and the proofs
     make ci              # the test command that CI runs
     make LEVEL=rast16 signoff   # the same for the 16-sample derivative, in build/rast16
+    make -j 4 LEVEL=rast16 drc-windows   # sign-off's DRC for seeds 1 to 8 (DRC_SEEDS) after make signoff, and the windows judged over all draws, in build/rast16/drc
 
 `make ci` runs, for each level (`rast` and `rast16`, side by side),
 `signoff run --only lock,design,bench,coverage,mutants` on its configuration,

@@ -149,6 +149,23 @@ and for ``rast`` the netlist digest against release 2.0 (PASS, d3051f55...).
 2 min 1 s: sha256 e841e288..., r22's (T2), since cac0341 changed the
 Makefile, which both builds read.
 
+Release 1.1's pending proof, tried again
+----------------------------------------
+
+Release 1.1's pending list (commit 49de671) holds one row whose reason
+starts with ``tool:``: sign-off's equivalence check of the ECO's final
+netlist. Release 1.1 was rebuilt from a clean clone of 49de671 by ``make
+eco`` (3 min 0 s; the rebuilt release 1.0 final DEF equals the released
+one), and ``signoff run signoff/rast_eco.toml --only equiv`` ran again with
+signoff 1.6d (13 min 0 s, four threads). It left the same five registers
+undecided, as in r15 and r22::
+
+    OPEN  equiv        5 of 6 items passed, 777 s
+            error registers: 5 of 11446 registers' next states are undecided: u_front_end.u_classify.guard_y_low[0][14], ...
+
+The row stays in that commit's pending list, and release 1.1 stays not
+signed off.
+
 What was not done
 -----------------
 

@@ -184,7 +184,9 @@ Open, each written down in its record:
   passed at every corner in both modes.
 - The path report times with the router's timer, which reads the worst ends
   up to 23 ps worse than sign-off on release 2.0 (r21).
-- Release 1.1 is not signed off (the pending list of commit 49de671).
+- Release 1.1 is not signed off (the pending list of commit 49de671). Its
+  `tool:` row, sign-off's proof of the ECO's netlist, was tried again in r22
+  and r30 with signoff 1.6d and left the same five registers undecided.
 - One mutant survives the testbench alone (the reset of the back-end stall
   register), which is equivalent at every port, register and gated clock;
   the specification's verification section gives the tests tried.

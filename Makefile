@@ -57,10 +57,14 @@ PERIOD_NS := $(shell python3 -c 'print($(RAST_CORE_PERIOD) / 1000)')
 # hash over the input files and settings, and is rewritten only when that hash
 # differs, so that its date moves with the content and not with checkouts.
 # $(1) stamp, $(2) files, $(3) settings
+# The hash is made in one shell under a name of its own, so that two makes
+# that stamp the same stage at once do not take each other's file, and a
+# missing input stops the stamp.
 define stamp
-mkdir -p $(dir $(1))
-{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
-if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+mkdir -p $(dir $(1)) && tmp=$(1).new.$$$$ \
+  && if { sha256sum $(2) && echo '$(3)'; } > $$tmp.list; then sha256sum < $$tmp.list > $$tmp; rm $$tmp.list; \
+     else rm -f $$tmp.list; exit 1; fi \
+  && if cmp -s $$tmp $(1); then rm $$tmp; else mv $$tmp $(1); fi
 endef
 
 # SYNTHESIS

@@ -901,7 +901,8 @@ Sample-rate derivative, not yet released
 
 The derivative ``rast16`` (to be release 3.0) is revision 1 with sixteen
 sample lanes. It is not released: its outline is not yet in the locked
-limits, and no hand-off views are built for it. These figures are of its
+limits, and no hand-off views are released for it (a trial build passed
+its check). These figures are of its
 closure run r29, whose layout the whole sign-off of r30 passed, so that a
 floorplan can reserve its place.
 

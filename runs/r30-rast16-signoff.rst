@@ -1,12 +1,13 @@
-r30: rast16, whole sign-off after the record and DRC over nine draws
-=====================================================================
+r30: rast16, whole sign-off after the record, DRC over twelve draws, trial views
+================================================================================
 
 r29 closed ``rast16``, but its whole ``make LEVEL=rast16 signoff`` ran
 before the derivative's rows stood in ``runs/signoff.csv``, so its sign-off
 run failed on ``record`` alone and ``SIGNOFF PASS`` came from the
 ``--record`` run; and its DRC had judged 127 of the 294 windows. This run
-repeats the whole sign-off on the same build and runs the remaining DRC
-draws. No setting, script or source of the layout changed.
+repeats the whole sign-off on the same build, runs the remaining DRC
+draws and three more, and builds the hand-off views as a trial. No setting,
+script or source of the layout changed.
 
 What was run
 ------------
@@ -27,6 +28,10 @@ What was run
   stream, and wrote the table below.
 - ``make LEVEL=rast16 drc-windows`` once more (34 s): every seed judged on
   this stream already, the same table.
+- Seeds 9 to 11 by ``make -j 3 LEVEL=rast16 drc-seeds`` at commit c04825e,
+  and the table over all twelve draws.
+- ``make LEVEL=rast16 views`` at commit 1c1e512, as a trial.
+- Release 1.1's pending proof, tried again (below).
 
 The final DEF
 -------------
@@ -88,7 +93,10 @@ DRC windows
 
 Each draw judges 59 of the die's 294 windows. Every draw passed, with no
 marker beyond the rules that stock blocks also break. ``make LEVEL=rast16
-drc-windows``::
+drc-windows`` over the default draw and seeds 1 to 8, as asked, and then
+with ``DRC_SEEDS`` = 1 to 11, after seeds 9, 10 and 11 had run (``make -j 3
+LEVEL=rast16 drc-seeds DRC_SEEDS="9 10 11"``, 11 min 11 s at commit
+c04825e)::
 
     Seed        Windows    New  Judged so far
     default          59     59      59 of 294
@@ -100,26 +108,31 @@ drc-windows``::
     seed_6           59     16     191 of 294
     seed_7           59      9     200 of 294
     seed_8           59      6     206 of 294
+    seed_9           59     11     217 of 294
+    seed_10          59      4     221 of 294
+    seed_11          59      4     225 of 294
 
-    206 of 294 windows judged (70.1% of the die), 88 not judged
+    225 of 294 windows judged (76.5% of the die), 69 not judged
 
     13  .xxxxxxx.xxx...xxxxxx
-    12  ..x.xxxxxxx.x..xxxxxx
-    11  .xx.xxxxxxx....xx.xxx
+    12  .xxxxxxxxxxxx..xxxxxx
+    11  .xxxxxxxxxx....xx.xxx
     10  x.x.xxxxxxx....xxxxxx
-     9  .xx.xxxx.xx....xxx.xx
-     8  .xxx.xxxxxxxxxxxxxxx.
-     7  .xxx.xxxxxxxxx.xxx.x.
-     6  .xx..xxx.xxxxxxxx..x.
+     9  .xx.xxxxxxx.x..xxx.xx
+     8  .xxx.xxxxxxxxxxxxxxxx
+     7  .xxx.xxxxxxxxxxxxx.xx
+     6  xxx..xxxxxxxxxxxxx.x.
      5  .xx.xxxxxxxxxxxxx..x.
-     4  ..xx.xxx.xxx...x...x.
-     3  x.xxxxxxxxx.....xxxxx
-     2  .xxxxxxxxx.x...xxxxxx
+     4  ..xx.xxx.xxx...xxx.x.
+     3  x.xxxxxxxxx....xxxxxx
+     2  .xxxxxxxxxxx..xxxxxxx
      1  .xxxxxxxxxx....xxxxxx
-     0  .x..x.x.xxx.x...xxxxx
+     0  .x..xxx.xxx.x..xxxxxx
 
-Rows count from the south edge, columns from the west, x judged. Stock
-markers per draw, by rule, from the same table (default draw and seed 8):
+Rows count from the south edge, columns from the west, x judged. Over the
+default draw and seeds 1 to 8 the count was 206 of 294 (88 not judged).
+Stock markers per draw, by rule, for the default draw and seed 8, from the
+same table::
 
     Rule             default      seed_8
     V7.M8.AUX.2        29143       29350
@@ -132,9 +145,24 @@ markers per draw, by rule, from the same table (default draw and seed 8):
     M4.S.5              1280        1495
     total              88513       90219
 
-The 88 windows that no draw judged stand unjudged: 12 in column 0 (the west
-edge), 36 in columns 11 to 14, and 40 spread over the rest of the die.
-Release 2.0 judged 210 of 294 over the same nine draws (r22).
+Seeds 9 to 11 counted 90,511, 87,050 and 89,570 stock markers. Of the 69
+windows that no draw judged, 11 lie in column 0 (the west edge) and 26 in
+columns 12 to 14, which the draws seldom pick; the rest are spread over the
+die. Release 2.0 judged 210 of 294 over nine draws (r22).
+
+Trial hand-off views
+--------------------
+
+``make LEVEL=rast16 views`` at commit 1c1e512 built the views from r29's
+final database and this run's extraction (2 min 59 s): GDS, LEF, netlist,
+the scan description of 16 chains, SPEF, a Liberty model a corner, each
+written in a session of its own with one corner loaded, and the
+constraints of both modes. Their check passed (``views: PASS``): each
+port group's model delay against the flat timing of the same layout at SS
+and FF differs by at most 0.56 ps (``scan_out`` late at SS), and the fast
+model's output delays are the fast corner's own (``tile_data`` late 233.8
+ps at FF against 414.7 ps at SS). They are a trial: the derivative is not
+released, and no view was handed off.
 
 CI and release 2.0
 ------------------
@@ -148,6 +176,18 @@ and for ``rast`` the netlist digest against release 2.0 (PASS, d3051f55...).
 ``make final`` in the same clone then took ``rast`` to its final DEF in
 2 min 1 s: sha256 e841e288..., r22's (T2), since cac0341 changed the
 Makefile, which both builds read.
+
+Commit 8f4bfc4 then changed how the Makefile writes its stage stamps: each
+stamp is hashed in one shell under a temporary name of its own, because
+``make LEVEL=rast16 views``, started beside ``make LEVEL=rast16 drc-seeds``,
+failed at once when the other make removed the temporary file of the same
+stamp; and a missing input file now stops the stamp. The stamps' content is
+the same (a test stamp written by both forms compared equal, and ``make
+LEVEL=rast16 gds`` after the change rewrote no stamp and ran no stage).
+A fresh clone of 8f4bfc4 ran ``.ci/run`` the same way and passed in 6 min
+0 s (floorplan check ``rast`` 55.75%, ``rast16`` 54.99%, netlist digest
+PASS, four proofs EQUIVALENT), and ``make final`` there gave ``rast``'s
+final DEF with r22's sha256 again (2 min 4 s).
 
 Release 1.1's pending proof, tried again
 ----------------------------------------
@@ -169,7 +209,7 @@ signed off.
 What was not done
 -----------------
 
-- No draw beyond seed 8 was run, so 88 windows stand unjudged.
+- No draw beyond seed 11 was run, so 69 windows stand unjudged.
 - The outline is not in the locked limits, and the derivative has no
   release, hand-off views or clean-checkout rebuild; these follow once the
   locked limits hold the outline.

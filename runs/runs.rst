@@ -308,12 +308,12 @@ Runs
    * - r30
      - rast16 whole sign-off (6fbd0f0; DRC at cac0341)
      - ``rast16``: the same final DEF as r29, whole sign-off SIGNOFF PASS with
-       every own check and own goal; DRC seeds 1 to 8
+       every own check and own goal; DRC seeds 1 to 11; trial views
      - +25.8
      - 0
      - +5.9
      - 0 router markers
-     - clean in 206 of 294 windows (nine draws)
+     - clean in 225 of 294 windows (twelve draws)
      - 27,301
 
 RTL freeze

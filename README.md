@@ -36,10 +36,10 @@ met its goals: setup +25.8 ps at SS, hold +5.9 ps at FF, 10,250.1 um2 of
 cells, 33.44 mW at TT. The whole `make LEVEL=rast16 signoff` of r30, on the
 same final DEF at commit 6fbd0f0 (44 min 40 s), gave `SIGNOFF PASS` with
 every own check, proof and own goal passing. DRC over the default draw and
-seeds 1 to 8 (`make LEVEL=rast16 drc-windows`, commit cac0341) found no
-marker beyond the stock set in 206 of the 294 windows. Release 2.0's
-netlist and final DEF rebuild byte for byte at cac0341, and CI passed on a
-fresh clone of cac0341 (5 min 33 s, both levels).
+seeds 1 to 11 (`make LEVEL=rast16 drc-windows`, commit cac0341) found no
+marker beyond the stock set in 225 of the 294 windows. Release 2.0's
+netlist and final DEF rebuild byte for byte at 8f4bfc4, and CI passed on a
+fresh clone of 8f4bfc4 (6 min 0 s, both levels).
 
 **Release 1.2** is the 1.0 GHz grade: revision 1 laid out anew from its
 RTL with the release flow, at commit babfee9 (run r18), so that the
@@ -132,7 +132,7 @@ typical-only views and stated macro power, and are estimates.
 | Latency, unsplit triangle | 42 cycles or less | 33 (30.0 ns) | 33 (33.0 ns) | 29 (29.0 ns) |
 | Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | 8.000 | 4.000 (64 / 16 = 4 required) |
 | Setup rate | 3 cycles per triangle | 3.000 | 3.000 | 3.000 |
-| DRC, LVS | clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean | 59 of 294 windows, LVS clean | 0 markers beyond the stock set in 206 of 294 windows over the default draw and seeds 1 to 8 (r30), LVS clean |
+| DRC, LVS | clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean | 59 of 294 windows, LVS clean | 0 markers beyond the stock set in 225 of 294 windows over the default draw and seeds 1 to 11 (r30), LVS clean |
 | Scan shift, 16 chains | no break, lengths within one flop per clock | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches | the same | 11,909 flops, 765 or 764 a `clk` chain, 443 in the APB chain, 0 mismatches |
 | Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown | none unknown |
 | Hand-off netlist | proved equal to the RTL | sign-off's proof and the own proofs pass | the same | sign-off's proof (983 of 37,443 points by simulation) and the own proofs pass |
@@ -140,7 +140,7 @@ typical-only views and stated macro power, and are estimates.
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
 | New flops on ungated leaves | no clock gate on the path | 7 of 7 | 7 of 7 | 7 of 7 |
-| Hand-off views | built and checked | built and checked from a clean checkout (r22) | built and checked from a clean checkout (r19) | not built (not released) |
+| Hand-off views | built and checked | built and checked from a clean checkout (r22) | built and checked from a clean checkout (r19) | not released; a trial `make LEVEL=rast16 views` on r29's layout passed its check (r30) |
 
 ## Closed and open
 
@@ -158,17 +158,19 @@ outline and floorplan (r24), the first full pass and the frozen outline
 measured on the derivative's own layouts (r28), the closure run with
 them (r29), whose figures stand in `runs/signoff.csv`, the whole sign-off
 after the record with every own check and own goal (r30), and DRC over
-nine draws (r30). Nothing of `rast16` stands in `signoff/pending`.
+the default draw and seeds 1 to 8 as asked, with three more (r30). Nothing of `rast16` stands in `signoff/pending`.
 
 Open for `rast16`:
 
-- DRC judged 206 of 294 windows over the default draw and seeds 1 to 8
-  (r30); 88 windows stand unjudged.
+- DRC judged 225 of 294 windows over the default draw and seeds 1 to 11
+  (r30); 69 windows stand unjudged, most in column 0 and columns 12 to 14,
+  which the draws seldom pick.
 - Sign-off's equivalence check of `rast16` settles 983 of its 37,443 compare
   points (in the coverage array's partial sums) by 20,000 random cycles, not
   by proof; the own proofs of both netlists end EQUIVALENT.
 - The outline is not yet in the locked limits, and the derivative has no
-  release, hand-off views or clean-checkout rebuild.
+  release, released hand-off views or clean-checkout rebuild (a trial
+  build of the views passed their check, r30).
 - The path report reads the output port rows 8 to 32 ps low against
   sign-off (r26).
 - `make report-figures` on the first full pass (r25, an earlier machine)
@@ -193,7 +195,7 @@ Open, each written down in its record:
 - Sign-off's gate simulation runs the main bench only, so the drained check
   of the second bench runs on the final netlist in `make check-drained`.
 - DRC judged a sample of the die's 294 windows (210 on release
-  2.0 and 206 on `rast16`, each over nine draws). The markers in rules that stock blocks also break are not judged.
+  2.0 over nine draws, 225 on `rast16` over twelve). The markers in rules that stock blocks also break are not judged.
 - LVS traces metal and vias to the cell pins only, as the kit has no LVS
   deck.
 - Timing through the SRAM macros rests on typical-only views with a 10%

@@ -36,7 +36,7 @@ met its goals: setup +25.8 ps at SS, hold +5.9 ps at FF, 10,250.1 um2 of
 cells, 33.44 mW at TT. The whole `make LEVEL=rast16 signoff` of r30, on the
 same final DEF at commit 6fbd0f0 (44 min 40 s), gave `SIGNOFF PASS` with
 every own check, proof and own goal passing. DRC over the default draw and
-seeds 1 to 11 (`make LEVEL=rast16 drc-windows`, commit cac0341) found no
+seeds 1 to 11 (`make LEVEL=rast16 drc-windows`, commits cac0341 and c04825e) found no
 marker beyond the stock set in 225 of the 294 windows. Release 2.0's
 netlist and final DEF rebuild byte for byte at 8f4bfc4, and CI passed on a
 fresh clone of 8f4bfc4 (6 min 0 s, both levels).
@@ -158,7 +158,8 @@ outline and floorplan (r24), the first full pass and the frozen outline
 measured on the derivative's own layouts (r28), the closure run with
 them (r29), whose figures stand in `runs/signoff.csv`, the whole sign-off
 after the record with every own check and own goal (r30), and DRC over
-the default draw and seeds 1 to 8 as asked, with three more (r30). Nothing of `rast16` stands in `signoff/pending`.
+the default draw and seeds 1 to 8, with three seeds more (r30). Nothing of
+`rast16` stands in `signoff/pending`.
 
 Open for `rast16`:
 

@@ -68,8 +68,9 @@ Sign-off
 
 The four not applicable: the configuration freezes nothing, no rebuilt view
 is listed, the kit has no antenna rules, and no macro is a hardened block.
-Sign-off's equivalence check again settles 983 of its 37,443 compare points
-by 20,000 random cycles (``u_coverage.partial``), as in r29.
+Sign-off's comparison with the RTL (``rtl``) again settles 983 of its
+37,443 compare points by random runs of 20,000 cycles
+(``u_coverage.partial``), as in r29.
 
 Every own check passed: the four-state check on the RTL and on the final
 netlist (132 tiles each), the design targets, the clock metrics at both
@@ -188,6 +189,20 @@ A fresh clone of 8f4bfc4 ran ``.ci/run`` the same way and passed in 6 min
 0 s (floorplan check ``rast`` 55.75%, ``rast16`` 54.99%, netlist digest
 PASS, four proofs EQUIVALENT), and ``make final`` there gave ``rast``'s
 final DEF with r22's sha256 again (2 min 4 s).
+
+Sign-off's RTL comparison at a higher patience
+----------------------------------------------
+
+Sign-off's comparison of the final netlist with the RTL (``rtl``) passes,
+but settles 983 of its 37,443 compare points, the coverage array's partial
+sums, by 64 random runs of 20,000 cycles rather than by proof. One run
+tried whether more effort decides them: ``signoff run --only rtl`` on a
+copy of ``signoff/rast16.toml`` outside the repository with ``patience = 4``
+added (11 min 13 s, four threads). It left the same 983 points to the
+random runs. Its SAT step ran with the same conflict limit of 3,000 as at
+the default patience (the command in the check's folder), so patience
+raises the time-outs only. The configuration stays at the default, and the
+project's own proofs of both netlists (EQUIVALENT) stand for those points.
 
 Release 1.1's pending proof, tried again
 ----------------------------------------

@@ -135,7 +135,7 @@ typical-only views and stated macro power, and are estimates.
 | DRC, LVS | clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean | 59 of 294 windows, LVS clean | 0 markers beyond the stock set in 225 of 294 windows over the default draw and seeds 1 to 11 (r30), LVS clean |
 | Scan shift, 16 chains | no break, lengths within one flop per clock | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches | the same | 11,909 flops, 765 or 764 a `clk` chain, 443 in the APB chain, 0 mismatches |
 | Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown | none unknown |
-| Hand-off netlist | proved equal to the RTL | sign-off's proof and the own proofs pass | the same | sign-off's proof (983 of 37,443 points by simulation) and the own proofs pass |
+| Hand-off netlist | proved equal to the RTL | sign-off's proof and the own proofs pass | the same | sign-off's `equiv` and `rtl` pass (`rtl` settles 983 of 37,443 points by random runs) and the own proofs pass |
 | Drained check on the final netlist | no drained while a tile is outstanding | passes (own check) | passes | passes (own check) |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
@@ -166,9 +166,10 @@ Open for `rast16`:
 - DRC judged 225 of 294 windows over the default draw and seeds 1 to 11
   (r30); 69 windows stand unjudged, most in column 0 and columns 12 to 14,
   which the draws seldom pick.
-- Sign-off's equivalence check of `rast16` settles 983 of its 37,443 compare
-  points (in the coverage array's partial sums) by 20,000 random cycles, not
-  by proof; the own proofs of both netlists end EQUIVALENT.
+- Sign-off's comparison of `rast16`'s final netlist with the RTL settles 983
+  of its 37,443 compare points (in the coverage array's partial sums) by
+  random runs of 20,000 cycles, not by proof, at the default patience and
+  at 4 (r30); the own proofs of both netlists end EQUIVALENT.
 - The outline is not yet in the locked limits, and the derivative has no
   release, released hand-off views or clean-checkout rebuild (a trial
   build of the views passed their check, r30).

@@ -31,6 +31,8 @@ What was run
 - Seeds 9 to 11 by ``make -j 3 LEVEL=rast16 drc-seeds`` at commit c04825e,
   and the table over all twelve draws.
 - ``make LEVEL=rast16 views`` at commit 1c1e512, as a trial.
+- ``signoff run signoff/rast16.toml --release`` at commit 07ae540, as a
+  trial (below).
 - Release 1.1's pending proof, tried again (below).
 
 The final DEF
@@ -150,6 +152,21 @@ Seeds 9 to 11 counted 90,511, 87,050 and 89,570 stock markers. Of the 69
 windows that no draw judged, 11 lie in column 0 (the west edge) and 26 in
 columns 12 to 14, which the draws seldom pick; the rest are spread over the
 die. Release 2.0 judged 210 of 294 over nine draws (r22).
+
+A trial run at the release bars
+-------------------------------
+
+``signoff run signoff/rast16.toml --release --out
+build/rast16/signoff-release-trial`` at commit 07ae540, on the same
+layout, four threads (27 min 36 s)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rast16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+So nothing in this layout stands open against the release bars. It is not
+the release: the locked limits do not hold the derivative's outline yet,
+and the release, with its views and a clean-checkout rebuild, follows once
+they do.
 
 Trial hand-off views
 --------------------

@@ -308,7 +308,8 @@ Runs
    * - r30
      - rast16 whole sign-off (6fbd0f0; DRC at cac0341)
      - ``rast16``: the same final DEF as r29, whole sign-off SIGNOFF PASS with
-       every own check and own goal; DRC seeds 1 to 11; trial views
+       every own check and own goal; DRC seeds 1 to 11; trial views;
+       trial --release SIGNOFF PASS
      - +25.8
      - 0
      - +5.9

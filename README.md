@@ -35,11 +35,13 @@ limits do not hold it yet. The closure run r29 (settings of commit b03478c)
 met its goals: setup +25.8 ps at SS, hold +5.9 ps at FF, 10,250.1 um2 of
 cells, 33.44 mW at TT. The whole `make LEVEL=rast16 signoff` of r30, on the
 same final DEF at commit 6fbd0f0 (44 min 40 s), gave `SIGNOFF PASS` with
-every own check, proof and own goal passing. DRC over the default draw and
-seeds 1 to 11 (`make LEVEL=rast16 drc-windows`, commits cac0341 and c04825e) found no
-marker beyond the stock set in 225 of the 294 windows. Release 2.0's
-netlist and final DEF rebuild byte for byte at 8f4bfc4, and CI passed on a
-fresh clone of 8f4bfc4 (6 min 0 s, both levels).
+every own check, proof and own goal passing, and a trial run at the
+release bars (`--release`, commit 07ae540) on the same layout passed too.
+DRC over the default draw and seeds 1 to 11 (`make LEVEL=rast16
+drc-windows`, commits cac0341 and c04825e) found no marker beyond the stock
+set in 225 of the 294 windows. Release 2.0's netlist and final DEF rebuild
+byte for byte at 8f4bfc4, and CI passed on a fresh clone of 8f4bfc4
+(6 min 0 s, both levels).
 
 **Release 1.2** is the 1.0 GHz grade: revision 1 laid out anew from its
 RTL with the release flow, at commit babfee9 (run r18), so that the

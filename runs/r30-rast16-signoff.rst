@@ -22,7 +22,8 @@ What was run
 - ``signoff run signoff/rast16.toml --only drc --seed N`` for seeds 3 to 8,
   each with its own ``--out``, three threads each: seeds 3 to 5 by hand from
   15:01, seeds 6 to 8 by ``make -j 3 LEVEL=rast16 drc-seeds DRC_SEEDS="6 7
-  8"`` from 15:21.
+  8"`` from 15:21, with a first, uncommitted form of the target that keyed
+  a seed by the date of the GDS.
 - ``make -j 5 LEVEL=rast16 drc-windows`` at commit cac0341, from 15:50 to
   16:01: it ran seeds 1 to 5 again, found seeds 6 to 8 judged on the current
   stream, and wrote the table below.

@@ -71,7 +71,6 @@ top_supply_layer = "M9"
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0, fakeram7_64x256 = 4.0 }
 
-# The outline joins these goals when it is frozen with the RTL.
 [[goal]]
 figure = "bench_latency_cycles"
 max = 42
@@ -93,3 +92,10 @@ max = 64.0
 [[goal]]
 figure = "bench_cycles_per_triangle"
 max = 3.0
+
+# Outline frozen after the derivative's first full pass: 54% starting
+# utilization of its netlist gives a die of 206.550 x 139.320 um.
+[[goal]]
+figure = "die_area_um2"
+min = 28760
+max = 28790

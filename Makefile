@@ -428,7 +428,8 @@ signoff: gds
 # sign-off above holds the default draw, and each seed runs alone into a
 # folder of its own, three threads each, so that make -j 4 keeps four side by
 # side. drc-windows then counts the windows judged over all draws, and the
-# markers per rule, and maps the windows (scripts/drc_windows.py). It fails
+# markers per rule, and maps the windows, marking those that lie at least
+# half over a macro (scripts/drc_windows.py). It fails
 # while any draw is missing. The stream's digest with its dates zeroed
 # (scripts/gds_digest.py) keys the seeds: a seed runs unless its folder holds
 # a report and the digest of the stream that it judged equals the current
@@ -459,7 +460,8 @@ $(addprefix drc-seed-,$(DRC_SEEDS)): drc-seed-%: $(DRC_LAYOUT)
 drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
 
 drc-windows: drc-seeds
-	python3 scripts/drc_windows.py --die $(DIE_SIZE) default=$(SIGNOFF_OUT)/drc \
+	python3 scripts/drc_windows.py --die $(DIE_SIZE) --def $(FLOW_RESULTS)/$(result_final) \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef default=$(SIGNOFF_OUT)/drc \
 	  $(foreach seed,$(DRC_SEEDS),seed_$(seed)=$(DRC_DIR)/seed_$(seed)/drc) > $(DRC_DIR)/windows.txt
 	cat $(DRC_DIR)/windows.txt
 

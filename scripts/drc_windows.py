@@ -44,6 +44,58 @@ def window_of(gds, die):
     return int(centre_x / size_x), int(centre_y / size_y)
 
 
+# The macros' outlines in um, from the final DEF's placed components whose
+# master the LEF files size. A LEF SIZE is width BY height; the DEF gives the
+# lower left corner in database units, and E, W, FE and FW turn the macro.
+def macro_boxes(def_path, lef_paths):
+    sizes = {}
+    for lef_path in lef_paths:
+        macro = None
+        with open(lef_path) as lef:
+            for line in lef:
+                fields = line.split()
+                if len(fields) >= 2 and fields[0] == "MACRO":
+                    macro = fields[1]
+                elif macro and len(fields) >= 4 and fields[0] == "SIZE" and fields[2] == "BY":
+                    sizes[macro] = (float(fields[1]), float(fields[3].rstrip(";")))
+    if not sizes:
+        fail(f"no MACRO with a SIZE in {' '.join(lef_paths)}")
+    boxes = []
+    units = None
+    with open(def_path) as design:
+        for line in design:
+            fields = line.split()
+            if len(fields) >= 4 and fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(fields[3])
+            if len(fields) >= 3 and fields[0] == "-" and fields[2] in sizes:
+                if units is None:
+                    fail(f"{def_path}: a component before UNITS DISTANCE MICRONS")
+                if (len(fields) < 10 or fields[3] != "+" or fields[4] not in ("FIXED", "PLACED")
+                        or fields[5] != "(" or fields[8] != ")"):
+                    fail(f"{def_path}: unparsed placement of {fields[1]}")
+                width, height = sizes[fields[2]]
+                if fields[9].rstrip(";") in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                x = float(fields[6]) / units
+                y = float(fields[7]) / units
+                boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        fail(f"{def_path}: no placed component of {', '.join(sorted(sizes))}")
+    return boxes
+
+
+def macro_share(column, row, size_x, size_y, boxes):
+    left, bottom = column * size_x, row * size_y
+    right, top = left + size_x, bottom + size_y
+    covered = 0.0
+    for box in boxes:
+        width = min(right, box[2]) - max(left, box[0])
+        height = min(top, box[3]) - max(bottom, box[1])
+        if width > 0 and height > 0:
+            covered += width * height
+    return covered / (size_x * size_y)
+
+
 # The markers that sign-off counts are listed one a line, rule first
 def markers_of(listing):
     counts = collections.Counter()
@@ -59,6 +111,8 @@ def markers_of(listing):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, help="die width and height in um")
+    parser.add_argument("--def", dest="def_path", help="final DEF, to mark the windows that lie over macros")
+    parser.add_argument("--lef", action="append", default=[], help="a LEF file that sizes macros of --def (repeat)")
     parser.add_argument("runs", nargs="+", help="NAME=FOLDER, a sign-off drc folder for each seed")
     arguments = parser.parse_args()
 
@@ -106,10 +160,29 @@ def main():
         print(f"{rule:<{width}}  " + "  ".join(f"{markers[name][rule]:>10}" for name in names))
     print(f"{'total':<{width}}  " + "  ".join(f"{sum(markers[name].values()):>10}" for name in names))
     print()
-    print("Windows by row, from the south edge (x judged, . not judged)")
-    print()
-    for row in reversed(range(ROWS)):
-        print(f"{row:>2}  " + "".join("x" if (column, row) in judged else "." for column in range(COLUMNS)))
+    if arguments.def_path:
+        if not arguments.lef:
+            fail("--def needs --lef")
+        boxes = macro_boxes(arguments.def_path, arguments.lef)
+        size_x = arguments.die[0] / COLUMNS
+        size_y = arguments.die[1] / ROWS
+        over = {(column, row) for column in range(COLUMNS) for row in range(ROWS)
+                if macro_share(column, row, size_x, size_y, boxes) >= 0.5}
+        print(f"{len(boxes)} macros; {len(over)} windows lie at least half over a macro, "
+              f"{len(over & judged)} of them judged")
+        print(f"{len(over - judged)} of the {total - len(judged)} windows not judged lie at least half over a macro")
+        print()
+        print("Windows by row, from the south edge (x judged, . not judged, m not judged and at least half over a macro)")
+        print()
+        for row in reversed(range(ROWS)):
+            print(f"{row:>2}  " + "".join(
+                "x" if (column, row) in judged else "m" if (column, row) in over else "."
+                for column in range(COLUMNS)))
+    else:
+        print("Windows by row, from the south edge (x judged, . not judged)")
+        print()
+        for row in reversed(range(ROWS)):
+            print(f"{row:>2}  " + "".join("x" if (column, row) in judged else "." for column in range(COLUMNS)))
 
 
 if __name__ == "__main__":

@@ -325,7 +325,8 @@ layout record is r14.
        compared with r22's final DEF. A fault in shared logic stops the
        derivative.
      - ``make check-netlist`` in CI, seen to fail on a changed netlist; the
-       ``rast`` flow runs after each shared change (r23, r27, r29, r30)
+       ``rast`` flow runs after each shared change (r23, r27, r29, r30),
+       and from the clean checkout of release 3.0 (r31)
    * - T3
      - A setup queue at 0.53 of the derivative's width leaves the west band
        about 14,460 um2 against the 15,080 um2 in which the front end closed

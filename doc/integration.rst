@@ -1,12 +1,16 @@
 Integration notes
 =================
 
-``rast`` is delivered as one flat hard macro of 203.526 x 137.160 um
-(27,915.6 um2). It rasterizes an ordered triangle stream at SS (0.63 V,
-100 C) and emits one coverage mask for each covered 8x8 tile, in primitive
-order. It comes in two speed grades with the same function, pins and
-outline: 1.1 GHz (release 2.0) and 1.0 GHz (release 1.2). This note is for
-the chip team that places it.
+``rast`` is delivered as one flat hard macro. It rasterizes an ordered
+triangle stream at SS (0.63 V, 100 C) and emits one coverage mask for each
+covered 8x8 tile, in primitive order. It comes in two sizes of the coverage
+array with the same function, ports and port order. The 8-sample block is a
+macro of 203.526 x 137.160 um (27,915.6 um2) in two speed grades with the
+same pins and outline: 1.1 GHz (release 2.0) and 1.0 GHz (release 1.2). The
+16-sample block (release 3.0) walks a tile in half the cycles at 1.0 GHz on
+an outline of its own, 206.550 x 139.320 um (28,776.5 um2), with its own
+pin positions (see Release 3.0). This note is for the chip team that places
+it.
 
 These notes cover revision 1 of the block, which adds a drain request, a
 drained status and a revision number to revision 0, so that the SoC's clock
@@ -30,7 +34,9 @@ pending list of commit 49de671), and every own check passed. Figures of
 release 1.2 are those of run r18, a clean checkout of commit babfee9, and
 are gathered in the section on release 1.2. Figures of release 2.0, the
 1.1 GHz grade, are those of run r22, a clean checkout of commit b47b6c0,
-and are gathered in the section on speed grades.
+and are gathered in the section on speed grades. Figures of release 3.0,
+the 16-sample block, are those of run r31, a clean checkout of commit
+bb08ea0, and are gathered in the section on release 3.0.
 
 Releases
 --------
@@ -65,6 +71,14 @@ Releases
        commit b47b6c0
      - none at the ports, pins, outline or registers; the 1.1 GHz grade,
        with a new placement and routing inside the outline
+   * - 3.0
+     - 1
+     - revision 1 with 16 samples a cycle at 1.0 GHz (level ``rast16``),
+       r31, commit bb08ea0
+     - a tile every 4 cycles in place of 8 and INFO's samples per cycle
+       reading 16; the same ports, port order, registers and functions on
+       an outline of its own, 3.024 um wider and 2.160 um taller, with its
+       own pin positions
 
 With ``drain`` left at 0, revision 1 behaves at the ports as revision 0. Only
 the new register bits read differently, and an access to 0x02C, which ended
@@ -267,9 +281,15 @@ commit with the same two commands:
      - from the flow's final database, with the ``scan_en`` arcs; built by
        ``make views`` alone from a clean checkout and checked in r19
    * - 2.0
-     - b47b6c0
+     - b47b6c0, rebuilt from bb08ea0 or later (see the README)
      - from the flow's final database at 0.909 ns, with the ``scan_en``
        arcs; built from a clean checkout and checked in r22
+   * - 3.0
+     - bb08ea0
+     - ``make LEVEL=rast16 signoff`` then ``make LEVEL=rast16 views``, into
+       ``build/rast16/views``: from the derivative's final database at
+       1.0 ns, with the ``scan_en`` arcs; built from a clean checkout and
+       checked in r31
 
 The views of the release 1.0 layout that commit 49de671 builds carry the
 ``scan_en`` arcs that the views delivered with release 1.0 lacked. Their port
@@ -301,6 +321,13 @@ of ``clk`` at SS differs (964.3 ps against 967.7 ps, see Caveats).
      - the constraints of each mode, with the port delays resolved
    * - ``rast.stil``
      - the scan chains (see Scan)
+
+Release 3.0's views carry the same file names: its LEF macro and Liberty
+cell are named ``rast`` like those of the 8-sample releases, since a chip
+holds one rasterizer. A view belongs to the release whose build folder it
+came from (``build/views`` for ``rast``, ``build/rast16/views`` for release
+3.0); the abstract's size (206.550 x 139.320 um for release 3.0) and the
+samples per cycle in INFO tell them apart.
 
 The nine macros stand in the GDS as empty cells (``fakeregfile_128x64``,
 ``fakeram7_64x256``), because the kit has no layout for them.
@@ -896,31 +923,170 @@ figure of the FF model raised by 8 ps, on a ``scan_en`` setup figure given
 to the FF model in ``func``, and on a count of reached test enables one
 short.
 
-Sample-rate derivative, not yet released
-----------------------------------------
+Release 3.0: the 16-sample derivative
+-------------------------------------
 
-The derivative ``rast16`` (to be release 3.0) is revision 1 with sixteen
-sample lanes. It is not released: its outline is not yet in the locked
-limits, and no hand-off views are released for it (a trial build passed
-its check). These figures are of its
-closure run r29, whose layout the whole sign-off of r30 passed, so that a
-floorplan can reserve its place.
+Release 3.0 is revision 1 built with ``SAMPLES_PER_CYCLE`` = 16 (the level
+``rast16``): sixteen coverage lanes and four broadcast copies of the edge
+coefficients, so that a fully covered 8x8 tile leaves in 4 cycles in place
+of 8. Every other function, port, register and mode is that of release 2.0,
+and INFO reads 16 samples per cycle, revision 1, so software can tell the
+two apart. It is closed at 1.0 GHz at SS on an outline of its own. Its
+figures are those of run r31, a clean checkout of commit bb08ea0, whose
+final DEF equals that of the closure run r29 byte for byte.
 
-- Outline: 206.550 x 139.320 um (28,776.5 um2), 3.024 um wider and
-  2.160 um taller than ``rast``; the cells stay 2.16 um inside it, and the
-  power straps follow the new outline.
-- Ports: the same 556 ports as ``rast``, with the same names and directions,
-  on the same sides, in release 1.0's order, spread over the new edges
-  (``prim_*`` and APB west, ``tile_*`` east). The pin positions differ from
-  ``rast``'s, so a chip that exchanges the two must move its pin access.
-- Rates: 16 samples a cycle, a tile every 4 cycles (twice ``rast``'s),
-  3 cycles a triangle, 29 cycles of latency for an unsplit triangle, with
-  ``clk`` at 1.0 GHz. INFO reads 16 samples per cycle, revision 1.
-- Power at TT with the workload: 33.44 mW, 24.29 mW of it in the macros
-  (stated figures), against 30.17 mW for ``rast`` at 1.0 GHz; leakage
-  1.279 mW. Static IR drop 0.35% fed over every M9 pin shape.
-- Clock: ``clk`` insertion 266 ps at SS and 157 ps at FF over every sink
-  with the macro clock pins, skew 66 ps and 42 ps.
-- Port budgets, registers, the drain handshake, resets and scan (16 chains,
-  765 or 764 ``clk`` flops a chain, 443 in the APB chain) are as for
-  ``rast``.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0, 16 samples (r31)
+     - Release 2.0, 8 samples (r22)
+   * - commit
+     - bb08ea0
+     - b47b6c0
+   * - samples per cycle (INFO bits 7:0)
+     - 16
+     - 8
+   * - ``clk`` period in ``func``
+     - 1.0 ns
+     - 0.909 ns
+   * - outline (die)
+     - 206.550 x 139.320 um, 28,776.5 um2
+     - 203.526 x 137.160 um, 27,915.6 um2
+   * - ports
+     - 556, the same names, directions, sides and order
+     - 556
+   * - setup at SS / hold at FF, sign-off
+     - +25.8 / +5.9 ps
+     - +26.3 / +3.9 ps
+   * - latency of an unsplit triangle
+     - 29 cycles, 29.0 ns
+     - 33 cycles, 30.0 ns
+   * - tile rate, fully covered tile
+     - 4 cycles, 4.0 ns
+     - 8 cycles, 7.27 ns
+   * - setup rate, 3 cycles a triangle
+     - 3.0 ns
+     - 2.73 ns
+   * - ``clk`` insertion / skew at SS, every sink
+     - 266 / 66 ps
+     - 271 / 62 ps
+   * - power at TT, workload activity (estimate)
+     - 33.44 mW, 24.29 mW in the macros
+     - 31.45 mW, 24.0 mW in the macros
+   * - leakage at TT (estimate)
+     - 1.279 mW
+     - 1.281 mW
+   * - static IR drop (estimate)
+     - 0.35%, 2.48 mV
+     - 0.35%, 2.47 mV
+   * - SLVT cells
+     - 6.52%
+     - 7.0%
+   * - scan chains
+     - 16: 764 or 765 flops a ``clk`` chain, 443 in the ``apb_clk`` chain
+     - 16: 732 or 733, and 443
+
+Outline and pins. The die is 3.024 um wider and 2.160 um taller than
+release 2.0's; the cells stay 2.16 um inside it, and the power straps and
+M9 supply pins follow the new outline. The ports keep release 1.0's sides
+and order (``prim_*`` and APB west, ``tile_*`` east, scan and the rest as
+in release 1.0), spread over the new edges, so their positions differ
+from release 2.0's: a chip that exchanges the two blocks moves its pin
+access and its floorplan slot. The derivative's own pin table, written
+from its first closed layout (r25), is the reference for its later
+releases, and our abstract check against it passed in r31.
+
+Period and port timing. ``clk`` runs at 1.0 ns in ``func``; ``apb_clk`` at
+10 ns, and both clocks at 10 ns in ``shift``, as in every release. The
+port budgets outside the block are the same absolute figures as in
+release 2.0: 450 ps on ``prim_*``, 500 ps on ``tile_*`` and 4 ns on APB,
+counted from the mean clock arrival at the registers, and 40% of the period
+on the other ports (400 ps at 1.0 ns). The constraints are the same two
+SDC files with the period taken from the level's settings. The worst model
+arc of each port group in ``func``, in ps, as the view check of
+``make LEVEL=rast16 views`` in r31 prints them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Arc
+     - Release 3.0, SS
+     - Release 3.0, FF
+     - Release 2.0, SS
+     - Release 2.0, FF
+   * - ``prim_valid``, ``prim_data``
+     - setup / hold
+     - 15.3 / 166.2
+     - -5.4 / 108.2
+     - 19.8 / 179.3
+     - -2.6 / 114.3
+   * - ``prim_ready``
+     - clock to output, late / early
+     - 475.7 / 410.8
+     - 271.3 / 235.8
+     - 515.8 / 437.5
+     - 286.8 / 248.8
+   * - ``tile_valid``, ``tile_data``
+     - clock to output, late / early
+     - 414.7 / 306.9
+     - 233.8 / 180.1
+     - 485.7 / 317.0
+     - 267.4 / 183.6
+   * - ``tile_ready``
+     - setup / hold
+     - 14.1 / 140.8
+     - -1.0 / 95.2
+     - -1.7 / 158.7
+     - -8.2 / 101.2
+   * - APB inputs
+     - setup / hold
+     - 593.7 / 24.2
+     - 307.9 / 20.3
+     - 591.2 / 26.6
+     - 310.4 / 22.2
+   * - APB outputs
+     - clock to output, late / early
+     - 306.7 / 215.4
+     - 160.3 / 118.7
+     - 254.6 / 191.0
+     - 134.5 / 106.8
+   * - ``scan_in``
+     - setup / hold
+     - 55.2 / 188.1
+     - 23.1 / 108.2
+     - 42.0 / 174.6
+     - 16.7 / 110.0
+   * - ``scan_out``
+     - clock to output, late / early
+     - 586.9 / 230.1
+     - 321.8 / 126.7
+     - 588.3 / 204.8
+     - 320.4 / 112.4
+
+The release 3.0 columns are those of r31 and the release 2.0 columns those of
+r22. The model arcs of release 3.0 agreed with the flat timing of its routed
+layout within 0.56 ps in every port group that the check compares (scan_out[11] at SS).
+
+Rates. The fully covered tile of the workload leaves every 4 cycles, and a
+triangle is set up every 3 cycles, so the ``tile_*`` consumer sees up to one
+record every 4 cycles (4.0 ns) against one every 8 cycles (7.27 ns) from
+release 2.0. The output queue can drain one record a cycle once
+``tile_ready`` returns. Latency from acceptance to the first tile is 29
+cycles against 33.
+
+Power. The workload's tiles come out in half the cycles, so the coverage
+array and the output queue switch about twice as often: 33.44 mW, 24.29 mW in the macros at TT with the
+workload's activity, against 31.45 mW for release 2.0 at 1.1 GHz and
+30.17 mW for release 1.2 at 1.0 GHz. The macros' part is their stated
+power, so the figures are estimates. The supply pins and the power grid are
+built as in release 2.0 on the new outline.
+
+Views. Release 3.0's views are built by ``make LEVEL=rast16 views`` into
+``build/rast16/views`` and carry the names of the 8-sample views (see
+Hand-off views): use them only with release 3.0's GDS and LEF.
+
+The drain handshake, resets, configuration, clock structure and scan
+architecture are as described for ``rast`` above; only the chain lengths
+differ.

@@ -1067,8 +1067,9 @@ coverage lanes, four broadcast copies of the edge coefficients (one for each
 group of four lanes) and a tile every 4 cycles. Every other function, port and
 register is that of ``rast``, and INFO reads 16 samples per cycle, revision 1.
 It is closed at 1.0 GHz (``clk`` at 1.0 ns in ``func``) at SS, 0.63 V, 100 C,
-on an outline of its own at 54% starting utilization. It will be release 3.0
-and is not released yet.
+on an outline of its own at 54% starting utilization. It is release 3.0
+(commit bb08ea0, run r31), and its outline of 206.550 x 139.320 um stands in
+its locked limits as a goal on die area (28,760 to 28,790 um2).
 
 The size reaches the top as a define from the level's design description,
 which ``rast.v`` reads for the parameter's default (8 without it). Elaboration

@@ -316,6 +316,19 @@ Runs
      - 0 router markers
      - clean in 225 of 294 windows (twelve draws)
      - 27,301
+   * - r31
+     - release 3.0, clean checkout of bb08ea0 (DRC seeds from 12 on in the
+       main build, same stream)
+     - ``rast16``: the same final DEF as r29, whole sign-off SIGNOFF PASS
+       with the outline goal, every own check and own goal; --release
+       SIGNOFF PASS; views pass their check; ``rast``: netlist digest
+       PASS, DEF equal to r22's
+     - +25.8
+     - 0
+     - +5.9
+     - 0 router markers
+     - clean in 251 of 294 windows (29 draws)
+     - 27,301
 
 RTL freeze
 ----------
@@ -333,6 +346,19 @@ lost. It touches ``rast.v``, ``rast_apb_regs.v``, ``rast_config_sync.v``,
 ``rast_input_queue.v``, ``rast_output_queue.v`` and ``rast_tile_walker.v``,
 and the bench gained its drain run. Release 2.0 keeps the revision 1 RTL
 and changes the constraints only (``clk`` at 0.909 ns).
+
+The derivative's configuration (r23, commit 01b8075) made the one further
+change: ``rast.v`` reads the define ``SAMPLES_PER_CYCLE`` from the design
+description for its parameter default (8 without it) and stops elaboration
+on any value other than 8, 16 or 32, and ``constraints/rast_func.sdc`` takes
+the core period from each level's settings in place of a fixed figure. Both
+releases are built from these files: release 2.0's synthesized netlist and
+final DEF came out equal to r22's at r23, r27, r29, r30 and r31. Between
+01b8075 and bb08ea0, the release commit of release 3.0, ``git log
+01b8075..bb08ea0 -- rtl constraints`` lists no commit, so the RTL and both
+SDCs are unchanged since the derivative's configuration commit. From
+bb08ea0 on they stand in the locked limits as they are, and ``signoff
+lock`` compares them (LOCK PASS in r31).
 
 At 54% starting utilization the frozen netlist (9,212 um2 of cells with scan
 flops, 5,078 um2 of macros) gives a core of 199.206 x 132.840 um

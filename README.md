@@ -1,17 +1,46 @@
 # Wilhelmite-RAST
 
 Wilhelmite-RAST is the GPU's triangle rasterizer, closed as one flat ASAP7
-hard macro (`rast`) at SS, 0.63 V, 100 C, in two speed grades of the same
-function and abstract: 1.1 GHz (release 2.0) and 1.0 GHz (release 1.2). It
-takes an ordered stream of FP32 clip-space triangles over a 320-bit
-valid/ready port, splits those that cross the near plane or leave the guard
-band, projects and snaps them to 16.8 fixed point, sets up three edges a
-triangle and emits a 64-bit coverage mask for each covered 8x8 tile, in
-primitive order, over a 112-bit valid/ready port. Viewport, scissor, guard
-band and cull mode are set over APB on a clock of its own. The block has
-about 58,000 cells and nine SRAM macros, with `SAMPLES_PER_CYCLE` = 8.
+hard macro (`rast`) at SS, 0.63 V, 100 C. It takes an ordered stream of FP32
+clip-space triangles over a 320-bit valid/ready port, splits those that
+cross the near plane or leave the guard band, projects and snaps them to
+16.8 fixed point, sets up three edges a triangle and emits a 64-bit coverage
+mask for each covered 8x8 tile, in primitive order, over a 112-bit
+valid/ready port. Viewport, scissor, guard band and cull mode are set over
+APB on a clock of its own. Two releases are current, built from the same
+revision 1 RTL on the main branch:
 
-![layout](doc/layout.png)
+| Release | Level | Samples a cycle | `clk` | Outline | Commit | Run |
+|---|---|---|---|---|---|---|
+| 3.0 | `rast16` | 16 (a tile every 4 cycles) | 1.0 GHz | 206.550 x 139.320 um | bb08ea0 | r31 |
+| 2.0 | `rast` | 8 (a tile every 8 cycles) | 1.1 GHz | 203.526 x 137.160 um | b47b6c0 | r22 |
+
+Release 1.2 is the 8-sample block at 1.0 GHz on release 2.0's outline. The
+8-sample and 16-sample blocks synthesize to about 58,000 and 58,600 cells
+(sign-off's count, `runs/signoff.csv`) with nine SRAM macros each; the LEF
+macro and the Liberty cell are named `rast` in every release.
+
+Release 3.0 (left) and release 2.0 (right), drawn from their final DEFs:
+
+<img src="runs/r29-rast16-layout.png" width="49%"> <img src="doc/layout.png" width="49%">
+
+**Release 3.0** is the 16-sample derivative `rast16`: revision 1 with
+`SAMPLES_PER_CYCLE` = 16 (sixteen coverage lanes, four broadcast copies of
+the edge coefficients, a tile every 4 cycles), closed at 1.0 GHz at SS on an
+outline of its own, 206.550 x 139.320 um (28,776.5 um2 of die, core
+202.230 x 135.000 um), which the locked limits hold as a goal from commit
+bb08ea0 on. It is built beside `rast` as the level `rast16`
+(`make LEVEL=rast16 ...`), with the closure settings of r29 (commit
+b03478c). A clean checkout of bb08ea0 through `make LEVEL=rast16 signoff`
+(45 min 38 s) gave `SIGNOFF PASS` with the outline goal and every own
+check, proof and own goal passing, and a final DEF equal byte for byte to
+r29's and r30's (run r31). `signoff run signoff/rast16.toml --release` on
+the same build gave `SIGNOFF PASS` (35 min 16 s), and
+`make LEVEL=rast16 views` built the hand-off views and passed their check
+(2 min 54 s after `make LEVEL=rast16 signoff`). From the same checkout,
+release 2.0's synthesized netlist passes its digest check and its final DEF
+equals r22's. The layout picture of release 3.0 is
+`runs/r29-rast16-layout.png` (the same final DEF).
 
 **Release 2.0** is the 1.1 GHz grade: revision 1 closed with `clk` at
 0.909 ns in `func`, at commit b47b6c0 (run r22). The RTL, the testbench,
@@ -23,25 +52,11 @@ need (r21). A clean checkout of b47b6c0 through `make signoff`
 (49 min 29 s) gave `SIGNOFF PASS` with every own check, proof and own
 goal passing. `signoff run signoff/rast.toml --release` on the same build
 gave `SIGNOFF PASS` (37 min 20 s), and `make views` built the hand-off
-views and passed their check (3 min 30 s after `make signoff`).
-
-**rast16, not released**, is the 16-sample derivative that will be release
-3.0: revision 1 with `SAMPLES_PER_CYCLE` = 16 (sixteen lanes, four broadcast
-copies, a tile every 4 cycles), closed at 1.0 GHz at SS on an outline of its
-own, built beside `rast` as the level `rast16` (`make LEVEL=rast16 ...`). Its
-outline is frozen at 206.550 x 139.320 um (28,776.5 um2 of die, core
-202.230 x 135.000 um) after its first full pass (r25, r27); the locked
-limits do not hold it yet. The closure run r29 (settings of commit b03478c)
-met its goals: setup +25.8 ps at SS, hold +5.9 ps at FF, 10,250.1 um2 of
-cells, 33.44 mW at TT. The whole `make LEVEL=rast16 signoff` of r30, on the
-same final DEF at commit 6fbd0f0 (44 min 40 s), gave `SIGNOFF PASS` with
-every own check, proof and own goal passing, and a trial run at the
-release bars (`--release`, commit 07ae540) on the same layout passed too.
-DRC over the default draw and seeds 1 to 11 (`make LEVEL=rast16
-drc-windows`, commits cac0341 and c04825e) found no marker beyond the stock
-set in 225 of the 294 windows. Release 2.0's netlist and final DEF rebuild
-byte for byte at 8f4bfc4, and CI passed on a fresh clone of 8f4bfc4
-(6 min 0 s, both levels).
+views and passed their check (3 min 30 s after `make signoff`). The
+derivative's configuration (commit 01b8075) added the define to `rast.v`
+and took the core period into the SDC from each level's settings; release
+2.0's synthesized netlist and final DEF came out equal to r22's at the
+commits of r23, r27, r29, r30 and r31, so the main branch rebuilds it.
 
 **Release 1.2** is the 1.0 GHz grade: revision 1 laid out anew from its
 RTL with the release flow, at commit babfee9 (run r18), so that the
@@ -87,18 +102,28 @@ configuration on the same layout gave `SIGNOFF OPEN`. `signoff run
 
 ## Rebuilding a release
 
-Each release is rebuilt from a clean checkout of its own commit, in an empty
-build folder, and is judged by the limits committed with it
-(`signoff/rast.limits.toml` of that commit). Releases 1.0 to 1.2 are the
-1.0 GHz grade, so their checkout must stand where `signoff lock` finds no
-later limits to compare with (r19 rebuilt release 1.2 so).
+Each release is rebuilt from a clean checkout in an empty build folder and
+is judged by the limits committed with it. `signoff lock` compares the
+checkout with the locked limits beside it, which now hold `rtl/`,
+`constraints/` and both levels' limits as they stand from bb08ea0 on.
+Releases 2.0 and 3.0 are therefore rebuilt from the main branch at bb08ea0
+or later: at b47b6c0 itself the lock finds `rtl/rast.v`,
+`constraints/rast_func.sdc` and both limits files changed or missing
+(`LOCK FAIL`, tried in r31), while bb08ea0 gives release 2.0's netlist
+and final DEF byte for byte (r31), as the commits of r23, r27, r29 and r30
+did. Release 2.0's whole sign-off ran at b47b6c0 (r22); r31 rebuilt its
+netlist and final DEF at bb08ea0 and did not run its sign-off again.
+Releases 1.0 to 1.2 are the 1.0 GHz grade, so their checkout must stand
+where `signoff lock` finds no later limits to compare with (r19 rebuilt
+release 1.2 so).
 
 | Release | Grade | Commands | Judged by |
 |---|---|---|---|
-| 1.0 | 1.0 GHz | `git checkout 4955444 && make signoff` | `signoff/rast.toml` and the limits of 4955444 |
-| 1.1 | 1.0 GHz | `git checkout 49de671 && make signoff` | `signoff/rast.toml` and `signoff/rast_eco.toml`, with the limits of 49de671 |
-| 1.2 | 1.0 GHz | `git checkout babfee9 && make signoff` | `signoff/rast.toml` and the limits of babfee9 |
-| 2.0 | 1.1 GHz | `git checkout b47b6c0 && make signoff` (or the main branch) | `signoff/rast.toml` and the limits of b47b6c0 |
+| 1.0 | 8 samples, 1.0 GHz | `git checkout 4955444 && make signoff` | `signoff/rast.toml` and the limits of 4955444 |
+| 1.1 | 8 samples, 1.0 GHz | `git checkout 49de671 && make signoff` | `signoff/rast.toml` and `signoff/rast_eco.toml`, with the limits of 49de671 |
+| 1.2 | 8 samples, 1.0 GHz | `git checkout babfee9 && make signoff` | `signoff/rast.toml` and the limits of babfee9 |
+| 2.0 | 8 samples, 1.1 GHz | `git checkout bb08ea0 && make signoff` (or the main branch); laid out at b47b6c0 | `signoff/rast.toml` and `signoff/rast.limits.toml` |
+| 3.0 | 16 samples, 1.0 GHz | `git checkout bb08ea0 && make LEVEL=rast16 signoff && make LEVEL=rast16 views` (or the main branch) | `signoff/rast16.toml` and `signoff/rast16.limits.toml`, with the outline goal |
 
 At 49de671, `make signoff` rebuilds release 1.0 first, checks its final DEF
 against the released one byte for byte and then runs the ECO on it.
@@ -106,43 +131,46 @@ against the released one byte for byte and then runs the ECO on it.
 
 ## Targets and results
 
-Figures of release 2.0 from r22 (clean checkout of b47b6c0) and of release
-1.2 from r18 (clean checkout of babfee9), each at its own period. The
-derivative's from r29 and r30, one layout (`rast16`, 1.0 GHz, its own limits: 16 samples, at
-most 4 cycles a tile, 3 a triangle, 42 cycles of latency). The figures
-of releases 1.0 and 1.1 are in r12 and r15. Each run is recorded in
+Figures of release 3.0 from r31 (clean checkout of bb08ea0, whose final DEF
+equals that of the closure run r29; the path report, clock metrics and
+figures that only r29 and r30 measured are of that same layout), of release
+2.0 from r22 (clean checkout of b47b6c0) and of release 1.2 from r18 (clean
+checkout of babfee9), each at its own period and judged by its own limits
+(release 3.0: 16 samples, at most 4 cycles a tile, 3 a triangle, 42 cycles
+of latency, the outline as a goal). The figures of releases 1.0 and 1.1 are
+in r12 and r15. Each run is recorded in
 `runs/`. Figures on paths through the SRAM macros, power and IR drop rest on
 typical-only views and stated macro power, and are estimates.
 
-| Target | Required | Release 2.0, 1.1 GHz (r22) | Release 1.2, 1.0 GHz (r18) | rast16, 1.0 GHz, not released (r29, r30) |
-|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack 0 or more at the grade's period; release 2.0 goal +10 ps | +26.3 ps at 0.909 ns | +25.3 ps at 1.0 ns | +25.8 ps at 1.0 ns; goal +20 ps |
-| Setup of the paths into and out of the SRAM macros | own goal +20 ps (typical-only views) | +107.6 ps or more (path report) | | +164.5 ps or more (path report); own goal +20 ps |
-| Hold at FF, 8 ps uncertainty, both modes | slack 0 or more | +3.9 ps (+12.8 ps at SS) | +3.8 ps (+19.9 ps at SS) | +5.9 ps (+17.1 ps at SS) |
-| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 271 ps (SS), 161 ps (FF), own check | 275 ps, 164 ps | 266 ps (SS), 157 ps (FF), own check |
-| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 62 ps (SS), 41 ps (FF), own check | 60 ps, 39 ps | 66 ps (SS), 42 ps (FF), own check |
-| Clock latency / skew as sign-off reads them (registers) | | 244 / 38 ps (SS) | 254 / 28 ps | 249 / 28 ps (SS) |
+| Target | Required | Release 3.0, `rast16`, 16 samples, 1.0 GHz (r31; layout of r29) | Release 2.0, 8 samples, 1.1 GHz (r22) | Release 1.2, 8 samples, 1.0 GHz (r18) |
+| --- | --- | --- | --- | --- |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack 0 or more at the release's period; goals +20 ps (3.0), +10 ps (2.0) | +25.8 ps at 1.0 ns | +26.3 ps at 0.909 ns | +25.3 ps at 1.0 ns |
+| Setup of the paths into and out of the SRAM macros | own goal +20 ps (typical-only views) | +164.5 ps or more (path report) | +107.6 ps or more (path report) |  |
+| Hold at FF, 8 ps uncertainty, both modes | slack 0 or more | +5.9 ps (+17.1 ps at SS) | +3.9 ps (+12.8 ps at SS) | +3.8 ps (+19.9 ps at SS) |
+| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 266 ps (SS), 157 ps (FF), own check | 271 ps (SS), 161 ps (FF), own check | 275 ps, 164 ps |
+| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 66 ps (SS), 42 ps (FF), own check | 62 ps (SS), 41 ps (FF), own check | 60 ps, 39 ps |
+| Clock latency / skew as sign-off reads them (registers) |  | 249 / 28 ps (SS) | 244 / 38 ps (SS) | 254 / 28 ps |
 | Port budgets | 450 / 500 ps, APB 4 ns | met | met | met |
-| Starting utilization | 54% | 54.7% at the floorplan | 54.2% | 54.0% from the outline script |
-| Outline and pins | fixed at RTL freeze, 27,900 to 27,930 um2 | 203.526 x 137.160 um, 27,915.6 um2; ports, pins and order equal release 1.0's (own check) | the same | 206.550 x 139.320 um, 28,776.5 um2, frozen after r25; release 1.0's ports and order on the new edges (own check against r25's table) |
-| SLVT share | 32% of cells or less; release 2.0 own goal 20% | 7.0% | 6.05% (release 1.2's own goal of 5.0% missed) | 6.52%; own goal 10% |
-| Hold buffers, functional / scan links | own goals 1,300 / 150 | 1,283 / 111 (792 / 50 needed at sign-off without margin) | 880 / 106 | 1,506 / 138 (917 / 43 needed at sign-off); own goals 1,600 / 200 |
-| Cell area | release 2.0 goal 9,950 um2 | 9,780.2 um2 | 9,583.4 um2 | 10,250.1 um2; goal 10,400 um2 |
-| Power, workload activity at TT | release 2.0 goal 31.80 mW | 31.45 mW, 24.0 mW in the macros | 30.17 mW, 23.8 mW | 33.44 mW, 24.29 mW in the macros; goal 33.80 mW |
-| Leakage at TT | release 2.0 goal 1.35 mW | 1.281 mW (cells 0.121, macros 1.160) | 1.267 mW | 1.279 mW (cells 0.119, macros 1.160); goal 1.32 mW |
-| Static IR drop | 2.5% per rail | 0.35%, 2.47 mV | 0.34%, 2.36 mV | 0.35%, 2.48 mV |
-| Latency, unsplit triangle | 42 cycles or less | 33 (30.0 ns) | 33 (33.0 ns) | 29 (29.0 ns) |
-| Tile rate | 64 / 8 = 8 cycles per tile | 8.000 | 8.000 | 4.000 (64 / 16 = 4 required) |
+| Starting utilization | 54% | 54.0% from the outline script | 54.7% at the floorplan | 54.2% |
+| Outline and pins | fixed at RTL freeze: 28,760 to 28,790 um2 (3.0, locked goal), 27,900 to 27,930 um2 (8 samples) | 206.550 x 139.320 um, 28,776.5 um2, frozen after r25, goal passes; release 1.0's ports and order on the new edges (own check against r25's table) | 203.526 x 137.160 um, 27,915.6 um2; ports, pins and order equal release 1.0's (own check) | the same |
+| SLVT share | 32% of cells or less; own goals 10% (3.0), 20% (2.0) | 6.52% | 7.0% | 6.05% (release 1.2's own goal of 5.0% missed) |
+| Hold buffers, functional / scan links | own goals 1,600 / 200 (3.0), 1,300 / 150 (2.0) | 1,506 / 138 (917 / 43 needed at sign-off) | 1,283 / 111 (792 / 50 needed at sign-off without margin) | 880 / 106 |
+| Cell area | goals 10,400 um2 (3.0), 9,950 um2 (2.0) | 10,250.1 um2 | 9,780.2 um2 | 9,583.4 um2 |
+| Power, workload activity at TT | goals 33.80 mW (3.0), 31.80 mW (2.0) | 33.44 mW, 24.29 mW in the macros | 31.45 mW, 24.0 mW in the macros | 30.17 mW, 23.8 mW |
+| Leakage at TT | goals 1.32 mW (3.0), 1.35 mW (2.0) | 1.279 mW (cells 0.119, macros 1.160) | 1.281 mW (cells 0.121, macros 1.160) | 1.267 mW |
+| Static IR drop | 2.5% per rail | 0.35%, 2.48 mV | 0.35%, 2.47 mV | 0.34%, 2.36 mV |
+| Latency, unsplit triangle | 42 cycles or less | 29 (29.0 ns) | 33 (30.0 ns) | 33 (33.0 ns) |
+| Tile rate | 64 / samples: 4 cycles per tile at 16, 8 at 8 | 4.000 | 8.000 | 8.000 |
 | Setup rate | 3 cycles per triangle | 3.000 | 3.000 | 3.000 |
-| DRC, LVS | clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean | 59 of 294 windows, LVS clean | 0 markers beyond the stock set in 225 of 294 windows over the default draw and seeds 1 to 11 (r30), LVS clean |
-| Scan shift, 16 chains | no break, lengths within one flop per clock | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches | the same | 11,909 flops, 765 or 764 a `clk` chain, 443 in the APB chain, 0 mismatches |
+| DRC, LVS | clean | 0 markers beyond the stock set in 251 of 294 windows over the default draw and seeds 1 to 28 (r30, r31), LVS clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean | 59 of 294 windows, LVS clean |
+| Scan shift, 16 chains | no break, lengths within one flop per clock | 11,909 flops, 765 or 764 a `clk` chain, 443 in the APB chain, 0 mismatches | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches | the same |
 | Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown | none unknown |
-| Hand-off netlist | proved equal to the RTL | sign-off's proof and the own proofs pass | the same | sign-off's `equiv` and `rtl` pass (`rtl` settles 983 of 37,443 points by random runs) and the own proofs pass |
-| Drained check on the final netlist | no drained while a tile is outstanding | passes (own check) | passes | passes (own check) |
+| Hand-off netlist | proved equal to the RTL | sign-off's `equiv` and `rtl` pass (`rtl` settles 983 of 37,443 points by random runs) and the own proofs pass | sign-off's proof and the own proofs pass | the same |
+| Drained check on the final netlist | no drained while a tile is outstanding | passes (own check) | passes (own check) | passes |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) | 28 of 30 / 20 of 20 |
 | New flops on ungated leaves | no clock gate on the path | 7 of 7 | 7 of 7 | 7 of 7 |
-| Hand-off views | built and checked | built and checked from a clean checkout (r22) | built and checked from a clean checkout (r19) | not released; a trial `make LEVEL=rast16 views` on r29's layout passed its check (r30) |
+| Hand-off views | built and checked | built and checked from a clean checkout (r31) | built and checked from a clean checkout (r22) | built and checked from a clean checkout (r19) |
 
 ## Closed and open
 
@@ -152,34 +180,34 @@ from it before the first layout, the hold margin at global route measured
 on a layout without the recovery stage (r21), and every goal and own goal.
 Nothing of release 2.0 stands in `signoff/pending`.
 
-Closed for `rast16` (r23 to r30): the configuration from one design
+Closed in release 3.0 (r23 to r31): the configuration from one design
 description with the define, release 2.0 unmoved (T2: netlist digest in CI,
-final DEF equal to r22's at r23, r27, r29 and r30), the trial netlist and its
-outline and floorplan (r24), the first full pass and the frozen outline
-(r25, r27), the baseline and the goals set from it (r27), the hold margins
-measured on the derivative's own layouts (r28), the closure run with
-them (r29), whose figures stand in `runs/signoff.csv`, the whole sign-off
-after the record with every own check and own goal (r30), and DRC over
-the default draw and seeds 1 to 8, with three seeds more (r30). Nothing of
-`rast16` stands in `signoff/pending`.
+final DEF equal to r22's at r23, r27, r29, r30 and r31), the trial netlist
+and its outline and floorplan (r24), the first full pass and the frozen
+outline (r25, r27), now a locked goal on die area, the baseline and the
+goals set from it (r27), the hold margins measured on the derivative's own
+layouts (r28), the closure run with them (r29), whose figures stand in
+`runs/signoff.csv`, the whole sign-off after the record with every own check
+and own goal (r30), and the clean-checkout release with `--release`, the
+hand-off views and their check (r31). Nothing of release 3.0 stands in
+`signoff/pending`.
 
-Open for `rast16`:
+Open for release 3.0:
 
-- DRC judged 225 of 294 windows over the default draw and seeds 1 to 11
-  (r30); 69 windows stand unjudged, most in column 0 and columns 12 to 14,
-  which the draws seldom pick.
+- DRC judged 251 of 294 windows over the default draw and seeds 1 to 28
+  (r30, r31); 43 windows stand unjudged after 29 draws, 36 of them at least
+  half over a macro (the stream holds the macros as empty cells), which the
+  draws seldom pick.
 - Sign-off's comparison of `rast16`'s final netlist with the RTL settles 983
   of its 37,443 compare points (in the coverage array's partial sums) by
   random runs of 20,000 cycles, not by proof, at the default patience and
-  at 4 (r30); the own proofs of both netlists end EQUIVALENT.
-- The outline is not yet in the locked limits, and the derivative has no
-  release, released hand-off views or clean-checkout rebuild (a trial
-  build of the views passed their check, r30).
+  at 4 (r30, and again in r31); the own proofs of both netlists end
+  EQUIVALENT.
 - The path report reads the output port rows 8 to 32 ps low against
   sign-off (r26).
 - `make report-figures` on the first full pass (r25, an earlier machine)
   found no sign-off extraction newer than the final database; the cause was
-  not found, and it did not recur in r27, r29 or r30.
+  not found, and it did not recur in r27, r29, r30 or r31.
 
 Open, each written down in its record:
 
@@ -191,15 +219,16 @@ Open, each written down in its record:
 - The path report times with the router's timer, which reads the worst ends
   up to 23 ps worse than sign-off on release 2.0 (r21).
 - Release 1.1 is not signed off (the pending list of commit 49de671). Its
-  `tool:` row, sign-off's proof of the ECO's netlist, was tried again in r22
-  and r30 with signoff 1.6d and left the same five registers undecided.
+  `tool:` row, sign-off's proof of the ECO's netlist, was tried again in r22,
+  r30 and r31 with signoff 1.6d and left the same five registers undecided.
 - One mutant survives the testbench alone (the reset of the back-end stall
   register), which is equivalent at every port, register and gated clock;
   the specification's verification section gives the tests tried.
 - Sign-off's gate simulation runs the main bench only, so the drained check
   of the second bench runs on the final netlist in `make check-drained`.
 - DRC judged a sample of the die's 294 windows (210 on release
-  2.0 over nine draws, 225 on `rast16` over twelve). The markers in rules that stock blocks also break are not judged.
+  2.0 over nine draws, 251 on release 3.0 over 29 draws). The markers in
+  rules that stock blocks also break are not judged.
 - LVS traces metal and vias to the cell pins only, as the kit has no LVS
   deck.
 - Timing through the SRAM macros rests on typical-only views with a 10%
@@ -212,11 +241,17 @@ Open, each written down in its record:
 
 **RTL freeze** holds from commit f5b1584. An RTL change needs a reason from a
 report, a review or a failing test, written in its commit and in `runs/`. The
-only change since is revision 1 (r13), which the sources hold from commit
-406e3b6. Release 2.0 changed the constraints only.
+changes since are revision 1 (r13), which the sources hold from commit
+406e3b6, and the derivative's define (r23, commit 01b8075), which `rast.v`
+reads for its sample count (8 without it). Release 2.0 changed the
+constraints only; commit 01b8075 took the core period into the SDC from each
+level's settings. The RTL and both SDCs are unchanged since 01b8075 and
+stand in the locked limits from bb08ea0 on (`runs/runs.rst`).
 
-The picture is `doc/layout.png`, drawn from the final DEF by
-`make -f flow/flow.mk picture` (`flow/picture.tcl`).
+The pictures are `doc/layout.png` (release 2.0) and
+`runs/r29-rast16-layout.png` (release 3.0), drawn from the final DEF by
+`make -f flow/flow.mk picture` (`flow/picture.tcl`), for release 3.0 with
+`FLOW_CONFIG=flow/rast16.mk FLOW_WORK=build/rast16/flow`.
 
 ## Layout of the repository
 
@@ -247,8 +282,9 @@ equivalence tools named in `tools/README.rst`.
     make checks          # the own checks of the final layout, the drain run on its netlist included
     make signoff         # GDS from a clean checkout, the sign-off command, every own check and the proofs
     make ci              # the test command that CI runs
-    make LEVEL=rast16 signoff   # the same for the 16-sample derivative, in build/rast16
-    make -j 4 LEVEL=rast16 drc-windows   # sign-off's DRC for seeds 1 to 8 (DRC_SEEDS) after make signoff, and the windows judged over all draws, in build/rast16/drc
+    make LEVEL=rast16 signoff   # the same for the 16-sample derivative (release 3.0), in build/rast16
+    make LEVEL=rast16 views     # release 3.0's hand-off views in build/rast16/views, then their check
+    make -j 4 LEVEL=rast16 drc-windows   # sign-off's DRC for seeds 1 to 8 (DRC_SEEDS) after make signoff, and the windows judged over all draws, in build/rast16/drc, windows over macros marked
 
 `make ci` runs, for each level (`rast` and `rast16`, side by side),
 `signoff run --only lock,design,bench,coverage,mutants` on its configuration,

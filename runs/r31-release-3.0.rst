@@ -168,6 +168,33 @@ so release 2.0 is rebuilt from bb08ea0 or a later commit of the main
 branch, which gives its netlist and final DEF byte for byte (above). The
 README's rebuild table says so.
 
+Once the release 3.0 runs and the CI run had ended, ``make signoff`` of
+``rast`` ran in the same clean checkout of bb08ea0, on the final DEF above
+(20:42:49 to 21:21:27, 38 min 38 s; the flow's stages were already built)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... cell_area_um2=9780.2 ... power_mw=31.447 period_ns=0.909 setup_slack_ns=0.026266 hold_slack_ns=0.003899 ...
+    SIGNOFF PASS rast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every own check passed (four-state checks on RTL and netlist, design
+targets, clock metrics at both corners, the abstract, the scan shift
+through 16 chains of 11,430 flops, the drain run), both proofs ended
+EQUIVALENT, and the own goals::
+
+    pass  slvt_share_pct  6.997 (max 20)
+    pass  functional_hold_buffers  1283 (max 1300)
+    pass  scan_hold_buffers  111 (max 150)
+    pass  macro_classes_setup_worst_ps  107.9 (min 20)
+    own goals: PASS
+
+The sign-off figures equal r22's. The worst setup into the macros reads
+107.9 ps against r22's 107.6 ps on the same final DEF: the path report that
+gives it changed its timer model at commit 8e85c32 (r26), after r22. So
+release 2.0 passes its whole sign-off under the new lock at the release
+commit of release 3.0.
+
 DRC windows
 -----------
 
@@ -248,6 +275,17 @@ stream, as the kit has no layout for them, and the draws pick those windows
 seldom: 24 of the 60 windows over a macro were judged, against 227 of the
 other 234. The 7 others unjudged lie at the die's edges: column 0 rows 0, 1,
 12 and 13, (2, 0), (17, 5) and (20, 4).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 56977a9 (the commit that added this
+record), with an empty HOME, passed in 5 min 25 s: for both levels the
+lock, design, bench, coverage and mutants checks, the four-state check,
+synthesis, the layout to global placement, both proofs, the early sign-off
+run and the floorplan check (``rast`` 55.75%, ``rast16`` 54.99%), and for
+``rast`` the netlist digest against release 2.0 (PASS). Outside the lock's
+folder, sign-off reports its lock check not applicable there.
 
 RTL and constraints
 -------------------

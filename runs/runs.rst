@@ -322,7 +322,7 @@ Runs
      - ``rast16``: the same final DEF as r29, whole sign-off SIGNOFF PASS
        with the outline goal, every own check and own goal; --release
        SIGNOFF PASS; views pass their check; ``rast``: netlist digest
-       PASS, DEF equal to r22's
+       PASS, DEF equal to r22's, whole sign-off SIGNOFF PASS at bb08ea0
      - +25.8
      - 0
      - +5.9

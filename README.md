@@ -39,7 +39,9 @@ the same build gave `SIGNOFF PASS` (35 min 16 s), and
 `make LEVEL=rast16 views` built the hand-off views and passed their check
 (2 min 54 s after `make LEVEL=rast16 signoff`). From the same checkout,
 release 2.0's synthesized netlist passes its digest check and its final DEF
-equals r22's. The layout picture of release 3.0 is
+equals r22's. CI (`.ci/run` with an empty HOME) passed on a fresh clone of
+56977a9, the commit that records r31 (5 min 25 s, both levels). The layout
+picture of release 3.0 is
 `runs/r29-rast16-layout.png` (the same final DEF).
 
 **Release 2.0** is the 1.1 GHz grade: revision 1 closed with `clk` at
@@ -111,8 +113,9 @@ or later: at b47b6c0 itself the lock finds `rtl/rast.v`,
 `constraints/rast_func.sdc` and both limits files changed or missing
 (`LOCK FAIL`, tried in r31), while bb08ea0 gives release 2.0's netlist
 and final DEF byte for byte (r31), as the commits of r23, r27, r29 and r30
-did. Release 2.0's whole sign-off ran at b47b6c0 (r22); r31 rebuilt its
-netlist and final DEF at bb08ea0 and did not run its sign-off again.
+did. At bb08ea0, the clean checkout of r31 also ran release 2.0's whole
+`make signoff` (38 min 38 s on the built flow): `SIGNOFF PASS` with every
+own check, proof and own goal passing and the figures of r22.
 Releases 1.0 to 1.2 are the 1.0 GHz grade, so their checkout must stand
 where `signoff lock` finds no later limits to compare with (r19 rebuilt
 release 1.2 so).

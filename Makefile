@@ -177,6 +177,13 @@ signoff-early: global_place
 PLACED_DEPS ?= global_place
 FINAL_DEPS ?= final
 
+# The core period stands in the flow settings, the design description's clock
+# and bench runs, and the sign-off configuration's func mode and further bench
+# runs. Every one must give the level's period.
+.PHONY: check-period
+check-period:
+	python3 scripts/check_period.py --settings $(FLOW_CONFIG) --design $(DESIGN_JSON) --signoff $(SIGNOFF_CONFIG)
+
 check-floorplan: $(PLACED_DEPS)
 	DESIGN_FILE=$(PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
 
@@ -490,7 +497,7 @@ views: gds check-scan $(addprefix $(VIEW_PARASITICS)/,SS.spef TT.spef FF.spef)
 # CI
 # Each level in a make of its own, side by side.
 CI_LEVELS := rast rast16
-ci_checks := signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
+ci_checks := check-period signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
 ci_checks_rast := check-netlist
 
 .PHONY: ci ci-level $(addprefix ci-,$(CI_LEVELS))

@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "apb_clk",
@@ -65,18 +65,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=1.0",
-      "+test=random +seed=1 +period_ns=1.0",
-      "+test=random +seed=2 +period_ns=1.0",
-      "+test=split +seed=3 +period_ns=1.0",
-      "+test=corner +seed=4 +period_ns=1.0",
-      "+test=bigtri +seed=5 +period_ns=1.0",
-      "+test=backpressure +seed=6 +period_ns=1.0",
-      "+test=commit +seed=7 +period_ns=1.0",
-      "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=1.0",
-      "+test=reset_handshake +seed=9 +period_ns=1.0",
-      "+test=reset_config +seed=10 +period_ns=1.0",
-      "+test=drain +seed=11 +period_ns=1.0"
+      "+test=workload +period_ns=0.909",
+      "+test=random +seed=1 +period_ns=0.909",
+      "+test=random +seed=2 +period_ns=0.909",
+      "+test=split +seed=3 +period_ns=0.909",
+      "+test=corner +seed=4 +period_ns=0.909",
+      "+test=bigtri +seed=5 +period_ns=0.909",
+      "+test=backpressure +seed=6 +period_ns=0.909",
+      "+test=commit +seed=7 +period_ns=0.909",
+      "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=0.909",
+      "+test=reset_handshake +seed=9 +period_ns=0.909",
+      "+test=reset_config +seed=10 +period_ns=0.909",
+      "+test=drain +seed=11 +period_ns=0.909"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,7 +12,7 @@ export RAST_SDC             = $(SDC_FILE)
 export NUM_CORES           ?= 6
 
 # The core period in ps, which the functional SDC reads
-export RAST_CORE_PERIOD = 1000
+export RAST_CORE_PERIOD = 909
 
 # LIBRARIES AND CORNERS
 export ASAP7_USE_VT = LVT SLVT

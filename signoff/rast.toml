@@ -1,6 +1,11 @@
 include = "signoff/rast.limits.toml"
 design = "design.json"
 
+# The core period of the level, as its flow settings give it (make check-period)
+[vars]
+core_period_ps = "909"
+core_period_ns = "0.909"
+
 [files]
 synth = "build/synth/rast.v"
 def = "build/flow/results/asap7/rast/base/6_final.def"
@@ -10,7 +15,7 @@ gds = "build/flow/results/asap7/rast/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rast_func.sdc"]
-vars = { RAST_CORE_PERIOD = "909" }
+vars = { RAST_CORE_PERIOD = "$core_period_ps" }
 
 [[mode]]
 name = "shift"
@@ -39,11 +44,11 @@ reason = "the flops are swapped for scan flops after the floorplan, stitched int
 top = "rast_tb"
 files = ["model/rast_model_pkg.sv", "tb/rast_tb.sv", "tb/rast_gate_checks.sv"]
 plusargs = [
-  "+test=workload +period_ns=0.909",
-  "+test=backpressure +seed=6 +period_ns=0.909",
-  "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=0.909",
-  "+test=reset_handshake +seed=9 +period_ns=0.909",
-  "+test=drain +seed=11 +period_ns=0.909",
+  "+test=workload +period_ns=$core_period_ns",
+  "+test=backpressure +seed=6 +period_ns=$core_period_ns",
+  "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=$core_period_ns",
+  "+test=reset_handshake +seed=9 +period_ns=$core_period_ns",
+  "+test=drain +seed=11 +period_ns=$core_period_ns",
 ]
 
 # CROSSINGS
@@ -86,6 +91,12 @@ reason = "registers are word-addressed, and prim_data[319:312] is reserved for p
 
 # OWN CHECKS
 # Each damage must turn the project's own check from a pass into a fail.
+[[fault]]
+name = "drain_run_period"
+build = '''sed -i '/+test=drain /s/+period_ns=[^"]*"/+period_ns=1.1"/' signoff/rast.toml'''
+command = "make check-period"
+says = "period: FAIL"
+
 [[fault]]
 name = "setup_queue_turned"
 build = '''sed -i '/u_setup_queue.*fakeram7_64x256 + FIXED/{s/ N ;$/ FN ;/;s/ FS ;$/ S ;/}' build/flow/results/asap7/rast/base/3_3_place_gp.def'''

@@ -5,11 +5,12 @@ cells = 100000
 [limits]
 ir_drop_pct = 2.5
 
-# The 16-sample derivative is closed at 1.0 GHz.
+# Release 4.0 is the 16-sample part at 1.1 GHz. Release 3.0 is its 1.0 GHz
+# grade and keeps period_ns = 1.0 in its own commit.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

@@ -4,6 +4,9 @@ design = "designs/rast16.json"
 # A layout built in another folder is judged with -D build=FOLDER.
 [vars]
 build = "build/rast16"
+# The core period of the level, as its flow settings give it (make check-period)
+core_period_ps = "909"
+core_period_ns = "0.909"
 
 [files]
 synth = "$build/synth/rast.v"
@@ -14,7 +17,7 @@ gds = "$build/flow/results/asap7/rast/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rast_func.sdc"]
-vars = { RAST_CORE_PERIOD = "1000" }
+vars = { RAST_CORE_PERIOD = "$core_period_ps" }
 
 [[mode]]
 name = "shift"
@@ -43,11 +46,11 @@ reason = "the flops are swapped for scan flops after the floorplan, stitched int
 top = "rast_tb"
 files = ["model/rast_model_pkg.sv", "tb/rast_tb.sv", "tb/rast_gate_checks.sv"]
 plusargs = [
-  "+test=workload +period_ns=1.0",
-  "+test=backpressure +seed=6 +period_ns=1.0",
-  "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=1.0",
-  "+test=reset_handshake +seed=9 +period_ns=1.0",
-  "+test=drain +seed=11 +period_ns=1.0",
+  "+test=workload +period_ns=$core_period_ns",
+  "+test=backpressure +seed=6 +period_ns=$core_period_ns",
+  "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=$core_period_ns",
+  "+test=reset_handshake +seed=9 +period_ns=$core_period_ns",
+  "+test=drain +seed=11 +period_ns=$core_period_ns",
 ]
 
 # CROSSINGS
@@ -90,6 +93,12 @@ reason = "registers are word-addressed, and prim_data[319:312] is reserved for p
 
 # OWN CHECKS
 # Each damage must turn the project's own check from a pass into a fail.
+[[fault]]
+name = "drain_run_period"
+build = '''sed -i '/+test=drain /s/+period_ns=[^"]*"/+period_ns=1.1"/' signoff/rast16.toml'''
+command = "make LEVEL=rast16 check-period"
+says = "period: FAIL"
+
 [[fault]]
 name = "setup_queue_turned"
 build = '''sed -i '/u_setup_queue.*fakeram7_64x256 + FIXED/{s/ N ;$/ FN ;/;s/ FS ;$/ S ;/}' build/rast16/flow/results/asap7/rast/base/3_3_place_gp.def'''

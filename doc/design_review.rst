@@ -8,9 +8,15 @@ in which nothing was run, raised the cases C1 to C6. The plan of release 2.0
 (the 1.1 GHz grade) was read in one more pass against the budgets and the
 records of releases 1.0 to 1.2, which raised S1 to S4. The plan of the
 16-sample derivative ``rast16`` (release 3.0) was read in one pass against
-the requirements and the whole plan, which raised T1 to T3. Each row gives
-the failing case, its severity, the fix or the reason for none, and the
-testbench run (``+test=NAME``) or flow run that covers it.
+the requirements and the whole plan, which raised T1 to T3. The plan of
+release 4.0 (``rast16`` at 1.1 GHz) was read in two passes against the
+requirements, the whole plan, the locked limits and the records of releases
+2.0 and 3.0. The first worked the move of ``rast16`` to 0.909 ns through the
+plan and files as they stood before the section was written, and the second
+read the section itself with the first one's findings known. They raised U1
+to U3 and V1 to V4, of which V3 was rejected. Each row gives the failing
+case, its severity, the fix or the reason for none, and the testbench run
+(``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +343,72 @@ layout record is r14.
        release 1.2's density, near 112 um (0.54 of the core width).
      - the derivative's first placement: density and congestion maps and
        the worst paths by class (r24)
+   * - U1
+     - ``rast16``'s period moves to 0.909 ns in the lock. A clone of
+       release 3.0's commit, whose ``rast16`` limits still give 1.0 ns, then
+       fails ``signoff lock`` beside the new lock, and the rebuild route
+       through the main branch builds the 1.1 GHz layout and signs it off
+       under release 3.0's name.
+     - serious
+     - Release 3.0 is rebuilt only from a clean clone of bb08ea0 in a folder
+       with no lock beside it, judged by the limits committed there. The
+       rebuild table of the release history drops the main branch for it.
+     - r35: release 3.0 rebuilt once from a clean clone of bb08ea0 with no
+       lock beside it
+   * - U2
+     - The rebuild row of release 2.0 named bb08ea0. Once the lock moves,
+       the ``rast16`` limits of that commit differ from the locked ones, so
+       ``make signoff`` there stops at ``LOCK FAIL``.
+     - minor
+     - The row names the main branch at release 4.0's commit or later, or an
+       earlier commit in a folder with no lock beside it.
+     - r35: release 2.0's final DEF from the release commit, compared with
+       r22's
+   * - U3
+     - ``rast16``'s period is written in five places. Sign-off ties four of
+       them to the limits or to each other but not the ``+period_ns`` of the
+       further bench runs, so the gate checks, the drain run and the reset
+       runs could stay at 1.0 ns on a 0.909 ns part and pass.
+     - minor
+     - The period is set once for the level in its flow settings and once in
+       the sign-off configuration's ``[vars]``, and ``make check-period``
+       fails when any of the five places gives another value.
+     - ``make check-period`` in CI, seen to fail on a changed drain run,
+       clock target and flow period (commit e24512d)
+   * - V1
+     - The floorplan check reads the placed design, where release 3.0 stands
+       at 54.99%. The room under 56% is therefore about 270 um2, 3% of the
+       synthesized cells, not the 5% that the floorplan's reading suggests,
+       and release 2.0 ended at 55.75% after the same change of period. A
+       growth above about 3% would fail CI on a locked outline.
+     - minor
+     - The room is stated on the placed check. The baseline records the
+       synthesized growth and the placed reading, and a netlist over 56% is
+       brought back in synthesis before any layout.
+     - r32's placed utilization, and the floorplan check on every layout of
+       the job
+   * - V2
+     - The flow places the setup queue from the synthesized front end's
+       area. A netlist grown at 0.909 ns moves both SRAMs about 1.6 um east
+       without a report, although the plan keeps release 3.0's macro places.
+     - minor
+     - The level's flow settings hold the setup queue's west edge at release
+       3.0's place (``RAST_SETUP_QUEUE_X`` = 112.050 um).
+     - the macro places of the final DEF against release 3.0's, in r34 and
+       r35
+   * - V3
+     - The main testbench was taken to be outside the lock.
+     - rejected
+     - None. The lock holds ``tb/rast_tb.sv`` and ``tb/rast_gate_checks.sv``
+       beside the RTL, the model, both SDCs and the limits (34 files).
+     - ``signoff lock``
+   * - V4
+     - The power estimate raised the cell power by 10% and kept the macro
+       power fixed, where release 2.0 measured +17% and +0.9%, which gives
+       about 35.2 mW. The section also named the coefficient broadcast as
+       new at this period, though release 2.0 had already closed it there
+       (-65.1 ps in r20).
+     - minor
+     - Estimates from r20's ratios. The tile walker, release 3.0's worst
+       class, is named as the class watched first.
+     - r32: the baseline by class at 0.909 ns and the goals set from it

@@ -40,8 +40,9 @@ Release 2.0 is revision 1 closed at 1.1 GHz (``clk`` at 0.909 ns in
 release 1.2, so that integration can exchange one grade for the other. The
 grade and its budgets are given under Speed grades below.
 
-The level ``rast16`` builds revision 1 at 16 samples per cycle, at 1.0 GHz
-on an outline of its own. It is given under Sample-rate derivative below.
+The level ``rast16`` builds revision 1 at 16 samples per cycle on an outline
+of its own, at 1.0 GHz (release 3.0) and 1.1 GHz (release 4.0). It is given
+under Sample-rate derivative and 16-sample part at 1.1 GHz below.
 
 Data flow
 ---------
@@ -970,11 +971,11 @@ the stall, so a stall never loses a read.
 Clocks and test
 ---------------
 
-``clk`` runs at 0.909 ns in ``func`` (1.0 ns in release 1.2) and 10 ns in
-``shift``; ``apb_clk`` at 10 ns in both. The two are asynchronous. Setup uncertainty is 30 ps and hold
-8 ps in every mode, with 5% derates early and late on cells and nets, and 10%
-on the macros, whose views are typical only. Figures that rest on those views
-are estimates.
+``clk`` runs at 0.909 ns in ``func`` (1.0 ns in releases 1.2 and 3.0) and
+10 ns in ``shift``; ``apb_clk`` at 10 ns in both. The two are asynchronous.
+Setup uncertainty is 30 ps and hold 8 ps in every mode, with 5% derates
+early and late on cells and nets, and 10% on the macros, whose views are
+typical only. Figures that rest on those views are estimates.
 
 The clock tree's insertion delay is at most 350 ps and its skew at most
 80 ps, SRAM clock pins included. The SRAMs hang on the register tree, not on
@@ -1129,6 +1130,237 @@ queue sits at the east edge with its pins facing the array. Ports keep
 release 1.0's sides and order, spread over the new edges, and the power grid,
 clock tree and scan chains are derived from the new outline by the same
 scripts.
+
+16-sample part at 1.1 GHz
+-------------------------
+
+Release 4.0 is ``rast16`` closed at 1.1 GHz (``clk`` at 0.909 ns in
+``func``) at SS, 0.63 V, 100 C. Its function is that of release 3.0 (revision
+1 at 16 samples per cycle), and so are its outline of 206.550 x 139.320 um,
+its pins and its pin order, so that integration can exchange one 16-sample
+grade for the other. It delivers a tile every 3.64 ns against 4.0 ns.
+Release 3.0 stays the 1.0 GHz grade of ``rast16`` and is rebuilt from its
+commit. Release 2.0 (``rast`` at 1.1 GHz) stays on the main branch, and its
+synthesized netlist and final DEF must stay those of r22.
+
+What changes and what does not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL, both SDCs, the testbench and the reference model stay as locked,
+  and no RTL change is made for this grade. The locked limits still hold
+  ``rast16`` to 16 samples and at most 4 cycles a tile.
+- ``clk`` is 0.909 ns in ``func``. ``apb_clk`` stays at 10 ns, and both
+  clocks stay at 10 ns in ``shift``. Uncertainty, the 5% derates, the 10%
+  derate on the macros' typical-only views, insertion delay (350 ps at most)
+  and skew (80 ps at most, macro clock pins included) are absolute and do
+  not change.
+- Outline, pins and pin order are those of release 3.0 (the pin table of
+  r25), and the die area goal in the locked limits (28,760 to 28,790 um2)
+  stands. Macro places, power grid, clock structure and the 16 scan chains
+  stay as in release 3.0 unless a report of this job shows that one of them
+  limits the period. Such a change is justified in its run record.
+- The flow places the setup queue from the synthesized front end's area, so
+  a netlist grown at the shorter period would move both SRAMs about 1.6 um
+  east, with their straps and channel. The level's flow settings therefore
+  hold the setup queue's west edge at release 3.0's place
+  (``RAST_SETUP_QUEUE_X`` = 112.050 um), and every macro stays where release
+  3.0 has it. The macro places of each final DEF are compared with release
+  3.0's.
+
+Counts in cycles stay those of release 3.0: 29 cycles of latency, 4 cycles a
+tile and 3 cycles a triangle. The port budgets outside the block stay in
+absolute time, because the neighbours' logic does not speed up with this
+part, so the block gives up the whole 91 ps at its ports. The 40% budget of
+the ports without a named budget and the crossings' one-period bounds follow
+the period, as the functional SDC derives them from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz (release 3.0)
+     - 1.1 GHz (release 4.0)
+   * - ``clk`` period in ``func``
+     - 1,000 ps
+     - 909 ps
+   * - ``prim_*``: outside / left inside the block
+     - 450 / 550 ps
+     - 450 / 459 ps
+   * - ``tile_*``: outside / left inside the block
+     - 500 / 500 ps
+     - 500 / 409 ps
+   * - APB ports, on ``apb_clk``
+     - 4 ns outside
+     - 4 ns outside
+   * - scan ports on ``clk``, 40% of the period outside
+     - 400 ps
+     - 363.6 ps
+   * - crossings between ``clk`` and ``apb_clk``, and the reset pins
+     - 1,000 ps
+     - 909 ps
+   * - latency of an unsplit triangle, 29 cycles
+     - 29.0 ns
+     - 26.4 ns
+   * - tile rate, 4 cycles a tile
+     - 4.0 ns
+     - 3.64 ns
+   * - setup rate, 3 cycles a triangle
+     - 3.0 ns
+     - 2.73 ns
+
+Core period
+~~~~~~~~~~~
+
+The core period of a level stands in five places:
+
+- the level's flow settings, as ``RAST_CORE_PERIOD`` in ps (909 for
+  ``rast16``), which the Makefile and the functional SDC read;
+- the sign-off configuration's ``func`` mode, which takes it from
+  ``core_period_ps`` in the configuration's ``[vars]``;
+- the design description's ``clk`` (``period_ns`` and ``target_ns``);
+- the design description's bench runs (``+period_ns``);
+- the sign-off configuration's further bench runs, whose ``+period_ns``
+  comes from ``core_period_ns`` in ``[vars]``.
+
+The period is set once for the level, in its flow settings, and each
+sign-off configuration states it once in ``[vars]``. Sign-off holds the first
+four places to the locked limits or to each other, but nothing in it checks
+the further bench runs. Those would run the gate checks, the drain run and
+the reset runs at 1.0 ns against a 0.909 ns part and still pass.
+``make check-period`` reads the flow settings and fails when any of the five
+places gives another period. CI runs it for both levels.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check holds starting utilization to 54% within 2 points, and
+it reads the placed design, on which release 3.0 stands at 54.99% (53.99% at
+the floorplan). The room is about 1 point, about 270 um2 or 3% of the
+synthesized cells, not the 5% that the floorplan's figure suggests.
+Synthesis reads the functional SDC, so the new period changes the netlist.
+At the same change release 2.0 grew by 144 um2 (1.7%) in synthesis and ended
+at 55.75% on the placed check. The baseline (r32) records the synthesized
+growth and the placed reading. A netlist that would exceed 56% is brought
+back within the room in synthesis before any layout, because the outline is
+a locked goal.
+
+Budget at 0.909 ns
+~~~~~~~~~~~~~~~~~~
+
+Each of release 3.0's path classes at SS (r29) loses 91 ps at 0.909 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, setup at SS
+     - 1.0 ns (r29)
+     - 0.909 ns
+   * - tile walker, register to register
+     - +25.8 ps
+     - -65.2 ps
+   * - reciprocal
+     - +27.9 ps
+     - -63.1 ps
+   * - splitter
+     - +28.6 ps
+     - -62.4 ps
+   * - projection
+     - +29.8 ps
+     - -61.2 ps
+   * - classify
+     - +30.0 ps
+     - -61.0 ps
+   * - edge setup
+     - +30.1 ps
+     - -60.9 ps
+   * - shared reciprocal into projection
+     - +30.5 ps
+     - -60.5 ps
+   * - coefficient broadcast into the coverage array
+     - +32.8 ps
+     - -58.2 ps
+   * - convert
+     - +33.4 ps
+     - -57.6 ps
+   * - stall copies to pipeline enables
+     - +114.8 ps
+     - +23.8 ps
+   * - clock-gate enables
+     - +131.2 ps
+     - +40.2 ps
+   * - shared reciprocal into the splitter
+     - +133.9 ps
+     - +42.9 ps
+   * - setup queue control
+     - +145.1 ps
+     - +54.1 ps
+   * - into the setup queue macros (estimate)
+     - +164.5 ps
+     - +73.5 ps
+
+The arithmetic units, the tile walker and the coefficient broadcast miss by
+58 to 65 ps, about 7% of their data delay, before the flow's own setup
+margin. The whole block misses by 65.2 ps, against release 1.2's 65.7 ps at
+the same period (r20). Release 2.0 closed that gap by the layout alone, with
+7.0% SLVT cells and 2% more cell area, and it met the coefficient broadcast
+at this period too (-65.1 ps in r20, +29.3 ps after its layout, r21). What is
+new is the tile walker. At 16 samples it is release 3.0's worst class
+(+25.8 ps, against +44.9 ps at 8 samples), and its paths into the broadcast
+copies and the array's write valid are watched first.
+
+Every stage that repairs setup aims at 0.909 ns, and the recovery stage
+returns to LVT each SLVT cell that the period does not need. The SLVT share
+stays within the specification's 32% of cells. Goals on power, leakage,
+area, SLVT share and hold buffers are set from the baseline at 0.909 ns
+(r32) before the first closure run, since release 3.0's goals do not carry
+over to the new period.
+
+Hold and power
+~~~~~~~~~~~~~~
+
+Hold is repaired as in release 3.0: once on global-route parasitics, and by
+the removal rounds of the recovery stage after routing. Release 3.0's margins
+(22 ps at global route, 8 ps in the recovery) are not reused. Both margins
+are the router's optimism measured on a layout of this job at 0.909 ns
+routed with the recovery stage off (r33), whose figures at global route and
+sign-off's after routing describe the same netlist.
+
+Power rises with the frequency and the repair. At the same change release
+2.0's cell power rose by 17% and sign-off's macro figure by 0.9% (r20, r22).
+Applied to release 3.0's 9.15 mW of cells and 24.29 mW of macros at TT with
+the workload, the block comes to about 35.2 mW. The power grid is unchanged,
+and the static IR drop is expected near 0.37%, against 0.35% at 1.0 GHz and
+the 2.5% allowed. Both figures rest on the macros' stated power and are
+estimates.
+
+If the period is missed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The attempts use the layout alone: the critical cones weighted in
+  timing-driven placement, the SLVT budget opened on those cones, and cell
+  or broadcast-copy placement changed where the worst paths show long wires.
+- The RTL is shared with release 2.0 and stays locked in this job. A class
+  that three different, well-founded layout attempts leave short stays on
+  the pending list with its best figure and the paths that limit it. The rest
+  of the job goes on from the best routed database, and the README says that
+  release 4.0 is not signed off.
+- A timing change to the RTL would be a revision 2 of its own, planned and
+  reviewed later.
+
+Releases on the main branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The main branch holds release 2.0 (``rast``, 8 samples, 1.1 GHz) and release
+4.0 (``rast16``, 16 samples, 1.1 GHz). Once the period of ``rast16`` moves
+(commit e24512d), the main branch no longer builds release 3.0, and a clone
+of any earlier commit fails ``signoff lock`` against the new lock, which
+compares every locked file whatever the level. Release 3.0 is therefore
+rebuilt from a clean clone of bb08ea0 in a folder with no lock beside it and
+judged by the limits committed there. The release run (r35) does that once
+and compares the final DEF with r29's. Release 2.0 is rebuilt from the main
+branch at release 4.0's commit or later, or from an earlier commit with no
+lock beside it, and r35 compares its final DEF from the release commit with
+r22's. The release history gives the commands for every release.
 
 Hold and leakage margins
 ------------------------

@@ -189,6 +189,14 @@ if {[info exists ::env(RAST_WEST_BAND_DENSITY)]} {
 # queue and the output queue, which caps the setup queue's west edge.
 set channel_x [expr {$oq_x - $port_channel - $sram_width}]
 set sq_x [expr {min($area_x, $channel_x)}]
+
+# A level that sets RAST_SETUP_QUEUE_X keeps the setup queue's west edge there
+# whatever the netlist's area, so that its macros stay where a released layout
+# has them.
+if {[info exists ::env(RAST_SETUP_QUEUE_X)]} {
+  set sq_x $::env(RAST_SETUP_QUEUE_X)
+  puts [format "Setup queue: west edge set to %.3f um by the level (%.1f um by area)" $sq_x $area_x]
+}
 set sq_fraction [expr {($sq_x - $core_llx) / $core_width}]
 puts [format "Setup queue: front end %.0f um2, back end %.0f um2, by area at %.1f um, channel limit %.1f um, placed at %.2f of the width" \
   $front_area $back_area $area_x $channel_x $sq_fraction]

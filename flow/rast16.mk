@@ -47,6 +47,10 @@ export RAST_MACRO_HALO_Y   = 2.16
 # five 280.9 um2 register files in 111.19 x 132.84 um, 0.554. At 0.55 the
 # setup queue's west edge lands near 112 um.
 export RAST_WEST_BAND_DENSITY = 0.55
+# Release 4.0 keeps every macro where release 3.0 has it (r29). The west band
+# density put the setup queue's west edge at 112.0 um for release 3.0's
+# netlist, and a netlist grown at a shorter period would move it east.
+export RAST_SETUP_QUEUE_X = 112.050
 export TAPCELL_TCL        = $(RAST_FLOW_DIR)/tapcell.tcl
 export PDN_TCL            = $(RAST_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL       = $(RAST_FLOW_DIR)/scan_swap.tcl

@@ -168,26 +168,26 @@ says = "FAIL  u_config_sync.drained_path"
 needs = ["build/rast16/flow/results/asap7/rast/base/6_final.def", "build/rast16/flow/results/asap7/rast/base/6_final.spef"]
 
 # RAST16 GOALS
-# Set from the baseline of the first full pass on the frozen outline (r27),
-# before the first closure run. That pass gave 10,212.2 um2 of cells,
-# 33.41 mW at TT with the workload, 1.278 mW of leakage (0.118 mW in cells)
-# with 6.4% SLVT cells, and +25.9 ps of setup at SS. The closure raises the
-# hold margins to their measurement (r28), which adds hold buffers of about
-# 0.08 um2 each (1,172 take 91.7 um2 in r27), so the ceilings leave about
-# 190 um2 for them and for repair, and the setup floor keeps the recovery's
-# 20 ps less the router's pessimism near the limit (2.6 ps in r27) over the
-# limit.
+# Release 4.0's, set from its baseline at 0.909 ns (r32) before its first
+# layout run. Release 3.0's layout timed and simulated at 0.909 ns gave
+# 10,250.1 um2 of cells, 33.57 mW at TT with the workload (9.32 mW in cells),
+# 1.279 mW of leakage and -65.2 ps of setup at SS. Synthesis at 0.909 ns adds
+# 199.7 um2 of cells, and closing the 65 ps by SLVT and upsizing adds about
+# 150 um2 more, as release 2.0's closure did (r21). The power ceiling leaves
+# about 8% on the cells' power for that growth, and the setup floor keeps the
+# recovery's 20 ps less the router's pessimism near the limit over the limit.
+# Release 3.0's goals stay in its commit.
 [[goal]]
 figure = "cell_area_um2"
-max = 10400.0
+max = 10650.0
 
 [[goal]]
 figure = "power_mw"
-max = 33.80
+max = 34.30
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.32
+max = 1.33
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"

@@ -329,6 +329,17 @@ Runs
      - 0 router markers
      - clean in 251 of 294 windows (29 draws)
      - 27,301
+   * - r32
+     - release 4.0 baseline at e24512d: release 3.0's layout (r31) timed
+       and simulated at 0.909 ns; synthesis and global placement at
+       0.909 ns
+     - report at 0.909 ns; power at TT 33.57 mW; placed utilization 55.83%
+     - -65.2
+     - -34,334
+     - +6.0
+     -
+     -
+     - 27,301
 
 RTL freeze
 ----------

@@ -124,7 +124,7 @@ scripts_floorplan := outline.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_sw
 scripts_global_place := scan_common.tcl scan_stitch.tcl write_def.tcl
 scripts_cts := cts_pre.tcl cts_post.tcl scan_common.tcl scan_restitch.tcl
 scripts_grt := route_pre.tcl grt_post.tcl
-scripts_recover := recover.tcl
+scripts_recover := recover.tcl route_repair.tcl
 scripts_final := final_pre.tcl
 
 # $(1) stage, $(2) stamp before it, $(3) result before it, $(4) stages before it

@@ -83,16 +83,19 @@ export POST_CTS_TCL           = $(RAST_FLOW_DIR)/cts_post.tcl
 # The flow's own repair after global routing is replaced by that of the hook,
 # which repairs hold once. Its margin covers the router's optimism at global
 # route against sign-off's final hold on endpoints within 30 ps of the limit,
-# measured on this derivative's own layout routed without the recovery stage
-# (r28, the netlist of r27): at most 21.8 ps at SS (300 near ends) and
-# 16.8 ps at FF (16,277 near ends, 12.0 ps at the 99.9th percentile). The
-# margin covers the largest.
+# measured on this derivative's own layout at 0.909 ns routed without the
+# recovery stage (r33): at most 25.1 ps at SS (1 near end) and 19.7 ps at FF
+# (11,686 near ends, 14.1 ps at the 99.9th percentile). The margin covers the
+# largest. Release 3.0 took 22 ps from the same measurement at 1.0 ns (r28).
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(RAST_FLOW_DIR)/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(RAST_FLOW_DIR)/grt_post.tcl
-export HOLD_SLACK_MARGIN      = 22
+export HOLD_SLACK_MARGIN      = 26
+# Five M5 tracks beside each macro's pin edge stay free of through-routes
+# (r34).
+export RAST_PIN_EDGE_KEEPOUT  = 0.25
 
 # RECOVERY
 # On the routed database before fill. The hold margin covers the router's

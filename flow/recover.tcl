@@ -34,6 +34,7 @@ proc extract_routed {} {
 proc reroute {} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_recover_drc.rpt -verbose 0
+  repair_route_markers $::env(REPORTS_DIR)/5_2_recover_drc.rpt 1
   extract_routed
   global_route -start_incremental
 }
@@ -263,7 +264,10 @@ proc slack_report {label} {
 }
 
 # START
+# The route stage's knots are cleared first, since a short stops extraction.
+source $::env(RAST_FLOW_DIR)/route_repair.tcl
 set ::kept_slvt [dict create]
+repair_route_markers $::env(REPORTS_DIR)/5_route_drc.rpt 2
 extract_routed
 slack_report "routed:"
 hold_census "routed:"

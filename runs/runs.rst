@@ -340,6 +340,16 @@ Runs
      -
      -
      - 27,301
+   * - r33
+     - release 4.0 at 7ec24b2, the whole flow without the recovery stage,
+       partial sign-off (parasitics, slack, power, placement)
+     - GDS; hold margins measured: 25.1 ps at global route, 5.3 ps routed
+     - +19.8
+     - 0
+     - +7.5
+     - 0 router markers
+     -
+     - 27,301
 
 RTL freeze
 ----------

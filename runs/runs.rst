@@ -347,7 +347,7 @@ Runs
      - +19.8
      - 0
      - +7.5
-     - 0 router markers
+     - 2 router markers (the knot of r34a)
      -
      - 27,301
 

@@ -350,6 +350,38 @@ Runs
      - 2 router markers (the knot of r34a)
      -
      - 27,301
+   * - r34a
+     - release 4.0 at 7ec24b2: release 3.0's flow at 0.909 ns, hold
+       margins 22 / 8 ps
+     - GDS, whole sign-off: every check but routing (a knot of two nets at
+       an input queue pin) and record; own checks and goals pass
+     - +26.5
+     - 0
+     - +7.0
+     - 2 router markers
+     - clean in 59 windows (default draw)
+     - 27,301
+   * - r34b
+     - r34a with 26 ps at global route
+     - stopped in the recovery stage (a short at a macro pin stopped the
+       extraction)
+     -
+     -
+     -
+     - 5 router markers
+     -
+     - 27,301
+   * - r34c
+     - release 4.0 at 793309f: 26 ps at global route, M5 kept free beside
+       the macro pin edges, router markers routed again
+     - GDS, whole sign-off: every check but record (release 3.0's rows);
+       own checks, proofs and goals pass; --record wrote the new rows
+     - +26.6
+     - 0
+     - +6.5
+     - 0 router markers
+     - clean in 59 windows (default draw)
+     - 27,301
 
 RTL freeze
 ----------

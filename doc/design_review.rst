@@ -385,8 +385,8 @@ layout record is r14.
      - The room is stated on the placed check. The baseline records the
        synthesized growth and the placed reading, and a netlist over 56% is
        brought back in synthesis before any layout.
-     - r32's placed utilization, and the floorplan check on every layout of
-       the job
+     - r32: 199.7 um2 of synthesized growth and 55.83% on the placed
+       check; the floorplan check on every layout of the job
    * - V2
      - The flow places the setup queue from the synthesized front end's
        area. A netlist grown at 0.909 ns moves both SRAMs about 1.6 um east
@@ -394,8 +394,9 @@ layout record is r14.
      - minor
      - The level's flow settings hold the setup queue's west edge at release
        3.0's place (``RAST_SETUP_QUEUE_X`` = 112.050 um).
-     - the macro places of the final DEF against release 3.0's, in r34 and
-       r35
+     - r32: the grown netlist puts the west edge at 114.1 um by area;
+       r34c and r35: the nine macro places of the final DEF equal release
+       3.0's
    * - V3
      - The main testbench was taken to be outside the lock.
      - rejected
@@ -411,4 +412,6 @@ layout record is r14.
      - minor
      - Estimates from r20's ratios. The tile walker, release 3.0's worst
        class, is named as the class watched first.
-     - r32: the baseline by class at 0.909 ns and the goals set from it
+     - r32: the baseline by class at 0.909 ns (the tile walker worst at
+       -65.2 ps) and the goals set from it; release 3.0's layout at
+       0.909 ns measured 33.57 mW, under both estimates

@@ -7,10 +7,10 @@ covered 8x8 tile, in primitive order. It comes in two sizes of the coverage
 array with the same function, ports and port order. The 8-sample block is a
 macro of 203.526 x 137.160 um (27,915.6 um2) in two speed grades with the
 same pins and outline: 1.1 GHz (release 2.0) and 1.0 GHz (release 1.2). The
-16-sample block (release 3.0) walks a tile in half the cycles at 1.0 GHz on
-an outline of its own, 206.550 x 139.320 um (28,776.5 um2), with its own
-pin positions (see Release 3.0). This note is for the chip team that places
-it.
+16-sample block walks a tile in half the cycles on an outline of its own,
+206.550 x 139.320 um (28,776.5 um2), with its own pin positions, in two
+speed grades with the same pins and outline: 1.1 GHz (release 4.0) and
+1.0 GHz (release 3.0). This note is for the chip team that places it.
 
 These notes cover revision 1 of the block, which adds a drain request, a
 drained status and a revision number to revision 0, so that the SoC's clock
@@ -29,14 +29,16 @@ The layout of r12 is byte for byte that of r09 (the same final DEF). Figures
 of release 1.1 are those of run r15, a clean checkout of commit 7512395,
 from the ECO's sign-off configuration, our own checks of the ECO's layout
 and ``make views``. Release 1.1 is not signed off: its sign-off leaves two
-of the ECO's own size goals and one proof open (see the README and the
-pending list of commit 49de671), and every own check passed. Figures of
+of the ECO's own size goals and one proof open (see the release history in
+the documentation and the pending list of commit 49de671), and every own check passed. Figures of
 release 1.2 are those of run r18, a clean checkout of commit babfee9, and
 are gathered in the section on release 1.2. Figures of release 2.0, the
 1.1 GHz grade, are those of run r22, a clean checkout of commit b47b6c0,
 and are gathered in the section on speed grades. Figures of release 3.0,
 the 16-sample block, are those of run r31, a clean checkout of commit
-bb08ea0, and are gathered in the section on release 3.0.
+bb08ea0, and are gathered in the section on release 3.0. Figures of
+release 4.0, the 16-sample block at 1.1 GHz, are those of run r35, a clean
+checkout of commit 1e521f1, and are gathered in the section on release 4.0.
 
 Releases
 --------
@@ -79,6 +81,13 @@ Releases
        reading 16; the same ports, port order, registers and functions on
        an outline of its own, 3.024 um wider and 2.160 um taller, with its
        own pin positions
+   * - 4.0
+     - 1
+     - revision 1 with 16 samples a cycle at 1.1 GHz (level ``rast16``,
+       ``clk`` at 0.909 ns), r35, commit 1e521f1
+     - none at the ports, pins, outline, macro places or registers against
+       release 3.0; the 1.1 GHz grade of the 16-sample block, with a new
+       placement and routing inside the outline
 
 With ``drain`` left at 0, revision 1 behaves at the ports as revision 0. Only
 the new register bits read differently, and an access to 0x02C, which ended
@@ -281,7 +290,8 @@ commit with the same two commands:
      - from the flow's final database, with the ``scan_en`` arcs; built by
        ``make views`` alone from a clean checkout and checked in r19
    * - 2.0
-     - b47b6c0, rebuilt from bb08ea0 or later (see the README)
+     - b47b6c0, rebuilt from the main branch at release 4.0's commit
+       (1e521f1) or later (see the release history)
      - from the flow's final database at 0.909 ns, with the ``scan_en``
        arcs; built from a clean checkout and checked in r22
    * - 3.0
@@ -289,7 +299,12 @@ commit with the same two commands:
      - ``make LEVEL=rast16 signoff`` then ``make LEVEL=rast16 views``, into
        ``build/rast16/views``: from the derivative's final database at
        1.0 ns, with the ``scan_en`` arcs; built from a clean checkout and
-       checked in r31
+       checked in r31; only from a clean clone of bb08ea0
+   * - 4.0
+     - 1e521f1
+     - ``make LEVEL=rast16 signoff`` then ``make LEVEL=rast16 views``, into
+       ``build/rast16/views``: from the final database at 0.909 ns, with the
+       ``scan_en`` arcs; built from a clean checkout and checked in r35
 
 The views of the release 1.0 layout that commit 49de671 builds carry the
 ``scan_en`` arcs that the views delivered with release 1.0 lacked. Their port
@@ -1090,3 +1105,169 @@ Hand-off views): use them only with release 3.0's GDS and LEF.
 The drain handshake, resets, configuration, clock structure and scan
 architecture are as described for ``rast`` above; only the chain lengths
 differ.
+
+Release 4.0: the 16-sample part at 1.1 GHz
+------------------------------------------
+
+Release 4.0 is release 3.0's 16-sample block closed at 1.1 GHz (``clk`` at
+0.909 ns in ``func``). Its function, registers, ports, pin shapes, pin
+order, outline and macro places are those of release 3.0, and our abstract
+check against release 3.0's pin table passed, so a chip can exchange one
+16-sample grade for the other without a change to its floorplan. The
+figures of release 4.0 are those of run r35, a clean checkout of commit
+1e521f1, whose final DEF equals that of the closure run r34c byte for byte.
+The main branch builds releases 4.0 and 2.0. Release 3.0 is rebuilt from a
+clean clone of its commit bb08ea0 (see the release history).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0, 16 samples (r35)
+     - Release 3.0, 16 samples (r31)
+     - Release 2.0, 8 samples (r22)
+   * - commit
+     - 1e521f1
+     - bb08ea0
+     - b47b6c0
+   * - ``clk`` period in ``func``
+     - 0.909 ns
+     - 1.0 ns
+     - 0.909 ns
+   * - outline (die)
+     - 206.550 x 139.320 um, 28,776.5 um2
+     - 206.550 x 139.320 um, 28,776.5 um2
+     - 203.526 x 137.160 um, 27,915.6 um2
+   * - ports and pins
+     - 556, release 3.0's positions and order
+     - 556
+     - 556, release 1.0's positions and order
+   * - setup at SS / hold at FF, sign-off
+     - +26.6 / +6.5 ps
+     - +25.8 / +5.9 ps
+     - +26.3 / +3.9 ps
+   * - latency of an unsplit triangle
+     - 29 cycles, 26.4 ns
+     - 29 cycles, 29.0 ns
+     - 33 cycles, 30.0 ns
+   * - tile rate, fully covered tile
+     - 4 cycles, 3.64 ns
+     - 4 cycles, 4.0 ns
+     - 8 cycles, 7.27 ns
+   * - setup rate, 3 cycles a triangle
+     - 2.73 ns
+     - 3.0 ns
+     - 2.73 ns
+   * - ``clk`` insertion / skew at SS, every sink
+     - 282 / 65 ps
+     - 266 / 66 ps
+     - 271 / 62 ps
+   * - power at TT, workload activity (estimate)
+     - 33.68 mW, 24.25 mW in the macros
+     - 33.44 mW, 24.29 mW in the macros
+     - 31.45 mW, 24.0 mW in the macros
+   * - leakage at TT (estimate)
+     - 1.291 mW
+     - 1.279 mW
+     - 1.281 mW
+   * - static IR drop (estimate)
+     - 0.53%, 3.68 mV
+     - 0.35%, 2.48 mV
+     - 0.35%, 2.47 mV
+   * - SLVT cells
+     - 8.38%
+     - 6.52%
+     - 7.0%
+
+Period and port timing. The port budgets outside the block are the same
+absolute figures in every grade: 450 ps on ``prim_*``, 500 ps on
+``tile_*`` and 4 ns on APB, counted from the mean clock arrival at the
+registers. At 1.1 GHz the block gives up the whole 91 ps inside, so the
+chip's side of each port stays as it is for release 3.0. The scan ports
+keep 40% of the period outside (363.6 ps at 0.909 ns), and the crossings'
+bounds follow the period. The worst model arc of each port group in
+``func``, in ps, as the view check of ``make LEVEL=rast16 views`` prints
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Arc
+     - Release 4.0, SS
+     - Release 4.0, FF
+     - Release 3.0, SS
+     - Release 3.0, FF
+   * - ``prim_valid``, ``prim_data``
+     - setup / hold
+     - 22.7 / 191.0
+     - -1.2 / 120.0
+     - 15.3 / 166.2
+     - -5.4 / 108.2
+   * - ``prim_ready``
+     - clock to output, late / early
+     - 476.0 / 417.4
+     - 268.4 / 235.6
+     - 475.7 / 410.8
+     - 271.3 / 235.8
+   * - ``tile_valid``, ``tile_data``
+     - clock to output, late / early
+     - 488.2 / 332.5
+     - 270.7 / 194.8
+     - 414.7 / 306.9
+     - 233.8 / 180.1
+   * - ``tile_ready``
+     - setup / hold
+     - 71.9 / 136.8
+     - 23.6 / 97.0
+     - 14.1 / 140.8
+     - -1.0 / 95.2
+   * - APB inputs
+     - setup / hold
+     - 831.1 / 20.4
+     - 434.5 / 18.1
+     - 593.7 / 24.2
+     - 307.9 / 20.3
+   * - APB outputs
+     - clock to output, late / early
+     - 306.1 / 205.4
+     - 160.9 / 115.1
+     - 306.7 / 215.4
+     - 160.3 / 118.7
+   * - ``scan_in``
+     - setup / hold
+     - 47.4 / 178.5
+     - 16.4 / 109.8
+     - 55.2 / 188.1
+     - 23.1 / 108.2
+   * - ``scan_out``
+     - clock to output, late / early
+     - 625.8 / 201.3
+     - 339.5 / 112.9
+     - 586.9 / 230.1
+     - 321.8 / 126.7
+
+The release 4.0 columns are those of r35 and the release 3.0 columns those
+of r31. The model arcs of release 4.0 agreed with the flat timing of its
+routed layout within 0.77 ps in every port group that the check compares
+(``scan_out[11]`` at SS). The APB inputs' setup arc grew by 237 ps at SS
+against release 3.0: the worst APB input path of the layout is now 14
+cells and 873.6 ps deep, against 11 cells and 644.9 ps, and keeps
++5,053.5 ps at SS within the unchanged 4 ns budget outside (path report,
+r34c and r31).
+
+Rates. A fully covered tile leaves every 4 cycles (3.64 ns) and a triangle
+is set up every 3 cycles (2.73 ns), so the ``tile_*`` consumer sees up to
+one record every 3.64 ns against 4.0 ns from release 3.0. Latency from
+acceptance to the first tile is 29 cycles, 26.4 ns.
+
+Power. The workload at 0.909 ns gives 33.68 mW at TT against release 3.0's
+33.44 mW, with the macros' stated power unchanged (24.25 mW), so the
+figures are estimates. The supply pins and the power grid are release
+3.0's.
+
+Views. Release 4.0's views are built by ``make LEVEL=rast16 views`` into
+``build/rast16/views``, with Liberty at SS and FF for the 0.909 ns clock,
+and carry the names of the other releases' views: use them only with
+release 4.0's GDS and LEF. Release 3.0's views are built from its own
+commit.

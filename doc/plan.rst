@@ -1323,7 +1323,17 @@ the removal rounds of the recovery stage after routing. Release 3.0's margins
 (22 ps at global route, 8 ps in the recovery) are not reused. Both margins
 are the router's optimism measured on a layout of this job at 0.909 ns
 routed with the recovery stage off (r33), whose figures at global route and
-sign-off's after routing describe the same netlist.
+sign-off's after routing describe the same netlist. That layout gave at most
+25.1 ps at global route and 5.3 ps on the routed extraction, so release 4.0
+repairs with 26 ps at global route and keeps 8 ps in the recovery.
+
+Three layouts at this period left the same knot of two nets at an input
+queue register file's pins (r33, r34), where through-routes on M5 beside the
+pin edge crowd the pins' vias. The level's flow settings keep M5 free
+0.25 um (five tracks) beside every macro pin edge
+(``RAST_PIN_EDGE_KEEPOUT``), so the pins are reached along M4 from the
+channel, and the recovery stage routes the nets at any router marker again.
+Release 2.0 does not set the keep-out and is unchanged.
 
 Power rises with the frequency and the repair. At the same change release
 2.0's cell power rose by 17% and sign-off's macro figure by 0.9% (r20, r22).
@@ -1331,7 +1341,8 @@ Applied to release 3.0's 9.15 mW of cells and 24.29 mW of macros at TT with
 the workload, the block comes to about 35.2 mW. The power grid is unchanged,
 and the static IR drop is expected near 0.37%, against 0.35% at 1.0 GHz and
 the 2.5% allowed. Both figures rest on the macros' stated power and are
-estimates.
+estimates. Release 3.0's layout at 0.909 ns measured 33.57 mW (r32), and
+release 4.0 33.68 mW with 0.53% of static drop (r34, r35).
 
 If the period is missed
 ~~~~~~~~~~~~~~~~~~~~~~~

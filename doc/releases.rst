@@ -60,8 +60,8 @@ clock and the layout. Every release after 1.0 carries the revision 1 RTL.
      - superseded by revision 1
 
 The 8-sample block synthesizes to about 58,000 cells at 1.1 GHz and the
-16-sample block to about 58,600 at 1.0 GHz (sign-off's count,
-``runs/signoff.csv``), with nine SRAM macros each. The figures of the
+16-sample block to about 58,600 at 1.0 GHz and 60,800 at 1.1 GHz
+(sign-off's count, ``runs/signoff.csv``), with nine SRAM macros each. The figures of the
 current releases are in the README.
 
 Release 4.0
@@ -74,6 +74,25 @@ other. The specification gives the grade under its section on the 16-sample
 part at 1.1 GHz. The lock holds ``rast16``'s period at 0.909 ns from commit
 e24512d on, so the main branch builds release 4.0 and no longer builds
 release 3.0.
+
+The period was closed by the layout alone, from the r32 netlist
+synthesized at 0.909 ns (60,819 cells, 199.7 um2 more than release 3.0's).
+Every setup repair aims at the new period, the hold margin at global route
+is 26 ps, the largest optimism measured on this grade's own layout without
+the recovery stage (r33), and the recovery stage keeps 8 ps and returns to
+LVT each SLVT cell that the period does not need. The setup queue stays at
+release 3.0's place through the level's settings, and M5 is kept free
+0.25 um beside every macro pin edge, which cleared a knot of two nets at
+an input queue pin that three layouts had left (r34). Release 4.0 is commit
+1e521f1, run r35. The closure layout r34c gave ``SIGNOFF PASS`` under
+``signoff run --record`` (lock not judged in its folder) with +26.6 ps of
+setup at SS, +6.5 ps of hold at FF, 10,250.2 um2 of cells, 33.68 mW and
+8.38% SLVT cells, and every own check, proof and own goal passed.
+
+Release 3.0's rebuild from a clean clone of bb08ea0 with no lock beside it
+gave ``SIGNOFF PASS`` with every own check, proof and own goal and r29's
+final DEF (sha256 38df4681..., 42 min 57 s, r35), as the rebuild table
+below says.
 
 Release 3.0
 -----------
@@ -452,7 +471,7 @@ Releases 1.0 to 1.2 are the 1.0 GHz grade, so their checkout must stand where
        bb08ea0, with the outline goal
    * - 4.0
      - 16 samples, 1.1 GHz
-     - RELEASE-4.0-COMMIT
+     - 1e521f1
      - r35
      - ``make LEVEL=rast16 signoff && make LEVEL=rast16 views`` at the
        release commit

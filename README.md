@@ -28,10 +28,10 @@ FLOW_CONFIG=flow/rast16.mk FLOW_WORK=build/rast16/flow`.
 ## Targets and results
 
 Release 4.0's figures come from r35, a clean checkout of commit
-`RELEASE-4.0-COMMIT`, and release 2.0's from r22, a clean checkout of commit
+1e521f1, and release 2.0's from r22, a clean checkout of commit
 b47b6c0. Each is at 0.909 ns and judged by its own limits (release 4.0: 16
 samples, at most 4 cycles a tile, 3 a triangle, 42 cycles of latency, the
-outline as a goal). A cell that reads R4 waits for its figure from r35.
+outline as a goal).
 Figures on paths through the SRAM macros, power and IR drop rest on
 typical-only views and the stated macro power, and are estimates. Every run
 is recorded in `runs/`. The release history, the figures of older releases
@@ -39,33 +39,33 @@ and how to rebuild each release are in `doc/releases.rst`.
 
 | Target | Required | Release 4.0, `rast16`, 16 samples, 1.1 GHz (r35) | Release 2.0, 8 samples, 1.1 GHz (r22) |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack 0 or more at 0.909 ns; goal +10 ps (2.0) | R4 | +26.3 ps at 0.909 ns |
-| Setup of the paths into and out of the SRAM macros | own goal +20 ps (typical-only views) | R4 | +107.6 ps or more (path report) |
-| Hold at FF, 8 ps uncertainty, both modes | slack 0 or more | R4 | +3.9 ps (+12.8 ps at SS) |
-| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | R4 | 271 ps (SS), 161 ps (FF), own check |
-| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | R4 | 62 ps (SS), 41 ps (FF), own check |
-| Clock latency / skew as sign-off reads them (registers) |  | R4 | 244 / 38 ps (SS) |
-| Port budgets | 450 / 500 ps, APB 4 ns | R4 | met |
-| Starting utilization | 54% | R4 | 54.7% at the floorplan |
-| Outline and pins | fixed at RTL freeze: 28,760 to 28,790 um2 (16 samples, locked goal), 27,900 to 27,930 um2 (8 samples) | R4 | 203.526 x 137.160 um, 27,915.6 um2; ports, pins and order equal release 1.0's (own check) |
-| SLVT share | 32% of cells or less; own goal 20% (2.0) | R4 | 7.0% |
-| Hold buffers, functional / scan links | own goals 1,300 / 150 (2.0) | R4 | 1,283 / 111 (792 / 50 needed at sign-off without margin) |
-| Cell area | goal 9,950 um2 (2.0) | R4 | 9,780.2 um2 |
-| Power, workload activity at TT | goal 31.80 mW (2.0) | R4 | 31.45 mW, 24.0 mW in the macros |
-| Leakage at TT | goal 1.35 mW (2.0) | R4 | 1.281 mW (cells 0.121, macros 1.160) |
-| Static IR drop | 2.5% per rail | R4 | 0.35%, 2.47 mV |
-| Latency, unsplit triangle | 42 cycles or less | R4 | 33 (30.0 ns) |
-| Tile rate | 64 / samples: 4 cycles per tile at 16, 8 at 8 | R4 | 8.000 |
-| Setup rate | 3 cycles per triangle | R4 | 3.000 |
-| DRC, LVS | clean | R4 | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean |
-| Scan shift, 16 chains | no break, lengths within one flop per clock | R4 | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches |
-| Four-state check, RTL and final netlist | no control output unknown after reset | R4 | none unknown |
-| Hand-off netlist | proved equal to the RTL | R4 | sign-off's proof and the own proofs pass |
-| Drained check on the final netlist | no drained while a tile is outstanding | R4 | passes (own check) |
-| Coverage, lines and branches | 90% | R4 | 100% / 100% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | R4 | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) |
-| New flops on ungated leaves | no clock gate on the path | R4 | 7 of 7 |
-| Hand-off views | built and checked | R4 | built and checked from a clean checkout (r22) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack 0 or more at 0.909 ns; goal +20 ps (4.0), +10 ps (2.0) | +26.6 ps at 0.909 ns | +26.3 ps at 0.909 ns |
+| Setup of the paths into and out of the SRAM macros | own goal +20 ps (typical-only views) | +124.8 ps or more (path report) | +107.6 ps or more (path report) |
+| Hold at FF, 8 ps uncertainty, both modes | slack 0 or more | +6.5 ps (+20.4 ps at SS) | +3.9 ps (+12.8 ps at SS) |
+| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 282 ps (SS), 163 ps (FF), own check | 271 ps (SS), 161 ps (FF), own check |
+| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 65 ps (SS), 39 ps (FF), own check | 62 ps (SS), 41 ps (FF), own check |
+| Clock latency / skew as sign-off reads them (registers) |  | 258 / 29 ps (SS) | 244 / 38 ps (SS) |
+| Port budgets | 450 / 500 ps, APB 4 ns | met | met |
+| Starting utilization | 54% | 54.8% at the floorplan, 55.83% placed (floorplan check) | 54.7% at the floorplan |
+| Outline and pins | fixed at RTL freeze: 28,760 to 28,790 um2 (16 samples, locked goal), 27,900 to 27,930 um2 (8 samples) | 206.550 x 139.320 um, 28,776.5 um2; ports, pins and order equal release 3.0's (own check), macros at release 3.0's places | 203.526 x 137.160 um, 27,915.6 um2; ports, pins and order equal release 1.0's (own check) |
+| SLVT share | 32% of cells or less; own goal 12% (4.0), 20% (2.0) | 8.38% | 7.0% |
+| Hold buffers, functional / scan links | own goals 1,600 / 200 (4.0), 1,300 / 150 (2.0) | 922 / 135 (534 / 19 needed at sign-off without margin) | 1,283 / 111 (792 / 50 needed at sign-off without margin) |
+| Cell area | goal 10,650 um2 (4.0), 9,950 um2 (2.0) | 10,250.2 um2 | 9,780.2 um2 |
+| Power, workload activity at TT | goal 34.30 mW (4.0), 31.80 mW (2.0) | 33.68 mW, 24.25 mW in the macros | 31.45 mW, 24.0 mW in the macros |
+| Leakage at TT | goal 1.33 mW (4.0), 1.35 mW (2.0) | 1.291 mW (cells 0.131, macros 1.160) | 1.281 mW (cells 0.121, macros 1.160) |
+| Static IR drop | 2.5% per rail | 0.53%, 3.68 mV | 0.35%, 2.47 mV |
+| Latency, unsplit triangle | 42 cycles or less | 29 (26.4 ns) | 33 (30.0 ns) |
+| Tile rate | 64 / samples: 4 cycles per tile at 16, 8 at 8 | 4.000 | 8.000 |
+| Setup rate | 3 cycles per triangle | 3.000 | 3.000 |
+| DRC, LVS | clean | 0 markers beyond the stock set in 230 of 294 windows over the default draw and seeds 1 to 12 (r35), LVS clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean |
+| Scan shift, 16 chains | no break, lengths within one flop per clock | 11,909 flops, 764 or 765 a `clk` chain, 443 in the APB chain, 0 mismatches | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches |
+| Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown |
+| Hand-off netlist | proved equal to the RTL | sign-off's proof (984 of 37,443 points by random cycles) and the own proofs pass | sign-off's proof and the own proofs pass |
+| Drained check on the final netlist | no drained while a tile is outstanding | passes (own check) | passes (own check) |
+| Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) |
+| New flops on ungated leaves | no clock gate on the path | 7 of 7 | 7 of 7 |
+| Hand-off views | built and checked | built and checked from a clean checkout (r35) | built and checked from a clean checkout (r22) |
 
 Release 4.0's goals and own goals are set from its baseline at 0.909 ns
 (r32) before its first closure run.
@@ -75,11 +75,14 @@ Release 4.0's goals and own goals are set from its baseline at 0.909 ns
 Only `SIGNOFF PASS` from `make signoff` on a clean checkout of a release's
 commit, with every own check and proof passing, signs the release off.
 
-Release 4.0 is not signed off yet. Its baseline (r32), the hold margins
-(r33), the closure layout (r34) and the clean-checkout release (r35) have
-not been run. The lock already holds `rast16` at 0.909 ns (commit e24512d),
-and `make check-period` in CI holds the level's period in every place that
-states it.
+Release 4.0 is signed off: a clean checkout of commit 1e521f1 through
+`make LEVEL=rast16 signoff` gave `SIGNOFF PASS` with the outline goal,
+every own check, both proofs and every own goal, and a final DEF equal
+byte for byte to that of the closure run r34c (run r35). The period was
+closed by the layout alone (r34). Nothing of release 4.0 stands in
+`signoff/pending`. The lock holds `rast16` at 0.909 ns from commit
+e24512d on, and `make check-period` in CI holds the level's period in every
+place that states it.
 
 Release 2.0 closed revision 1 at 0.909 ns with the abstract of release 1.0
 and every goal and own goal. Nothing of it stands in `signoff/pending`.
@@ -96,16 +99,20 @@ Open, each written down in its record:
 - The path report times with the router's timer, which reads the worst ends
   up to 23 ps worse than sign-off on release 2.0 (r21) and the output port
   rows of `rast16` 8 to 32 ps low (r26).
-- Sign-off's comparison of the 16-sample netlist with the RTL settled 983 of
+- Sign-off's comparison of the 16-sample netlist with the RTL settles 984 of
   37,443 compare points (the coverage array's partial sums) by random runs,
-  not by proof, on release 3.0 (r30, r31). The own proofs end EQUIVALENT.
-- One mutant survives the testbench alone (the reset of the back-end stall
-  register). It is equivalent at every port, register and gated clock, and
-  the specification's verification section gives the tests tried.
+  not by proof, on release 4.0 (r34c, r35), as it settled 983 on release
+  3.0 (r30, r31). The own proofs end EQUIVALENT.
+- Two of sign-off's 30 mutants survive the main testbench alone, and one of
+  them the second bench's gate checks too (the reset of the back-end stall
+  register, on release 4.0 in r35 as before). It is equivalent at every
+  port, register and gated clock, and the specification's verification
+  section gives the tests tried.
 - Sign-off's gate simulation runs the main bench only, so the drained check
   of the second bench runs on the final netlist in `make check-drained`.
-- DRC judges a sample of the die's 294 windows (210 on release 2.0 over nine
-  draws). Markers in rules that stock blocks also break are not judged.
+- DRC judges a sample of the die's 294 windows (230 on release 4.0 over
+  thirteen draws, 46 of the 64 left over macros; 210 on release 2.0 over
+  nine draws). Markers in rules that stock blocks also break are not judged.
 - LVS traces metal and vias to the cell pins only, as the kit has no LVS
   deck.
 - Timing through the SRAM macros rests on typical-only views with a 10%

@@ -89,6 +89,13 @@ an input queue pin that three layouts had left (r34). Release 4.0 is commit
 setup at SS, +6.5 ps of hold at FF, 10,250.2 um2 of cells, 33.68 mW and
 8.38% SLVT cells, and every own check, proof and own goal passed.
 
+A clean checkout of 1e521f1 through ``make LEVEL=rast16 signoff``
+(53 min 36 s) gave ``SIGNOFF PASS`` with the outline goal, every own check,
+both proofs and every own goal, and r34c's final DEF (sha256 da0c8bf5...).
+``signoff run signoff/rast16.toml --release`` on the same build gave
+``SIGNOFF PASS`` (32 min 29 s), and ``make LEVEL=rast16 views`` built the
+views and passed their check (r35).
+
 Release 3.0's rebuild from a clean clone of bb08ea0 with no lock beside it
 gave ``SIGNOFF PASS`` with every own check, proof and own goal and r29's
 final DEF (sha256 38df4681..., 42 min 57 s, r35), as the rebuild table

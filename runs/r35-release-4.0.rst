@@ -11,7 +11,8 @@ the lock, with an empty build folder (a link to a new folder under
   The flow's stages took 4 min in all. The final DEF has sha256
   da0c8bf5..., equal byte for byte to r34c's, and the GDS's digest with
   its dates zeroed is 92f1c776..., equal to r34c's.
-- ``signoff run signoff/rast16.toml --release`` on the same build.
+- ``signoff run signoff/rast16.toml --release`` on the same build, into a
+  folder of its own (32 min 29 s).
 - ``make LEVEL=rast16 views`` after it: 3 min 4 s.
 - From the same clone, release 2.0: ``make check-netlist final``
   (7 min 47 s).
@@ -29,6 +30,10 @@ Sign-off
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS rast16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     figures: bench_samples_per_cycle=16 bench_latency_cycles=29 bench_cycles_per_tile=4 bench_cycles_per_triangle=3 synth_cells=60819 die_area_um2=28777 core_area_um2=27301 cell_area_um2=10250 wire_length_um=4.735e+05 power_mw=33.683 period_ns=0.909 setup_slack_ns=0.02661 hold_slack_ns=0.0065 ...
+
+``signoff run --release`` on the same build::
+
+    SIGNOFF PASS rast16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The goals check passed 12 of 12 items, the die area (28,777 um2) among
 them, and the faults check 11 of 11, the new ``drain_run_period`` fault of
@@ -118,6 +123,17 @@ macro)::
      2  mxxxxxxxxxxmmmxxxxxxx
      1  .xxxxxxxxxxmmmmxxxxx.
      0  .x.xxxx.xxx.xmmxxxxxx
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a fresh clone of 560ae7e, the commit that
+records this run, passed in 7 min 36 s for both levels: ``make
+check-period`` (20 places at 0.909 ns each), the bench, coverage and
+mutant checks, synthesis, global placement, both proofs, ``signoff run
+--early`` and the floorplan check (``rast16`` at 55.83%, ``rast`` at
+55.75%), and ``rast``'s netlist digest. The lock is not applicable there,
+since that clone has no lock beside it.
 
 Not run or left open
 --------------------

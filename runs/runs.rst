@@ -386,8 +386,9 @@ Runs
      - release 4.0, clean checkout of 1e521f1 (DRC seeds 1 to 12 in r34c's
        build, same stream); release 3.0 from a clean clone of bb08ea0
      - ``rast16``: the same final DEF as r34c, whole sign-off SIGNOFF PASS
-       with the outline goal, every own check, proof and own goal; views
-       pass their check; ``rast``: netlist digest PASS, DEF equal to r22's;
+       with the outline goal, every own check, proof and own goal;
+       --release SIGNOFF PASS; views pass their check; ``rast``: netlist
+       digest PASS, DEF equal to r22's;
        release 3.0: SIGNOFF PASS and r29's DEF
      - +26.6
      - 0

@@ -78,8 +78,13 @@ commit, with every own check and proof passing, signs the release off.
 Release 4.0 is signed off: a clean checkout of commit 1e521f1 through
 `make LEVEL=rast16 signoff` gave `SIGNOFF PASS` with the outline goal,
 every own check, both proofs and every own goal, and a final DEF equal
-byte for byte to that of the closure run r34c (run r35). The period was
-closed by the layout alone (r34). Nothing of release 4.0 stands in
+byte for byte to that of the closure run r34c (run r35, 53 min 36 s).
+`signoff run signoff/rast16.toml --release` on the same build gave
+`SIGNOFF PASS`, and `make LEVEL=rast16 views` built the hand-off views and
+passed their check. From the same checkout, release 2.0's synthesized
+netlist passes its digest check and its final DEF equals r22's. CI
+(`.ci/run` with an empty HOME) passed on a fresh clone of 560ae7e (7 min
+36 s, both levels). The period was closed by the layout alone (r34). Nothing of release 4.0 stands in
 `signoff/pending`. The lock holds `rast16` at 0.909 ns from commit
 e24512d on, and `make check-period` in CI holds the level's period in every
 place that states it.

@@ -224,10 +224,10 @@ From ``make LEVEL=rast16 compare-bundle`` on each layout and
      - 0 / pass
      - 2 / fail
      - 0 / pass
-   * - DRC, default draw
-     - clean in 59 windows
-     - clean in 59 windows
-     - clean in 59 windows
+   * - DRC windows judged, clean
+     - 251 of 294 (29 draws, r31)
+     - 59 (default draw)
+     - 59 (default draw); 230 of 294 with seeds 1 to 12 (r35)
 
 The static drop rises from 0.35% to 0.53%, over the 0.37% that the plan
 expected, and stays far under the 2.5% limit. Power rises by only 0.25 mW,

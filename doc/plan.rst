@@ -1373,6 +1373,236 @@ branch at release 4.0's commit or later, or from an earlier commit with no
 lock beside it, and r35 compares its final DEF from the release commit with
 r22's. The release history gives the commands for every release.
 
+Spare cells in the 16-sample part
+---------------------------------
+
+Release 4.1 is release 4.0 laid out again with spare cells, so that the next
+change to its function, or a late hold or slew fix, can be made in metal
+only. Release 4.0 has no unused cell on the die, and any such change there
+needs new base layers. The change itself (ECO 2) is not part of release 4.1.
+
+The RTL, both SDCs, the testbench and the reference model stay as locked,
+and ``clk`` stays at 0.909 ns. Outline, pins, pin order, macro places, the
+power grid, the clock structure and the 16 scan chains with their flops are
+release 4.0's, and every target and goal of release 4.0 holds. Release 4.0
+stays buildable from its commit, and ``rast`` gets no spare cells. The flow
+adds the spares to ``rast16`` alone, under a level setting; synthesis makes
+none.
+
+Spare group
+~~~~~~~~~~~
+
+The mix follows what a metal-only change in this block needs: a control fix
+the size of ECO 1 (seven flops, four of them on ``apb_clk``, and about sixty
+gates), a changed constant such as the INFO revision, which synthesis folds
+into the APB read multiplexer, and a buffer for a hold or slew fix. Every
+cell is LVT, the threshold voltage of most of the logic, so that a spare in
+use times like the cells around it, and each is the smallest drive of its
+function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+     - Width (um)
+     - Use
+   * - ``nand2_0``, ``nand2_1``
+     - NAND2xp33
+     - 2
+     - 0.216
+     - control terms, and with the inverters any gate
+   * - ``nor2_0``, ``nor2_1``
+     - NOR2xp33
+     - 2
+     - 0.216
+     - control terms
+   * - ``inv_0``, ``inv_1``
+     - INVxp33
+     - 2
+     - 0.162
+     - polarity, a changed constant bit
+   * - ``aoi22``
+     - AOI22xp33
+     - 1
+     - 0.324
+     - a two-way select, a read multiplexer leg
+   * - ``oai22``
+     - OAI22xp33
+     - 1
+     - 0.324
+     - a two-way select
+   * - ``xor2``
+     - XOR2xp5
+     - 1
+     - 0.486
+     - a compare or a flipped bit
+   * - ``buf``
+     - BUFx2
+     - 1
+     - 0.270
+     - a hold or slew fix
+   * - ``flop``
+     - SDFHx1, the chains' scan flop
+     - 1
+     - 1.350
+     - a state bit
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - 0.162
+     - holds every input of the group low
+
+A group is 12 cells in one row, 4.104 um wide and 1.108 um2. Each instance is
+named ``spare_<group>_<role>`` (``spare_07_aoi22``), and the tie drives the
+net ``spare_<group>_low``. Every input of the group is on that net, the flop's
+data, scan input and scan enable included, and every output is left open.
+Sign-off's frozen check of a later metal-only change matches ``spare_*``.
+
+The flop's clock pin is on the root net of its domain's clock before the
+tree is built, so that the tree takes it as an ungated sink. It then has no
+unclocked or unconstrained endpoint, which CI and sign-off would fail and
+which the locked SDCs cannot waive, and a change that uses it moves no sink
+from one tree to the other. Its data pin is constant, so it has no timing
+check. The four groups that reach the most APB registers carry their flop on
+``apb_clk`` and the other 36 on ``clk``.
+
+Spare flops stay out of the 16 chains. The scan stitch and restitch skip
+``spare_*``, so the chains keep release 4.0's lengths and flops, and a
+spare flop with its scan enable tied low cannot break a shift. The full-scan
+item of the floorplan check lists the spare flops apart, with that reason,
+and fails if one is on a chain. A change that uses a spare flop stitches it
+into its own clock's chain in metal.
+
+Room and count
+~~~~~~~~~~~~~~
+
+The floorplan check holds cells and macros over the core to 54% within 2
+points, on the placed design, and it counts the spares like every other
+cell. Like every tie cell, a group's tie stands aside with the taps, so a
+group counts 1.064 um2. Release 4.0 reads 10,164.5 um2 of cells and
+5,078.5 um2 of macros over the 27,301.1 um2 core, 55.83%, which leaves
+45.6 um2 under 56.00%, or 42 groups. We place 40 groups (42.6 um2) and keep
+2.9 um2 (0.011 points) for the sizing that timing-driven global placement
+keeps, which moves with the placement. The outline and the check stay as
+they are, and no area is taken from the design's own cells.
+
+Places and distances
+~~~~~~~~~~~~~~~~~~~~
+
+The places are derived from release 4.0's final placement (r34c), which the
+same netlist, macros and pins largely repeat. ``scripts/spare_grid.py``
+(``make LEVEL=rast16 spare-table``) writes them into the level's spare table,
+one line per group with its centre and the clock of its flop. The script
+takes the candidate places every tenth row and every 2.7 um along it, where a
+whole group fits inside the core and clear of every macro's keep-out, so no
+group stands in a channel narrower than itself. It puts each group where it
+serves the most cells still out of reach. A cell is in reach of a group when
+the Manhattan distance from the cell's centre to the centre of the group is
+within the cell's distance.
+
+Synthesis keeps the names of registers and clock gates only, so the control
+logic is found by those names, given in the level's settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control logic
+     - Instances
+     - Cells in release 4.0
+   * - APB registers and configuration synchronizers
+     - ``u_apb_regs.*``, ``u_config_sync.*``
+     - 841
+   * - splitter
+     - ``u_front_end.u_splitter.*``
+     - 2,505
+   * - front-end control
+     - ``u_front_end.*valid*``, ``u_front_end.*_gate.u_icg``,
+       ``u_front_end.u_classify.split_*``
+     - 330
+   * - stall register
+     - ``u_stall.*``
+     - 10
+
+Every control cell has a group within 15 um. The other logic was to have one
+within 25 um, which takes 53 groups where the room holds 40. That distance is
+therefore widened to 37 um, the smallest at which 40 groups serve every cell
+of release 4.0's placement (worst 15.0 um and 36.9 um). The control logic
+keeps its 15 um because a control fix is the likely change.
+
+What a metal-only change can build near each control unit, from the groups
+within 15 um of at least one of its cells on release 4.0's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control logic
+     - Groups
+     - ``apb_clk`` flops
+     - ``clk`` flops
+     - Gates
+   * - APB registers and configuration synchronizers
+     - 12
+     - 4
+     - 8
+     - 120
+   * - splitter
+     - 20
+     - 2
+     - 18
+     - 200
+   * - front-end control
+     - 21
+     - 0
+     - 21
+     - 210
+   * - stall register
+     - 7
+     - 1
+     - 6
+     - 70
+
+A fix the size of ECO 1 in the APB registers therefore finds its four
+``apb_clk`` flops, three ``clk`` flops and sixty gates within reach.
+
+Spares in the flow
+~~~~~~~~~~~~~~~~~~
+
+- ``flow/spares.tcl`` runs at the end of the floorplan, after the taps, the
+  power grid and the floorplan's tie and buffer clean-up, from the scan swap
+  hook when ``RAST_SPARE_TABLE`` is set. It places each group in the free
+  row span nearest its table place, FIXED, ties the inputs and hangs the
+  flop on its clock's root net. The placers then work around the groups.
+- Every spare but the flop is marked do-not-touch, so that buffer removal
+  and repair leave it. A flop marked so would stop the tree builder.
+- The clean-up of buffers left on old scan links, at the clock-tree stage,
+  skips ``spare_*``, since a spare buffer's open output would otherwise have
+  it destroyed whatever its placement status.
+
+Spare check
+~~~~~~~~~~~
+
+``make LEVEL=rast16 check-spares`` lists the groups in the database after
+the clock tree and in the final DEF, and CI runs it on the placed design. It
+fails when a group is incomplete or not FIXED, a spare input is not on its
+group's tie net, a spare output drives a load, a spare flop is on a chain or
+is not clocked from its table clock's port through buffers alone, fewer than
+four spare flops are on ``apb_clk``, or a standard cell lies farther from a
+complete group than its distance. It counts spare flops by clock domain and
+draws a map of the groups over the layout. ``make LEVEL=rast16
+test-spare-check`` plants each kind of bad input once and fails if the check
+passes one.
+
+Sign-off judges release 4.1 with the same limits and configuration as
+release 4.0. Both proofs and sign-off's comparisons against the RTL must see
+the spares as unobservable. Where a sign-off check cannot serve a spare cell,
+the item stays on the pending list with a reason that starts with 'tool:',
+and the spare check covers it. The record compares release 4.1 with release
+4.0 on setup by path class, hold, insertion delay and skew of both clocks
+with the spare flops, power by group, leakage, cell area by kind,
+utilization and IR drop.
+
 Hold and leakage margins
 ------------------------
 

@@ -120,7 +120,7 @@ result_recover := 5_route.def
 result_final := 6_final.def
 result_gds := 6_final.gds
 
-scripts_floorplan := outline.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl scan_map.tcl
+scripts_floorplan := outline.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl scan_map.tcl spares.tcl $(LEVEL)_spares.tsv
 scripts_global_place := scan_common.tcl scan_stitch.tcl write_def.tcl
 scripts_cts := cts_pre.tcl cts_post.tcl scan_common.tcl scan_restitch.tcl
 scripts_grt := route_pre.tcl grt_post.tcl
@@ -186,6 +186,24 @@ check-period:
 
 check-floorplan: $(PLACED_DEPS)
 	DESIGN_FILE=$(PLACED_DEF) FLOW_CONFIG=$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
+# SPARE TABLE
+# The places of the spare groups come from a finished layout's placement,
+# which the same netlist, macros and pins largely repeat:
+# make LEVEL=rast16 spare-table SPARE_REFERENCE_DEF=... SPARE_REFERENCE='...'
+flow_setting = $(shell sed -n 's/^export *$(1) *:*= *//p' $(FLOW_CONFIG))
+SPARE_GROUP_CELLS := TIELOx1 NAND2xp33 NAND2xp33 NOR2xp33 NOR2xp33 INVxp33 INVxp33 AOI22xp33 OAI22xp33 XOR2xp5 BUFx2 SDFHx1
+
+.PHONY: spare-table
+spare-table:
+	@test -f "$(SPARE_REFERENCE_DEF)" || { echo "spare-table: SPARE_REFERENCE_DEF must name the reference layout's final DEF"; exit 1; }
+	python3 scripts/spare_grid.py --def $(SPARE_REFERENCE_DEF) --reference '$(SPARE_REFERENCE)' --lef $(FIGURES_LEFS) \
+	  --core $(call flow_setting,CORE_AREA) --halo $(call flow_setting,RAST_MACRO_HALO_X) $(call flow_setting,RAST_MACRO_HALO_Y) \
+	  --group-cells $(addsuffix _ASAP7_75t_L,$(SPARE_GROUP_CELLS)) --groups $(call flow_setting,RAST_SPARE_GROUPS) \
+	  --control $(foreach pattern,$(call flow_setting,RAST_SPARE_CONTROL),'$(pattern)') --control-distance $(call flow_setting,RAST_SPARE_CONTROL_DISTANCE) \
+	  --distance 25 --apb $(foreach pattern,$(call flow_setting,RAST_SPARE_APB),'$(pattern)') --apb-groups $(call flow_setting,RAST_SPARE_APB_GROUPS) \
+	  > flow/$(LEVEL)_spares.tsv.part
+	mv flow/$(LEVEL)_spares.tsv.part flow/$(LEVEL)_spares.tsv
 
 # MAPS
 # Placement density and global-route congestion of one stage's database, as

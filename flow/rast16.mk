@@ -55,6 +55,20 @@ export TAPCELL_TCL        = $(RAST_FLOW_DIR)/tapcell.tcl
 export PDN_TCL            = $(RAST_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL       = $(RAST_FLOW_DIR)/scan_swap.tcl
 
+# SPARE CELLS
+# The scan swap hook places the groups of the table FIXED, before global
+# placement. scripts/spare_grid.py derived the table from release 4.0's
+# placement (make LEVEL=rast16 spare-table): 40 groups fill the room under
+# the utilization bar, the control logic has a group within 15 um, and the
+# rest of the logic within 37 um instead of 25 um, which would need 53 groups.
+export RAST_SPARE_TABLE            = $(RAST_FLOW_DIR)/rast16_spares.tsv
+export RAST_SPARE_GROUPS           = 40
+export RAST_SPARE_CONTROL          = u_apb_regs.* u_config_sync.* u_front_end.u_splitter.* u_stall.* u_front_end.*valid* u_front_end.*_gate.u_icg u_front_end.u_classify.split_*
+export RAST_SPARE_CONTROL_DISTANCE = 15
+export RAST_SPARE_DISTANCE         = 37
+export RAST_SPARE_APB              = u_apb_regs.*
+export RAST_SPARE_APB_GROUPS       = 4
+
 # PLACEMENT
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1

@@ -58,13 +58,14 @@ proc output_net {inst} {
 }
 
 # SCAN FLOPS BY CLOCK DOMAIN
+# Spare flops stay off the chains, so that a metal change can use them.
 proc scan_flops {domains} {
   set block [ord::get_db_block]
   foreach domain $domains {
     dict set flops $domain {}
   }
   foreach inst [$block getInsts] {
-    if {![string match "SDFH*" [[$inst getMaster] getName]]} {
+    if {![string match "SDFH*" [[$inst getMaster] getName]] || [string match "spare_*" [$inst getName]]} {
       continue
     }
     set root [clock_root [[$inst findITerm CLK] getNet]]

@@ -83,15 +83,16 @@ foreach domain $domains {
   puts "Scan restitch: $domain, [dict size $leaves] leaf nets"
 }
 
-# SPARE LINK BUFFERS
+# UNUSED LINK BUFFERS
 # Buffers and delay cells that repair put on the old links now drive nothing.
+# A spare buffer drives nothing by design and is kept.
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || ![string match {[BH][UB]*} [$master getName]]} {
+    if {[$master getType] ne "CORE" || ![string match {[BH][UB]*} [$master getName]] || [string match "spare_*" [$inst getName]]} {
       continue
     }
     set output [$inst findITerm Y]
@@ -107,5 +108,5 @@ while {$found} {
   }
 }
 
-puts "Scan restitch: $same of $links links within one leaf net, $removed spare buffers removed"
+puts "Scan restitch: $same of $links links within one leaf net, $removed unused link buffers removed"
 puts [join $report "\n"]

@@ -54,3 +54,8 @@ puts "Scan swap: $swapped flops replaced, $inverted of them with an output inver
 if {[llength $plain] > 0} {
   utl::error FLW 930 "flops without a scan twin: [lrange $plain 0 9]"
 }
+
+# SPARE CELLS
+if {[info exists ::env(RAST_SPARE_TABLE)]} {
+  source $::env(RAST_FLOW_DIR)/spares.tcl
+}

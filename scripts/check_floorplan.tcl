@@ -162,11 +162,19 @@ proc trace_chain {index} {
   }
 }
 
+# Spare flops are kept off the chains, so that a metal change can stitch one
+# into its own clock's chain.
 proc check_scan {} {
   set ::clock_roots [dict create]
   set all_flops {}
+  set spare_flops {}
   foreach inst [$::block getInsts] {
-    if {[is_flop [$inst getMaster]]} {
+    if {![is_flop [$inst getMaster]]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      lappend spare_flops $inst
+    } else {
       lappend all_flops $inst
     }
   }
@@ -247,8 +255,14 @@ proc check_scan {} {
       lappend repeated [$inst getName]
     }
   }
-  report_item [expr {[llength $missing] == 0 && [llength $repeated] == 0}] full_scan \
-    "[llength $all_flops] flops, [llength $missing] on no chain [lrange $missing 0 3], [llength $repeated] on two"
+  set stitched_spares {}
+  foreach inst $spare_flops {
+    if {[dict exists $on_chain $inst]} {
+      lappend stitched_spares [$inst getName]
+    }
+  }
+  report_item [expr {[llength $missing] == 0 && [llength $repeated] == 0 && [llength $stitched_spares] == 0}] full_scan \
+    "[llength $all_flops] flops, [llength $missing] on no chain [lrange $missing 0 3], [llength $repeated] on two; [llength $spare_flops] spare flops kept off the chains for metal changes, [llength $stitched_spares] on one [lrange $stitched_spares 0 3]"
 }
 
 # KEEP-OUTS

@@ -396,6 +396,17 @@ Runs
      - 0 router markers
      - clean in 230 of 294 windows (13 draws)
      - 27,301
+   * - r36
+     - release 4.0's sign-off of r35 and release 3.0's of r35, read again
+     - traces: the workload's length at each period comes from the bench's
+       random stream, the IR drop's rise from the walker's step-gate clock
+       buffers on a rail stub
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 RTL freeze
 ----------

@@ -13,6 +13,13 @@ libs="$CELL_LIBS $MACRO_LIBS"
 rm -rf "$job"
 mkdir -p "$job/in"
 tclsh tools/remove_outputs.tcl "$netlist" "$job/in/net.v" $REMOVED_PORTS
+
+# The checker's only setting for registers that nothing reads needs a reset on
+# every register. Spare cells are therefore taken out of the candidate, once
+# the filter has found that no design cell reads them.
+if [ "${SPARE_CELLS:-}" = spare ] && [ "$golden" != rtl ]; then
+  tclsh tools/remove_spares.tcl "$job/in/net.v" "$job/in/net.v"
+fi
 lib_list=$(printf "'%s', " $libs)
 
 if [ "$golden" = rtl ]; then

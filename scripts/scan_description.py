@@ -101,10 +101,22 @@ def main():
         lines.append("    ;")
         lines.append("  }")
     lines.append("}")
+
+    # SPARE FLOPS
+    # Kept off the chains for metal changes, each with the clock it is on.
+    spares = sorted(name for name, (cell, _) in netlist.instances.items()
+                    if name.startswith("spare_") and base_cell(cell).startswith("SDFH"))
+    if spares:
+        lines.append("")
+    for name in spares:
+        clock = clock_port(netlist.instances[name][1].get("CLK"), netlist, drivers)
+        if clock is None:
+            fail(f"spare flop {name} has no clock port")
+        lines.append(f"Ann {{* outside scan: spare flop {name} on {clock} *}}")
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     summary = " ".join(f"{index}:{clock}:{len(flops)}" for index, clock, flops, _ in chains)
-    print(f"scan_description: {len(chains)} chains ({summary})")
+    print(f"scan_description: {len(chains)} chains ({summary}), {len(spares)} spare flops outside scan")
 
 
 if __name__ == "__main__":

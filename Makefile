@@ -151,6 +151,10 @@ $(eval $(call flow_stage,final,$(FLOW_STAMPS)/recover.sha256,$(FLOW_STAMPS)/reco
 $(eval $(call flow_stage,gds,$(FLOW_STAMPS)/final.sha256,$(FLOW_STAMPS)/final.done,floorplan global_place place cts grt route recover final))
 
 # EQUIVALENCE
+# A level with spare cells has flops that nothing reads, which the proofs of
+# the placed and final netlists must allow.
+export SPARE_CELLS := $(if $(shell sed -n 's/^export *RAST_SPARE_TABLE *:*= *//p' $(FLOW_CONFIG)),spare)
+
 # The placed and final netlists are proved equal to the synthesized one, which
 # is proved equal to the RTL, so that each proof pairs like with like.
 equiv: $(SYNTH_NETLIST)
@@ -191,6 +195,8 @@ check-floorplan: $(PLACED_DEPS)
 # The places of the spare groups come from a finished layout's placement,
 # which the same netlist, macros and pins largely repeat:
 # make LEVEL=rast16 spare-table SPARE_REFERENCE_DEF=... SPARE_REFERENCE='...'
+# With SPARE_START=TABLE the groups of that table are moved toward the cells
+# of the reference that lie beyond their distance, at the level's distances.
 flow_setting = $(shell sed -n 's/^export *$(1) *:*= *//p' $(FLOW_CONFIG))
 SPARE_GROUP_CELLS := TIELOx1 NAND2xp33 NAND2xp33 NOR2xp33 NOR2xp33 INVxp33 INVxp33 AOI22xp33 OAI22xp33 XOR2xp5 BUFx2 SDFHx1
 
@@ -200,8 +206,8 @@ spare-table:
 	python3 scripts/spare_grid.py --def $(SPARE_REFERENCE_DEF) --reference '$(SPARE_REFERENCE)' --lef $(FIGURES_LEFS) \
 	  --core $(call flow_setting,CORE_AREA) --halo $(call flow_setting,RAST_MACRO_HALO_X) $(call flow_setting,RAST_MACRO_HALO_Y) \
 	  --group-cells $(addsuffix _ASAP7_75t_L,$(SPARE_GROUP_CELLS)) --groups $(call flow_setting,RAST_SPARE_GROUPS) \
-	  --control $(foreach pattern,$(call flow_setting,RAST_SPARE_CONTROL),'$(pattern)') --control-distance $(call flow_setting,RAST_SPARE_CONTROL_DISTANCE) \
-	  --distance 25 --apb $(foreach pattern,$(call flow_setting,RAST_SPARE_APB),'$(pattern)') --apb-groups $(call flow_setting,RAST_SPARE_APB_GROUPS) \
+	  --control $(foreach pattern,$(call flow_setting,RAST_SPARE_CONTROL),'$(pattern)') --control-distance $(call flow_setting,RAST_SPARE_CONTROL_DISTANCE) --margin $(call flow_setting,RAST_SPARE_MARGIN) \
+	  $(if $(SPARE_START),--start $(SPARE_START) --start-name '$(SPARE_START_NAME)' --distance $(call flow_setting,RAST_SPARE_DISTANCE),--distance 25) --apb $(foreach pattern,$(call flow_setting,RAST_SPARE_APB),'$(pattern)') --apb-groups $(call flow_setting,RAST_SPARE_APB_GROUPS) \
 	  > flow/$(LEVEL)_spares.tsv.part
 	mv flow/$(LEVEL)_spares.tsv.part flow/$(LEVEL)_spares.tsv
 
@@ -436,7 +442,39 @@ check-drained: $(FINAL_DEPS)
 	    echo "drain run FAIL on $(FINAL_NETLIST) (exit $$status)"; exit 1; \
 	  fi; echo "drain run PASS on $(FINAL_NETLIST)"
 
-checks: check-x check-x-netlist check-targets check-clocks check-abstract check-scan check-drained
+# SPARE CELLS
+# The groups of a level with spares, on the database after the clock tree,
+# where the buffer clean-up has run, and on the final DEF. CI reads the
+# detailed placement, the first stage whose cells are legal, since global
+# placement still leaves cells over the macros. Each run writes a table and
+# a map of the groups into $(CHECKS_DIR)/spares/STAGE.
+PLACE_DEPS ?= place
+CTS_DEPS ?= cts
+spare_design_place = $(FLOW_RESULTS)/3_place.odb
+spare_design_cts = $(FLOW_RESULTS)/4_cts.odb
+spare_design_final = $(FINAL_DEF)
+
+.PHONY: check-spares check-spares-place check-spares-cts check-spares-final test-spare-check
+check-spares-place: $(PLACE_DEPS)
+check-spares-cts: $(CTS_DEPS)
+check-spares-final: $(FINAL_DEPS)
+check-spares-place check-spares-cts check-spares-final: check-spares-%:
+	mkdir -p $(CHECKS_DIR)/spares/$*
+	DESIGN_FILE=$(spare_design_$*) FLOW_CONFIG=$(FLOW_CONFIG) SPARE_OUT=$(CHECKS_DIR)/spares/$* FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_SCRIPT) scripts/check_spares.tcl > $(CHECKS_DIR)/spares/$*.log 2>&1 \
+	  || { grep -v '^\[' $(CHECKS_DIR)/spares/$*.log | tail -20; exit 1; }
+	grep -E '^ *(ok|FAIL) |^check_spares' $(CHECKS_DIR)/spares/$*.log
+
+check-spares: check-spares-cts check-spares-final
+
+# Each kind of bad input is planted in a copy of the detailed placement, and
+# the check must fail it on that kind's own items.
+test-spare-check: $(PLACE_DEPS)
+	LAYOUT_SCRIPT='$(LAYOUT_SCRIPT)' FLOW_HOME=$(FLOW_HOME) \
+	  tests/spares/run_faults.sh $(spare_design_place) $(FLOW_CONFIG) $(CHECKS_DIR)/spare_faults
+
+checks_rast16 := check-spares
+checks: check-x check-x-netlist check-targets check-clocks check-abstract check-scan check-drained $(checks_$(LEVEL))
 
 SIGNOFF_OWN_CHECKS := checks equiv equiv-final report-figures check-own-goals
 
@@ -517,6 +555,7 @@ views: gds check-scan $(addprefix $(VIEW_PARASITICS)/,SS.spef TT.spef FF.spef)
 CI_LEVELS := rast rast16
 ci_checks := check-period signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
 ci_checks_rast := check-netlist
+ci_checks_rast16 := check-spares-place test-spare-check
 
 .PHONY: ci ci-level $(addprefix ci-,$(CI_LEVELS))
 ci: $(addprefix ci-,$(CI_LEVELS))

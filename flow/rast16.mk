@@ -63,11 +63,12 @@ export POST_PDN_TCL       = $(RAST_FLOW_DIR)/scan_swap.tcl
 # rest of the logic within 37 um instead of 25 um, which would need 53 groups.
 export RAST_SPARE_TABLE            = $(RAST_FLOW_DIR)/rast16_spares.tsv
 export RAST_SPARE_GROUPS           = 40
-export RAST_SPARE_CONTROL          = u_apb_regs.* u_config_sync.* u_front_end.u_splitter.* u_stall.* u_front_end.*valid* u_front_end.*_gate.u_icg u_front_end.u_classify.split_*
+export RAST_SPARE_CONTROL          = u_apb_regs.* u_config_sync.* u_front_end.u_splitter.* u_front_end.*valid* u_front_end.u_classify.split_*
 export RAST_SPARE_CONTROL_DISTANCE = 15
-export RAST_SPARE_DISTANCE         = 37
+export RAST_SPARE_DISTANCE         = 42
 export RAST_SPARE_APB              = u_apb_regs.*
 export RAST_SPARE_APB_GROUPS       = 4
+export RAST_SPARE_MARGIN           = 1.5
 
 # PLACEMENT
 export PLACE_DENSITY          = 0.62
@@ -126,6 +127,11 @@ export RAST_RECOVER_HOLD_MARGIN   = 8
 export RAST_RECOVER_SETUP_MARGIN  = 20
 export RAST_RECOVER_ROUNDS        = 6
 export RAST_RECOVER_POWER_PERCENT = 100
+# The power recovery is taken back whole when it ends under the slack that it
+# started from. In r38 it started from 15.6 ps, left 12.5 ps at a 20 ps
+# margin and was taken back in every round, so the cells stayed 340 um2 over
+# release 4.0's. It now aims at 25 ps, and the threshold swaps keep 20 ps.
+export RAST_RECOVER_POWER_MARGIN  = 25
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(RAST_FLOW_DIR)/final_pre.tcl

@@ -7,6 +7,7 @@ set hold_margin $::env(RAST_RECOVER_HOLD_MARGIN)
 set setup_margin $::env(RAST_RECOVER_SETUP_MARGIN)
 set rounds $::env(RAST_RECOVER_ROUNDS)
 set recover_percent $::env(RAST_RECOVER_POWER_PERCENT)
+set power_margin [expr {[info exists ::env(RAST_RECOVER_POWER_MARGIN)] ? $::env(RAST_RECOVER_POWER_MARGIN) : $setup_margin}]
 set hold_options $::env(RAST_HOLD_REPAIR_OPTIONS)
 set recover_options $::env(RAST_RECOVER_POWER_OPTIONS)
 set ::block [ord::get_db_block]
@@ -285,7 +286,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   set area_before [rsz::design_area]
-  repair_timing -recover_power $recover_percent -setup_margin $setup_margin -skip_vt_swap {*}$recover_options
+  repair_timing -recover_power $recover_percent -setup_margin $power_margin -skip_vt_swap {*}$recover_options
   set resized [expr {abs([rsz::design_area] - $area_before) > 1e-15}]
   if {$resized} {
     reroute

@@ -56,6 +56,22 @@ def components(def_path):
     return placed
 
 
+# Places and clocks of a table written earlier
+def read_table(path):
+    places = []
+    domains = []
+    with open(path) as table:
+        for line in table:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 4 or fields[3] not in ("clk", "apb_clk"):
+                fail(f"{path}: line not understood: {line.strip()}")
+            places.append(np.array((float(fields[1]), float(fields[2]))))
+            domains.append(fields[3])
+    return places, domains
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the reference layout")
@@ -67,9 +83,12 @@ def main():
     parser.add_argument("--control", nargs="+", required=True, help="name patterns of the control logic")
     parser.add_argument("--control-distance", type=float, required=True)
     parser.add_argument("--distance", type=float, required=True, help="distance for the other logic, widened if needed")
+    parser.add_argument("--margin", type=float, default=0.0, help="distance kept in hand for cells that move")
     parser.add_argument("--apb", nargs="+", required=True, help="name patterns of the APB registers")
     parser.add_argument("--apb-groups", type=int, required=True)
     parser.add_argument("--reference", required=True, help="name of the reference layout for the table's header")
+    parser.add_argument("--start", help="a table whose groups are moved, rather than placed anew")
+    parser.add_argument("--start-name", help="name of that table for the header")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -113,7 +132,7 @@ def main():
     # Greedy cover: each group goes where it serves the most cells still
     # farther than their distance from every group.
     def cover(general):
-        need = np.where(control, args.control_distance, general)
+        need = np.where(control, args.control_distance, general) - args.margin
         open_cells = np.ones(len(points), bool)
         chosen = []
         while open_cells.any():
@@ -133,13 +152,57 @@ def main():
             open_cells &= distances(candidates[best]) > need
         return chosen
 
+    def legal(x, y):
+        left = x - group_width / 2
+        return (x0 <= left and left + group_width <= x1 and y0 <= y - ROW_HEIGHT / 2 and y + ROW_HEIGHT / 2 <= y1
+                and not any(left < bx1 and left + group_width > bx0 and y - ROW_HEIGHT / 2 < by1
+                            and y + ROW_HEIGHT / 2 > by0 for bx0, by0, bx1, by1 in macros))
+
     # The other logic's distance widens in 1 um steps until the room holds
     # the groups.
     general = args.distance
-    chosen = cover(general)
-    while chosen is None or len(chosen) > args.groups:
-        general += 1.0
+    if args.start:
+        chosen, start_domains = read_table(args.start)
+        if len(chosen) != args.groups:
+            fail(f"{args.start} holds {len(chosen)} groups, not {args.groups}")
+    else:
         chosen = cover(general)
+        while chosen is None or len(chosen) > args.groups:
+            general += 1.0
+            chosen = cover(general)
+
+    # MOVES
+    # The cell farthest beyond its distance draws its nearest group by up to
+    # 4 um, onto the spot that leaves the least distance beyond, as long as
+    # that total falls. The cells of a new placement move around the groups,
+    # so a table derived once can leave a few cells out of reach.
+    if args.start:
+        need = np.where(control, args.control_distance, general) - args.margin
+        steps = [(dx * 10 * SITE_WIDTH, dy * ROW_HEIGHT) for dx in range(-8, 9) for dy in range(-15, 16)]
+        reach = np.array([distances(place) for place in chosen])
+        for _ in range(200):
+            excess = np.maximum(reach.min(0) - need, 0)
+            if excess.sum() == 0:
+                break
+            far = excess.argmax()
+            moved = False
+            for group in np.argsort(reach[:, far])[:3]:
+                others = np.delete(reach, group, axis=0).min(0)
+                best = (np.maximum(reach.min(0) - need, 0).sum(), None)
+                for dx, dy in steps:
+                    place = (chosen[group][0] + dx, chosen[group][1] + dy)
+                    if not legal(*place):
+                        continue
+                    total = np.maximum(np.minimum(others, distances(place)) - need, 0).sum()
+                    if total < best[0] - 1e-9:
+                        best = (total, place)
+                if best[1] is not None:
+                    chosen[group] = np.array(best[1])
+                    reach[group] = distances(best[1])
+                    moved = True
+                    break
+            if not moved:
+                break
 
     # Groups left over go to the other logic's farthest cell.
     nearest = np.min([distances(place) for place in chosen], axis=0)
@@ -153,6 +216,8 @@ def main():
     # The groups with the most APB registers within the control distance.
     apb_served = [int((distances(place, apb) <= args.control_distance).sum()) for place in chosen]
     apb_order = sorted(range(len(chosen)), key=lambda index: -apb_served[index])[:args.apb_groups]
+    if args.start:
+        apb_order = [index for index, domain in enumerate(start_domains) if domain == "apb_clk"]
     if any(apb_served[index] == 0 for index in apb_order):
         fail(f"fewer than {args.apb_groups} groups reach an APB register")
 
@@ -162,9 +227,11 @@ def main():
         digest = hashlib.sha256(def_file.read()).hexdigest()
     worst_control = float(np.max(np.where(control, nearest, 0)))
     worst_other = float(np.max(np.where(control, 0, nearest)))
-    print(f"# Spare groups, written by scripts/spare_grid.py from {args.reference} (final DEF sha256 {digest[:16]})")
+    print(f"# Spare groups, written by scripts/spare_grid.py from {args.reference} (DEF sha256 {digest[:16]})")
     print(f"# {len(chosen)} groups for {len(points)} cells, {int(control.sum())} of them control logic within "
-          f"{args.control_distance:g} um and the rest within {general:g} um")
+          f"{args.control_distance:g} um and the rest within {general:g} um, less {args.margin:g} um kept in hand")
+    if args.start:
+        print(f"# groups moved from the places of {args.start_name or args.start}")
     print(f"# worst distance on the reference placement: control {worst_control:.1f} um, other {worst_other:.1f} um")
     print("# group\tx_um\ty_um\tdomain\tapb_registers")
     for number, index in enumerate(order):

@@ -108,7 +108,9 @@ needs = ["build/rast16/flow/results/asap7/rast/base/3_3_place_gp.def", "build/ra
 
 [[fault]]
 name = "scan_clock_cut"
-build = '''sed -i '0,/\.CLK([^)]*)/s//.CLK()/' build/rast16/flow/results/asap7/rast/base/6_final.v'''
+# The spare flops, which stay off the chains, come first in the netlist, so the
+# cut is made on the first design flop.
+build = '''sed -i '0,/ \\u_\([^ ]*\)  (\.CLK([^)]*)/s// \\u_\1  (.CLK()/' build/rast16/flow/results/asap7/rast/base/6_final.v'''
 command = "make LEVEL=rast16 check-scan FINAL_DEPS="
 says = "scan_shift: FAIL"
 needs = ["build/rast16/flow/results/asap7/rast/base/6_final.v", "build/rast16/flow/logs/asap7/rast/base/3_3_place_gp.log"]

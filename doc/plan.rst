@@ -1485,54 +1485,68 @@ group counts 1.064 um2. Release 4.0 reads 10,164.5 um2 of cells and
 5,078.5 um2 of macros over the 27,301.1 um2 core, 55.83%, which leaves
 45.6 um2 under 56.00%, or 42 groups. We place 40 groups (42.6 um2) and keep
 2.9 um2 (0.011 points) for the sizing that timing-driven global placement
-keeps, which moves with the placement. The outline and the check stay as
-they are, and no area is taken from the design's own cells.
+keeps, which moves with the placement. Release 4.1 reads 55.98% (10,205 um2
+of cells, r39). The outline and the check stay as they are, and no area is
+taken from the design's own cells.
 
 Places and distances
 ~~~~~~~~~~~~~~~~~~~~
 
-The places are derived from release 4.0's final placement (r34c), which the
-same netlist, macros and pins largely repeat. ``scripts/spare_grid.py``
-(``make LEVEL=rast16 spare-table``) writes them into the level's spare table,
-one line per group with its centre and the clock of its flop. The script
-takes the candidate places every tenth row and every 2.7 um along it, where a
-whole group fits inside the core and clear of every macro's keep-out, so no
-group stands in a channel narrower than itself. It puts each group where it
-serves the most cells still out of reach. A cell is in reach of a group when
-the Manhattan distance from the cell's centre to the centre of the group is
-within the cell's distance.
-
 Synthesis keeps the names of registers and clock gates only, so the control
-logic is found by those names, given in the level's settings:
+logic is found by its registers' names, given in the level's settings:
 
 .. list-table::
    :header-rows: 1
 
    * - Control logic
-     - Instances
-     - Cells in release 4.0
+     - Registers
+     - Cells in release 4.1
    * - APB registers and configuration synchronizers
      - ``u_apb_regs.*``, ``u_config_sync.*``
      - 841
    * - splitter
      - ``u_front_end.u_splitter.*``
      - 2,505
-   * - front-end control
-     - ``u_front_end.*valid*``, ``u_front_end.*_gate.u_icg``,
-       ``u_front_end.u_classify.split_*``
-     - 330
-   * - stall register
-     - ``u_stall.*``
-     - 10
+   * - front-end control: the valid registers and classify's split decision
+     - ``u_front_end.*valid*``, ``u_front_end.u_classify.split_*``
+     - 318
 
-Every control cell has a group within 15 um. The other logic was to have one
-within 25 um, which takes 53 groups where the room holds 40. That distance is
-therefore widened to 37 um, the smallest at which 40 groups serve every cell
-of release 4.0's placement (worst 15.0 um and 36.9 um). The control logic
-keeps its 15 um because a control fix is the likely change.
+The stall register has no flop of its own. Each bit of ``u_stall`` is a
+copy placed beside its group of loads, so the copies count as other logic.
+The front end's clock gates are left out too, because the clock-tree stage
+moves them after the groups are fixed (one moved 27 um in r38), and a change
+to a gated clock is made in the enable logic, not at the gate.
+
+Every control cell must have a complete group within 15 um, and every other
+cell one within 25 um. A cell is in reach of a group when the Manhattan
+distance from the cell's centre to the centre of the group is within the
+cell's distance. A square grid of pitch p leaves no point farther than p, so
+the 25 um rule alone needs about 35 groups over the 21,000 um2 of
+standard-cell area, and the control logic more.
+
+``scripts/spare_grid.py`` (``make LEVEL=rast16 spare-table``) writes the
+places into the level's spare table, one line per group with its centre and
+the clock of its flop. It takes candidate places every tenth row and every
+2.7 um along it, where a whole group fits inside the core and clear of every
+macro's keep-out, so no group stands in a channel narrower than itself, and
+puts each group where it serves the most cells still out of reach. On
+release 4.0's final placement (r34c), 53 groups meet 15 and 25 um. The room
+holds 40, so the other logic's distance widens first: 40 groups meet 15 and
+37 um there.
+
+The placers then move the cells around the fixed groups. On the first
+layout with spares (r37) 15 control cells lay up to 2.95 um beyond 15 um,
+and one clock gate 27 um after the clock tree. The table was therefore
+derived again from r37's placement with 1.5 um kept in hand for the cells
+that move, which widens the other logic's distance to 42 um, and its groups
+were then moved by up to 4 um toward the cells left beyond their distance,
+each time on the latest layout's final DEF (``SPARE_START``), until the
+spare check passed on the detailed placement, after the clock tree and on
+the final DEF (r38). Release 4.1 keeps every control cell within 14.7 um and
+every other cell within 41.2 um (r39).
 
 What a metal-only change can build near each control unit, from the groups
-within 15 um of at least one of its cells on release 4.0's placement:
+within 15 um of at least one of its cells in release 4.1:
 
 .. list-table::
    :header-rows: 1
@@ -1543,28 +1557,24 @@ within 15 um of at least one of its cells on release 4.0's placement:
      - ``clk`` flops
      - Gates
    * - APB registers and configuration synchronizers
-     - 12
+     - 13
      - 4
-     - 8
-     - 120
+     - 9
+     - 130
    * - splitter
-     - 20
+     - 23
      - 2
-     - 18
-     - 200
+     - 21
+     - 230
    * - front-end control
-     - 21
-     - 0
-     - 21
-     - 210
-   * - stall register
-     - 7
+     - 17
      - 1
-     - 6
-     - 70
+     - 16
+     - 170
 
 A fix the size of ECO 1 in the APB registers therefore finds its four
-``apb_clk`` flops, three ``clk`` flops and sixty gates within reach.
+``apb_clk`` flops, three ``clk`` flops and sixty gates within reach. The
+stall copies have 8 groups within 15 um of at least one of them.
 
 Spares in the flow
 ~~~~~~~~~~~~~~~~~~

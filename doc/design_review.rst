@@ -14,7 +14,10 @@ requirements, the whole plan, the locked limits and the records of releases
 2.0 and 3.0. The first worked the move of ``rast16`` to 0.909 ns through the
 plan and files as they stood before the section was written, and the second
 read the section itself with the first one's findings known. They raised U1
-to U3 and V1 to V4, of which V3 was rejected. Each row gives the failing
+to U3 and V1 to V4, of which V3 was rejected. The plan of release 4.1 (spare
+cells in ``rast16``) was read in one pass against the requirements, the
+whole plan, the specification, the flow scripts and the records of release
+4.0, which raised W1 to W4. Each row gives the failing
 case, its severity, the fix or the reason for none, and the testbench run
 (``+test=NAME``) or flow run that covers it.
 
@@ -415,3 +418,54 @@ layout record is r14.
      - r32: the baseline by class at 0.909 ns (the tile walker worst at
        -65.2 ps) and the goals set from it; release 3.0's layout at
        0.909 ns measured 33.57 mW, under both estimates
+   * - W1
+     - The scan stitch and restitch take every ``SDFH*`` instance, so each
+       spare flop would join a chain with its scan enable tied low, load its
+       data pin (0) in shift mode and fail the scan shift on every ``clk``
+       chain with a spare. Skipping the spares instead would fail the
+       floorplan check's full-scan item, which wants every scan flop on a
+       chain.
+     - serious
+     - The stitch and restitch skip ``spare_*``, the full-scan item lists
+       the spare flops apart with the reason and fails if one is on a
+       chain, and the chains keep release 4.0's lengths.
+     - r37 to r39: 40 spare flops listed apart, chains of 765, 764 and 443
+       flops as in release 4.0, the scan shift through 16 chains; the
+       spare check's chain item, seen to fail on a stitched spare
+       (``make LEVEL=rast16 test-spare-check``)
+   * - W2
+     - The clean-up of buffers left on old scan links, at the clock-tree
+       stage, destroys every buffer whose output drives nothing, whatever
+       its placement status, so every group would lose its buffer.
+     - serious
+     - The clean-up skips ``spare_*``. The spare check runs on the database
+       after the clock tree as well as on the final DEF.
+     - r38 and r39: the spare check after the clock tree and on the final
+       DEF, 40 complete groups
+   * - W3
+     - A control fix the size of ECO 1 needs four ``apb_clk`` flops, but
+       every spare flop was on ``clk``. Using one as an APB flop would move
+       its clock pin to the other tree and change both trees' sinks, which
+       a later frozen check's clock-tree item fails.
+     - serious
+     - At least four groups within reach of the APB registers and
+       configuration synchronizers carry their flop on the ``apb_clk`` root
+       net. The spare check counts spare flops by domain, and the
+       ``apb_clk`` skew is held as before.
+     - r38 and r39: 36 spare flops on ``clk`` and 4 on ``apb_clk``, 13
+       groups within 15 um of the APB registers and synchronizers; the
+       clock metrics of both clocks in r39
+   * - W4
+     - The floorplan check counts every cell against 54% within 2 points,
+       and release 4.0 reads 55.83%, so 0.17 points (about 46 um2) remain
+       on the locked outline. Spares at 1% of the cell area would give
+       56.2%, and the draft took the spares out of the check to make them
+       fit.
+     - serious
+     - The spares count in the check. The group count is derived from the
+       room before layout (40 groups), the places from release 4.0's
+       placement, and the distance outside the control logic widens first
+       when the room cannot hold the groups that the distances need.
+     - r37 to r39: 55.98% to 55.99% on the floorplan check with the
+       spares counted; the spare check's distances (15 um for the control
+       logic, 42 um for the rest)

@@ -18,7 +18,7 @@ PERCENTILES = (("min", 0.0), ("p1", 1.0), ("p5", 5.0), ("p50", 50.0), ("p95", 95
 NEAR_PS = {"hold": 30.0, "setup": 100.0}
 
 KINDS = ("macros", "registers", "clock_gates", "clock_tree_buffers", "logic", "hold_buffers", "repair_buffers",
-         "repair_logic", "port_buffers", "tie_cells", "taps", "fill", "other")
+         "repair_logic", "port_buffers", "tie_cells", "spare_cells", "taps", "fill", "other")
 
 
 class Failure(Exception):
@@ -82,6 +82,8 @@ def kind_of(name, master, info):
         return "taps"
     if re.match(r"^(FILLER|DECAP)", master):
         return "fill"
+    if re.match(r"^spare_\d+_", name):
+        return "spare_cells"
     if master.startswith("ICG"):
         return "clock_gates"
     if re.match(r"^(SDF|DFF|DHL|DLL)", master):

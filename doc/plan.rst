@@ -1361,14 +1361,17 @@ If the period is missed
 Releases on the main branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The main branch holds release 2.0 (``rast``, 8 samples, 1.1 GHz) and release
-4.0 (``rast16``, 16 samples, 1.1 GHz). Once the period of ``rast16`` moves
-(commit e24512d), the main branch no longer builds release 3.0, and a clone
-of any earlier commit fails ``signoff lock`` against the new lock, which
-compares every locked file whatever the level. Release 3.0 is therefore
-rebuilt from a clean clone of bb08ea0 in a folder with no lock beside it and
-judged by the limits committed there. The release run (r35) does that once
-and compares the final DEF with r29's. Release 2.0 is rebuilt from the main
+The main branch holds release 2.0 (``rast``, 8 samples, 1.1 GHz) and
+release 4.1 (``rast16``, 16 samples, 1.1 GHz, with spare cells), which took
+release 4.0's place. Once the period of ``rast16`` moves (commit e24512d), the
+main branch no longer builds release 3.0, and a clone of any earlier commit
+fails ``signoff lock`` against the new lock, which compares every locked
+file whatever the level. Release 3.0 is therefore rebuilt from a clean clone
+of bb08ea0 in a folder with no lock beside it and judged by the limits
+committed there. The release run (r35) does that once and compares the
+final DEF with r29's. Release 4.1 changes no locked file, so release 4.0 is
+rebuilt from a clean clone of 1e521f1 beside the lock. That rebuild gave
+``SIGNOFF PASS`` and r34c's final DEF. Release 2.0 is rebuilt from the main
 branch at release 4.0's commit or later, or from an earlier commit with no
 lock beside it, and r35 compares its final DEF from the release commit with
 r22's. The release history gives the commands for every release.
@@ -1543,7 +1546,7 @@ were then moved by up to 4 um toward the cells left beyond their distance,
 each time on the latest layout's final DEF (``SPARE_START``), until the
 spare check passed on the detailed placement, after the clock tree and on
 the final DEF (r38). Release 4.1 keeps every control cell within 14.7 um and
-every other cell within 41.2 um (r39).
+every other cell within 41.1 um (r39).
 
 What a metal-only change can build near each control unit, from the groups
 within 15 um of at least one of its cells in release 4.1:

@@ -56,8 +56,11 @@ so the gates left it in round 9.
 
 The table of round 9 is committed as the level's spare table, with the
 margin of 1.5 um and the other logic's 42 um in the flow settings. The same
-table with release 4.0's recovery (round 10) left the cells at 10,702 um2,
-over the goal of 10,650 um2, which r39 takes up.
+table with release 4.0's recovery (round 10) left about 10,590 um2 of cells
+(the recovery's 15,780.7 um2 less 5,078.5 um2 of macros and 112.4 um2 of
+taps), 340 um2 over release 4.0's and 60 um2 under the goal, because the
+recovery's power step was taken back in every round. r39 takes that up.
+Round 10 was not judged by sign-off.
 
 The spare check on the layout of round 10::
 

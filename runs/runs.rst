@@ -407,6 +407,41 @@ Runs
      - 
      - 
      - 
+   * - r37
+     - release 4.1 baseline at 04f12e1: release 4.0's netlist with 40
+       spare groups from release 4.0's placement
+     - GDS, whole sign-off: every check but goals (cell area 10,710 um2),
+       faults (``scan_clock_cut``) and record; 55.99% placed
+     - +24.6
+     - 0
+     - +6.5
+     - 3 gcell edges at global route, 0 router markers
+     - clean in 59 windows (default draw)
+     - 27,301
+   * - r38
+     - release 4.1 spare places: rounds of the whole flow, each with its
+       own spare table, at the flow of 04f12e1
+     - GDS in each round; the spare check passes at every stage with
+       round 9's table; round 10 (release 4.0's recovery) kept 340 um2 of
+       cells over release 4.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27,301
+   * - r39
+     - release 4.1 closure, the flow files of ca00fb9: round 9's table,
+       power recovery aimed at 25 ps
+     - GDS, whole sign-off: every check but faults (old definition of
+       ``scan_clock_cut``; 11 of 11 with the fixed one); own checks, spare
+       check, proofs and goals pass; 55.98% placed
+     - +24.6
+     - 0
+     - +6.8
+     - 0 router markers
+     - clean in 59 windows (default draw)
+     - 27,301
 
 RTL freeze
 ----------

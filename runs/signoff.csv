@@ -21,17 +21,17 @@ rast16,bench_cycles_per_tile,4
 rast16,bench_cycles_per_triangle,3
 rast16,bench_latency_cycles,29
 rast16,bench_samples_per_cycle,16
-rast16,cell_area_um2,10250.2
+rast16,cell_area_um2,10379.3
 rast16,core_area_um2,27301
 rast16,die_area_um2,28776.5
 rast16,excepted_endpoints,812
 rast16,exceptions,14
-rast16,hold_slack_ns,0.0065
+rast16,hold_slack_ns,0.006832
 rast16,max_delays_ns,10.909
 rast16,period_ns,0.909
-rast16,power_mw,33.6834
+rast16,power_mw,33.976
 rast16,samples_per_tile_interval,64
-rast16,setup_slack_ns,0.02661
+rast16,setup_slack_ns,0.024566
 rast16,synth_cells,60819
 rast16,timed_endpoints,49836
-rast16,wire_length_um,473501
+rast16,wire_length_um,475387

@@ -440,7 +440,7 @@ puts "views: [dict size $described] scan chains described"
 # SPARE FLOPS OUTSIDE SCAN
 set spare_flops [regexp -all -inline {SDFH\w+\s+\\?(spare_\d+_flop)} [read_text $views/rast.v]]
 set listed [regexp -all -inline -line {^Ann \{\* outside scan: spare flop (\S+) on (\S+) \*\}$} [read_text $views/rast.stil]]
-set listed_names [lsort [dict keys [dict create {*}[lmap {- name clock} $listed {list $name $clock}]]]]
+set listed_names [lsort -unique [lmap {- name clock} $listed {set name}]]
 set netlist_names [lsort [lmap {- name} $spare_flops {set name}]]
 if {$listed_names ne $netlist_names} {
   fault "[llength $listed_names] spare flops listed outside scan, [llength $netlist_names] in the netlist"

@@ -86,9 +86,11 @@ proc write_scan_enable_timing {file_name count_endpoints} {
     unset_input_delay -clock $clock $port
   }
 
-  # Every scan flop and clock gate has its test enable on a pin named SE.
+  # Every scan flop and clock gate has its test enable on a pin named SE. A
+  # spare flop's is held by its group's tie, outside scan.
   if {$count_endpoints} {
-    puts $out "test_enables all pins [llength [get_pins -hierarchical */SE]]"
+    set enables [lmap pin [get_pins -hierarchical */SE] {get_full_name $pin}]
+    puts $out "test_enables all pins [llength [lsearch -all -inline -not -glob $enables spare_*]]"
   }
   close $out
 }

@@ -9,8 +9,11 @@ macro of 203.526 x 137.160 um (27,915.6 um2) in two speed grades with the
 same pins and outline: 1.1 GHz (release 2.0) and 1.0 GHz (release 1.2). The
 16-sample block walks a tile in half the cycles on an outline of its own,
 206.550 x 139.320 um (28,776.5 um2), with its own pin positions, in two
-speed grades with the same pins and outline: 1.1 GHz (release 4.0) and
-1.0 GHz (release 3.0). This note is for the chip team that places it.
+speed grades with the same pins and outline: 1.1 GHz (release 4.1, and
+release 4.0 before it without spare cells) and 1.0 GHz (release 3.0). The
+main branch builds releases 4.1 and 2.0. Releases 4.0 and 3.0 are rebuilt
+from clean clones of their commits. This note is for the chip team that
+places it.
 
 These notes cover revision 1 of the block, which adds a drain request, a
 drained status and a revision number to revision 0, so that the SoC's clock
@@ -39,6 +42,8 @@ the 16-sample block, are those of run r31, a clean checkout of commit
 bb08ea0, and are gathered in the section on release 3.0. Figures of
 release 4.0, the 16-sample block at 1.1 GHz, are those of run r35, a clean
 checkout of commit 1e521f1, and are gathered in the section on release 4.0.
+Figures of release 4.1, the same grade with spare cells, are those of the
+closure run r39 and are gathered in the section on release 4.1.
 
 Releases
 --------
@@ -88,6 +93,13 @@ Releases
      - none at the ports, pins, outline, macro places or registers against
        release 3.0; the 1.1 GHz grade of the 16-sample block, with a new
        placement and routing inside the outline
+   * - 4.1
+     - 1
+     - release 4.0 laid out again with 40 spare groups (level ``rast16``,
+       ``clk`` at 0.909 ns), closure run r39, release commit 6db590c (r40)
+     - none at the ports, pins, outline, macro places, power grid or
+       registers against release 4.0; spare cells for metal-only changes,
+       with a new placement and routing inside the outline
 
 With ``drain`` left at 0, revision 1 behaves at the ports as revision 0. Only
 the new register bits read differently, and an access to 0x02C, which ended
@@ -1116,8 +1128,8 @@ check against release 3.0's pin table passed, so a chip can exchange one
 16-sample grade for the other without a change to its floorplan. The
 figures of release 4.0 are those of run r35, a clean checkout of commit
 1e521f1, whose final DEF equals that of the closure run r34c byte for byte.
-The main branch builds releases 4.0 and 2.0. Release 3.0 is rebuilt from a
-clean clone of its commit bb08ea0 (see the release history).
+Release 4.0 is now rebuilt from a clean clone of 1e521f1, and release 3.0
+from a clean clone of bb08ea0 (see the release history).
 
 .. list-table::
    :header-rows: 1
@@ -1271,3 +1283,190 @@ Views. Release 4.0's views are built by ``make LEVEL=rast16 views`` into
 and carry the names of the other releases' views: use them only with
 release 4.0's GDS and LEF. Release 3.0's views are built from its own
 commit.
+
+Release 4.1: spare cells in the 16-sample part
+----------------------------------------------
+
+Release 4.1 is release 4.0 laid out again with 40 groups of spare cells, so
+that a later change of function, or a hold or slew fix found late, can be
+made in metal only. Its function, registers, ports, pin shapes, pin order,
+outline, macro places, power grid, supply pins and port timing budgets are
+those of release 4.0. Our abstract check against release 3.0's pin table
+passed in r39, and the macro placements, pins and supply nets of r39's final
+DEF equal release 4.0's. A chip that integrates release 4.0 therefore takes
+release 4.1 without a change to its floorplan or constraints. The figures
+below are those of the closure run r39. The release commit, its clean
+rebuild and the hand-off views are those of run r40.
+
+Release 4.1 is commit 6db590c. Its clean checkout gave ``SIGNOFF PASS``
+with every own check, the spare check and both proofs, r39's final DEF
+byte for byte, ``SIGNOFF PASS`` under ``--release`` and views that passed
+their check (r40). The scan description of the views lists the 40 spare
+flops outside scan, each with its clock.
+
+Spare groups. Every group holds twelve LVT cells at the smallest drive of
+each function, with every input on the group's tie net and every output
+open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Cell
+   * - ``spare_<group>_nand2_0``, ``spare_<group>_nand2_1``
+     - NAND2xp33
+   * - ``spare_<group>_nor2_0``, ``spare_<group>_nor2_1``
+     - NOR2xp33
+   * - ``spare_<group>_inv_0``, ``spare_<group>_inv_1``
+     - INVxp33
+   * - ``spare_<group>_aoi22``
+     - AOI22xp33
+   * - ``spare_<group>_oai22``
+     - OAI22xp33
+   * - ``spare_<group>_xor2``
+     - XOR2xp5
+   * - ``spare_<group>_buf``
+     - BUFx2
+   * - ``spare_<group>_flop``
+     - SDFHx1, the scan flop of the chains
+   * - ``spare_<group>_tie``
+     - TIELOx1, which drives the net ``spare_<group>_low``
+
+The 40 groups hold 480 cells and 44.3 um2. Their places are centres in die
+coordinates, from the spare check of r39's final DEF. Every cell of the
+control logic (the APB registers and configuration synchronizers, the
+splitter and the front end's valid registers and split decision) has a
+complete group within 15 um, and every other cell one within 42 um
+(14.71 um and 41.12 um at worst in r39). The four groups that reach the
+most APB registers carry their flop on ``apb_clk``.
+
+=====  =======  =======  ==================
+Group  x (um)   y (um)   Clock of the flop
+=====  =======  =======  ==================
+00      28.512    2.565  ``clk``
+01     174.312    2.565  ``clk``
+02      39.312    7.695  ``clk``
+03      81.432    9.045  ``clk``
+04      51.192   10.935  ``clk``
+05      42.012   15.795  ``clk``
+06      39.312   20.925  ``clk``
+07      71.712   26.595  ``clk``
+08      89.532   27.945  ``apb_clk``
+09      79.812   29.295  ``clk``
+10     179.712   29.295  ``clk``
+11      52.272   29.835  ``clk``
+12      96.012   40.635  ``apb_clk``
+13      60.912   45.495  ``clk``
+14      87.912   45.495  ``apb_clk``
+15     155.412   50.895  ``clk``
+16     123.012   53.595  ``clk``
+17     132.192   54.945  ``clk``
+18     104.112   56.295  ``apb_clk``
+19      52.380   58.185  ``clk``
+20      74.412   58.725  ``clk``
+21      28.512   61.695  ``clk``
+22     112.212   61.695  ``clk``
+23      55.512   69.795  ``clk``
+24      90.612   69.795  ``clk``
+25      63.072   75.195  ``clk``
+26     193.212   75.195  ``clk``
+27      77.328   80.595  ``clk``
+28      60.912   83.295  ``clk``
+29      52.380   89.235  ``clk``
+30     100.332   89.775  ``clk``
+31      90.612   94.095  ``clk``
+32     195.912   96.795  ``clk``
+33      69.012   99.495  ``clk``
+34      76.572  103.005  ``clk``
+35      96.012  104.895  ``clk``
+36     155.412  104.895  ``clk``
+37     179.712  110.295  ``clk``
+38      29.052  121.905  ``clk``
+39      80.892  121.905  ``clk``
+=====  =======  =======  ==================
+
+Metal changes. A change that uses a spare cell moves the inputs it needs
+from ``spare_<group>_low`` to the new nets and leaves the rest tied.
+Instance names keep their ``spare_`` prefix, which is what the frozen check
+of a later metal-only change matches. A spare flop's clock pin is already
+on the root net of its clock, so the flop is a sink of that clock's tree,
+and using it changes no tree's sinks. Its data, scan input and scan enable
+are tied low, and it stands on no scan chain. A change that uses one
+stitches it into a chain of its own clock in metal, between two
+neighbours. The 16 chains of release 4.1 have release 4.0's flops and
+lengths, and the scan description of the views lists the 40 spare flops as
+outside scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.1, 16 samples (r39)
+     - Release 4.0, 16 samples (r35)
+     - Release 2.0, 8 samples (r22)
+   * - commit
+     - 6db590c
+     - 1e521f1
+     - b47b6c0
+   * - ``clk`` period in ``func``
+     - 0.909 ns
+     - 0.909 ns
+     - 0.909 ns
+   * - outline (die)
+     - 206.550 x 139.320 um, 28,776.5 um2
+     - 206.550 x 139.320 um, 28,776.5 um2
+     - 203.526 x 137.160 um, 27,915.6 um2
+   * - ports and pins
+     - 556, release 3.0's positions and order
+     - 556, release 3.0's positions and order
+     - 556, release 1.0's positions and order
+   * - spare cells
+     - 40 groups, 480 cells, 44.3 um2
+     - none
+     - none
+   * - setup at SS / hold at FF, sign-off
+     - +24.6 / +6.8 ps
+     - +26.6 / +6.5 ps
+     - +26.3 / +3.9 ps
+   * - latency of an unsplit triangle
+     - 29 cycles, 26.4 ns
+     - 29 cycles, 26.4 ns
+     - 33 cycles, 30.0 ns
+   * - tile rate, fully covered tile
+     - 4 cycles, 3.64 ns
+     - 4 cycles, 3.64 ns
+     - 8 cycles, 7.27 ns
+   * - setup rate, 3 cycles a triangle
+     - 2.73 ns
+     - 2.73 ns
+     - 2.73 ns
+   * - ``clk`` insertion / skew at SS, every sink
+     - 281 / 64 ps
+     - 282 / 65 ps
+     - 271 / 62 ps
+   * - ``apb_clk`` insertion / skew at SS
+     - 111 / 4 ps
+     - 107 / 5 ps
+     -
+   * - power at TT, workload activity (estimate)
+     - 33.98 mW, 24.25 mW in the macros
+     - 33.68 mW, 24.25 mW in the macros
+     - 31.45 mW, 24.0 mW in the macros
+   * - leakage at TT (estimate)
+     - 1.281 mW
+     - 1.291 mW
+     - 1.281 mW
+   * - static IR drop (estimate)
+     - 0.47%, 3.28 mV
+     - 0.53%, 3.68 mV
+     - 0.35%, 2.47 mV
+   * - SLVT cells
+     - 6.29%
+     - 8.38%
+     - 7.0%
+
+Releases 4.1 and 4.0 draw the same workload at 0.909 ns (31,216 cycles,
+5,513 tiles), so their power figures compare directly. The spare cells
+draw 0.05 mW, and the larger clock tree 0.24 mW more. The worst setup end
+of release 4.1 is ``tile_ready`` into the output queue's skid gate
+(+24.6 ps at SS), with the 500 ps outside the block unchanged.

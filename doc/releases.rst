@@ -16,13 +16,20 @@ clock and the layout. Every release after 1.0 carries the revision 1 RTL.
      - Outline
      - Revision
      - State
+   * - 4.1
+     - ``rast16``
+     - 16 (a tile every 4 cycles), 40 spare groups
+     - 1.1 GHz
+     - 206.550 x 139.320 um
+     - 1
+     - current, built by the main branch
    * - 4.0
      - ``rast16``
      - 16 (a tile every 4 cycles)
      - 1.1 GHz
      - 206.550 x 139.320 um
      - 1
-     - current, built by the main branch
+     - the 1.1 GHz grade without spare cells, rebuilt from its commit
    * - 3.0
      - ``rast16``
      - 16 (a tile every 4 cycles)
@@ -64,6 +71,38 @@ The 8-sample block synthesizes to about 58,000 cells at 1.1 GHz and the
 (sign-off's count, ``runs/signoff.csv``), with nine SRAM macros each. The figures of the
 current releases are in the README.
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 laid out again with 40 groups of spare cells
+(480 cells, 44.3 um2), so that a later change of function, or a late hold
+or slew fix, can be made in metal only. The RTL, both SDCs, the period,
+outline, pins, pin order, macro places, power grid and the 16 scan chains
+are release 4.0's, and so are its goals. The specification gives the spare
+groups under its section on spare cells in the 16-sample part, and the
+integration notes give their places.
+
+The groups are placed FIXED by the flow at the end of the floorplan, from a
+table derived from release 4.0's placement and moved until the spare check
+passed at every stage (r37, r38). The power recovery of ``rast16`` now aims
+at 25 ps, since at 20 ps it was taken back in every round (r39). The closure
+run r39 passed every sign-off check but the faults check, whose
+``scan_clock_cut`` fault still had its old definition in that build. The
+fixed definition (commit 10067ef) passed 11 of 11 faults. Every own check,
+the spare check, both proofs and every own goal passed, at +24.6 ps of
+setup at SS, +6.8 ps of hold at FF, 10,379.3 um2 of cells, 33.98 mW and
+6.29% SLVT cells.
+
+Release 4.1 is commit 6db590c (run r40). A fresh clone of it beside the
+lock, with an empty build folder, gave ``SIGNOFF PASS`` (30 passed) with
+every own check, the spare check, both proofs and every own goal, and r39's
+final DEF byte for byte (sha256 29dde11e..., 38 min 42 s).
+``signoff run signoff/rast16.toml --release`` on the same build gave
+``SIGNOFF PASS`` (29 min 2 s), and ``make LEVEL=rast16 views`` built the
+views and passed their check (3 min 26 s). A first release commit,
+3104532, had failed its faults check when the disk filled, and its views
+check on two faults of the view scripts, which 6db590c mends.
+
 Release 4.0
 -----------
 
@@ -95,6 +134,12 @@ both proofs and every own goal, and r34c's final DEF (sha256 da0c8bf5...).
 ``signoff run signoff/rast16.toml --release`` on the same build gave
 ``SIGNOFF PASS`` (32 min 29 s), and ``make LEVEL=rast16 views`` built the
 views and passed their check (r35).
+
+Once the main branch moved to release 4.1, release 4.0 was rebuilt from a
+clean clone of 1e521f1 beside the lock, whose files have not changed since
+e24512d. ``make LEVEL=rast16 signoff`` gave ``SIGNOFF PASS`` (30 passed)
+with every own check, both proofs and every own goal, in 43 min 15 s, and
+a final DEF equal to r34c's (sha256 da0c8bf5...).
 
 Release 3.0's rebuild from a clean clone of bb08ea0 with no lock beside it
 gave ``SIGNOFF PASS`` with every own check, proof and own goal and r29's
@@ -248,141 +293,176 @@ Release 1.0
 Release 1.0 is the layout of commit 4955444 (run r12), revision 0, signed off
 by ``SIGNOFF PASS`` at a clean checkout and by ``signoff run --release``.
 
-Figures of releases 3.0 and 1.2
--------------------------------
+Figures of releases 4.0, 3.0 and 1.2
+------------------------------------
 
-Figures of release 3.0 come from r31 (clean checkout of bb08ea0, whose final
-DEF equals that of the closure run r29; the path report, clock metrics and
-figures that only r29 and r30 measured are of that same layout). Figures of
-release 1.2 come from r18 (clean checkout of babfee9). Both are at 1.0 ns
-and judged by their own limits (release 3.0: 16 samples, at most 4 cycles a
-tile, 3 a triangle, 42 cycles of latency, the outline as a goal). The
-figures of releases 1.0 and 1.1 are in r12 and r15. Figures on paths through
-the SRAM macros, power and IR drop rest on typical-only views and stated
-macro power, and are estimates.
+Figures of release 4.0 come from r35 (clean checkout of 1e521f1, whose final
+DEF equals that of the closure run r34c; the path report and clock metrics
+are of that same layout), at 0.909 ns. Figures of release 3.0 come from r31
+(clean checkout of bb08ea0, whose final DEF equals that of the closure run
+r29; the path report, clock metrics and figures that only r29 and r30
+measured are of that same layout). Figures of release 1.2 come from r18
+(clean checkout of babfee9). Releases 3.0 and 1.2 are at 1.0 ns. Each release is judged by
+its own limits (releases 4.0 and 3.0: 16 samples, at most 4 cycles a tile, 3
+a triangle, 42 cycles of latency, the outline as a goal). The figures of
+releases 1.0 and 1.1 are in r12 and r15. Figures on paths through the SRAM
+macros, power and IR drop rest on typical-only views and stated macro power,
+and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 24 32 26
+   :widths: 16 20 22 22 20
 
    * - Target
      - Required
+     - Release 4.0, ``rast16``, 16 samples, 1.1 GHz (r35)
      - Release 3.0, ``rast16``, 16 samples, 1.0 GHz (r31; layout of r29)
      - Release 1.2, 8 samples, 1.0 GHz (r18)
    * - Setup at SS, 5% OCV, 30 ps uncertainty
-     - slack 0 or more at the release's period; goal +20 ps (3.0)
+     - slack 0 or more at the release's period; goal +20 ps (4.0, 3.0)
+     - +26.6 ps at 0.909 ns
      - +25.8 ps at 1.0 ns
      - +25.3 ps at 1.0 ns
    * - Setup of the paths into and out of the SRAM macros
      - own goal +20 ps (typical-only views)
+     - +124.8 ps or more (path report)
      - +164.5 ps or more (path report)
      - 
    * - Hold at FF, 8 ps uncertainty, both modes
      - slack 0 or more
+     - +6.5 ps (+20.4 ps at SS)
      - +5.9 ps (+17.1 ps at SS)
      - +3.8 ps (+19.9 ps at SS)
    * - Insertion delay, ``clk``, every sink with the macro clock pins
      - 350 ps or less
+     - 282 ps (SS), 163 ps (FF), own check
      - 266 ps (SS), 157 ps (FF), own check
      - 275 ps, 164 ps
    * - Skew, ``clk``, every sink with the macro clock pins
      - 80 ps or less
+     - 65 ps (SS), 39 ps (FF), own check
      - 66 ps (SS), 42 ps (FF), own check
      - 60 ps, 39 ps
    * - Clock latency / skew as sign-off reads them (registers)
      - 
+     - 258 / 29 ps (SS)
      - 249 / 28 ps (SS)
      - 254 / 28 ps
    * - Port budgets
      - 450 / 500 ps, APB 4 ns
      - met
      - met
+     - met
    * - Starting utilization
      - 54%
+     - 54.8% at the floorplan, 55.83% placed (floorplan check)
      - 54.0% from the outline script
      - 54.2%
    * - Outline and pins
-     - fixed at RTL freeze: 28,760 to 28,790 um2 (3.0, locked goal),
+     - fixed at RTL freeze: 28,760 to 28,790 um2 (4.0, 3.0, locked goal),
        27,900 to 27,930 um2 (8 samples)
-     - 206.550 x 139.320 um, 28,776.5 um2, frozen after r25, goal passes;
-       release 1.0's ports and order on the new edges (own check against
-       r25's table)
+     - 206.550 x 139.320 um, 28,776.5 um2; ports, pins and order equal
+       release 3.0's (own check), macros at release 3.0's places
+     - 206.550 x 139.320 um, 28,776.5 um2, frozen after r25, goal
+       passes; release 1.0's ports and order on the new edges (own check
+       against r25's table)
      - 203.526 x 137.160 um, 27,915.6 um2; ports, pins and order equal
        release 1.0's (own check)
    * - SLVT share
-     - 32% of cells or less; own goals 10% (3.0), 5.0% (1.2)
+     - 32% of cells or less; own goals 12% (4.0), 10% (3.0), 5.0% (1.2)
+     - 8.38%
      - 6.52%
      - 6.05% (own goal of 5.0% missed)
    * - Hold buffers, functional / scan links
-     - own goals 1,600 / 200 (3.0)
+     - own goals 1,600 / 200 (4.0, 3.0)
+     - 922 / 135 (534 / 19 needed at sign-off without margin)
      - 1,506 / 138 (917 / 43 needed at sign-off)
      - 880 / 106
    * - Cell area
-     - goal 10,400 um2 (3.0)
+     - goal 10,650 um2 (4.0), 10,400 um2 (3.0)
+     - 10,250.2 um2
      - 10,250.1 um2
      - 9,583.4 um2
    * - Power, workload activity at TT
-     - goal 33.80 mW (3.0)
+     - goal 34.30 mW (4.0), 33.80 mW (3.0)
+     - 33.68 mW, 24.25 mW in the macros
      - 33.44 mW, 24.29 mW in the macros
      - 30.17 mW, 23.8 mW
    * - Leakage at TT
-     - goal 1.32 mW (3.0)
+     - goal 1.33 mW (4.0), 1.32 mW (3.0)
+     - 1.291 mW (cells 0.131, macros 1.160)
      - 1.279 mW (cells 0.119, macros 1.160)
      - 1.267 mW
    * - Static IR drop
      - 2.5% per rail
+     - 0.53%, 3.68 mV
      - 0.35%, 2.48 mV
      - 0.34%, 2.36 mV
    * - Latency, unsplit triangle
      - 42 cycles or less
+     - 29 (26.4 ns)
      - 29 (29.0 ns)
      - 33 (33.0 ns)
    * - Tile rate
      - 64 / samples: 4 cycles per tile at 16, 8 at 8
+     - 4.000
      - 4.000
      - 8.000
    * - Setup rate
      - 3 cycles per triangle
      - 3.000
      - 3.000
+     - 3.000
    * - DRC, LVS
      - clean
-     - 0 markers beyond the stock set in 251 of 294 windows over the default
-       draw and seeds 1 to 28 (r30, r31), LVS clean
+     - 0 markers beyond the stock set in 230 of 294 windows over the
+       default draw and seeds 1 to 12 (r35), LVS clean
+     - 0 markers beyond the stock set in 251 of 294 windows over the
+       default draw and seeds 1 to 28 (r30, r31), LVS clean
      - 59 of 294 windows, LVS clean
    * - Scan shift, 16 chains
      - no break, lengths within one flop per clock
-     - 11,909 flops, 765 or 764 a ``clk`` chain, 443 in the APB chain,
-       0 mismatches
-     - 11,430 flops, 732 or 733 a ``clk`` chain, 443 in the APB chain,
-       0 mismatches
+     - 11,909 flops, 764 or 765 a ``clk`` chain, 443 in the APB chain, 0
+       mismatches
+     - 11,909 flops, 765 or 764 a ``clk`` chain, 443 in the APB chain, 0
+       mismatches
+     - 11,430 flops, 732 or 733 a ``clk`` chain, 443 in the APB chain, 0
+       mismatches
    * - Four-state check, RTL and final netlist
      - no control output unknown after reset
      - none unknown
      - none unknown
+     - none unknown
    * - Hand-off netlist
      - proved equal to the RTL
-     - sign-off's ``equiv`` and ``rtl`` pass (``rtl`` settles 983 of 37,443
-       points by random runs) and the own proofs pass
+     - sign-off's proof (984 of 37,443 points by random cycles) and the
+       own proofs pass
+     - sign-off's ``equiv`` and ``rtl`` pass (``rtl`` settles 983 of
+       37,443 points by random runs) and the own proofs pass
      - sign-off's proof and the own proofs pass
    * - Drained check on the final netlist
      - no drained while a tile is outstanding
+     - passes (own check)
      - passes (own check)
      - passes
    * - Coverage, lines and branches
      - 90%
      - 100% / 100%
      - 100% / 100%
+     - 100% / 100%
    * - Mutants, all / control
      - 26 of 30 / 14 of 20
+     - 28 of 30 / 20 of 20 by the testbench (29 with the second bench)
      - 28 of 30 / 20 of 20 by the testbench (29 with the second bench)
      - 28 of 30 / 20 of 20
    * - New flops on ungated leaves
      - no clock gate on the path
      - 7 of 7
      - 7 of 7
+     - 7 of 7
    * - Hand-off views
      - built and checked
+     - built and checked from a clean checkout (r35)
      - built and checked from a clean checkout (r31)
      - built and checked from a clean checkout (r19)
 
@@ -398,7 +478,7 @@ constraints only. Commit 01b8075 took the core period into the SDC from each
 level's settings. The RTL and both SDCs are unchanged since 01b8075 and stand
 in the locked limits from bb08ea0 on (``runs/runs.rst``). Release 4.0 moves
 ``rast16``'s period in its settings and limits (commit e24512d) and changes
-no RTL or SDC.
+no RTL or SDC. Release 4.1 changes neither.
 
 Rebuilding a release
 --------------------
@@ -419,7 +499,10 @@ the build is judged by the limits of its own commit.
 Release 3.0 is rebuilt only from a clean clone of bb08ea0 in a folder with no
 lock beside it, judged by the ``rast16`` limits committed there (1.0 ns and
 the outline goal). The main branch no longer builds release 3.0, since
-``make LEVEL=rast16`` there builds at 0.909 ns. Release 2.0 is rebuilt from
+``make LEVEL=rast16`` there builds at 0.909 ns. Release 4.0 is rebuilt from
+a clean clone of 1e521f1 beside the lock, since no locked file has
+changed since e24512d, and the main branch now builds release 4.1 at the
+same period. Release 2.0 is rebuilt from
 the main branch at release 4.0's commit or later, where the lock beside it
 matches, or from an earlier commit (b47b6c0 itself, or any later commit
 before release 4.0's) in a folder with no lock beside it. The commits of r23,
@@ -479,9 +562,17 @@ Releases 1.0 to 1.2 are the 1.0 GHz grade, so their checkout must stand where
    * - 4.0
      - 16 samples, 1.1 GHz
      - 1e521f1
-     - r35
-     - ``make LEVEL=rast16 signoff && make LEVEL=rast16 views`` at the
-       release commit
+     - r35, rebuilt again at release 4.1
+     - ``git checkout 1e521f1 && make LEVEL=rast16 signoff && make
+       LEVEL=rast16 views``, in a clean clone beside the lock
+     - ``signoff/rast16.toml`` and ``signoff/rast16.limits.toml`` of
+       1e521f1, with the outline goal
+   * - 4.1
+     - 16 samples, 1.1 GHz, spare cells
+     - 6db590c
+     - r40
+     - ``make LEVEL=rast16 signoff && make LEVEL=rast16 views`` on the main
+       branch at the release commit or later
      - ``signoff/rast16.toml`` and ``signoff/rast16.limits.toml``, with the
        outline goal
 

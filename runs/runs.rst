@@ -442,6 +442,21 @@ Runs
      - 0 router markers
      - clean in 59 windows (default draw)
      - 27,301
+   * - r40
+     - release 4.1, clean checkout of 6db590c (DRC seeds 1 to 12 in r39's
+       build, same stream); release 2.0 from the same clone; release 4.0
+       from a clean clone of 1e521f1
+     - ``rast16``: the same final DEF as r39, whole sign-off SIGNOFF PASS
+       with the outline goal, every own check, the spare check, proof and
+       own goal; --release SIGNOFF PASS; views pass their check; ``rast``:
+       netlist digest PASS, DEF equal to r22's; release 4.0: SIGNOFF PASS
+       and r34c's DEF
+     - +24.6
+     - 0
+     - +6.8
+     - 0 router markers
+     - clean in 228 of 294 windows (13 draws)
+     - 27,301
 
 RTL freeze
 ----------

@@ -10,84 +10,97 @@ valid/ready port. Viewport, scissor, guard band and cull mode are set over
 APB on a clock of its own. Two releases are current, built from the same
 revision 1 RTL on the main branch:
 
-| Release | Level | Samples a cycle | `clk` | Outline |
-|---|---|---|---|---|
-| 4.0 | `rast16` | 16 (a tile every 4 cycles) | 1.1 GHz | 206.550 x 139.320 um |
-| 2.0 | `rast` | 8 (a tile every 8 cycles) | 1.1 GHz | 203.526 x 137.160 um |
+| Release | Level | Samples a cycle | `clk` | Outline | Spare cells |
+|---|---|---|---|---|---|
+| 4.1 | `rast16` | 16 (a tile every 4 cycles) | 1.1 GHz | 206.550 x 139.320 um | 40 groups |
+| 2.0 | `rast` | 8 (a tile every 8 cycles) | 1.1 GHz | 203.526 x 137.160 um | none |
 
 Each has nine SRAM macros, and the LEF macro and Liberty cell are named
-`rast` in every release. Release 3.0 (16 samples at 1.0 GHz, on release
-4.0's outline) and release 1.2 (8 samples at 1.0 GHz, on release 2.0's
-outline) are the older grades, rebuilt from their own commits.
+`rast` in every release. Release 4.1 is release 4.0 laid out again with 40
+groups of spare cells, so that a later change can be made in metal only.
+Release 4.0 (the same grade without spare cells), release 3.0 (16 samples
+at 1.0 GHz) and release 1.2 (8 samples at 1.0 GHz) are older releases,
+rebuilt from their own commits.
 
-<img src="runs/r34-rast16-layout.png" width="60%">
+<img src="runs/r39-rast16-layout.png" width="60%">
 
-Release 4.0, drawn from the final DEF of r34 by `make -f flow/flow.mk picture
+Release 4.1, drawn from the final DEF of r39 by `make -f flow/flow.mk picture
 FLOW_CONFIG=flow/rast16.mk FLOW_WORK=build/rast16/flow`.
 
 ## Targets and results
 
-Release 4.0's figures come from r35, a clean checkout of commit
-1e521f1, and release 2.0's from r22, a clean checkout of commit
-b47b6c0. Each is at 0.909 ns and judged by its own limits (release 4.0: 16
-samples, at most 4 cycles a tile, 3 a triangle, 42 cycles of latency, the
-outline as a goal).
+Release 4.1's figures come from its closure run r39, whose final DEF the
+clean checkout of its release commit 6db590c (r40) gave byte for byte. Release 2.0's come from r22, a
+clean checkout of commit b47b6c0. Each is at 0.909 ns and judged by its own
+limits (release 4.1: 16 samples, at most 4 cycles a tile, 3 a triangle, 42
+cycles of latency, the outline as a goal).
 Figures on paths through the SRAM macros, power and IR drop rest on
 typical-only views and the stated macro power, and are estimates. Every run
 is recorded in `runs/`. The release history, the figures of older releases
 and how to rebuild each release are in `doc/releases.rst`.
 
-| Target | Required | Release 4.0, `rast16`, 16 samples, 1.1 GHz (r35) | Release 2.0, 8 samples, 1.1 GHz (r22) |
+| Target | Required | Release 4.1, `rast16`, 16 samples, 1.1 GHz (r39, r40) | Release 2.0, 8 samples, 1.1 GHz (r22) |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack 0 or more at 0.909 ns; goal +20 ps (4.0), +10 ps (2.0) | +26.6 ps at 0.909 ns | +26.3 ps at 0.909 ns |
-| Setup of the paths into and out of the SRAM macros | own goal +20 ps (typical-only views) | +124.8 ps or more (path report) | +107.6 ps or more (path report) |
-| Hold at FF, 8 ps uncertainty, both modes | slack 0 or more | +6.5 ps (+20.4 ps at SS) | +3.9 ps (+12.8 ps at SS) |
-| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 282 ps (SS), 163 ps (FF), own check | 271 ps (SS), 161 ps (FF), own check |
-| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 65 ps (SS), 39 ps (FF), own check | 62 ps (SS), 41 ps (FF), own check |
-| Clock latency / skew as sign-off reads them (registers) |  | 258 / 29 ps (SS) | 244 / 38 ps (SS) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack 0 or more at 0.909 ns; goal +20 ps (4.1), +10 ps (2.0) | +24.6 ps at 0.909 ns | +26.3 ps at 0.909 ns |
+| Setup of the paths into and out of the SRAM macros | own goal +20 ps (typical-only views) | +148.7 ps or more (path report) | +107.6 ps or more (path report) |
+| Hold at FF, 8 ps uncertainty, both modes | slack 0 or more | +6.8 ps (+21.4 ps at SS) | +3.9 ps (+12.8 ps at SS) |
+| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 281 ps (SS), 165 ps (FF), own check | 271 ps (SS), 161 ps (FF), own check |
+| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 64 ps (SS), 40 ps (FF), own check | 62 ps (SS), 41 ps (FF), own check |
+| Clock latency / skew as sign-off reads them (registers) |  | 256 / 34 ps (SS) | 244 / 38 ps (SS) |
 | Port budgets | 450 / 500 ps, APB 4 ns | met | met |
-| Starting utilization | 54% | 54.8% at the floorplan, 55.83% placed (floorplan check) | 54.7% at the floorplan |
-| Outline and pins | fixed at RTL freeze: 28,760 to 28,790 um2 (16 samples, locked goal), 27,900 to 27,930 um2 (8 samples) | 206.550 x 139.320 um, 28,776.5 um2; ports, pins and order equal release 3.0's (own check), macros at release 3.0's places | 203.526 x 137.160 um, 27,915.6 um2; ports, pins and order equal release 1.0's (own check) |
-| SLVT share | 32% of cells or less; own goal 12% (4.0), 20% (2.0) | 8.38% | 7.0% |
-| Hold buffers, functional / scan links | own goals 1,600 / 200 (4.0), 1,300 / 150 (2.0) | 922 / 135 (534 / 19 needed at sign-off without margin) | 1,283 / 111 (792 / 50 needed at sign-off without margin) |
-| Cell area | goal 10,650 um2 (4.0), 9,950 um2 (2.0) | 10,250.2 um2 | 9,780.2 um2 |
-| Power, workload activity at TT | goal 34.30 mW (4.0), 31.80 mW (2.0) | 33.68 mW, 24.25 mW in the macros | 31.45 mW, 24.0 mW in the macros |
-| Leakage at TT | goal 1.33 mW (4.0), 1.35 mW (2.0) | 1.291 mW (cells 0.131, macros 1.160) | 1.281 mW (cells 0.121, macros 1.160) |
-| Static IR drop | 2.5% per rail | 0.53%, 3.68 mV | 0.35%, 2.47 mV |
+| Starting utilization | 54% | 54.9% at the floorplan, 55.98% placed with the spare cells (floorplan check) | 54.7% at the floorplan |
+| Outline and pins | fixed at RTL freeze: 28,760 to 28,790 um2 (16 samples, locked goal), 27,900 to 27,930 um2 (8 samples) | 206.550 x 139.320 um, 28,776.5 um2; ports, pins and order equal release 3.0's (own check), macros at release 4.0's places | 203.526 x 137.160 um, 27,915.6 um2; ports, pins and order equal release 1.0's (own check) |
+| Spare cells | a complete group within 15 um of every control cell and within 42 um of every other cell (4.1) | 40 groups, 480 cells, 44.3 um2; worst 14.71 / 41.12 um on the final DEF (spare check) | none |
+| SLVT share | 32% of cells or less; own goal 12% (4.1), 20% (2.0) | 6.29% | 7.0% |
+| Hold buffers, functional / scan links | own goals 1,600 / 200 (4.1), 1,300 / 150 (2.0) | 1,102 / 125 (659 / 30 needed at sign-off without margin) | 1,283 / 111 (792 / 50 needed at sign-off without margin) |
+| Cell area | goal 10,650 um2 (4.1), 9,950 um2 (2.0) | 10,379.3 um2, 44.3 um2 of it spare cells | 9,780.2 um2 |
+| Power, workload activity at TT | goal 34.30 mW (4.1), 31.80 mW (2.0) | 33.98 mW over a workload of 31,216 cycles, 24.25 mW in the macros | 31.45 mW over a workload of 40,173 cycles, 24.0 mW in the macros |
+| Leakage at TT | goal 1.33 mW (4.1), 1.35 mW (2.0) | 1.281 mW (cells 0.121, macros 1.160) | 1.281 mW (cells 0.121, macros 1.160) |
+| Static IR drop | 2.5% per rail | 0.47%, 3.28 mV | 0.35%, 2.47 mV |
 | Latency, unsplit triangle | 42 cycles or less | 29 (26.4 ns) | 33 (30.0 ns) |
 | Tile rate | 64 / samples: 4 cycles per tile at 16, 8 at 8 | 4.000 | 8.000 |
 | Setup rate | 3 cycles per triangle | 3.000 | 3.000 |
-| DRC, LVS | clean | 0 markers beyond the stock set in 230 of 294 windows over the default draw and seeds 1 to 12 (r35), LVS clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean |
-| Scan shift, 16 chains | no break, lengths within one flop per clock | 11,909 flops, 764 or 765 a `clk` chain, 443 in the APB chain, 0 mismatches | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches |
+| DRC, LVS | clean | 0 markers beyond the stock set in 228 of 294 windows over the default draw and seeds 1 to 12 (r40), LVS clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean |
+| Scan shift, 16 chains | no break, lengths within one flop per clock | 11,909 flops, 764 or 765 a `clk` chain, 443 in the APB chain, 0 mismatches; the 40 spare flops on no chain | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches |
 | Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown |
-| Hand-off netlist | proved equal to the RTL | sign-off's proof (984 of 37,443 points by random cycles) and the own proofs pass | sign-off's proof and the own proofs pass |
+| Hand-off netlist | proved equal to the RTL | sign-off's proof (986 of 37,443 points by random cycles) and the own proofs pass, the spares taken out of the final netlist's proof | sign-off's proof and the own proofs pass |
 | Drained check on the final netlist | no drained while a tile is outstanding | passes (own check) | passes (own check) |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) |
 | New flops on ungated leaves | no clock gate on the path | 7 of 7 | 7 of 7 |
-| Hand-off views | built and checked | built and checked from a clean checkout (r35) | built and checked from a clean checkout (r22) |
+| Hand-off views | built and checked | built and checked from a clean checkout (r40) | built and checked from a clean checkout (r22) |
 
-Release 4.0's goals and own goals are set from its baseline at 0.909 ns
-(r32) before its first closure run.
+Release 4.1 keeps release 4.0's goals and own goals, which were set from
+its baseline at 0.909 ns (r32) before its first closure run. The power
+workload of both 16-sample releases at 0.909 ns is the same draw (31,216
+cycles, 5,513 tiles, r36 and r39). Release 2.0's length is that of its sign-off in
+r31, whose figures equal r22's.
 
 ## Closed and open
 
 Only `SIGNOFF PASS` from `make signoff` on a clean checkout of a release's
 commit, with every own check and proof passing, signs the release off.
 
-Release 4.0 is signed off: a clean checkout of commit 1e521f1 through
-`make LEVEL=rast16 signoff` gave `SIGNOFF PASS` with the outline goal,
-every own check, both proofs and every own goal, and a final DEF equal
-byte for byte to that of the closure run r34c (run r35, 53 min 36 s).
-`signoff run signoff/rast16.toml --release` on the same build gave
-`SIGNOFF PASS`, and `make LEVEL=rast16 views` built the hand-off views and
-passed their check. From the same checkout, release 2.0's synthesized
-netlist passes its digest check and its final DEF equals r22's. CI
-(`.ci/run` with an empty HOME) passed on a fresh clone of 560ae7e (7 min
-36 s, both levels). The period was closed by the layout alone (r34). Nothing of release 4.0 stands in
-`signoff/pending`. The lock holds `rast16` at 0.909 ns from commit
-e24512d on, and `make check-period` in CI holds the level's period in every
-place that states it.
+Release 4.1 is release 4.0's grade with 40 spare groups. The outline,
+pins, macro places and power grid are release 4.0's, and the 16 chains keep
+their flops. Its closure run r39 passed every sign-off check but one fault
+whose old definition cut a spare flop's clock (fixed in commit 10067ef).
+
+Release 4.1 is signed off: a clean checkout of commit 6db590c through
+`make LEVEL=rast16 signoff` gave `SIGNOFF PASS` (30 passed, lock and record
+included) with the outline goal, every own check, the spare check, both
+proofs and every own goal, and r39's final DEF byte for byte (run r40,
+38 min 42 s). `signoff run signoff/rast16.toml --release` on the same
+build gave `SIGNOFF PASS`, and `make LEVEL=rast16 views` built the hand-off
+views and passed their check. From the same checkout, release 2.0's
+synthesized netlist passes its digest check and its final DEF equals r22's.
+CI (`.ci/run` with an empty HOME) passed on a fresh clone of 6db590c (7 min 56 s, both levels). The only row in
+`signoff/pending` is the project's own `rast16_workload_cycles` below.
+
+Release 4.0 is signed off (r35) and is rebuilt from a clean clone of
+commit 1e521f1 beside the lock (see `doc/releases.rst`). The lock holds
+`rast16` at 0.909 ns from commit e24512d on, and `make check-period` in CI
+holds the level's period in every place that states it.
 
 Release 2.0 closed revision 1 at 0.909 ns with the abstract of release 1.0
 and every goal and own goal. Nothing of it stands in `signoff/pending`.
@@ -96,6 +109,20 @@ Release 1.1 is not signed off, and release 1.2 misses its own SLVT goal (see
 
 Open, each written down in its record:
 
+- The locked bench draws another power workload at each core period, so
+  the power figures of the 1.0 GHz and 1.1 GHz grades of `rast16` cannot
+  be compared (r36). This stands in `signoff/pending` as
+  `rast16_workload_cycles`. Releases 4.0 and 4.1 run the same draw.
+- The static drop of the 16-sample part at 1.1 GHz peaks at the tile
+  walker's step-gate clock buffers on a rail stub east of the output queue
+  (r36), 0.47% in r39. The placement was not changed for it.
+- The spare groups reach every control cell within 15 um, but the other
+  logic within 42 um, not the 25 um planned, because the room under the
+  utilization bar holds 40 groups (r38).
+- Sign-off judged the layout with its spares and needed no entry for them,
+  but the rules of the groups themselves (ties, open outputs, clocks,
+  chains and distances) are judged by the spare check alone, on the flow's
+  own databases after the clock tree and on the final DEF.
 - On release 2.0 the hold margin at global route stays at 14 ps, under the
   15.7 ps of optimism that r21 measured at the worst near end, and the
   recovery's 5 ps margin is under the router's 8.1 ps at its worst near
@@ -106,18 +133,18 @@ Open, each written down in its record:
   rows of `rast16` 8 to 32 ps low (r26).
 - Sign-off's comparison of the 16-sample netlist with the RTL settles 984 of
   37,443 compare points (the coverage array's partial sums) by random runs,
-  not by proof, on release 4.0 (r34c, r35), as it settled 983 on release
-  3.0 (r30, r31). The own proofs end EQUIVALENT.
+  not by proof, on release 4.0 (r34c, r35) and 986 on release 4.1 (r39), as
+  it settled 983 on release 3.0 (r30, r31). The own proofs end EQUIVALENT.
 - Two of sign-off's 30 mutants survive the main testbench alone, and one of
   them the second bench's gate checks too (the reset of the back-end stall
-  register, on release 4.0 in r35 as before). It is equivalent at every
+  register, on releases 4.0 and 4.1 as before). It is equivalent at every
   port, register and gated clock, and the specification's verification
   section gives the tests tried.
 - Sign-off's gate simulation runs the main bench only, so the drained check
   of the second bench runs on the final netlist in `make check-drained`.
-- DRC judges a sample of the die's 294 windows (230 on release 4.0 over
-  thirteen draws, 46 of the 64 left over macros; 210 on release 2.0 over
-  nine draws). Markers in rules that stock blocks also break are not judged.
+- DRC judges a sample of the die's 294 windows (228 on release 4.1 over
+  thirteen draws, 47 of the 66 left over macros, r40; 210 on release 2.0
+  over nine draws). Markers in rules that stock blocks also break are not judged.
 - LVS traces metal and vias to the cell pins only, as the kit has no LVS
   deck.
 - Timing through the SRAM macros rests on typical-only views with a 10%
@@ -129,8 +156,8 @@ Open, each written down in its record:
   integration notes say how to time the block instead.
 
 RTL freeze holds from commit f5b1584. The RTL and both SDCs are unchanged
-since commit 01b8075 and stand in the lock, and release 4.0 changes only the
-period of `rast16`.
+since commit 01b8075 and stand in the lock. Release 4.0 changes only the
+period of `rast16`, and release 4.1 only its layout.
 
 ## Layout of the repository
 
@@ -164,8 +191,9 @@ also says which tool runs each step.
     make check-period    # the level's core period in every place that states it
     make signoff         # GDS from a clean checkout, the sign-off command, every own check and the proofs
     make ci              # the test command that CI runs (.ci/run)
-    make LEVEL=rast16 signoff   # the same for the 16-sample level (release 4.0), in build/rast16
-    make LEVEL=rast16 views     # release 4.0's hand-off views in build/rast16/views, then their check
+    make LEVEL=rast16 signoff   # the same for the 16-sample level (release 4.1), in build/rast16
+    make LEVEL=rast16 views     # release 4.1's hand-off views in build/rast16/views, then their check
+    make LEVEL=rast16 check-spares   # the spare check after the clock tree and on the final DEF, with a map of the groups
     make -j 4 LEVEL=rast16 drc-windows   # sign-off's DRC for seeds 1 to 8 (DRC_SEEDS) after make signoff, and the windows judged over all draws, in build/rast16/drc, windows over macros marked
 
 `make ci` runs, for each level (`rast` and `rast16`, side by side),

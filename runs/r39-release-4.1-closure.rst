@@ -248,7 +248,8 @@ ties as tie cells and the other 400 spares as other cells.
      - 475,387
    * - DRC windows judged, clean
      - 230 of 294 (13 draws, r35)
-     - 59 (default draw); see r40
+     - 228 of 294 over the default draw and seeds 1 to 12 (r40, on this
+       layout's stream)
 
 The spare flops are the 36 new ``clk`` sinks and the 4 new ``apb_clk``
 sinks, and both trees keep their insertion delay and skew within a few ps.

@@ -632,12 +632,43 @@ reads 1), while the core reset is released (until STATUS.applied reads 1),
 and for four ``clk`` cycles after every change of ``drain``, by a CONTROL
 write or by ``apb_rst_n``. While ``clk`` is stopped, software may read every
 register and write the write registers, but must not write COMMIT or
-CONTROL. At the planned clocks, a request into an empty block reads drained
+CONTROL.
+
+The chip's clock controller stops ``clk`` by itself once the block reports
+drained, so a driver cannot always keep that rule for COMMIT. In revision 1
+(releases 2.0 and 4.1) a COMMIT write into a stopped block holds
+``apb_pready`` low, and with it the bus and the CPU that issued the access,
+until ``apb_rst_n``. An APB reset while ``clk`` is stopped clears ``drain``
+but leaves the block drained, so a COMMIT after it hangs the same way.
+Revision 2 (release 4.2) answers every write to COMMIT into a drained block
+with an error instead, in two ``apb_clk`` cycles, and changes nothing:
+
+- The block counts as drained while the APB side's synchronized drained bit
+  reads 1. That bit has no reset and follows the core only while ``clk``
+  runs, so it stays 1 through a clock stop, an APB reset, a CONTROL write of
+  0 and both resets. It falls after ``clk`` has run with ``drain`` at 0, by
+  the second ``apb_clk`` edge after the CONTROL write at the planned clocks.
+- The error reaches the driver as ``apb_pslverr`` on the write. Many chips
+  report an APB error to the CPU as an asynchronous abort (a bus fault), so
+  the driver's fault handler must expect it at this address.
+- The owner of ``clk`` and ``drain`` retries the commit after the restart:
+  start ``clk``, write CONTROL.drain = 0, read STATUS, and write COMMIT
+  again. Where the exact first primitive matters, hold the primitive source
+  upstream and read STATUS.idle before the commit.
+- To change the set of a block that is about to drain, commit first and
+  drain after. The commit waits for the core, so every later primitive uses
+  the new set.
+
+The interface document (section Revision 2) lists the revision 1 sequences
+that revision 2 withdraws, each with its replacement. A commit before the
+block has drained, or while the core is in reset, is revision 1's. At the planned clocks, a request into an empty block reads drained
 from the STATUS read whose setup phase ends at the third ``apb_clk`` edge
 after the write.
 
 Software tells the revisions apart by INFO bits 15:8. At 8 samples per cycle
-INFO reads 0x0000_0108 in release 1.1 and 0x0000_0008 in release 1.0. Driver
+INFO reads 0x0000_0108 in release 1.1 and 0x0000_0008 in release 1.0. At 16
+samples per cycle it reads 0x0000_0110 in releases 3.0 to 4.1 and
+0x0000_0210 in release 4.2. Driver
 code that must run on both should test the revision before it touches
 CONTROL, because release 1.0 answers an access to 0x02C with
 ``apb_pslverr``.

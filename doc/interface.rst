@@ -197,8 +197,9 @@ Registers
 All registers are 32 bits wide at word addresses. Accesses take two APB
 cycles, except a COMMIT write, which holds ``apb_pready`` low until its
 handshake with the core has ended (about eight ``apb_clk`` cycles) and ends at
-once while the core is in reset. Unused bits read as zero and are not
-written.
+once while the core is in reset. In revision 2 a write to COMMIT into a
+drained block is refused with an error instead (section Revision 2 below).
+Unused bits read as zero and are not written.
 
 The map runs from 0x000 to 0x02C. An access above 0x02C, or a write to
 STATUS or INFO, ends with ``apb_pslverr`` high, changes no register and, for
@@ -258,7 +259,8 @@ access to 0x02C was an error there.
      - 0 (write 1)
      - 0
      - copies the write registers into the committed set and sends it to
-       the core; reads 0
+       the core; reads 0. Revision 2: refused with ``apb_pslverr`` while
+       the block is drained (section Revision 2)
    * - 0x024
      - STATUS
      - 0 idle, 1 applied, 2 core_reset, 3 drained
@@ -272,8 +274,9 @@ access to 0x02C was an error there.
      - INFO
      - 7:0 samples_per_cycle, 15:8 revision
      - 
-     - read only: the coverage array's ``SAMPLES_PER_CYCLE`` (8), and the
-       revision, 1 (0x0000_0108 at 8 samples per cycle)
+     - read only: the coverage array's ``SAMPLES_PER_CYCLE`` (8, or 16 in
+       ``rast16``), and the revision: 1 (0x0000_0108 at 8 samples per
+       cycle, 0x0000_0110 at 16), or 2 in revision 2 (0x0000_0210 at 16)
    * - 0x02C
      - CONTROL
      - 0 drain
@@ -293,6 +296,80 @@ seen the request.
 Revision 1 differs from revision 0 at the registers in CONTROL, STATUS bit 3
 and INFO bits 15:8, which read 0 in revision 0, and in the error response at
 0x02C. All other registers and bits are as in revision 0.
+
+Revision 2
+----------
+
+Revision 2 is release 4.2 of ``rast16``. Releases 2.0 (``rast``) and 4.1
+are revision 1. Revision 2 differs from revision 1 in two places only: the
+answer to a write to COMMIT while the block is drained, and INFO bits 15:8,
+which read 2 (0x0000_0210 at 16 samples per cycle).
+
+The key is the APB side's copy of the core's drained bit, taken through its
+two-flop synchronizer (``drained_seen``; specification, section Drained in
+the APB domain). It is not STATUS.drained and not CONTROL.drain:
+
+- While the key reads 1, a write to COMMIT, whatever its data (bit 0 set or
+  clear), ends in its access phase like any other access, two ``apb_clk``
+  cycles from its setup phase, with ``apb_pslverr`` high. It starts no
+  handshake and changes nothing: no write register, no committed set, no
+  STATUS bit, not ``drain``, and nothing in the core.
+- While the key reads 0, a write to COMMIT is revision 1's: with bit 0 set it
+  waits for the core's handshake, or ends at once while the core is in reset;
+  with bit 0 clear it ends in two cycles without an error and does nothing.
+- A read of COMMIT returns 0 without an error, drained or not.
+
+The key takes the value that the core's ``drained`` register holds, two
+``apb_clk`` edges later. That register changes only on a ``clk`` edge, and
+software stops ``clk`` only after STATUS.drained has read 1, so the key stays
+1 for the whole stop: through an APB reset, a CONTROL write of 0, and both
+resets together (the core reset needs ``clk`` edges to act). The key has no
+reset; its value after power-up is given in the specification (section
+Drained in the APB domain) and is 0 once both resets have been applied with
+both clocks running.
+
+After CONTROL.drain is cleared with ``clk`` running, the key falls with a lag:
+the core's ``drained`` falls at the third or fourth ``clk`` edge after the
+CONTROL write, and the key at the second or third ``apb_clk`` edge after
+that. A COMMIT write whose
+setup phase ends no later than that edge is refused. At the planned clocks
+(``clk`` at 0.909 ns, ``apb_clk`` at 10 ns) the lag ends at the second
+``apb_clk`` edge after the CONTROL write's access phase: a COMMIT write in the
+next access, or after one idle cycle, is refused, and one after a STATUS
+read is taken.
+
+Revision 1 uses that revision 2 withdraws, with the sequence that replaces
+each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Withdrawn use (revision 1)
+     - Revision 2's answer
+     - Replacement sequence
+   * - Commit into a block that is drained, with ``clk`` stopped (the hang:
+       ``apb_pready`` stayed low until ``apb_rst_n``)
+     - error, nothing changes
+     - start ``clk``, write CONTROL.drain = 0, read STATUS, then commit
+   * - Reconfiguration of a drained block with ``clk`` running (commit while
+       STATUS.drained reads 1)
+     - error, nothing changes
+     - commit first and drain after; or write CONTROL.drain = 0, read
+       STATUS and commit, with the primitive source held upstream and
+       STATUS.idle read where the exact first primitive matters
+   * - A commit and a drain request in the order in which the block has
+       drained first (drain, drained, then commit)
+     - error, nothing changes
+     - commit first and drain after: the commit waits for the core, so every
+       later primitive uses the new set
+   * - Commit after an APB reset or a CONTROL write of 0 while ``clk`` is
+       stopped (forbidden in revision 1; it hung)
+     - error, nothing changes
+     - start ``clk``, then as the first row
+
+A commit before the block has drained, or while the core is in reset, is
+revision 1's. The owner of ``clk`` and ``drain`` retries a refused commit
+after the restart (integration notes, section Drain and clock stop).
 
 Shared resources
 ----------------
@@ -332,11 +409,23 @@ Shared resources
        The primitive is rasterized, and STATUS.drained reads 1 only after
        its last tile has been taken.
    * - Drain request and a commit
-     - Both proceed, in either order. The commit's handshake and the apply
-       are unchanged, and no primitive enters meanwhile. STATUS.drained
-       reads 0 from the COMMIT write until its handshake has ended and the
-       core has applied the set, and 1 again once the synchronized drained
-       value is 1. ``clk`` must run through the commit.
+     - Both proceed while the block has not yet drained. The commit's
+       handshake and the apply are unchanged, and no primitive enters
+       meanwhile. STATUS.drained reads 0 from the COMMIT write until its
+       handshake has ended and the core has applied the set, and 1 again
+       once the synchronized drained value is 1. ``clk`` must run through
+       the commit. In revision 2, once the synchronized drained bit reads 1,
+       the commit is refused (next row).
+   * - COMMIT write meeting a drained block, an APB reset and a clock stop
+       (revision 2)
+     - While the APB side's synchronized drained bit reads 1, the write ends
+       in two cycles with ``apb_pslverr`` and changes nothing. The bit has
+       no reset and changes only after ``clk`` edges, so an APB reset, a
+       CONTROL write of 0 or both resets while ``clk`` is stopped leave it
+       at 1, and the commit is refused, not held. It falls after ``clk``
+       runs with ``drain`` clear, with the lag given in section Revision 2.
+       In revision 1 the same write held ``apb_pready`` low until the next
+       ``apb_rst_n``.
    * - Drain request and ``rst_n``
      - ``drain`` is kept. The core drops its work, ``prim_ready`` stays low
        after the release because the request is seen again long before the

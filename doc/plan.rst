@@ -44,6 +44,20 @@ The level ``rast16`` builds revision 1 at 16 samples per cycle on an outline
 of its own, at 1.0 GHz (release 3.0) and 1.1 GHz (release 4.0). It is given
 under Sample-rate derivative and 16-sample part at 1.1 GHz below.
 
+Revision 2 is release 4.2 of ``rast16``, made on release 4.1's routed layout
+in metal only, with its spare cells (section Revision 2 in metal). It
+differs from revision 1 only in:
+
+- a write to COMMIT while the APB side's synchronized drained value
+  (``u_apb_regs.drained_seen``) reads 1, whatever its data, ends in its
+  access phase with ``apb_pslverr`` high and changes nothing, where revision 1
+  held ``apb_pready`` low until the core's handshake, which never came with
+  ``clk`` stopped;
+- INFO bits 15:8 read 2 (0x0000_0210 at 16 samples per cycle).
+
+A COMMIT write while that value is 0 is revision 1's. Releases 2.0 and 4.1
+stay revision 1.
+
 Data flow
 ---------
 
@@ -648,6 +662,33 @@ that is still on its way through the synchronizer is therefore never read as
 drained for a new request. STATUS is read through the read data register, so
 a read returns the terms as they stand at the edge that ends its setup phase.
 
+In revision 2 the synchronized drained value (``drained_seen``, the output of
+``u_drained_sync``) also refuses COMMIT writes. A write to COMMIT whose setup
+phase ends at an ``apb_clk`` edge at which it reads 1 sets the error bit at
+that edge, as an access outside the map does, and the handshake is not
+started. Because ``u_config_sync.drained`` changes only at ``clk`` edges, and
+``clk`` may only be stopped once STATUS.drained has read 1, the value stays 1
+for the whole stop, whatever the APB side does: an APB reset, a CONTROL
+write of 0 and both resets together (the core reset needs ``clk`` edges to
+act) leave it at 1. It falls only after ``clk`` runs with ``drain`` at 0:
+
+- the core's synchronized request falls at the second or third ``clk`` edge
+  after the CONTROL write, and ``u_config_sync.drained`` at the next one;
+- ``drained_seen`` falls at the second or third ``apb_clk`` edge after that.
+
+At the planned clocks the first three steps take at most four ``clk`` cycles,
+3.6 ns, so ``drained_seen`` reads 0 from the second ``apb_clk`` edge after
+the CONTROL write's access phase. A COMMIT write in the next access, or after
+one idle cycle, is refused, and one after a STATUS read is taken.
+
+The synchronizer has no reset. After power-up its value is unknown until
+``clk`` and ``apb_clk`` have run through the core reset (``rst_n``), which
+clears ``u_config_sync.drained``, and for two ``apb_clk`` edges after it.
+From then on it reads 0 until the block drains. An APB reset alone does not
+change it. Software brings the block up with both resets and both clocks
+running, as section Resets asks, before its first COMMIT, so the error bit
+and ``apb_pready`` are never unknown after reset.
+
 Timing
 ~~~~~~
 
@@ -740,7 +781,10 @@ To restart:
      - four ``clk`` cycles after it
 
 While ``clk`` is stopped, software may read any register and write the write
-registers, but must not write COMMIT or CONTROL. An APB reset while ``clk``
+registers, but must not write COMMIT or CONTROL. In revision 2 a COMMIT
+write then ends with an error and changes nothing, so a driver that cannot
+see the clock stop does not hang the bus. The rule on CONTROL writes stays.
+An APB reset while ``clk``
 is stopped clears ``drain``, and the core lets primitives in again once
 ``clk`` runs. ``drain`` must not be set again before ``clk`` has run for the
 four cycles that the table asks, or the core would never see it at 0 and the
@@ -1615,6 +1659,131 @@ and the spare check covers it. The record compares release 4.1 with release
 4.0 on setup by path class, hold, insertion delay and skew of both clocks
 with the spare flops, power by group, leakage, cell area by kind,
 utilization and IR drop.
+
+Revision 2 in metal
+-------------------
+
+Release 4.2 is revision 2 made on release 4.1's routed database with 11 of
+its spare gates, in metal only. Its RTL and test changes are a patch set in
+``eco/``, which make applies to a copy of the sources in the build folder,
+so that the main branch keeps release 4.1's sources and rebuilds its
+database byte for byte (final DEF sha256 29dde11e..., r39). No cell is
+added, removed, resized or moved, fill included.
+
+Patch
+~~~~~
+
+Revision 2 changes three terms of ``rast_apb_regs``. We read the synthesis
+of revision 2 against release 4.1's synthesized netlist, and placed each
+term at a net of the routed database that synthesis names the same way in
+both, so that the one patch table (``eco/rast16_patch.tsv``) applies to the
+routed database and to release 4.1's synthesized netlist alike:
+
+- The COMMIT decode. ``_031842_`` (an AND5 of the setup phase, the write,
+  the two address terms of word 8 and ``apb_pwdata[0]``) carries
+  ``commit_write`` alone, to its three loads in the handshake logic. It is
+  cut there, and its loads take ``commit_write`` AND NOT ``drained_seen``,
+  from ``_011823_``, the synchronizer's inverted output.
+- The error bit. The AO221 ahead of ``pslverr``'s input takes NOT
+  ``access_error`` from ``_018698_`` on pin A2, ANDed there with the setup
+  phase. That pin is cut, and takes NOT ``access_error`` AND NOT (word 8
+  AND write AND ``drained_seen``). Word 8 is the AND of ``_031795_`` and
+  ``_018380_``, and the write term is ``_018654_`` (write OR outside the
+  map), which equals the write inside word 8.
+- INFO bits 9:8. Bit 8 of the read value reaches ``prdata[8]``'s AO32 as
+  ``_041321_``, which is 1 for INFO, and ``_018648_`` is 0 only for word
+  10. The AO32's pin A3 is cut and takes ``_041321_`` AND ``_018648_``. Bit
+  9's read value reaches the OA332 ahead of ``prdata[9]`` on pin B2 as
+  ``_018687_``, which is cut and takes ``_018687_`` OR NOT ``_018648_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Spare gates
+     - Group
+     - Cut pins
+   * - commit held off
+     - NAND2 (``_031842_``, ``_011823_``), INV
+     - 14
+     - ``_096646_/A2``, ``_085540_/B2``, ``_085388_/B1``
+   * - error
+     - INV (``drained_seen``), NAND2 (word 8)
+     - 14
+     - 
+   * - 
+     - NAND2 (write, ``drained_seen``), OAI22, INV
+     - 08
+     - ``_085420_/A2``
+   * - INFO bit 8
+     - NAND2 (``_041321_``, ``_018648_``), INV
+     - 12
+     - ``_093674_/A3``
+   * - INFO bit 9
+     - INV (``_018687_``), NAND2 (with ``_018648_``)
+     - 12
+     - ``_085365_/B2``
+
+The cut drivers keep a load each (the AND5 drives the spare NAND2, and the
+other three drive the gate that replaces their cut pin), so no gate is left
+dead. Every cut and tapped net is wired on M1 to M5. The registers whose
+next state changes are ``pslverr``, ``prdata[8]`` and ``prdata[9]``, and
+those behind the three loads of the COMMIT decode, as the pre-check lists
+them. No spare flop is used.
+
+Groups 14, 08 and 12 lie within the control distance of the APB registers
+(13 groups in reach). Group 14 gives four gates, 08 gives three and 12 gives
+four. Each keeps its flop, buffer, XOR, AOI22 and NOR2 gates.
+
+Before the first run we estimated 11 gates from three groups and 23 nets
+routed again: the 11 new nets, the nine design nets whose pins change, and
+the tie nets of the three groups. No net has wiring above M5. The new paths
+are all in ``apb_clk`` (10 ns), where the APB register paths keep several
+nanoseconds of setup slack, and each adds two to three gates of delay, so
+hold improves. The spare INVxp33 on the COMMIT decode drives three loads
+within 3 um. The power of 11 small gates switching at APB rates is below a
+microwatt.
+
+Pre-check and proofs
+~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=rast16 eco-precheck`` compares, for every register outside
+``u_apb_regs``, its fan-in cone in the resynthesis of revision 2 with that in
+release 4.1's synthesized netlist, by cell type and connection with names
+ignored. Where every cone is equal, sign-off's equivalence check compares
+the final netlist with the resynthesis. Where any differs, it compares the
+final netlist with release 4.1's synthesized netlist with the patch table
+applied by the same stage, our own proof shows that netlist equal to the
+resynthesis register by register, and sign-off's rtl check ties the final
+netlist to revision 2's RTL. The run record says which held.
+
+Metal stage
+~~~~~~~~~~~
+
+- make rebuilds release 4.1 from the branch and stops unless its final DEF
+  equals r39's.
+- ``flow/eco_patch.tcl`` applies the table's rows in order to the final
+  database, each against the pin's net as the rows before left it, and
+  removes the wiring of every net whose pins changed. A spare and its tie
+  net are marked do-not-touch, which the stage lifts for each edit and sets
+  again.
+- Only the changed nets are routed, on M2 to M5, with every other net's
+  wiring held, and their wiring is written into the patched database.
+- The flow's finishing writes the final DEF, netlist, extraction and GDS.
+
+Checks
+~~~~~~
+
+The ECO has its own sign-off configuration for ``rast16``, with the same
+locked limits, the patched sources, the [frozen] table against release
+4.1's final DEF (ports, pins, pin order, outline, placement, base layers and
+clock tree kept, the layers above M5 unchanged) and goals of no cell added,
+removed, resized or moved and no more than 23 nets routed again. Every
+target and goal of release 4.1 holds. The spare check reads the patch table
+on the final DEF: the used spares are those listed and wired as listed,
+every other spare stays tied and open, the distance rules are judged on the
+complete groups left, and the used groups are reported with what they have
+left.
 
 Hold and leakage margins
 ------------------------

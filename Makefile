@@ -404,9 +404,10 @@ check-own-goals:
 	python3 scripts/own_goals.py --goals signoff/$(LEVEL).own_goals.tsv --figures $(FIGURES_DIR)/figures.tsv
 
 MODELS := model/fakeregfile_128x64.v model/fakeram7_64x256.v model/ICGx1_ASAP7_75t_L.v
+XCHECK_TB := tests/xcheck_tb.sv
 
 check-x:
-	$(call simulate,xcheck_tb,$(RTL_FILES) $(MODELS) tests/xcheck_tb.sv)
+	$(call simulate,xcheck_tb,$(RTL_FILES) $(MODELS) $(XCHECK_TB))
 
 # The same stimulus on the final netlist, with the kit's cell models and the
 # macro models. A run that ends without its PASS line fails.
@@ -415,7 +416,7 @@ XCHECK_NETLIST_DIR := $(CHECKS_DIR)/xcheck_netlist
 check-x-netlist: $(FINAL_DEPS)
 	python3 scripts/gate_models.py --netlist $(FINAL_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
 	  --models model/fakeregfile_128x64.v model/fakeram7_64x256.v --out $(XCHECK_NETLIST_DIR)
-	status=0; timeout 600 $(call simulate_netlist,xcheck_tb,$$(cat $(XCHECK_NETLIST_DIR)/sources.txt) tests/xcheck_tb.sv) \
+	status=0; timeout 600 $(call simulate_netlist,xcheck_tb,$$(cat $(XCHECK_NETLIST_DIR)/sources.txt) $(XCHECK_TB)) \
 	  > $(XCHECK_NETLIST_DIR)/xcheck.log 2>&1 || status=$$?; \
 	  grep -E '^(unknown after reset|XCHECK)' $(XCHECK_NETLIST_DIR)/xcheck.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_NETLIST_DIR)/xcheck.log; then \
@@ -479,11 +480,13 @@ checks: check-x check-x-netlist check-targets check-clocks check-abstract check-
 SIGNOFF_OWN_CHECKS := checks equiv equiv-final report-figures check-own-goals
 
 # A failed sign-off still runs the own checks and proofs, and make then fails.
+# A level with an ECO then builds the ECO and signs off its configuration.
 signoff: gds
 	status=0; \
 	  $(SIGNOFF) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(BUILD)/signoff-$(LEVEL).log 2>&1 || status=1; \
 	  tail -3 $(BUILD)/signoff-$(LEVEL).log; \
 	  $(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=1; \
+	  $(if $(ECO_SIGNOFF_CONFIG),$(MAKE) --no-print-directory eco-signoff || status=1;) \
 	  exit $$status
 
 # DRC DRAWS
@@ -549,6 +552,11 @@ views: gds check-scan $(addprefix $(VIEW_PARASITICS)/,SS.spef TT.spef FF.spef)
 	$(FLOW) views NETLIST=$(CURDIR)/$(SYNTH_NETLIST) -o $(FLOW_RESULTS)/$(result_final) \
 	  VIEWS=$(abspath $(VIEWS_DIR)) VIEW_CHECKS=$(abspath $(CHECKS_DIR))/views SCAN_CHECKS=$(abspath $(CHECKS_DIR))/scan \
 	  VIEW_CHAINS=$(abspath $(VIEWS_CHAINS)) VIEW_PARASITICS=$(abspath $(VIEW_PARASITICS))
+
+# ECO 2 ON RELEASE 4.1
+ifneq ($(wildcard eco/$(LEVEL).json),)
+include flow/eco.mk
+endif
 
 # CI
 # Each level in a make of its own, side by side.

@@ -1726,10 +1726,12 @@ routed database and to release 4.1's synthesized netlist alike:
 
 The cut drivers keep a load each (the AND5 drives the spare NAND2, and the
 other three drive the gate that replaces their cut pin), so no gate is left
-dead. Every cut and tapped net is wired on M1 to M5. The registers whose
-next state changes are ``pslverr``, ``prdata[8]`` and ``prdata[9]``, and
-those behind the three loads of the COMMIT decode, as the pre-check lists
-them. No spare flop is used.
+dead. Every cut and tapped net is wired on M1 to M5. The cone comparison
+of the patched release netlist with release 4.1's names the 202 registers
+whose next state changes: ``pslverr``, ``prdata[8]`` and ``prdata[9]``, and
+behind the COMMIT decode ``waiting``, ``ready``, ``commit_pending``,
+``copied``, ``sent`` and the 194 bits of ``committed``. No spare flop is
+used.
 
 Groups 14, 08 and 12 lie within the control distance of the APB registers
 (13 groups in reach). Group 14 gives four gates, 08 gives three and 12 gives

@@ -444,6 +444,10 @@ check-drained: $(FINAL_DEPS)
 	  fi; echo "drain run PASS on $(FINAL_NETLIST)"
 
 # SPARE CELLS
+# SPARE_PENDING names items of the check that stand in signoff/pending as
+# listed misses; they are printed as failed and do not stop make.
+SPARE_PENDING ?=
+
 # The groups of a level with spares, on the database after the clock tree,
 # where the buffer clean-up has run, and on the final DEF. CI reads the
 # detailed placement, the first stage whose cells are legal, since global
@@ -463,7 +467,11 @@ check-spares-place check-spares-cts check-spares-final: check-spares-%:
 	mkdir -p $(CHECKS_DIR)/spares/$*
 	DESIGN_FILE=$(spare_design_$*) FLOW_CONFIG=$(FLOW_CONFIG) SPARE_OUT=$(CHECKS_DIR)/spares/$* FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_SCRIPT) scripts/check_spares.tcl > $(CHECKS_DIR)/spares/$*.log 2>&1 \
-	  || { grep -v '^\[' $(CHECKS_DIR)/spares/$*.log | tail -20; exit 1; }
+	  || { grep -E '^ *(ok|FAIL) |^check_spares' $(CHECKS_DIR)/spares/$*.log || tail -20 $(CHECKS_DIR)/spares/$*.log; \
+	       failed=$$(sed -n 's/^ *FAIL  *\([a-z_]*\) .*/\1/p' $(CHECKS_DIR)/spares/$*.log); \
+	       test -n "$$failed" -a -n "$(SPARE_PENDING)" || exit 1; \
+	       for item in $$failed; do case " $(SPARE_PENDING) " in *" $$item "*) ;; *) exit 1;; esac; done; \
+	       echo "check_spares: failed items on the pending list: $$failed"; }
 	grep -E '^ *(ok|FAIL) |^check_spares' $(CHECKS_DIR)/spares/$*.log
 
 check-spares: check-spares-cts check-spares-final
@@ -547,11 +555,17 @@ VIEW_PARASITICS = $(if $(shell test $(SIGNOFF_PARASITICS)/SS.spef -nt $(FINAL_OD
 $(addprefix $(VIEWS_EXTRACTION)/parasitics/,SS.spef TT.spef FF.spef) &: $(addprefix $(FLOW_RESULTS)/6_final,.def .gds)
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only parasitics --out $(VIEWS_EXTRACTION)
 
-.PHONY: views
+.PHONY: views test-view-spares
+VIEW_SETTINGS = NETLIST=$(CURDIR)/$(SYNTH_NETLIST) -o $(FLOW_RESULTS)/$(result_final) \
+  VIEWS=$(abspath $(VIEWS_DIR)) VIEW_CHECKS=$(abspath $(CHECKS_DIR))/views SCAN_CHECKS=$(abspath $(CHECKS_DIR))/scan \
+  VIEW_CHAINS=$(abspath $(VIEWS_CHAINS)) VIEW_PARASITICS=$(abspath $(VIEW_PARASITICS))
+
 views: gds check-scan $(addprefix $(VIEW_PARASITICS)/,SS.spef TT.spef FF.spef)
-	$(FLOW) views NETLIST=$(CURDIR)/$(SYNTH_NETLIST) -o $(FLOW_RESULTS)/$(result_final) \
-	  VIEWS=$(abspath $(VIEWS_DIR)) VIEW_CHECKS=$(abspath $(CHECKS_DIR))/views SCAN_CHECKS=$(abspath $(CHECKS_DIR))/scan \
-	  VIEW_CHAINS=$(abspath $(VIEWS_CHAINS)) VIEW_PARASITICS=$(abspath $(VIEW_PARASITICS))
+	$(FLOW) views $(VIEW_SETTINGS)
+
+# A level with spare flops only.
+test-view-spares: views
+	$(FLOW) test-view-spares $(VIEW_SETTINGS)
 
 # ECO 2 ON RELEASE 4.1
 ifneq ($(wildcard eco/$(LEVEL).json),)

@@ -179,7 +179,11 @@ ECO_CHECK_VARIABLES = FINAL_DEPS= PLACE_DEPS= CTS_DEPS= FLOW_RESULTS=$(ECO_RESUL
   FIGURES_DIR=$(ECO_DIR)/figures FIGURES_GRT_ODB=$(FLOW_RESULTS)/5_1_grt.odb FIGURES_GRT_SIGNOFF=$(SIGNOFF_OUT) \
   RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_SYNTH_DIR) XCHECK_TB=$(ECO_SRC)/tests/xcheck_tb.sv \
   MODELS='$(addprefix $(ECO_SRC)/,$(MODELS))' DRAINED_BENCH_FILES='$(addprefix $(ECO_SRC)/,$(DRAINED_BENCH_FILES))' \
-  SPARE_PATCH=$(ECO_TABLE) PATHS_DIR=$(ECO_DIR)/paths
+  SPARE_PATCH=$(ECO_TABLE) SPARE_PENDING='$(ECO_SPARE_PENDING)' PATHS_DIR=$(ECO_DIR)/paths
+
+# Items of the spare check that release 4.2 misses by its plan's own rule,
+# each a row of signoff/pending.
+ECO_SPARE_PENDING := $(shell sed -n 's/^$(LEVEL)_eco_spare_\([a-z_]*\)[ \t].*/\1/p' signoff/pending)
 
 ECO_CHECKS := check-x check-x-netlist check-targets check-clocks check-abstract check-scan check-drained check-spares-final
 
@@ -206,7 +210,7 @@ eco-equiv-final: eco-final $(ECO_BASE_NETLIST)
 eco-prove-synth eco-prove-base eco-prove-final: RTL_FILES := $(ECO_RTL_FILES)
 eco-prove-synth eco-prove-base eco-prove-final: SYNTH_DIR := $(ECO_SYNTH_DIR)
 eco-prove-final: EQUIV_WALL_S = 600
-eco-prove-final: export SPARE_PATCH := $(ECO_TABLE)
+eco-prove-base eco-prove-final: export SPARE_PATCH := $(ECO_TABLE)
 
 eco-prove-synth:
 	$(call prove,$(TOP),$(ECO_SYNTH_NETLIST),rtl,$(ECO_DIR)/equiv/synth)
@@ -223,8 +227,15 @@ eco-figures:
 eco-own-goals:
 	$(MAKE) --no-print-directory check-own-goals $(ECO_CHECK_VARIABLES)
 
+# Bad patched layouts, each of which the spare check must fail on its own
+# item: a used spare that the table lacks, and a listed spare left tied.
+.PHONY: test-spare-eco-check
+test-spare-eco-check: eco-final
+	LAYOUT_SCRIPT='$(LAYOUT_SCRIPT)' FLOW_HOME=$(FLOW_HOME) \
+	  tests/spares/run_eco_faults.sh $(ECO_RESULTS)/6_final.def $(FLOW_CONFIG) $(ECO_DIR)/checks/spare_faults $(ECO_TABLE)
+
 # SIGN-OFF OF RELEASE 4.2
-ECO_OWN_CHECKS := eco-precheck eco-checks eco-equiv eco-equiv-base eco-equiv-final eco-figures eco-own-goals
+ECO_OWN_CHECKS := eco-precheck eco-checks eco-equiv eco-equiv-base eco-equiv-final test-spare-eco-check eco-figures eco-own-goals
 
 eco-signoff: eco-final eco-src $(ECO_BASE_NETLIST)
 	status=0; \

@@ -49,6 +49,16 @@ views: $(VIEW_FILES) $(VIEW_REPORTS)
 	  $(VIEWER_EXE) -no_init -exit $(PROJECT_DIR)/flow/views_check.tcl > $(VIEW_LOGS)/views_check.log 2>&1; \
 	  status=$$?; grep '^views:' $(VIEW_LOGS)/views_check.log || tail -20 $(VIEW_LOGS)/views_check.log; exit $$status
 
+# The view check must fail on a bad list of spare flops outside scan: one
+# spare flop renamed to a design flop, and one left out.
+.PHONY: test-view-spares
+test-view-spares:
+	@cd $(FLOW_WORK) && VIEWER='$(VIEWER_EXE) -no_init -exit' TECH_LEF=$(VIEW_TECH_LEF) VIEWS=$(VIEWS) \
+	  VIEW_CORNERS='$(VIEW_MODEL_CORNERS)' VIEW_MODES='$(VIEW_MODES)' VIEW_CHECKS=$(VIEW_CHECKS) \
+	  FINAL_DEF=$(VIEW_RESULTS)/6_final.def FINAL_GDS=$(VIEW_RESULTS)/6_final.gds FINAL_NETLIST=$(VIEW_RESULTS)/6_final.v \
+	  SCAN_CHECKS=$(SCAN_CHECKS) STITCH_LOG=$(VIEW_CHAINS) \
+	  $(PROJECT_DIR)/tests/views/run_spare_list.sh $(VIEW_CHECKS)/spare_list
+
 # LAYOUT AND NETLIST
 # The netlist is the flow's own final netlist, byte for byte, because that file
 # is the one that the equivalence proof reads.

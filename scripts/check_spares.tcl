@@ -23,6 +23,12 @@ set min_apb_groups 4
 set table_tolerance 5.0
 set listed 5
 
+# A metal-only patch, when one is given, names the spares that it uses.
+set patched [dict create]
+set expected [dict create]
+set in_use [dict create]
+set used_groups [dict create]
+
 proc plain {name} {
   return [string map {\\ {}} $name]
 }
@@ -232,7 +238,7 @@ proc find_spares {} {
   }
 }
 
-proc is_complete {group} {
+proc has_every_cell {group} {
   if {![dict exists $::groups $group]} {
     return 0
   }
@@ -245,6 +251,18 @@ proc is_complete {group} {
     }
   }
   return 1
+}
+
+# A group that gave a cell to the patch no longer counts as complete.
+proc is_complete {group} {
+  return [expr {[has_every_cell $group] && ![dict exists $::used_groups $group]}]
+}
+
+proc group_state {group} {
+  if {[is_complete $group]} {
+    return yes
+  }
+  return [expr {[has_every_cell $group] ? "used" : "no"}]
 }
 
 proc group_box {group} {
@@ -265,6 +283,350 @@ proc group_box {group} {
 proc group_centre {group} {
   lassign [group_box $group] x0 y0 x1 y1
   return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# PATCH
+# Returns the rows of a patch table as {line action instance pin net}.
+proc read_patch {path} {
+  if {![file readable $path]} {
+    error "no patch table at $path"
+  }
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set rows {}
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string trim $line] eq "" || [string match #* [string trim $line]]} {
+      continue
+    }
+    set fields [split [string trimright $line "\r"] "\t"]
+    lassign $fields action name pin net
+    if {[llength $fields] != 4 || $action ni {connect disconnect} || [llength [lsearch -all -regexp $fields {^\S+$}]] != 4} {
+      error "[file tail $path]:$number is not 'action<tab>instance<tab>pin<tab>net': $line"
+    }
+    lappend rows [list $number $action $name $pin $net]
+  }
+  if {[llength $rows] == 0} {
+    error "$path holds no rows"
+  }
+  return $rows
+}
+
+proc is_clock_pin {role iterm} {
+  return [expr {$role eq "flop" && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc net_name {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" ? "" : [plain [$net getName]]}]
+}
+
+proc shown {net} {
+  return [expr {$net eq "" ? "no net" : $net}]
+}
+
+# A spare input stays on its group's tie net and a spare output stays open,
+# alone on its net or on none.
+proc is_released {group role iterm} {
+  set net [$iterm getNet]
+  if {[$iterm isInputSignal] || $role eq "tie"} {
+    return [expr {[net_name $iterm] eq "spare_${group}_low"}]
+  }
+  return [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}]
+}
+
+proc signal_iterms {inst} {
+  return [concat [input_iterms $inst] [output_iterms $inst]]
+}
+
+# Fills ::patched (spares that the patch names), ::expected (instance/pin ->
+# the net that the rows leave it on, empty for none), ::patch_insts and
+# ::patch_nets. A spare pin starts from its release state, and a design pin
+# from what its first row needs.
+proc expect_patch {rows} {
+  set names [dict create]
+  set nets [dict create]
+  foreach row $rows {
+    dict set names [lindex $row 2] 1
+    dict set nets [lindex $row 4] 1
+  }
+  set ::patch_insts [dict create]
+  foreach inst [$::block getInsts] {
+    set name [plain [$inst getName]]
+    if {[dict exists $names $name]} {
+      dict set ::patch_insts $name $inst
+    }
+  }
+  set ::patch_nets [dict create]
+  foreach net [$::block getNets] {
+    set name [plain [$net getName]]
+    if {[dict exists $nets $name]} {
+      dict set ::patch_nets $name $net
+    }
+  }
+  foreach row $rows {
+    lassign $row number action name pin net
+    set key $name/$pin
+    if {![dict exists $::expected $key]} {
+      set start [expr {$action eq "disconnect" ? $net : ""}]
+      if {[regexp {^spare_(\d{2,})_(\w+)$} $name -> group role] && [dict exists $::patch_insts $name]} {
+        set iterm [[dict get $::patch_insts $name] findITerm $pin]
+        if {$iterm ne "NULL" && ![is_clock_pin $role $iterm]} {
+          set start [expr {[$iterm isOutputSignal] && $role ne "tie" ? "" : "spare_${group}_low"}]
+        }
+      }
+      dict set ::expected $key $start
+    }
+    set current [dict get $::expected $key]
+    if {$action eq "disconnect" && $current ne $net} {
+      error "patch row $number disconnects $key from $net, where the release and the rows before leave it on [shown $current]"
+    }
+    if {$action eq "connect" && $current ne ""} {
+      error "patch row $number connects $key to $net, where the release and the rows before leave it on $current"
+    }
+    dict set ::expected $key [expr {$action eq "connect" ? $net : ""}]
+    if {[string match spare_* $name]} {
+      dict set ::patched $name 1
+    }
+  }
+}
+
+# Fills ::in_use (spare -> pins off their release state) and ::used_groups.
+proc find_in_use {} {
+  dict for {group members} $::groups {
+    dict for {role inst} $members {
+      foreach iterm [signal_iterms $inst] {
+        if {![is_clock_pin $role $iterm] && ![is_released $group $role $iterm]} {
+          dict lappend ::in_use [plain [$inst getName]] [[$iterm getMTerm] getName]
+        }
+      }
+    }
+  }
+  foreach name [concat [dict keys $::patched] [dict keys $::in_use]] {
+    if {[regexp {^spare_(\d{2,})_} $name -> group]} {
+      dict set ::used_groups $group 1
+    }
+  }
+}
+
+proc check_used {} {
+  set unlisted {}
+  foreach name [lsort [dict keys $::in_use]] {
+    if {![dict exists $::patched $name]} {
+      lappend unlisted "$name [join [dict get $::in_use $name] /]"
+    }
+  }
+  set unused {}
+  foreach name [lsort [dict keys $::patched]] {
+    if {![dict exists $::in_use $name]} {
+      lappend unused $name
+    }
+  }
+  report_item [expr {[llength $unlisted] == 0 && [llength $unused] == 0}] used \
+    "[dict size $::patched] spares in the patch, [dict size $::in_use] in use, [counted $unlisted {in use but not in the patch}], [counted $unused {in the patch but as released}]"
+}
+
+# Every pin that the patch names is on the net that its rows leave it on, the
+# other pins of a used spare are as released, and every net that the patch
+# connects has exactly one driver.
+proc check_wired {} {
+  set wrong {}
+  dict for {key net} $::expected {
+    set slash [string last / $key]
+    set name [string range $key 0 [expr {$slash - 1}]]
+    set pin [string range $key [expr {$slash + 1}] end]
+    if {![dict exists $::patch_insts $name]} {
+      lappend wrong "no instance $name"
+      continue
+    }
+    set iterm [[dict get $::patch_insts $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+      lappend wrong "no pin $key"
+    } elseif {[net_name $iterm] ne $net} {
+      lappend wrong "$key on [shown [net_name $iterm]], not [shown $net]"
+    }
+  }
+  set others 0
+  foreach name [lsort [dict keys $::patched]] {
+    if {![dict exists $::patch_insts $name] || ![regexp {^spare_(\d{2,})_(\w+)$} $name -> group role]} {
+      continue
+    }
+    foreach iterm [signal_iterms [dict get $::patch_insts $name]] {
+      if {[is_clock_pin $role $iterm] || [dict exists $::expected [iterm_name $iterm]]} {
+        continue
+      }
+      incr others
+      if {![is_released $group $role $iterm]} {
+        lappend wrong "[iterm_name $iterm] on [shown [net_name $iterm]], not as released"
+      }
+    }
+  }
+  set drivers {}
+  foreach net [lsort -unique [dict values $::expected]] {
+    if {$net eq ""} {
+      continue
+    }
+    set count 0
+    if {[dict exists $::patch_nets $net]} {
+      foreach iterm [[dict get $::patch_nets $net] getITerms] {
+        incr count [$iterm isOutputSignal]
+      }
+      foreach bterm [[dict get $::patch_nets $net] getBTerms] {
+        incr count [expr {[$bterm getIoType] eq "INPUT"}]
+      }
+    }
+    if {$count != 1} {
+      lappend drivers "$net with $count"
+    }
+  }
+  report_item [expr {[llength $wrong] == 0 && [llength $drivers] == 0}] wired \
+    "[dict size $::expected] pins in the patch, $others other pins of used spares, [counted $wrong {off the patch}], [counted $drivers {nets without exactly one driver}]"
+}
+
+# LOADS
+# The patch cannot resize a spare, so each spare that drives a net is listed
+# with its load for the slew check: pin capacitance from the slow Liberty and
+# the routed length, since the wire is not extracted here.
+proc pin_capacitance {iterm} {
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![info exists ::capacitance($key)]} {
+    set port [get_lib_pins -quiet */$key]
+    set ::capacitance($key) [expr {[llength $port] == 1 ? [get_property $port capacitance] : ""}]
+  }
+  return $::capacitance($key)
+}
+
+proc report_loads {} {
+  foreach group [lsort [dict keys $::groups]] {
+    dict for {role inst} [dict get $::groups $group] {
+      if {$role eq "tie"} {
+        continue
+      }
+      foreach iterm [output_iterms $inst] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [is_released $group $role $iterm]} {
+          continue
+        }
+        set fanout 0
+        set load 0.0
+        set unknown {}
+        foreach sink [$net getITerms] {
+          if {$sink eq $iterm} {
+            continue
+          }
+          incr fanout
+          set value [pin_capacitance $sink]
+          if {$value eq ""} {
+            lappend unknown [iterm_name $sink]
+          } else {
+            set load [expr {$load + $value}]
+          }
+        }
+        set ports [llength [$net getBTerms]]
+        set wire [$net getWire]
+        set routed [expr {$wire eq "NULL" ? "not routed" : [format "%.2f um routed" [um [$wire getLength]]]}]
+        set text [format "%s drives %s: fanout %d, %.3f fF of pins, %s" \
+          [iterm_name $iterm] [plain [$net getName]] [expr {$fanout + $ports}] $load $routed]
+        if {$ports} {
+          append text ", $ports ports"
+        }
+        if {[llength $unknown]} {
+          append text ", [counted $unknown {pins without Liberty}]"
+        }
+        puts "check_spares: $text"
+      }
+    }
+  }
+}
+
+# USED GROUPS
+# Each group that gave cells, with the cells it keeps, and what each control
+# unit can still reach among the complete and partly used groups.
+proc spare_kept {group role} {
+  set name spare_${group}_$role
+  return [expr {![dict exists $::patched $name] && ![dict exists $::in_use $name]}]
+}
+
+proc report_used_groups {patterns control_distance} {
+  foreach group [lsort [dict keys $::used_groups]] {
+    if {![dict exists $::groups $group]} {
+      continue
+    }
+    set gave {}
+    set kept {}
+    foreach role [dict keys [dict get $::groups $group]] {
+      if {[spare_kept $group $role]} {
+        lappend kept $role
+      } else {
+        lappend gave $role
+      }
+    }
+    set domain [expr {[dict exists $::flop_domains $group] && [dict get $::flop_domains $group] ne "" \
+      ? [dict get $::flop_domains $group] : "no clock"}]
+    puts "check_spares: group $group ($domain) gave [join [lsort $gave] {, }] and keeps [join [lsort $kept] {, }]"
+  }
+
+  set scale [expr {2.0 * $::dbu}]
+  set reach [expr {round($control_distance * $scale)}]
+  set centres {}
+  foreach group [lsort [dict keys $::groups]] {
+    if {[group_state $group] ne "no"} {
+      lassign [group_box $group] x0 y0 x1 y1
+      lappend centres $group [expr {round(($x0 + $x1) * $::dbu)}] [expr {round(($y0 + $y1) * $::dbu)}]
+    }
+  }
+  foreach pattern $patterns {
+    set near [dict create]
+    foreach inst [$::block getInsts] {
+      if {![string match $pattern [plain [$inst getName]]] || ![$inst isPlaced]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {[$box xMin] + [$box xMax]}]
+      set y [expr {[$box yMin] + [$box yMax]}]
+      foreach {group gx gy} $centres {
+        if {abs($x - $gx) + abs($y - $gy) <= $reach} {
+          dict set near $group 1
+        }
+      }
+    }
+    set complete {}
+    set partly {}
+    set gates 0
+    set flops [dict create]
+    foreach group [lsort [dict keys $near]] {
+      if {[group_state $group] eq "yes"} {
+        lappend complete $group
+      } else {
+        lappend partly $group
+      }
+      foreach role [dict keys [dict get $::groups $group]] {
+        if {$role eq "tie" || ![spare_kept $group $role]} {
+          continue
+        }
+        if {$role eq "flop"} {
+          dict incr flops [expr {[dict exists $::flop_domains $group] && [dict get $::flop_domains $group] ne "" \
+            ? [dict get $::flop_domains $group] : "no clock"}]
+        } else {
+          incr gates
+        }
+      }
+    }
+    set text "check_spares: within $control_distance um of $pattern: [llength $complete] complete groups"
+    if {[llength $complete]} {
+      append text " ([join $complete { }])"
+    }
+    if {[llength $partly]} {
+      append text " and [llength $partly] partly used ([join $partly { }])"
+    }
+    append text " keep $gates gates"
+    foreach domain [lsort [dict keys $flops]] {
+      append text ", [dict get $flops $domain] $domain flops"
+    }
+    puts $text
+  }
 }
 
 # GROUPS
@@ -336,6 +698,13 @@ proc check_groups {table} {
 }
 
 # TIE NETS
+# The spares that the patch uses are judged by the wired item, and a design
+# pin may read a tie net where the patch connects it.
+proc patch_connects {iterm net} {
+  set key [iterm_name $iterm]
+  return [expr {[dict exists $::expected $key] && [dict get $::expected $key] eq [plain [$net getName]]}]
+}
+
 proc check_tied {} {
   set untied {}
   set bad_nets {}
@@ -364,7 +733,7 @@ proc check_tied {} {
         set name [plain [$inst getName]]
         if {[$iterm isOutputSignal] && $inst ne [dict get $members tie]} {
           lappend problems "driven by $name"
-        } elseif {![string match spare_${group}_* $name]} {
+        } elseif {![string match spare_${group}_* $name] && ![patch_connects $iterm $low]} {
           lappend problems "reaches [iterm_name $iterm]"
         }
       }
@@ -373,6 +742,9 @@ proc check_tied {} {
       }
     }
     dict for {role inst} $members {
+      if {[dict exists $::patched [plain [$inst getName]]]} {
+        continue
+      }
       foreach iterm [input_iterms $inst] {
         if {$role eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
           continue
@@ -395,7 +767,7 @@ proc check_open {} {
   set outputs 0
   foreach group [lsort [dict keys $::groups]] {
     dict for {role inst} [dict get $::groups $group] {
-      if {$role eq "tie"} {
+      if {$role eq "tie" || [dict exists $::patched [plain [$inst getName]]]} {
         continue
       }
       foreach iterm [output_iterms $inst] {
@@ -459,9 +831,11 @@ proc check_clocked {table} {
 }
 
 # SCAN CHAINS
+# A spare flop that the patch uses may be stitched into a chain.
 proc check_chains {} {
   set broken {}
   set stitched {}
+  set used {}
   set total 0
   for {set index 0} {$index < $::chain_count} {incr index} {
     lassign [trace_chain $index] flops problem
@@ -470,13 +844,19 @@ proc check_chains {} {
     }
     incr total [llength $flops]
     foreach inst $flops {
-      if {[string match spare_* [plain [$inst getName]]]} {
-        lappend stitched "[plain [$inst getName]] on chain $index"
+      set name [plain [$inst getName]]
+      if {[dict exists $::patched $name]} {
+        lappend used "$name on chain $index"
+      } elseif {[string match spare_* $name]} {
+        lappend stitched "$name on chain $index"
       }
     }
   }
-  report_item [expr {[llength $broken] == 0 && [llength $stitched] == 0}] chains \
-    "$total flops on $::chain_count chains, [counted $stitched {spare flops among them}], [counted $broken {chains not traced}]"
+  set detail "$total flops on $::chain_count chains, [counted $stitched {spare flops among them}], [counted $broken {chains not traced}]"
+  if {[llength $used]} {
+    append detail ", [counted $used {used spare flops stitched}]"
+  }
+  report_item [expr {[llength $broken] == 0 && [llength $stitched] == 0}] chains $detail
 }
 
 # DISTANCE
@@ -606,7 +986,7 @@ proc write_groups_table {path table} {
     lassign [group_centre $group] x y
     set domain [expr {[dict exists $::flop_domains $group] && [dict get $::flop_domains $group] ne "" \
       ? [dict get $::flop_domains $group] : "-"}]
-    set complete [expr {[is_complete $group] ? "yes" : "no"}]
+    set complete [group_state $group]
     puts $channel [join [list $group [format %.3f $x] [format %.3f $y] $domain $complete [dict get $::served $group]] \t]
   }
   close $channel
@@ -645,7 +1025,7 @@ proc write_map_data {path bin} {
   foreach group [lsort [dict keys $::groups]] {
     set domain [expr {[dict exists $::flop_domains $group] && [dict get $::flop_domains $group] ne "" \
       ? [dict get $::flop_domains $group] : "none"}]
-    set complete [expr {[is_complete $group] ? "yes" : "no"}]
+    set complete [group_state $group]
     puts $channel [join [list group $group {*}[group_box $group] $domain $complete] \t]
   }
   foreach entry $::over {
@@ -674,14 +1054,45 @@ if {[catch {
   set patterns [spare_setting $config RAST_SPARE_CONTROL]
   set output $::env(SPARE_OUT)
 
+  # The load report reads pin capacitance from the slow corner's Liberty.
+  set patch [expr {[info exists ::env(SPARE_PATCH)] ? $::env(SPARE_PATCH) : ""}]
+  if {$patch ne ""} {
+    set rows [read_patch $patch]
+    puts "check_spares: patch $patch, [llength $rows] rows"
+    if {![info exists ::env(FLOW_HOME)]} {
+      error "FLOW_HOME is not set"
+    }
+    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,SLVT}_SS_nldm_*.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_{LVT,SLVT}_SS_nldm_*.lib $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_64x256.lib]
+    if {[llength $libs] != 12} {
+      error "found [llength $libs] of the 12 slow Liberty files in $lib_dir"
+    }
+    foreach lib [lsort $libs] {
+      read_liberty $lib
+    }
+  }
+
   load_design $design
   find_spares
+  if {$patch ne ""} {
+    expect_patch $rows
+    find_in_use
+  }
   check_groups $table
+  if {$patch ne ""} {
+    check_used
+    check_wired
+  }
   check_tied
   check_open
   check_clocked $table
   check_chains
   check_distance $patterns $control_distance $distance
+  if {$patch ne ""} {
+    report_loads
+    report_used_groups $patterns $control_distance
+  }
 
   file mkdir $output
   write_groups_table $output/groups.tsv $table

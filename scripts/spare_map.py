@@ -16,6 +16,7 @@ DOMAIN_COLOURS = {
     "none": (0, 0, 0),
 }
 INCOMPLETE = (0, 0, 0)
+USED = (150, 150, 150)
 OVER_COLOURS = {
     "control": (190, 0, 170),
     "other": (225, 35, 35),
@@ -56,7 +57,9 @@ def read_shapes(path):
                 shapes[kind].append((int(fields[1]), int(fields[2]), float(fields[3])))
             elif kind == "group":
                 box = [float(value) for value in fields[2:6]]
-                shapes[kind].append((fields[1], box, fields[6], fields[7] == "yes"))
+                if fields[7] not in ("yes", "no", "used"):
+                    raise ValueError(fields[7])
+                shapes[kind].append((fields[1], box, fields[6], fields[7]))
             elif kind == "over":
                 shapes[kind].append((fields[1], float(fields[2]), float(fields[3])))
             else:
@@ -126,6 +129,8 @@ def main():
         ("control cell over", OVER_COLOURS["control"], DOT + 2),
         ("other cell over", OVER_COLOURS["other"], DOT + 2),
     ]
+    if any(state == "used" for _, _, _, state in shapes["group"]):
+        legend.insert(3, ("partly used", USED, MARKER))
     legend_width = sum(SWATCH + MARGIN // 2 + text_width(label) + 2 * MARGIN for label, _, _ in legend)
     width = max(map_width, legend_width, text_width(arguments.title)) + 2 * MARGIN
     map_top = MARGIN + text_height + MARGIN
@@ -158,11 +163,13 @@ def main():
         layout.marker(x, y, DOT, OVER_COLOURS.get(kind, BLACK))
 
     # GROUPS
-    for name, (x0, y0, x1, y1), domain, complete in shapes["group"]:
+    for name, (x0, y0, x1, y1), domain, state in shapes["group"]:
         x = (x0 + x1) / 2
         y = (y0 + y1) / 2
-        if not complete or domain not in ("clk", "apb_clk"):
+        if state == "no" or domain not in ("clk", "apb_clk"):
             layout.marker(x, y, MARKER + 4, INCOMPLETE)
+        elif state == "used":
+            layout.marker(x, y, MARKER + 4, USED)
         layout.marker(x, y, MARKER, DOMAIN_COLOURS.get(domain, BLACK))
         column, row = layout.point(x, y)
         label_x = column + MARKER // 2 + 2

@@ -17,6 +17,10 @@ case $good in
 esac
 mkdir -p "$work" || exit 2
 
+# The release's faults are judged without a patch table, whatever the caller
+# exports.
+unset SPARE_PATCH
+
 # FAULTS
 # Each fault must fail its expected items, and may fail only those and the
 # items it is allowed to drag along.

@@ -16,9 +16,10 @@ tclsh tools/remove_outputs.tcl "$netlist" "$job/in/net.v" $REMOVED_PORTS
 
 # The checker's only setting for registers that nothing reads needs a reset on
 # every register. Spare cells are therefore taken out of the candidate, once
-# the filter has found that no design cell reads them.
+# the filter has found that no design cell reads them. A patch table in
+# SPARE_PATCH keeps the spares that the patch uses.
 if [ "${SPARE_CELLS:-}" = spare ] && [ "$golden" != rtl ]; then
-  tclsh tools/remove_spares.tcl "$job/in/net.v" "$job/in/net.v"
+  tclsh tools/remove_spares.tcl "$job/in/net.v" "$job/in/net.v" ${SPARE_PATCH:+"$SPARE_PATCH"}
 fi
 lib_list=$(printf "'%s', " $libs)
 

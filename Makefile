@@ -556,7 +556,7 @@ $(addprefix $(VIEWS_EXTRACTION)/parasitics/,SS.spef TT.spef FF.spef) &: $(addpre
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only parasitics --out $(VIEWS_EXTRACTION)
 
 .PHONY: views test-view-spares
-VIEW_SETTINGS = NETLIST=$(CURDIR)/$(SYNTH_NETLIST) -o $(FLOW_RESULTS)/$(result_final) \
+VIEW_SETTINGS = NETLIST=$(CURDIR)/$(SYNTH_NETLIST) -o $(FLOW_RESULTS)/$(result_final) VIEW_RESULTS=$(FLOW_RESULTS) \
   VIEWS=$(abspath $(VIEWS_DIR)) VIEW_CHECKS=$(abspath $(CHECKS_DIR))/views SCAN_CHECKS=$(abspath $(CHECKS_DIR))/scan \
   VIEW_CHAINS=$(abspath $(VIEWS_CHAINS)) VIEW_PARASITICS=$(abspath $(VIEW_PARASITICS))
 
@@ -577,7 +577,7 @@ endif
 CI_LEVELS := rast rast16
 ci_checks := check-period signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
 ci_checks_rast := check-netlist
-ci_checks_rast16 := check-spares-place test-spare-check
+ci_checks_rast16 := check-spares-place test-spare-check test-eco-cones eco-signoff-bench check-eco-mutants
 
 .PHONY: ci ci-level $(addprefix ci-,$(CI_LEVELS))
 ci: $(addprefix ci-,$(CI_LEVELS))

@@ -97,12 +97,16 @@ ECO_LOGS := $(CURDIR)/$(ECO_FLOW_DIR)/logs/asap7/rast/base
 
 $(ECO_STAMPS)/release.done: $(FLOW_STAMPS)/gds.done $(ECO_RELEASE_SUM)
 	@mkdir -p $(ECO_STAMPS)
-	@sha256sum --quiet -c $(ECO_RELEASE_SUM) || { \
-	  echo "ECO: the rebuilt release 4.1 final DEF differs from r39's ($(ECO_RELEASE_SUM)), so the patch does not apply to it"; exit 1; }
-	@echo "ECO: the rebuilt release 4.1 final DEF equals r39's"
+	@$(MAKE) --no-print-directory eco-check-release
 	touch $@
 
 eco-release: $(ECO_STAMPS)/release.done
+
+.PHONY: eco-check-release
+eco-check-release:
+	@sha256sum --quiet -c $(ECO_RELEASE_SUM) || { \
+	  echo "ECO: the rebuilt release 4.1 final DEF differs from r39's ($(ECO_RELEASE_SUM)), so the patch does not apply to it"; exit 1; }
+	@echo "ECO: the rebuilt release 4.1 final DEF equals r39's"
 
 # $(1) step, $(2) stamp before it, $(3) inputs
 define eco_stamp
@@ -185,6 +189,11 @@ ECO_CHECK_VARIABLES = FINAL_DEPS= PLACE_DEPS= CTS_DEPS= FLOW_RESULTS=$(ECO_RESUL
 # each a row of signoff/pending.
 ECO_SPARE_PENDING := $(shell sed -n 's/^$(LEVEL)_eco_spare_\([a-z_]*\)[ \t].*/\1/p' signoff/pending)
 
+# The spare check alone on the final DEF as it stands, for the faults.
+.PHONY: eco-check-spares
+eco-check-spares:
+	$(MAKE) --no-print-directory check-spares-final $(ECO_CHECK_VARIABLES)
+
 ECO_CHECKS := check-x check-x-netlist check-targets check-clocks check-abstract check-scan check-drained check-spares-final
 
 .PHONY: eco-checks eco-equiv eco-equiv-base eco-equiv-final eco-figures eco-own-goals eco-signoff
@@ -234,8 +243,29 @@ test-spare-eco-check: eco-final
 	LAYOUT_SCRIPT='$(LAYOUT_SCRIPT)' FLOW_HOME=$(FLOW_HOME) \
 	  tests/spares/run_eco_faults.sh $(ECO_RESULTS)/6_final.def $(FLOW_CONFIG) $(ECO_DIR)/checks/spare_faults $(ECO_TABLE)
 
+# Each new term of revision 2 inverted or stuck, one mutant at a time, in a
+# copy of the patched sources: the bench must catch every one.
+.PHONY: check-eco-mutants
+check-eco-mutants:
+	SIMULATE='$(call simulate,rast_tb,)' RTL_FILES='$(RTL_FILES)' MODEL_FILES='$(MODELS)' PERIOD_NS=$(PERIOD_NS) \
+	  MUTANT_WORK=$(ECO_DIR)/mutants tests/eco/run_mutants.sh
+
+# The ECO configuration's source checks on the patched copy, for CI.
+.PHONY: eco-signoff-bench
+eco-signoff-bench: eco-src
+	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(ECO_DIR)/signoff-bench
+
+# HAND-OFF VIEWS OF RELEASE 4.2
+# Built from the ECO's final database and its sign-off extraction, with the
+# chain lengths of release 4.1's clock-tree walk, which the patch keeps.
+.PHONY: eco-views
+eco-views: eco-final
+	$(MAKE) --no-print-directory views test-view-spares $(ECO_CHECK_VARIABLES) VIEWS_DIR=$(ECO_DIR)/views \
+	  VIEWS_EXTRACTION=$(ECO_DIR)/signoff-parasitics/$(LEVEL)_eco
+
 # SIGN-OFF OF RELEASE 4.2
-ECO_OWN_CHECKS := eco-precheck eco-checks eco-equiv eco-equiv-base eco-equiv-final test-spare-eco-check eco-figures eco-own-goals
+ECO_OWN_CHECKS := eco-precheck eco-checks eco-equiv eco-equiv-base eco-equiv-final test-spare-eco-check check-eco-mutants \
+  eco-figures eco-own-goals
 
 eco-signoff: eco-final eco-src $(ECO_BASE_NETLIST)
 	status=0; \

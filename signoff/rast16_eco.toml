@@ -96,6 +96,29 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "prim_data[312]", "prim_data[313]", "prim_data[314]", "prim_data[315]", "prim_data[316]", "prim_data[317]", "prim_data[318]", "prim_data[319]"]
 reason = "registers are word-addressed, and prim_data[319:312] is reserved for primitive assembly, as the interface document states"
 
+# OWN CHECKS
+# Each damage must turn the ECO's own check from a pass into a fail.
+[[fault]]
+name = "release_changed"
+build = '''sed -i '1s/^/# rebuilt elsewhere\n/' build/rast16/flow/results/asap7/rast/base/6_final.def'''
+command = "make LEVEL=rast16 eco-check-release"
+says = "differs from r39's"
+needs = ["build/rast16/flow/results/asap7/rast/base/6_final.def"]
+
+[[fault]]
+name = "table_wrong_net"
+build = '''sed -i 's/^disconnect\t_085420_\tA2\t_018698_$/disconnect\t_085420_\tA2\t_018654_/' eco/rast16_patch.tsv'''
+command = "make LEVEL=rast16 eco-base"
+says = "is not on _018654_"
+needs = ["build/rast16/synth/rast.v"]
+
+[[fault]]
+name = "spare_unlisted"
+build = '''sed -i '/\tspare_12_inv_1\t/d' eco/rast16_patch.tsv'''
+command = "make LEVEL=rast16 eco-check-spares"
+says = "FAIL  used"
+needs = ["build/rast16/eco/flow/results/asap7/rast/base/6_final.def"]
+
 # FROZEN
 # Release 4.1's final database is the start. The change is made in metal
 # only, with spare cells that stand in the layout already, so every cell and

@@ -524,11 +524,11 @@ $(addprefix drc-seed-,$(DRC_SEEDS)): drc-seed-%: $(DRC_LAYOUT)
 	  echo "DRC seed $*: judged on this stream already"; \
 	else \
 	  echo "DRC seed $*: signoff run --only drc --seed $*"; \
-	  cp $(DRC_LAYOUT) $(BUILD)/drc-seed-$*.digest; \
-	  signoff run -j 3 $(SIGNOFF_CONFIG) --only drc --seed $* --out $(DRC_DIR)/seed_$* > $(BUILD)/drc-seed-$*.log 2>&1 \
-	    || { tail -5 $(BUILD)/drc-seed-$*.log; exit 1; }; \
-	  mv $(BUILD)/drc-seed-$*.digest $(DRC_DIR)/seed_$*/layout.digest; \
-	  tail -1 $(BUILD)/drc-seed-$*.log; \
+	  cp $(DRC_LAYOUT) $(DRC_DIR)/seed_$*.digest; \
+	  signoff run -j 3 $(SIGNOFF_CONFIG) --only drc --seed $* --out $(DRC_DIR)/seed_$* > $(DRC_DIR)/seed_$*.log 2>&1 \
+	    || { tail -5 $(DRC_DIR)/seed_$*.log; exit 1; }; \
+	  mv $(DRC_DIR)/seed_$*.digest $(DRC_DIR)/seed_$*/layout.digest; \
+	  tail -1 $(DRC_DIR)/seed_$*.log; \
 	fi
 
 drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))

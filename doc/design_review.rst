@@ -469,3 +469,73 @@ layout record is r14.
      - r37 to r39: 55.98% to 55.99% on the floorplan check with the
        spares counted; the spare check's distances (15 um for the control
        logic, 42 um for the rest)
+   * - E1
+     - The error was keyed on ``drain``. Drain, read drained, stop ``clk``,
+       then an APB reset (or both resets, since the core reset needs ``clk``
+       edges to act) or a CONTROL write of 0 clears ``drain``, and a COMMIT
+       write starts the handshake and holds ``apb_pready`` low until the
+       next APB reset.
+     - serious
+     - The key is the APB side's synchronized copy of the core's drained
+       bit, which has no reset and changes only after ``clk`` edges, so it
+       stays 1 for the whole stop. The specification gives the lag after
+       ``drain`` is cleared in ``clk`` and ``apb_clk`` edges.
+     - The bench's drain run on the patched copy: APB reset, both resets
+       and a CONTROL write of 0 with ``clk`` stopped, each then COMMIT,
+       ending with the error within two ``apb_clk`` cycles, and a commit in
+       the lag refused and one after a STATUS read taken; the same run
+       fails on release 4.1's RTL with ``apb_pready`` stuck low (r41)
+   * - E2
+     - Revision 2 answers with an error uses that revision 1 documents and
+       tests (reconfiguring a drained block with ``clk`` running, and the
+       orderings in which the block drains before a commit). The draft's
+       replacement, clear ``drain`` then commit, lets primitive assembly
+       hand over primitives with the old set, and a key on ``drain`` also
+       refused commits during a core reset.
+     - serious
+     - Only commits into a drained block are refused. The interface
+       document lists the withdrawn sequences with their replacements and
+       has a shared-resource row for a COMMIT write meeting a drained
+       block, an APB reset and a clock stop.
+     - The withdrawn drained-and-stopped commit became a check of the error
+       followed by its replacement sequence (source held, drain cleared,
+       STATUS.idle read, commit, later primitives on the new set); commit
+       first then drain, and a commit during a core reset, taken as in
+       revision 1 (bench drain run, r41)
+   * - E3
+     - The draft moved the main branch's RTL, bench and model to revision
+       2, opened the lock and put the [frozen] table into the level's own
+       configuration.
+     - serious
+     - As for ECO 1: the main branch and the lock stay release 4.1's,
+       revision 2 is a patch set in ``eco/`` applied to a copy, and the ECO
+       has its own configuration with the same locked limits. make rebuilds
+       release 4.1 and checks its final DEF against r39's before the metal
+       stage.
+     - ``make LEVEL=rast16 signoff`` from a clean checkout: release 4.1's
+       final DEF equal to r39's, then the ECO's sign-off (r42)
+   * - E4
+     - With revision 2 on the main branch, CI's netlist digest of ``rast``
+       would fail, ``make signoff`` at ``rast`` would lay out an unplanned
+       revision 2, and older releases' clones would fail their lock.
+     - serious
+     - Removed by E3's fix. Level ``rast``, release 2.0 and the lock are
+       untouched.
+     - CI on every landing; release 2.0's netlist digest and final DEF from
+       the release clone (r42)
+   * - E5
+     - The pre-check compared the resynthesis with release 4.1's netlist
+       cell by cell outside ``u_apb_regs``, which a flat netlist with
+       generated names cannot support, and the draft had no way out if
+       the structure differed.
+     - serious
+     - The pre-check compares each register's fan-in cone by cell type and
+       connection, with names ignored. If any cone differs, sign-off's
+       equivalence check compares the final netlist with release 4.1's
+       synthesized netlist with the same patch table applied by the same
+       stage, the own proof shows that netlist equal to the resynthesis,
+       and sign-off's rtl check ties the final netlist to revision 2's RTL.
+     - The pre-check found 7,417 endpoints restructured by the resynthesis,
+       so the second route held: the patched release netlist proved equal
+       to the resynthesis register by register, sign-off's equiv and rtl
+       checks and the final proof pass (r41)

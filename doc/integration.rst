@@ -100,6 +100,14 @@ Releases
      - none at the ports, pins, outline, macro places, power grid or
        registers against release 4.0; spare cells for metal-only changes,
        with a new placement and routing inside the outline
+   * - 4.2
+     - 2
+     - revision 2 made on release 4.1's routed database in metal only
+       (level ``rast16``, ``clk`` at 0.909 ns), with 11 spare gates
+     - a write to COMMIT into a drained block ends with ``apb_pslverr``
+       and changes nothing, where release 4.1 held the bus; INFO reads
+       0x0000_0210; cells, places, pins, outline, clock tree and the layers
+       above M5 are release 4.1's
 
 With ``drain`` left at 0, revision 1 behaves at the ports as revision 0. Only
 the new register bits read differently, and an access to 0x02C, which ended
@@ -1501,3 +1509,27 @@ Releases 4.1 and 4.0 draw the same workload at 0.909 ns (31,216 cycles,
 draw 0.05 mW, and the larger clock tree 0.24 mW more. The worst setup end
 of release 4.1 is ``tile_ready`` into the output queue's skid gate
 (+24.6 ps at SS), with the 500 ps outside the block unchanged.
+
+Release 4.2: revision 2 in metal
+--------------------------------
+
+Release 4.2 is release 4.1 with revision 2, made on its routed database in
+metal only. Its ports, pin shapes, pin order, outline, cells and their
+places, fill, power grid, clock tree and every wire above M5 are release
+4.1's, so a chip that integrates release 4.1 takes release 4.2 without a
+change to its floorplan, constraints or power grid. The only change at the
+ports is revision 2's answer to a COMMIT write into a drained block
+(section Drain and clock stop, and the interface document's section
+Revision 2), and INFO, which reads 0x0000_0210.
+
+The change uses 11 spare gates of groups 14, 08 and 12 (the specification's
+section Revision 2 in metal). The used spares keep their names. Every
+other spare stays tied and open, so a later metal change still finds 469
+spare cells, 37 complete groups among them. The three partly used groups
+keep their flops, buffers, XOR, AOI22 and NOR2 gates, and 69 gates stand
+within 15 um of the APB registers.
+
+The timing arcs of the hand-off views are release 4.1's within the view
+check's tolerance. The new logic lies on ``apb_clk`` paths from the APB
+inputs and the drained synchronizer to ``pslverr``, the handshake
+registers and ``prdata``, inside the block.

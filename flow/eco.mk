@@ -39,10 +39,10 @@ eco-src: $(ECO_SRC)/done
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/inputs.sha256 FORCE
-	@$(call stamp,$@,$(ECO_SRC)/inputs.sha256 $(RTL_INCLUDES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(TOP) $(RTL_DEFINES) $(RAST_CORE_PERIOD) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_VERSION))
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/done FORCE
+	@$(call stamp,$@,$(ECO_RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC),$(TOP) $(RTL_DEFINES) $(RAST_CORE_PERIOD) $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_VERSION))
 
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256 | $(ECO_SRC)/done
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	@rm -rf $(ECO_SYNTH_DIR)/stages
 	$(call synthesize,$(TOP),$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(SYNTH_PARAMETERS),$(SYNTH_SDC))
 
@@ -263,8 +263,22 @@ eco-views: eco-final
 	$(MAKE) --no-print-directory views test-view-spares $(ECO_CHECK_VARIABLES) VIEWS_DIR=$(ECO_DIR)/views \
 	  VIEWS_EXTRACTION=$(ECO_DIR)/signoff-parasitics/$(LEVEL)_eco
 
+# The masks that differ from release 4.1: library cell placements, via cells
+# and the shapes of the top cell, layer by layer.
+.PHONY: eco-masks
+eco-masks: eco-final
+	python3 scripts/gds_layers.py $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds > $(ECO_DIR)/masks.txt
+	cat $(ECO_DIR)/masks.txt
+
+# DRC draws of release 4.2's stream, as the level's: make -j 4 LEVEL=rast16
+# eco-drc-windows DRC_SEEDS='1 2 ... 12'
+.PHONY: eco-drc-windows
+eco-drc-windows: eco-final
+	$(MAKE) --no-print-directory drc-windows DRC_DIR=$(ECO_DIR)/drc FLOW_RESULTS=$(ECO_RESULTS) \
+	  SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) DRC_SEEDS='$(DRC_SEEDS)'
+
 # SIGN-OFF OF RELEASE 4.2
-ECO_OWN_CHECKS := eco-precheck eco-checks eco-equiv eco-equiv-base eco-equiv-final test-spare-eco-check check-eco-mutants \
+ECO_OWN_CHECKS := eco-precheck eco-masks eco-checks eco-equiv eco-equiv-base eco-equiv-final test-spare-eco-check check-eco-mutants \
   eco-figures eco-own-goals
 
 eco-signoff: eco-final eco-src $(ECO_BASE_NETLIST)

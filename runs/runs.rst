@@ -457,6 +457,19 @@ Runs
      - 0 router markers
      - clean in 228 of 294 windows (13 draws)
      - 27,301
+   * - r41
+     - release 4.2, revision 2 in metal on release 4.1's rebuilt database:
+       11 spare gates, 23 nets routed on M2 to M5 with the rest held
+     - ECO sign-off SIGNOFF PASS (frozen, equiv, rtl, goals 0 cells
+       changed and 23 nets); own checks, three proofs, 24 mutants of the
+       new terms; spare check misses the control distance on the complete
+       groups left (listed)
+     - +24.6
+     - 0
+     - +6.8
+     - 0 router violations
+     - clean in 59 windows (default draw)
+     - 27,301
 
 RTL freeze
 ----------

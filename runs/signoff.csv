@@ -35,3 +35,21 @@ rast16,setup_slack_ns,0.024566
 rast16,synth_cells,60819
 rast16,timed_endpoints,49836
 rast16,wire_length_um,475387
+rast16_eco,bench_cycles_per_tile,4
+rast16_eco,bench_cycles_per_triangle,3
+rast16_eco,bench_latency_cycles,29
+rast16_eco,bench_samples_per_cycle,16
+rast16_eco,cell_area_um2,10379.3
+rast16_eco,core_area_um2,27301
+rast16_eco,die_area_um2,28776.5
+rast16_eco,excepted_endpoints,812
+rast16_eco,exceptions,14
+rast16_eco,hold_slack_ns,0.006832
+rast16_eco,max_delays_ns,10.909
+rast16_eco,period_ns,0.909
+rast16_eco,power_mw,33.9761
+rast16_eco,samples_per_tile_interval,64
+rast16_eco,setup_slack_ns,0.024566
+rast16_eco,synth_cells,60833
+rast16_eco,timed_endpoints,49836
+rast16_eco,wire_length_um,475498

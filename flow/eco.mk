@@ -260,7 +260,8 @@ eco-signoff-bench: eco-src
 # chain lengths of release 4.1's clock-tree walk, which the patch keeps.
 .PHONY: eco-views
 eco-views: eco-final
-	$(MAKE) --no-print-directory views test-view-spares $(ECO_CHECK_VARIABLES) VIEWS_DIR=$(ECO_DIR)/views \
+	$(MAKE) --no-print-directory views test-view-spares FINAL_DEPS= FLOW_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(ECO_DIR)/checks \
+	  SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) VIEWS_DIR=$(ECO_DIR)/views \
 	  VIEWS_EXTRACTION=$(ECO_DIR)/signoff-parasitics/$(LEVEL)_eco
 
 # The masks that differ from release 4.1: library cell placements, via cells

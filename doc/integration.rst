@@ -103,7 +103,8 @@ Releases
    * - 4.2
      - 2
      - revision 2 made on release 4.1's routed database in metal only
-       (level ``rast16``, ``clk`` at 0.909 ns), with 11 spare gates
+       (level ``rast16``, ``clk`` at 0.909 ns), with 11 spare gates, metal
+       run r41, release commit 5a4f3a4 (r42)
      - a write to COMMIT into a drained block ends with ``apb_pslverr``
        and changes nothing, where release 4.1 held the bus; INFO reads
        0x0000_0210; cells, places, pins, outline, clock tree and the layers
@@ -1514,7 +1515,9 @@ Release 4.2: revision 2 in metal
 --------------------------------
 
 Release 4.2 is release 4.1 with revision 2, made on its routed database in
-metal only. Its ports, pin shapes, pin order, outline, cells and their
+metal only. It is commit 5a4f3a4, whose clean checkout gave ``SIGNOFF
+PASS`` for release 4.1 and for the ECO's own configuration, with every own
+check, and views that passed their check (r42). Its ports, pin shapes, pin order, outline, cells and their
 places, fill, power grid, clock tree and every wire above M5 are release
 4.1's, so a chip that integrates release 4.1 takes release 4.2 without a
 change to its floorplan, constraints or power grid. The only change at the
@@ -1529,7 +1532,12 @@ spare cells, 37 complete groups among them. The three partly used groups
 keep their flops, buffers, XOR, AOI22 and NOR2 gates, and 69 gates stand
 within 15 um of the APB registers.
 
-The timing arcs of the hand-off views are release 4.1's within the view
-check's tolerance. The new logic lies on ``apb_clk`` paths from the APB
-inputs and the drained synchronizer to ``pslverr``, the handshake
-registers and ``prdata``, inside the block.
+The hand-off views (``make LEVEL=rast16 eco-views``) carry release 4.1's
+pins, pin shapes and timing arcs, and the same 1,092 timing groups. The
+new logic lies on ``apb_clk`` paths from the APB inputs and the drained
+synchronizer to ``pslverr``, the handshake registers and ``prdata``, so
+the APB input setup arc grows from 751.9 to 774.9 ps at SS (392.8 to
+404.5 ps at FF) and the APB output arc from 306.7 to 310.6 ps at SS,
+far inside the 4 ns APB budgets. Every other arc moves by 1.5 ps or less.
+The abstract lists the supply pins first, where release 4.1's lists them
+last, and is otherwise equal.

@@ -1785,7 +1785,14 @@ target and goal of release 4.1 holds. The spare check reads the patch table
 on the final DEF: the used spares are those listed and wired as listed,
 every other spare stays tied and open, the distance rules are judged on the
 complete groups left, and the used groups are reported with what they have
-left.
+left. Judged so, the control distance cannot hold after any change in the
+APB area, because each group within reach of the APB registers is the only
+one within 15 um of some control cell. On release 4.2 321 control cells lie
+up to 25.62 um from a complete group (r41). The item stands in the pending
+list and is printed as failed, and the three partly used groups keep 69
+gates within 15 um of the APB registers. ``make LEVEL=rast16
+test-spare-eco-check`` plants a used spare that the table lacks and a
+listed spare left tied, and the check fails each on its own item.
 
 Hold and leakage margins
 ------------------------

@@ -4,7 +4,8 @@ Releases
 Wilhelmite-RAST is delivered as one flat ASAP7 hard macro. Its LEF macro and
 Liberty cell are named ``rast`` in every release, since a chip holds one
 rasterizer. The releases differ in the size of the coverage array, the core
-clock and the layout. Every release after 1.0 carries the revision 1 RTL.
+clock and the layout. Every release from 1.1 to 4.1 carries the revision 1
+RTL, and release 4.2 revision 2.
 
 .. list-table::
    :header-rows: 1
@@ -16,13 +17,20 @@ clock and the layout. Every release after 1.0 carries the revision 1 RTL.
      - Outline
      - Revision
      - State
+   * - 4.2
+     - ``rast16``
+     - 16 (a tile every 4 cycles), 11 spare gates used
+     - 1.1 GHz
+     - 206.550 x 139.320 um
+     - 2
+     - current, made in metal on release 4.1 by the main branch
    * - 4.1
      - ``rast16``
      - 16 (a tile every 4 cycles), 40 spare groups
      - 1.1 GHz
      - 206.550 x 139.320 um
      - 1
-     - current, built by the main branch
+     - the base of release 4.2, which make rebuilds from the main branch
    * - 4.0
      - ``rast16``
      - 16 (a tile every 4 cycles)
@@ -70,6 +78,37 @@ The 8-sample block synthesizes to about 58,000 cells at 1.1 GHz and the
 16-sample block to about 58,600 at 1.0 GHz and 60,800 at 1.1 GHz
 (sign-off's count, ``runs/signoff.csv``), with nine SRAM macros each. The figures of the
 current releases are in the README.
+
+Release 4.2
+-----------
+
+Release 4.2 is revision 2 made on release 4.1's routed database in metal
+only (ECO 2). A write to COMMIT while the APB side's synchronized drained
+bit reads 1 ends with ``apb_pslverr`` and changes nothing, where release 4.1
+held ``apb_pready`` low until the core answered, which it cannot with
+``clk`` stopped. INFO reads 0x0000_0210. The specification gives the change
+under Revision 2 in metal: 11 spare gates of groups 14, 08 and 12, three
+cut terms and 23 nets routed again on M2 to M5 with every other net held.
+
+The RTL and bench changes are a patch set in ``eco/``, which make applies
+to a copy of the sources in the build folder. The main branch's sources,
+constraints, flow and lock stay release 4.1's, so ``make LEVEL=rast16
+signoff`` first rebuilds and signs off release 4.1, checks that its final
+DEF equals r39's, then runs the metal stage and signs off the ECO's own
+configuration, ``signoff/rast16_eco.toml``, with the same locked limits.
+The metal run r41 passed that sign-off on its first run.
+
+Release 4.2 is commit 5a4f3a4 (run r42). A fresh clone of it beside the
+lock, with an empty build folder, gave ``SIGNOFF PASS`` for release 4.1
+(30 passed) and for release 4.2 (31 passed, frozen and record included),
+with every own check, the proofs and every own goal, in 74 min 18 s. The
+rebuilt release 4.1 final DEF was r39's (29dde11e...), and release 4.2's
+is r41's (4e6d606a...). ``--release`` passed on release 4.1's
+configuration (27 min 9 s) and on the ECO's (24 min 26 s), and ``make LEVEL=rast16
+eco-views`` built the views, which passed their check. Release 2.0's
+netlist digest and final DEF (e841e288...) were checked from the same
+clone. The spare check's control distance on the complete groups left is
+missed by construction and stands in the pending list (r41).
 
 Release 4.1
 -----------
@@ -283,7 +322,7 @@ whose reason starts with ``tool:``), beside the two goals, and a
 ``--record`` run of the ECO's configuration on the same layout gave
 ``SIGNOFF OPEN``. ``signoff run --release`` on the ECO's configuration fails
 on these items, and **release 1.1 is not signed off**. The ``tool:`` row was
-tried again in r22, r30 and r31 with signoff 1.6d, from a clean clone of
+tried again in r22, r30, r31 and r42 with signoff 1.6d, from a clean clone of
 49de671, and left the same five registers undecided each time. Its hand-off
 views passed their check at commit 88c8d11.
 
@@ -570,11 +609,19 @@ Releases 1.0 to 1.2 are the 1.0 GHz grade, so their checkout must stand where
    * - 4.1
      - 16 samples, 1.1 GHz, spare cells
      - 6db590c
-     - r40
+     - r40, rebuilt again at release 4.2
      - ``make LEVEL=rast16 signoff && make LEVEL=rast16 views`` on the main
-       branch at the release commit or later
+       branch at the release commit or later (release 4.2's make signoff
+       rebuilds it first)
      - ``signoff/rast16.toml`` and ``signoff/rast16.limits.toml``, with the
        outline goal
+   * - 4.2
+     - 16 samples, 1.1 GHz, revision 2 in metal
+     - 5a4f3a4
+     - r41, r42
+     - ``make LEVEL=rast16 signoff && make LEVEL=rast16 eco-views`` on the
+       main branch at the release commit or later
+     - ``signoff/rast16_eco.toml`` with ``signoff/rast16.limits.toml``
 
 At 49de671, ``make signoff`` rebuilds release 1.0 first, checks its final DEF
 against the released one byte for byte and then runs the ECO on it.

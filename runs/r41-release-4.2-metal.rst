@@ -9,6 +9,23 @@ unchanged (final DEF sha256 29dde11e..., equal to r39's, checked by the
 metal stage before any edit), at commits 8fd0a6a and the working tree that
 became the next commit (flow/eco.mk, the ECO's faults and the mask table).
 
+Tests on release 4.1's RTL
+--------------------------
+
+The revised bench was run once on release 4.1's RTL (the main branch's
+``rtl/`` with only the bench patch applied), with sign-off's bench check
+(``--only design,bench``). The drain run stops on the bench's limit of 400
+``apb_clk`` cycles for an APB access, which is the hang that revision 2
+removes, and the register-map run on the INFO revision::
+
+    FAIL  bench        14 of 16 items passed, 14 s
+      fail run/test=reset_config,seed=10,period_ns=0.909: BENCH FAIL INFO reads 00000110 (test reset_config, cycle 121, 110000)
+      fail run/test=drain,seed=11,period_ns=0.909: BENCH FAIL apb_pready stuck low on an access to 020 (test drain, cycle 937, 5122000)
+
+With the clock-stopped case left out, the next new case fails on release
+4.1 with "COMMIT write into a drained block ended without apb_pslverr". On
+the patched copy all 12 runs pass (2.5 s of the 40 s budget).
+
 Pre-check
 ---------
 
@@ -100,6 +117,11 @@ clocks, the abstract against the pin table, the scan shift through 16
 chains (11,909 flops, the 40 spare flops on none), the drain run on the
 final netlist, the three proofs, the spare check's faults, the 24 mutants
 of the new terms, the figures and release 4.1's own goals.
+
+The spare INVxp33 that drives the COMMIT decode's three loads carries
+1.434 fF of pins on 4.62 um of wire, and the longest spare-driven net is
+20.88 um (``eco_commit_word_n``, one load). Sign-off's electrical check
+found no slew, capacitance or fanout limit missed.
 
 The spare check passes every item on the final DEF but one, which stands
 in ``signoff/pending``::

@@ -470,6 +470,20 @@ Runs
      - 0 router violations
      - clean in 59 windows (default draw)
      - 27,301
+   * - r42
+     - release 4.2, clean checkout of 5a4f3a4 (DRC seeds 1 to 12 in r41's
+       build, same stream); release 2.0 from the same clone; release 1.1's
+       tool: row tried again
+     - ``rast16``: release 4.1 rebuilt, r39's DEF, SIGNOFF PASS; release
+       4.2 r41's DEF, ECO sign-off SIGNOFF PASS with every own check, proof
+       and own goal; --release SIGNOFF PASS on both; views pass their
+       check; ``rast``: netlist digest PASS, DEF equal to r22's
+     - +24.6
+     - 0
+     - +6.8
+     - 0 router violations
+     - clean in 228 of 294 windows (13 draws)
+     - 27,301
 
 RTL freeze
 ----------

@@ -7,39 +7,44 @@ cross the near plane or leave the guard band, projects and snaps them to
 16.8 fixed point, sets up three edges a triangle and emits a 64-bit coverage
 mask for each covered 8x8 tile, in primitive order, over a 112-bit
 valid/ready port. Viewport, scissor, guard band and cull mode are set over
-APB on a clock of its own. Two releases are current, built from the same
-revision 1 RTL on the main branch:
+APB on a clock of its own. Two releases are current:
 
-| Release | Level | Samples a cycle | `clk` | Outline | Spare cells |
-|---|---|---|---|---|---|
-| 4.1 | `rast16` | 16 (a tile every 4 cycles) | 1.1 GHz | 206.550 x 139.320 um | 40 groups |
-| 2.0 | `rast` | 8 (a tile every 8 cycles) | 1.1 GHz | 203.526 x 137.160 um | none |
+| Release | Level | Revision | Samples a cycle | `clk` | Outline | Spare cells |
+|---|---|---|---|---|---|---|
+| 4.2 | `rast16` | 2 | 16 (a tile every 4 cycles) | 1.1 GHz | 206.550 x 139.320 um | 40 groups, 11 gates used |
+| 2.0 | `rast` | 1 | 8 (a tile every 8 cycles) | 1.1 GHz | 203.526 x 137.160 um | none |
 
 Each has nine SRAM macros, and the LEF macro and Liberty cell are named
-`rast` in every release. Release 4.1 is release 4.0 laid out again with 40
-groups of spare cells, so that a later change can be made in metal only.
-Release 4.0 (the same grade without spare cells), release 3.0 (16 samples
-at 1.0 GHz) and release 1.2 (8 samples at 1.0 GHz) are older releases,
-rebuilt from their own commits.
+`rast` in every release. Release 4.2 is revision 2, made on release 4.1's
+routed layout in metal only with 11 of its spare gates: a write to COMMIT
+into a drained block ends with `apb_pslverr` instead of holding the APB bus,
+and INFO reads revision 2. Revision 2 is a patch set in `eco/`, applied by
+make to a copy of the sources, so the main branch keeps revision 1's sources
+and rebuilds release 4.1 (release 4.0 with 40 spare groups) byte for byte
+before the metal stage. Release 2.0 is revision 1. Releases 4.1, 4.0, 3.0
+and 1.2 are older releases (`doc/releases.rst`).
 
 <img src="runs/r39-rast16-layout.png" width="60%">
 
-Release 4.1, drawn from the final DEF of r39 by `make -f flow/flow.mk picture
-FLOW_CONFIG=flow/rast16.mk FLOW_WORK=build/rast16/flow`.
+Release 4.1, whose cells and places release 4.2 keeps, drawn from the final
+DEF of r39 by `make -f flow/flow.mk picture FLOW_CONFIG=flow/rast16.mk
+FLOW_WORK=build/rast16/flow`. The APB area of release 4.2, with the used
+spares and their new wiring, is in `runs/r41-release-4.2-apb-area.png`.
 
 ## Targets and results
 
-Release 4.1's figures come from its closure run r39, whose final DEF the
-clean checkout of its release commit 6db590c (r40) gave byte for byte. Release 2.0's come from r22, a
-clean checkout of commit b47b6c0. Each is at 0.909 ns and judged by its own
-limits (release 4.1: 16 samples, at most 4 cycles a tile, 3 a triangle, 42
-cycles of latency, the outline as a goal).
+Release 4.2's figures come from its metal run r41 and the clean checkout
+of its release commit (r42), which rebuilt release 4.1's final DEF of r39
+byte for byte and the same release 4.2 layout. Release 2.0's come from
+r22, a clean checkout of commit b47b6c0. Each is at 0.909 ns and judged by
+its own limits (release 4.2: `rast16`'s, 16 samples, at most 4 cycles a
+tile, 3 a triangle, 42 cycles of latency, the outline as a goal).
 Figures on paths through the SRAM macros, power and IR drop rest on
 typical-only views and the stated macro power, and are estimates. Every run
 is recorded in `runs/`. The release history, the figures of older releases
 and how to rebuild each release are in `doc/releases.rst`.
 
-| Target | Required | Release 4.1, `rast16`, 16 samples, 1.1 GHz (r39, r40) | Release 2.0, 8 samples, 1.1 GHz (r22) |
+| Target | Required | Release 4.2, `rast16`, revision 2, 16 samples, 1.1 GHz (r41, r42) | Release 2.0, 8 samples, 1.1 GHz (r22) |
 | --- | --- | --- | --- |
 | Setup at SS, 5% OCV, 30 ps uncertainty | slack 0 or more at 0.909 ns; goal +20 ps (4.1), +10 ps (2.0) | +24.6 ps at 0.909 ns | +26.3 ps at 0.909 ns |
 | Setup of the paths into and out of the SRAM macros | own goal +20 ps (typical-only views) | +148.7 ps or more (path report) | +107.6 ps or more (path report) |
@@ -50,7 +55,8 @@ and how to rebuild each release are in `doc/releases.rst`.
 | Port budgets | 450 / 500 ps, APB 4 ns | met | met |
 | Starting utilization | 54% | 54.9% at the floorplan, 55.98% placed with the spare cells (floorplan check) | 54.7% at the floorplan |
 | Outline and pins | fixed at RTL freeze: 28,760 to 28,790 um2 (16 samples, locked goal), 27,900 to 27,930 um2 (8 samples) | 206.550 x 139.320 um, 28,776.5 um2; ports, pins and order equal release 3.0's (own check), macros at release 4.0's places | 203.526 x 137.160 um, 27,915.6 um2; ports, pins and order equal release 1.0's (own check) |
-| Spare cells | a complete group within 15 um of every control cell and within 42 um of every other cell (4.1) | 40 groups, 480 cells, 44.3 um2; worst 14.71 / 41.12 um on the final DEF (spare check) | none |
+| Metal-only change | no cell added, removed, resized or moved; no net routed again beyond the patch; layers above M5 kept (4.2) | 0 cells changed, 23 nets routed again on M2 to M5, M6 and above and every base layer unchanged (sign-off's frozen check, r41) | none |
+| Spare cells | a complete group within 15 um of every control cell and within 42 um of every other cell (4.1) | 11 of 480 used, 37 complete groups left; other cells within 41.12 um, but 321 control cells up to 25.62 um from a complete group (spare check, listed miss, r41) | none |
 | SLVT share | 32% of cells or less; own goal 12% (4.1), 20% (2.0) | 6.29% | 7.0% |
 | Hold buffers, functional / scan links | own goals 1,600 / 200 (4.1), 1,300 / 150 (2.0) | 1,102 / 125 (659 / 30 needed at sign-off without margin) | 1,283 / 111 (792 / 50 needed at sign-off without margin) |
 | Cell area | goal 10,650 um2 (4.1), 9,950 um2 (2.0) | 10,379.3 um2, 44.3 um2 of it spare cells | 9,780.2 um2 |
@@ -60,17 +66,20 @@ and how to rebuild each release are in `doc/releases.rst`.
 | Latency, unsplit triangle | 42 cycles or less | 29 (26.4 ns) | 33 (30.0 ns) |
 | Tile rate | 64 / samples: 4 cycles per tile at 16, 8 at 8 | 4.000 | 8.000 |
 | Setup rate | 3 cycles per triangle | 3.000 | 3.000 |
-| DRC, LVS | clean | 0 markers beyond the stock set in 228 of 294 windows over the default draw and seeds 1 to 12 (r40), LVS clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean |
+| DRC, LVS | clean | 0 markers beyond the stock set in 228 of 294 windows over the default draw and seeds 1 to 12, every window over the patched APB area among them (r41 build, the stream of r42), LVS clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean |
 | Scan shift, 16 chains | no break, lengths within one flop per clock | 11,909 flops, 764 or 765 a `clk` chain, 443 in the APB chain, 0 mismatches; the 40 spare flops on no chain | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches |
 | Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown |
-| Hand-off netlist | proved equal to the RTL | sign-off's proof (986 of 37,443 points by random cycles) and the own proofs pass, the spares taken out of the final netlist's proof | sign-off's proof and the own proofs pass |
+| Hand-off netlist | proved equal to the RTL | sign-off's proof against revision 2's RTL (986 of 37,443 points by random cycles); sign-off's equiv against release 4.1's netlist with the patch table, which the own proof shows equal to the resynthesis of revision 2 (r41) | sign-off's proof and the own proofs pass |
 | Drained check on the final netlist | no drained while a tile is outstanding | passes (own check) | passes (own check) |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench (29 with the second bench); 24 of 24 mutants of revision 2's new terms (own check) | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) |
+| COMMIT into a drained block | ends with an error within two `apb_clk` cycles, nothing changed (4.2) | the bench's drain run: `clk` running and stopped, after an APB reset, both resets and a CONTROL write of 0; on release 4.1's RTL the same run stops on the hang (r41) | revision 1: the write waits for the core |
 | New flops on ungated leaves | no clock gate on the path | 7 of 7 | 7 of 7 |
-| Hand-off views | built and checked | built and checked from a clean checkout (r40) | built and checked from a clean checkout (r22) |
+| Hand-off views | built and checked | built and checked from a clean checkout (r42): release 4.1's pins and arcs, the APB input setup arc 23 ps longer at SS | built and checked from a clean checkout (r22) |
 
-Release 4.1 keeps release 4.0's goals and own goals, which were set from
+Release 4.2 keeps release 4.1's goals and own goals, and its figures equal
+release 4.1's (r39) but where the table says otherwise. Release 4.1 keeps
+release 4.0's goals and own goals, which were set from
 its baseline at 0.909 ns (r32) before its first closure run. The power
 workload of both 16-sample releases at 0.909 ns is the same draw (31,216
 cycles, 5,513 tiles, r36 and r39). Release 2.0's length is that of its sign-off in
@@ -81,21 +90,30 @@ r31, whose figures equal r22's.
 Only `SIGNOFF PASS` from `make signoff` on a clean checkout of a release's
 commit, with every own check and proof passing, signs the release off.
 
-Release 4.1 is release 4.0's grade with 40 spare groups. The outline,
-pins, macro places and power grid are release 4.0's, and the 16 chains keep
-their flops. Its closure run r39 passed every sign-off check but one fault
-whose old definition cut a spare flop's clock (fixed in commit 10067ef).
+Release 4.2 is revision 2 on release 4.1's layout, in metal only. A
+clean checkout of its release commit 5a4f3a4 through `make LEVEL=rast16
+signoff` rebuilt release 4.1, signed it off as before and gave r39's final
+DEF byte for byte, then ran the metal stage and signed off the ECO's own
+configuration `signoff/rast16_eco.toml`: `SIGNOFF PASS` (31 passed, lock,
+frozen and record included) with every own check, the three proofs and
+every own goal, in 74 min 18 s for both releases (run r42). The
+ECO's goals hold (no cell added, removed, resized or moved, 23 nets routed
+again, as the patch table changes), and so do every target and goal of
+release 4.1. The pre-check found the resynthesis of revision 2
+restructured outside the APB registers, so sign-off's equivalence check
+compares the final netlist with release 4.1's netlist with the patch table
+applied, which the own proof shows equal to the resynthesis, and sign-off's
+rtl check ties the final netlist to revision 2's RTL (r41). On the same
+build `signoff run --release` gave `SIGNOFF PASS` on both configurations,
+`make LEVEL=rast16 eco-views` built release 4.2's views, which passed their
+check, and release 2.0's synthesized netlist passed its digest check with
+r22's final DEF. CI (`.ci/run` with an empty HOME) passed on a fresh clone
+of 5a4f3a4 in 11 min 10 s, both levels with the ECO's checks.
 
-Release 4.1 is signed off: a clean checkout of commit 6db590c through
-`make LEVEL=rast16 signoff` gave `SIGNOFF PASS` (30 passed, lock and record
-included) with the outline goal, every own check, the spare check, both
-proofs and every own goal, and r39's final DEF byte for byte (run r40,
-38 min 42 s). `signoff run signoff/rast16.toml --release` on the same
-build gave `SIGNOFF PASS`, and `make LEVEL=rast16 views` built the hand-off
-views and passed their check. From the same checkout, release 2.0's
-synthesized netlist passes its digest check and its final DEF equals r22's.
-CI (`.ci/run` with an empty HOME) passed on a fresh clone of 6db590c (7 min 56 s, both levels). The only row in
-`signoff/pending` is the project's own `rast16_workload_cycles` below.
+Release 4.1 stays the base that the main branch rebuilds (commit 6db590c,
+r40, and again in r42). The rows in `signoff/pending` are the project's
+own: `rast16_workload_cycles` and `rast16_eco_spare_distance_control`
+below.
 
 Release 4.0 is signed off (r35) and is rebuilt from a clean clone of
 commit 1e521f1 beside the lock (see `doc/releases.rst`). The lock holds
@@ -109,6 +127,23 @@ Release 1.1 is not signed off, and release 1.2 misses its own SLVT goal (see
 
 Open, each written down in its record:
 
+- Release 4.2 used 11 gates of spare groups 14, 08 and 12. Judged on the
+  complete groups left, 321 control cells now lie up to 25.62 um from one,
+  against 15 um, because each group within reach of the APB registers was
+  the only one for some cell. The spare check prints the item as failed,
+  and it stands in `signoff/pending` as `rast16_eco_spare_distance_control`
+  (r41). The partly used groups keep 69 gates within 15 um of the APB
+  registers.
+- The path report's hold on the tile outputs reads 13.6 ps less on release
+  4.2 than on release 4.1 at the same endpoint, with no cell or clock
+  changed. Sign-off's hold is equal, and the cause was not found (r41).
+- The revision 2 bench accepts either answer to a COMMIT write where the
+  pins cannot tell whether the core has drained (4 of 75 commits in the
+  drain run, all taken). `+test=commit +seed=8`, which is not in the run
+  list, fails in Verilator on releases 4.1 and 4.2 alike and passes in the
+  simulator. It was not looked into (r41).
+- The views are built by make and not committed, and no git tag marks a
+  release. The README and the release history name each release's commit.
 - The locked bench draws another power workload at each core period, so
   the power figures of the 1.0 GHz and 1.1 GHz grades of `rast16` cannot
   be compared (r36). This stands in `signoff/pending` as
@@ -133,7 +168,8 @@ Open, each written down in its record:
   rows of `rast16` 8 to 32 ps low (r26).
 - Sign-off's comparison of the 16-sample netlist with the RTL settles 984 of
   37,443 compare points (the coverage array's partial sums) by random runs,
-  not by proof, on release 4.0 (r34c, r35) and 986 on release 4.1 (r39), as
+  not by proof, on release 4.0 (r34c, r35) and 986 on releases 4.1 (r39)
+  and 4.2 (r41, r42), as
   it settled 983 on release 3.0 (r30, r31). The own proofs end EQUIVALENT.
 - Two of sign-off's 30 mutants survive the main testbench alone, and one of
   them the second bench's gate checks too (the reset of the back-end stall
@@ -142,8 +178,9 @@ Open, each written down in its record:
   section gives the tests tried.
 - Sign-off's gate simulation runs the main bench only, so the drained check
   of the second bench runs on the final netlist in `make check-drained`.
-- DRC judges a sample of the die's 294 windows (228 on release 4.1 over
-  thirteen draws, 47 of the 66 left over macros, r40; 210 on release 2.0
+- DRC judges a sample of the die's 294 windows (228 on release 4.2 over
+  thirteen draws, 47 of the 66 left over macros, r42, as on release 4.1 in
+  r40; 210 on release 2.0
   over nine draws). Markers in rules that stock blocks also break are not judged.
 - LVS traces metal and vias to the cell pins only, as the kit has no LVS
   deck.
@@ -157,7 +194,8 @@ Open, each written down in its record:
 
 RTL freeze holds from commit f5b1584. The RTL and both SDCs are unchanged
 since commit 01b8075 and stand in the lock. Release 4.0 changes only the
-period of `rast16`, and release 4.1 only its layout.
+period of `rast16`, and release 4.1 only its layout. Revision 2 stands in
+`eco/` as a patch set; `rtl/`, `tb/`, `model/` and the lock are revision 1's.
 
 ## Layout of the repository
 
@@ -191,9 +229,13 @@ also says which tool runs each step.
     make check-period    # the level's core period in every place that states it
     make signoff         # GDS from a clean checkout, the sign-off command, every own check and the proofs
     make ci              # the test command that CI runs (.ci/run)
-    make LEVEL=rast16 signoff   # the same for the 16-sample level (release 4.1), in build/rast16
+    make LEVEL=rast16 signoff   # the same for the 16-sample level: release 4.1 in build/rast16, then release 4.2 in build/rast16/eco
     make LEVEL=rast16 views     # release 4.1's hand-off views in build/rast16/views, then their check
     make LEVEL=rast16 check-spares   # the spare check after the clock tree and on the final DEF, with a map of the groups
+    make LEVEL=rast16 eco            # release 4.2: release 4.1 rebuilt and checked against r39's final DEF, then the patch table applied and the changed nets routed, in build/rast16/eco
+    make LEVEL=rast16 eco-signoff    # the ECO's sign-off (signoff/rast16_eco.toml) and its own checks and proofs
+    make LEVEL=rast16 eco-views      # release 4.2's hand-off views in build/rast16/eco/views, then their check
+    make LEVEL=rast16 eco-precheck   # the fan-in cones of release 4.1's netlist against the resynthesis of revision 2
     make -j 4 LEVEL=rast16 drc-windows   # sign-off's DRC for seeds 1 to 8 (DRC_SEEDS) after make signoff, and the windows judged over all draws, in build/rast16/drc, windows over macros marked
 
 `make ci` runs, for each level (`rast` and `rast16`, side by side),
@@ -202,7 +244,17 @@ on its configuration, the four-state check of the RTL, synthesis and the
 layout through global placement, the equivalence proofs, `signoff run
 --early` on the placed design and the floorplan check, and for `rast` the
 comparison of the synthesized netlist with release 2.0's
-(`make check-netlist`).
+(`make check-netlist`). For `rast16` it adds the spare check and its
+faults, the pre-check's faults, and the ECO configuration's lock, design,
+bench, coverage and mutants on the patched copy with the mutants of
+revision 2's new terms.
+
+`make LEVEL=rast16 signoff` signs off release 4.1 as above, then builds
+release 4.2 and signs off `signoff/rast16_eco.toml` with its own checks:
+the pre-check, the masks, the level's own checks on the ECO's final files
+(the spare check reading the patch table), the three proofs, the spare
+check's faults, the mutants of the new terms, the figures and the own
+goals.
 
 After the sign-off command, `make signoff` runs the own checks and proves the
 final netlist equal to the synthesized one (`make equiv-final`) and the

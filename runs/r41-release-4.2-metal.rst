@@ -109,6 +109,12 @@ Sign-off
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS rast16_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+Sign-off's mutant check caught 28 of 30 by the bench alone (29 with the
+second bench's gate checks) and 20 of 20 in control logic, as on release
+4.1, and its draw held one mutant of the new terms (``rast_apb_regs.v``
+line 98), which the drain run caught. The survivor is release 4.1's, the
+reset of the back-end stall register.
+
 The goals: 0 cells added, removed, resized or moved, 23 nets routed again
 (goal 23), and release 4.1's cell area, power, leakage and setup goals.
 The own checks (``make -k`` of the ECO's own list) all passed: the

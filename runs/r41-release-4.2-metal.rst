@@ -87,6 +87,9 @@ placed for VIA12 (11), VIA23 (17), VIA34 (54) and VIA45 (66). The VIA12
 cells carry their lower enclosure on M1, so the masks that differ from
 release 4.1 are M1 (enclosures of 11 vias only), V1, M2, V2, M3, V3, M4, V4
 and M5. V5 and above, M6 and above, and every base layer are unchanged.
+The comparison fails on a placement change: a scratch copy of the stream
+with one decap cell moved by 0.054 um gave "library cell placements,
+differ" and exit 1.
 
 The spares used and their new wiring:
 

@@ -177,9 +177,17 @@ nets routed again / cells changed      -               23 / 0
 Every other path class is within 1 ps. The path report's hold on the tile
 outputs moved by 13.6 ps at the same endpoint (``tile_data[29]``) and the
 same data arrival, with no cell, clock net or port net changed. Sign-off's
-hold check at FF passed with the same worst slack. The cause was not found
-in this run. The port constraints take their reference edge from the mean
-clock arrival, which the path report evaluates in its own session.
+own output hold at that port is +46.4 ps on both layouts. A probe session
+of each layout (``report_checks -to tile_data[29] -path_delay min``, after
+r42) found the cause. The port constraints take their reference edge at
+the register nearest the mean clock arrival, and the path report's session
+picked ``u_output_queue.tile_data[72]`` on release 4.1 but
+``u_front_end.u_project.screen_y[15]`` on release 4.2, 0.9 ps apart in
+arrival. The first shares the output queue's gated branch with the
+launching flop, so 18.8 ps of reconvergence pessimism is removed against
+4.2 ps for the second. The new wiring's coupling moved the mean by a
+fraction of a picosecond and the pick with it. The port's timing is not
+changed by the patch.
 
 The DRC draws of seeds 1 to 12 on this stream are recorded with the release
 run.

@@ -135,8 +135,10 @@ Open, each written down in its record:
   (r41). The partly used groups keep 69 gates within 15 um of the APB
   registers.
 - The path report's hold on the tile outputs reads 13.6 ps less on release
-  4.2 than on release 4.1 at the same endpoint, with no cell or clock
-  changed. Sign-off's hold is equal, and the cause was not found (r41).
+  4.2 than on release 4.1 at the same endpoint. Its session picks the
+  port constraints' reference register nearest the mean clock arrival, and
+  picked one on another branch of the tree, with less reconvergence
+  pessimism removed. Sign-off's output hold is +46.4 ps on both (r41).
 - The revision 2 bench accepts either answer to a COMMIT write where the
   pins cannot tell whether the core has drained (4 of 75 commits in the
   drain run, all taken). `+test=commit +seed=8`, which is not in the run

@@ -306,8 +306,9 @@ answer to a write to COMMIT while the block is drained, and INFO bits 15:8,
 which read 2 (0x0000_0210 at 16 samples per cycle).
 
 The key is the APB side's copy of the core's drained bit, taken through its
-two-flop synchronizer (``drained_seen``; specification, section Drained in
-the APB domain). It is not STATUS.drained and not CONTROL.drain:
+two-flop synchronizer (``drained_seen``, given in the specification's
+section Drained in the APB domain). It is not STATUS.drained and not
+CONTROL.drain:
 
 - While the key reads 1, a write to COMMIT, whatever its data (bit 0 set or
   clear), ends in its access phase like any other access, two ``apb_clk``
@@ -319,8 +320,8 @@ the APB domain). It is not STATUS.drained and not CONTROL.drain:
   with bit 0 clear it ends in two cycles without an error and does nothing.
 - A read of COMMIT returns 0 without an error, drained or not.
 
-The key takes the value that the core's ``drained`` register holds, two
-``apb_clk`` edges later. That register changes only on a ``clk`` edge, and
+The key takes the value that the core's ``drained`` register holds, two or
+three ``apb_clk`` edges later. That register changes only on a ``clk`` edge, and
 software stops ``clk`` only after STATUS.drained has read 1, so the key stays
 1 for the whole stop: through an APB reset, a CONTROL write of 0, and both
 resets together (the core reset needs ``clk`` edges to act). The key has no
@@ -331,8 +332,8 @@ both clocks running.
 After CONTROL.drain is cleared with ``clk`` running, the key falls with a lag:
 the core's ``drained`` falls at the third or fourth ``clk`` edge after the
 CONTROL write, and the key at the second or third ``apb_clk`` edge after
-that. A COMMIT write whose
-setup phase ends no later than that edge is refused. At the planned clocks
+that. A COMMIT write whose setup phase ends no later than that edge is
+refused. At the planned clocks
 (``clk`` at 0.909 ns, ``apb_clk`` at 10 ns) the lag ends at the second
 ``apb_clk`` edge after the CONTROL write's access phase: a COMMIT write in the
 next access, or after one idle cycle, is refused, and one after a STATUS

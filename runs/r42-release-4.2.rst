@@ -82,8 +82,8 @@ DRC windows
 
 No draw found a marker beyond the 14 rules that stock blocks also break.
 Every window over the APB area that the patch touched (columns 8 and 9,
-rows 2 to 5) was judged. The map, from the south edge (x judged, . not
-judged, m not judged and at least half over a macro)::
+rows 2 to 5) was judged. The map after seed 12, from the south edge (x
+judged, . not judged, m not judged and at least half over a macro)::
 
     13  .xxxxxxx.xxxxxmxxxxx.
     12  .xxxxxxxxxxxxmmxxxxxx
@@ -99,6 +99,30 @@ judged, m not judged and at least half over a macro)::
      2  mxxxxxxxxxxmmmxxxxxxx
      1  .xxxxxxxxxxmmmmxxxxx.
      0  .x.xxxx.xxx.xmmxxxxxx
+
+After the release run, seeds 13 to 24 were drawn on the same stream
+(``make -j 4 LEVEL=rast16 eco-drc-windows`` with 24 seeds), again with no
+marker beyond the stock set. They raise the count to 249 of 294 windows
+(84.7% of the die) over 25 draws. Of the 45 windows never judged, 37 lie at
+least half over a macro::
+
+    seed_24          59      1     249 of 294
+    9 macros; 60 windows lie at least half over a macro, 23 of them judged
+
+    13  .xxxxxxxxxxxxxmxxxxxx
+    12  .xxxxxxxxxxxxmmxxxxxx
+    11  mxxxxxxxxxxmxmmxxxxxx
+    10  xxxxxxxxxxxmmmxxxxxxx
+     9  mxx.xxxxxxxxxmmxxxmxx
+     8  mxxxxxxxxxxxxxxxxxxxx
+     7  mxxxmxxxxxxxxxxxxxxxx
+     6  xxxxmxxxxxxxxxxxxxmxx
+     5  mxxxxxxxxxxxxxxxx.mxx
+     4  mxxxmxxxxxxxmmmxxxmxx
+     3  mxxxxxxxxxxmmmxxxxxxx
+     2  mxxxxxxxxxxxmmxxxxxxx
+     1  .xxxxxxxxxxmmxxxxxxx.
+     0  .x.xxxxxxxxxxmxxxxxxx
 
 Release 1.1's tool: row
 -----------------------

@@ -482,7 +482,7 @@ Runs
      - 0
      - +6.8
      - 0 router violations
-     - clean in 228 of 294 windows (13 draws)
+     - clean in 249 of 294 windows (25 draws)
      - 27,301
 
 RTL freeze

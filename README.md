@@ -66,7 +66,7 @@ and how to rebuild each release are in `doc/releases.rst`.
 | Latency, unsplit triangle | 42 cycles or less | 29 (26.4 ns) | 33 (30.0 ns) |
 | Tile rate | 64 / samples: 4 cycles per tile at 16, 8 at 8 | 4.000 | 8.000 |
 | Setup rate | 3 cycles per triangle | 3.000 | 3.000 |
-| DRC, LVS | clean | 0 markers beyond the stock set in 228 of 294 windows over the default draw and seeds 1 to 12, every window over the patched APB area among them (r41 build, the stream of r42), LVS clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean |
+| DRC, LVS | clean | 0 markers beyond the stock set in 249 of 294 windows over the default draw and seeds 1 to 24, every window over the patched APB area among them (r41 build, the stream of r42), LVS clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean |
 | Scan shift, 16 chains | no break, lengths within one flop per clock | 11,909 flops, 764 or 765 a `clk` chain, 443 in the APB chain, 0 mismatches; the 40 spare flops on no chain | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches |
 | Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown |
 | Hand-off netlist | proved equal to the RTL | sign-off's proof against revision 2's RTL (986 of 37,443 points by random cycles); sign-off's equiv against release 4.1's netlist with the patch table, which the own proof shows equal to the resynthesis of revision 2 (r41) | sign-off's proof and the own proofs pass |
@@ -180,8 +180,8 @@ Open, each written down in its record:
   section gives the tests tried.
 - Sign-off's gate simulation runs the main bench only, so the drained check
   of the second bench runs on the final netlist in `make check-drained`.
-- DRC judges a sample of the die's 294 windows (228 on release 4.2 over
-  thirteen draws, 47 of the 66 left over macros, r42, as on release 4.1 in
+- DRC judges a sample of the die's 294 windows (249 on release 4.2 over
+  25 draws, 37 of the 45 left over macros, r42; 228 on release 4.1 in
   r40; 210 on release 2.0
   over nine draws). Markers in rules that stock blocks also break are not judged.
 - LVS traces metal and vias to the cell pins only, as the kit has no LVS

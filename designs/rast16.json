@@ -29,7 +29,8 @@
     "rtl"
   ],
   "defines": {
-    "SAMPLES_PER_CYCLE": "16"
+    "SAMPLES_PER_CYCLE": "16",
+    "RAST_REVISION": "2"
   },
   "clocks": [
     {

@@ -1,9 +1,14 @@
 // Triangle rasterizer top level.
 module rast #(
 `ifdef SAMPLES_PER_CYCLE
-  parameter SAMPLES_PER_CYCLE = `SAMPLES_PER_CYCLE
+  parameter SAMPLES_PER_CYCLE = `SAMPLES_PER_CYCLE,
 `else
-  parameter SAMPLES_PER_CYCLE = 8
+  parameter SAMPLES_PER_CYCLE = 8,
+`endif
+`ifdef RAST_REVISION
+  parameter REVISION = `RAST_REVISION
+`else
+  parameter REVISION = 1
 `endif
 ) (
   input  wire         clk,
@@ -53,6 +58,7 @@ module rast #(
   );
 
   // CONFIGURATION
+  wire         iq_ready;
   wire [193:0] committed_set;
   wire         config_req;
   wire         config_ack;
@@ -84,7 +90,8 @@ module rast #(
   wire         oq_busy;
 
   rast_apb_regs #(
-    .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE)
+    .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE),
+    .REVISION          (REVISION)
   ) u_apb_regs (
     .apb_clk       (apb_clk),
     .apb_rst       (apb_rst),
@@ -133,7 +140,7 @@ module rast #(
     .cfg_cull         (cfg_cull),
     .drain_request    (drain_request),
     .drain_seen       (drain_seen),
-    .prim_ready       (prim_ready),
+    .prim_ready       (iq_ready),
     .iq_busy          (iq_busy),
     .sq_empty         (sq_empty),
     .walk_busy        (walk_busy),
@@ -170,7 +177,7 @@ module rast #(
     .rst        (rst),
     .scan_en    (scan_en),
     .prim_valid (prim_valid),
-    .prim_ready (prim_ready),
+    .prim_ready (iq_ready),
     .prim_data  (prim_data),
     .cfg_valid  (cfg_valid),
     .iq_valid   (iq_valid),
@@ -317,6 +324,7 @@ module rast #(
 
   // OUTPUT QUEUE
   wire oq_empty;
+  wire oq_tile_valid;
 
   rast_output_queue u_output_queue (
     .clk            (clk),
@@ -327,17 +335,28 @@ module rast #(
     .oq_almost_full (oq_almost_full),
     .oq_empty       (oq_empty),
     .oq_busy        (oq_busy),
-    .tile_valid     (tile_valid),
+    .tile_valid     (oq_tile_valid),
     .tile_ready     (tile_ready),
     .tile_data      (tile_data)
   );
 
-  // SIZE
-  // Only 8, 16 and 32 samples per cycle are built, so any other value stops
-  // elaboration.
+  // PORTS IN RESET
+  // prim_ready and tile_valid are low from the edge at which the core logic
+  // takes its reset, the second clk edge after rst_n falls, so that no
+  // primitive or tile changes hands at an edge that resets the queues.
+  // apb_pready is gated likewise in the APB registers.
+  assign prim_ready = iq_ready & ~rst;
+  assign tile_valid = oq_tile_valid & ~rst;
+
+  // SIZE AND REVISION
+  // Only 8, 16 and 32 samples per cycle and revisions 1 and 2 are built, so
+  // any other value stops elaboration.
   generate
     if (SAMPLES_PER_CYCLE != 8 && SAMPLES_PER_CYCLE != 16 && SAMPLES_PER_CYCLE != 32) begin : unsupported_size
       $fatal(1, "SAMPLES_PER_CYCLE is %0d; it must be 8, 16 or 32", SAMPLES_PER_CYCLE);
+    end
+    if (REVISION != 1 && REVISION != 2) begin : unsupported_revision
+      $fatal(1, "REVISION is %0d; it must be 1 or 2", REVISION);
     end
   endgenerate
 

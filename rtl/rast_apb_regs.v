@@ -1,6 +1,7 @@
 // APB register file and the APB side of the configuration handshake.
 module rast_apb_regs #(
-  parameter SAMPLES_PER_CYCLE = 8
+  parameter SAMPLES_PER_CYCLE = 8,
+  parameter REVISION = 1
 ) (
   input  wire         apb_clk,
   input  wire         apb_rst,
@@ -37,7 +38,8 @@ module rast_apb_regs #(
   localparam [3:0] CONTROL     = 4'd11;
 
   localparam [7:0] INFO_SAMPLES = SAMPLES_PER_CYCLE;
-  localparam [7:0] INFO_REVISION = 8'd1;
+  localparam [7:0] INFO_REVISION = REVISION;
+  localparam       REFUSE_DRAINED_COMMIT = (REVISION >= 2);
 
   localparam [193:0] RESET_SET = {2'd0, 32'h0100_0100, 32'h01FF_0000, 32'h01FF_0000,
                                   24'h010000, 24'h010000, 24'h010000, 24'h010000};
@@ -92,7 +94,12 @@ module rast_apb_regs #(
   wire       outside_map = (word > {6'd0, CONTROL});
   wire       read_only = (word == {6'd0, STATUS}) | (word == {6'd0, INFO});
   wire       access_error = outside_map | (apb_pwrite & read_only);
-  wire       commit_write = setup_phase & apb_pwrite & (word == {6'd0, COMMIT}) & apb_pwdata[0];
+  // Revision 2: while the synchronized drained bit reads 1, a write to COMMIT,
+  // whatever its data, is refused. It ends in its access phase with the error
+  // and starts no handshake, since the core may have no clock to answer it.
+  wire       commit_refused = REFUSE_DRAINED_COMMIT & apb_pwrite & (word == {6'd0, COMMIT}) & drained_seen;
+  wire       commit_write = setup_phase & apb_pwrite & (word == {6'd0, COMMIT}) & apb_pwdata[0] &
+                            ~(REFUSE_DRAINED_COMMIT & drained_seen);
 
   // HANDSHAKE
   reg         ready;
@@ -143,8 +150,12 @@ module rast_apb_regs #(
     end
   end
 
+  // The refresh after a core reset stays pending until its handshake has
+  // ended. Neither its start nor an APB reset clears it, so a refresh that an
+  // APB reset withdraws, or a core reset that ends inside an APB reset, is
+  // followed by a fetch of the committed set once the APB reset has ended.
   always @(posedge apb_clk) begin
-    stale <= core_reset_seen | (stale & ~start & ~apb_rst);
+    stale <= core_reset_seen | (stale & ~done);
   end
 
   // COMMITTED SET
@@ -235,13 +246,15 @@ module rast_apb_regs #(
     if (apb_rst) begin
       pslverr <= 1'b0;
     end else if (setup_phase) begin
-      pslverr <= access_error;
+      pslverr <= access_error | commit_refused;
     end
   end
 
   // OUTPUTS
   assign apb_prdata = prdata;
-  assign apb_pready = ready;
+  // apb_pready is low from the edge at which the APB logic takes its reset,
+  // the second apb_clk edge after apb_rst_n falls.
+  assign apb_pready = ready & ~apb_rst;
   assign apb_pslverr = pslverr;
   assign committed_set = committed;
   assign config_req = request;

@@ -39,7 +39,7 @@ endef
 # hierarchy.
 # $(1) top, $(2) sources
 define simulate_netlist
-$(SIM) sim --top $(1) --seed 1 --threads 4 -nospecify --timescale 1ns/1ps -D NETLIST $(2)
+$(SIM) sim --top $(1) --seed 1 --threads 4 -nospecify --timescale 1ns/1ps -D NETLIST $(addprefix -D ,$(RTL_DEFINES)) $(2)
 endef
 
 # EQUIVALENCE

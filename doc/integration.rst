@@ -638,10 +638,11 @@ To start it again:
 
 ``clk`` must run during a commit (from the COMMIT write until STATUS.applied
 reads 1), while the core reset is released (until STATUS.applied reads 1),
-and for four ``clk`` cycles after every change of ``drain``, by a CONTROL
-write or by ``apb_rst_n``. While ``clk`` is stopped, software may read every
-register and write the write registers, but must not write COMMIT or
-CONTROL.
+for four ``clk`` cycles after CONTROL.drain is set, and for four ``clk``
+cycles after ``drain`` is cleared, by a CONTROL write or by ``apb_rst_n``,
+before it is set again. While ``clk`` is stopped, software may read every
+register, write the write registers and write CONTROL.drain = 0, but must not
+write COMMIT, or CONTROL.drain = 1.
 
 The chip's clock controller stops ``clk`` by itself once the block reports
 drained, so a driver cannot always keep that rule for COMMIT. In revision 1

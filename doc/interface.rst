@@ -4,7 +4,7 @@ Wilhelmite-RAST interface
 This is what is seen at the ports and registers of ``rast`` in revision 1
 (release 1.1), with the differences from revision 0 (release 1.0) marked
 where they occur. The arithmetic behind the tile stream, the drain handshake
-and its timing are in the specification (``doc/plan.rst``).
+and its timing are in the Wilhelmite-RAST specification.
 
 Ports
 -----
@@ -138,10 +138,12 @@ Primitive input
 
 A primitive is transferred in a cycle where ``prim_valid`` and
 ``prim_ready`` are both high. ``prim_data`` must be stable while
-``prim_valid`` is high and ``prim_ready`` low. ``prim_ready`` comes from a
-register. It is low during ``rst_n`` and after it until the core has fetched
-the committed configuration. In revision 1 it is also low while a drain
-request stands (CONTROL.drain, below).
+``prim_valid`` is high and ``prim_ready`` low. ``prim_valid`` may fall before
+its handshake, which withdraws the offer. ``prim_ready`` comes from a
+register. It is low from the second ``clk`` edge after ``rst_n`` falls, and
+after the reset until the core has fetched the committed configuration. In
+revision 1 it is also low while a drain request stands (CONTROL.drain,
+below).
 
 .. list-table::
    :header-rows: 1
@@ -196,15 +198,22 @@ Registers
 
 All registers are 32 bits wide at word addresses. Accesses take two APB
 cycles, except a COMMIT write, which holds ``apb_pready`` low until its
-handshake with the core has ended (about eight ``apb_clk`` cycles) and ends at
-once while the core is in reset. In revision 2 a write to COMMIT into a
-drained block is refused with an error instead (section Revision 2 below).
-Unused bits read as zero and are not written.
+handshake with the core has ended and ends at once while the core is in
+reset. With ``clk`` at least four times as fast as ``apb_clk``, a COMMIT
+write takes at most nine ``apb_clk`` cycles from the start of its setup phase
+to the end of its access phase, seven of them with ``apb_pready`` low. A
+COMMIT write that meets the fetch after a core reset waits for that
+handshake to end first, which brings it to at most 16 cycles. In revision 2 a
+write to COMMIT into a drained block is refused with an error instead
+(section Revision 2 below). Unused bits read as zero and are not written.
 
-The map runs from 0x000 to 0x02C. An access above 0x02C, or a write to
-STATUS or INFO, ends with ``apb_pslverr`` high, changes no register and, for
-a read, returns 0. In revision 0 (release 1.0) the map ended at 0x028, so an
-access to 0x02C was an error there.
+An access may begin its setup phase at the second ``apb_clk`` edge after
+``apb_rst_n`` rises, not earlier.
+
+The map runs from 0x000 to 0x02C. An access to a word above 0x02C, or a
+write to STATUS or INFO, ends with ``apb_pslverr`` high, changes no register
+and, for a read, returns 0. In revision 0 (release 1.0) the map ended at
+0x028, so an access to 0x02C was an error there.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +408,16 @@ Shared resources
        software waits for STATUS.idle before committing.
    * - A second commit before the first is applied
      - The second replaces the captured set; the first is never applied.
+   * - The fetch after ``rst_n`` and ``apb_rst_n``
+     - The fetch stays pending until its handshake has ended, so the resets
+       may be released in either order with any gap. With overlapping
+       resets, or an APB reset that meets the fetch before its handshake has
+       ended, the core fetches the reset values once both resets have ended
+       and raises ``prim_ready``. A set that the core captured from a
+       withdrawn fetch may be used until the reset values apply at a
+       primitive boundary. STATUS.applied reads 0 from the APB reset until
+       the repeated fetch has been applied. An APB reset after the fetch
+       leaves the core's set as it is.
    * - Tiles of sibling subtriangles of one split primitive
      - Order free; each sibling's own tiles stay in raster order.
    * - Shared reciprocal

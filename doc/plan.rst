@@ -11,7 +11,7 @@ abstract: 1.1 GHz (release 2.0) and 1.0 GHz (release 1.2).
 This document is the specification. The reference model
 (``model/rast_model_pkg.sv``) implements it bit for bit, and the testbench
 compares every tile of the RTL against it. Ports, register fields and record
-layouts are tabulated in the interface document (``doc/interface.rst``).
+layouts are tabulated in the Wilhelmite-RAST interface document.
 
 Revisions
 ---------
@@ -44,9 +44,11 @@ The level ``rast16`` builds revision 1 at 16 samples per cycle on an outline
 of its own, at 1.0 GHz (release 3.0) and 1.1 GHz (release 4.0). It is given
 under Sample-rate derivative and 16-sample part at 1.1 GHz below.
 
-Revision 2 is release 4.2 of ``rast16``, made on release 4.1's routed layout
-in metal only, with its spare cells (section Revision 2 in metal). It
-differs from revision 1 only in:
+Revision 2 was first made as release 4.2 of ``rast16``, on release 4.1's
+routed layout in metal only, with its spare cells (section Revision 2 in
+metal). The sources carry it as the parameter ``REVISION`` of ``rast``
+(define ``RAST_REVISION``), which the design description of ``rast16`` sets
+to 2. It differs from revision 1 only in:
 
 - a write to COMMIT while the APB side's synchronized drained value
   (``u_apb_regs.drained_seen``) reads 1, whatever its data, ends in its
@@ -55,8 +57,15 @@ differs from revision 1 only in:
   ``clk`` stopped;
 - INFO bits 15:8 read 2 (0x0000_0210 at 16 samples per cycle).
 
-A COMMIT write while that value is 0 is revision 1's. Releases 2.0 and 4.1
-stay revision 1.
+A COMMIT write while that value is 0 is revision 1's. Releases 2.0, 2.1 and
+4.1 are revision 1, releases 4.2 and 4.3 revision 2.
+
+Releases 2.1 (``rast``) and 4.3 (``rast16``) are laid out anew from RTL in
+which the refresh after a core reset stays pending until its handshake ends
+and the three handshake ports are low from the edge at which their domain's
+reset acts (section Resets). Their function is otherwise that of releases
+2.0 and 4.2, and their outlines, ports, pins, pin order and macro places
+are those of releases 2.0 and 4.1.
 
 Data flow
 ---------
@@ -153,16 +162,18 @@ a 32-bit two's-complement integer ``q``::
     q = (-1)^s * ((m << 6) >> (E - e))      otherwise
 
 So ``|q| < 2^30`` and one unit of ``q`` weighs ``2^(E-156)``. The shift
-truncates toward zero. Values with ``e >= E - 6`` are exact; smaller ones
-lose their low bits, and those below ``2^(E-157)`` become zero. The aligned
-format keeps one bit of headroom under the 32-bit range, which the splitter
-uses. Wherever the splitter writes an aligned value it saturates it to
-``[-2^31, 2^31 - 1]``.
+truncates toward zero. Values with ``e >= E - 6`` are aligned exactly, and
+this is the dynamic range of the design. Smaller ones lose their low bits,
+and those below ``2^(E-157)`` become zero. The aligned format keeps one bit
+of headroom under the 32-bit range, which the splitter uses. Wherever the
+splitter writes an aligned value it saturates it to ``[-2^31, 2^31 - 1]``.
 
 Because x/w and y/w are ratios of aligned values, ``E`` cancels and is not
-carried past the splitter. A result is exact against the real-number
-quotient when every value has ``e >= E - 6``; this is the dynamic range of the
-design. Outside it, the model defines the result.
+carried past the splitter. The quotient is taken through ``recip`` (section
+Reciprocal), whose relative error reaches about 1.5e-5, so a snapped
+position can differ by one unit (1/256 pixel) from the correctly rounded
+quotient even inside the dynamic range. The reference model defines the
+result, inside that range and outside it.
 
 Near plane and guard band
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +297,7 @@ are the viewport scale and offset in pixels with 8 fraction bits.
 ``rne(M, 24)`` divides by ``2^24`` and rounds to nearest, ties to even. The
 result ``X_c`` is the snapped position in 16.8 fixed point (24 bits with
 sign) inside the +/-16,384-pixel guard band. A w that is zero or negative in
-the aligned format (possible only outside the exact range) is read as one
+the aligned format (possible only outside the dynamic range) is read as one
 unit.
 
 Cull and edge setup
@@ -362,7 +373,8 @@ bits and one row bit.
 The tile's mask has bit ``8*j + i`` set for each covered sample. A tile whose
 mask is zero is not sent. A tile rejected early by the walker (all samples
 outside one edge) is one whose mask would be zero, so trivial reject changes
-only timing, never the tile stream.
+only timing, never the tile stream. The walker skips a rejected tile in one
+cycle.
 
 Every nonzero tile leaves as a tile record with the mask, ``tx``, ``ty`` and
 the primitive's 24-bit tag, in primitive order, and within a triangle in
@@ -484,23 +496,43 @@ synchronizer output is timed to all flops as an ordinary path.
        they are; clears ``drain``
    * - both
      - the longer of the two
-     - as both; the core fetches the reset values after release
+     - as both; the core fetches the reset values once both have ended
 
 The ``rst_n`` minimum includes four ``apb_clk`` cycles so that the APB side
 sees the core's reset through its synchronizer and abandons a handshake in
 flight. A reset acts two edges of its clock after the pin falls, and ends
 two edges after it rises. No port accepts a transfer while the logic behind
-it is in reset: ``prim_ready``, ``tile_valid`` and ``apb_pready`` are low
-from the second edge of their own domain's reset. The APB side's
-synchronizers of the core's status have no reset, so a core reset that
-overlaps an APB reset is still seen and the fetch still follows.
+it is in reset. ``prim_ready``, ``tile_valid`` and ``apb_pready`` are low
+from the second edge of their own clock after their domain's reset pin falls
+(the pin falling between edges), the edge at which the reset acts, and stay
+low while that reset lasts. An APB access may begin its setup phase at the
+second ``apb_clk`` edge after ``apb_rst_n`` rises, not earlier.
+
+The refresh after a core reset, in which the core fetches the committed set
+through the handshake, stays pending on the APB side until its handshake has
+ended. The APB side's synchronizers of the core's status have no reset, so a
+core reset that overlaps an APB reset is still seen. Both resets may be
+released in either order and with any gap:
+
+- When the two resets overlap, the core fetches, once both have ended, the
+  committed set that the APB reset left, which is the reset values, and
+  raises ``prim_ready``.
+- An APB reset that meets the refresh before its handshake has ended
+  withdraws it, and the refresh is made again once the APB reset has ended.
+  The core then holds the reset values. A core that captured the withdrawn
+  set before the withdrawal applies it and may raise ``prim_ready`` with it,
+  and the reset values replace it at the next primitive boundary.
+- An APB reset after the refresh has ended leaves the core's set as it is, as
+  an APB reset alone does.
 
 STATUS.idle reads 1 during a core reset, since nothing is in flight.
 STATUS.applied reads 0 after an APB reset alone until the next commit has been
 applied, because the committed set then differs from the core's working set.
-Only a COMMIT write holds ``apb_pready`` low, for about seven ``apb_clk``
-cycles; the fetch after a core reset never stalls other accesses, and a
-commit that meets it waits for its own handshake.
+After an APB reset that meets the refresh, it reads 0 from the APB reset and 1
+once the repeated refresh has ended and the core has applied its set.
+Only a COMMIT write holds ``apb_pready`` low, for the length given in the
+interface document (section Registers). The fetch after a core reset never
+stalls other accesses, and a commit that meets it waits for its own handshake.
 
 Drain handshake
 ---------------
@@ -776,19 +808,22 @@ To restart:
    * - release of the core reset
      - ``rst_n`` rising
      - the core has applied the fetched set (STATUS.applied reads 1)
-   * - a change of ``drain``
-     - the CONTROL write, or the APB reset that clears ``drain``
+   * - a request
+     - the CONTROL write of ``drain`` = 1
      - four ``clk`` cycles after it
+   * - a withdrawal, by a CONTROL write of ``drain`` = 0 or an APB reset
+     - the withdrawal, or the restart when ``clk`` is stopped
+     - four ``clk`` cycles later, before ``drain`` is set again
 
-While ``clk`` is stopped, software may read any register and write the write
-registers, but must not write COMMIT or CONTROL. In revision 2 a COMMIT
-write then ends with an error and changes nothing, so a driver that cannot
-see the clock stop does not hang the bus. The rule on CONTROL writes stays.
-An APB reset while ``clk``
-is stopped clears ``drain``, and the core lets primitives in again once
-``clk`` runs. ``drain`` must not be set again before ``clk`` has run for the
-four cycles that the table asks, or the core would never see it at 0 and the
-guard would keep STATUS.drained at 0.
+While ``clk`` is stopped, software may read any register, write the write
+registers and write CONTROL.drain = 0, but must not write COMMIT, or
+CONTROL.drain = 1. In revision 2 a COMMIT write then ends with an error and
+changes nothing, so a driver that cannot see the clock stop does not hang the
+bus. Revision 2 does not change the rule on CONTROL.drain = 1. A CONTROL
+write of 0 or an APB reset while ``clk`` is stopped clears ``drain``, and the
+core lets primitives in again once ``clk`` runs. ``drain`` must not be set
+again before ``clk`` has run for the four cycles that the table asks, or the
+core would never see it at 0 and the guard would keep STATUS.drained at 0.
 
 Resets and the drain handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -997,11 +1032,14 @@ still arrive. The setup queue raises ``sq_almost_full`` when it stores 48 of
 its 64 records. The 16 places kept free cover one record in the cycle of lag,
 two in edge setup, seven in the front end and six subtriangles on the
 reinsertion stack. While the tile walker is busy with one triangle and the
-output is stalled, the block therefore holds at most 189 unsplit primitives:
+output is stalled, the block therefore holds at most 188 unsplit primitives:
 the walker's record, the queue's head, 48 stored records, one in the cycle of
-lag, two in edge setup, seven in the front end, 128 in the input queue and one
-in its port register. The tile walker stops, without a stall, while the setup
-queue is empty.
+lag, two in edge setup, seven in the front end, and 128 in the input queue and
+its port register together. The tile walker stops, without a stall, while the
+setup queue is empty. It takes the next record in the cycle in which it
+leaves the last tile of the current one, without a gap, so one tile every
+64 / ``SAMPLES_PER_CYCLE`` cycles holds without back-pressure over a stream of
+triangles of two tiles or more.
 
 ``tile_ready`` pops the two-entry output register directly, a short path at
 the east edge. A registered copy drives the output queue's reads. A read is
@@ -1405,20 +1443,20 @@ If the period is missed
 Releases on the main branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The main branch holds release 2.0 (``rast``, 8 samples, 1.1 GHz) and
-release 4.1 (``rast16``, 16 samples, 1.1 GHz, with spare cells), which took
-release 4.0's place. Once the period of ``rast16`` moves (commit e24512d), the
-main branch no longer builds release 3.0, and a clone of any earlier commit
-fails ``signoff lock`` against the new lock, which compares every locked
-file whatever the level. Release 3.0 is therefore rebuilt from a clean clone
-of bb08ea0 in a folder with no lock beside it and judged by the limits
-committed there. The release run (r35) does that once and compares the
-final DEF with r29's. Release 4.1 changes no locked file, so release 4.0 is
-rebuilt from a clean clone of 1e521f1 beside the lock. That rebuild gave
-``SIGNOFF PASS`` and r34c's final DEF. Release 2.0 is rebuilt from the main
-branch at release 4.0's commit or later, or from an earlier commit with no
-lock beside it, and r35 compares its final DEF from the release commit with
-r22's. The release history gives the commands for every release.
+The main branch holds release 2.1 (``rast``, 8 samples, revision 1) and
+release 4.3 (``rast16``, 16 samples, revision 2, with spare cells), both at
+1.1 GHz and both laid out from the branch's sources. Release 4.2 is revision
+2 made in metal on release 4.1, and its metal stage (section Revision 2 in
+metal) needs release 4.1's sources, so releases 4.2, 4.1 and 2.0 are rebuilt
+from a clean clone of commit 76f3f7f beside the lock. That commit's
+``make LEVEL=rast16 signoff`` rebuilds release 4.1 and then release 4.2, and
+its ``make signoff`` release 2.0. Release 4.0 is rebuilt from a clean clone
+of 1e521f1 beside the lock. Once the period of ``rast16`` moved (commit
+e24512d), a clone of any earlier commit fails ``signoff lock`` against the
+lock, which compares every locked file whatever the level, so release 3.0 is
+rebuilt from a clean clone of bb08ea0 in a folder with no lock beside it and
+judged by the limits committed there. The release history gives the
+commands for every release.
 
 Spare cells in the 16-sample part
 ---------------------------------
@@ -1665,10 +1703,12 @@ Revision 2 in metal
 
 Release 4.2 is revision 2 made on release 4.1's routed database with 11 of
 its spare gates, in metal only. Its RTL and test changes are a patch set in
-``eco/``, which make applies to a copy of the sources in the build folder,
-so that the main branch keeps release 4.1's sources and rebuilds its
-database byte for byte (final DEF sha256 29dde11e..., r39). No cell is
-added, removed, resized or moved, fill included.
+``eco/``, which make applies to a copy of release 4.1's sources in the build
+folder, after it has rebuilt release 4.1's database byte for byte (final DEF
+sha256 29dde11e..., r39). No cell is added, removed, resized or moved, fill
+included. The stage, its patches and its sign-off configuration stay in the
+tree and run at commit 76f3f7f, whose sources are release 4.1's. Release
+4.3 carries revision 2 in its sources and needs none of them.
 
 Patch
 ~~~~~
@@ -1938,7 +1978,7 @@ about 1.5 s more:
      - ``tile_ready`` held high, toggling, random and falling in a burst; the
        input queue filled with the output stalled; the setup queue's level:
        small triangles behind one of 576 tiles with the output stalled, at
-       most 189 held
+       most 188 held
    * - ``commit``
      - commits in mid-traffic, a second commit before the first applies,
        commits that move the guard band with splits in flight, the exact
@@ -1963,7 +2003,7 @@ the setup queue's almost-full sum, which moved the threshold from 48 to 64
 records, survived the earlier benches, since the stall still gates
 ``rec_valid`` in time and no record is lost. The ``backpressure`` run now
 counts the primitives held behind a large triangle and fails at 201 against
-the limit of 189 (185 held on the design).
+the limit of 188 (185 held on the design).
 
 Two survivors of the testbench are caught by the second bench only, since no
 port shows them:

@@ -82,10 +82,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_NETLIST)
 
-# Release 2.0 must not move while the derivative is built beside it. Its
-# synthesized netlist is held to the digest of r22's, taken without comments
+# Release 2.1 must not move while the derivative is built beside it. Its
+# synthesized netlist is held to the digest of r43's, taken without comments
 # and attributes.
-NETLIST_REFERENCE := tests/cases/rast_2.0_netlist.sha256
+NETLIST_REFERENCE := tests/cases/rast_2.1_netlist.sha256
 SYNTH_DEPS ?= synth
 
 .PHONY: check-netlist
@@ -488,13 +488,11 @@ checks: check-x check-x-netlist check-targets check-clocks check-abstract check-
 SIGNOFF_OWN_CHECKS := checks equiv equiv-final report-figures check-own-goals
 
 # A failed sign-off still runs the own checks and proofs, and make then fails.
-# A level with an ECO then builds the ECO and signs off its configuration.
 signoff: gds
 	status=0; \
 	  $(SIGNOFF) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(BUILD)/signoff-$(LEVEL).log 2>&1 || status=1; \
 	  tail -3 $(BUILD)/signoff-$(LEVEL).log; \
 	  $(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=1; \
-	  $(if $(ECO_SIGNOFF_CONFIG),$(MAKE) --no-print-directory eco-signoff || status=1;) \
 	  exit $$status
 
 # DRC DRAWS
@@ -567,17 +565,12 @@ views: gds check-scan $(addprefix $(VIEW_PARASITICS)/,SS.spef TT.spef FF.spef)
 test-view-spares: views
 	$(FLOW) test-view-spares $(VIEW_SETTINGS)
 
-# ECO 2 ON RELEASE 4.1
-ifneq ($(wildcard eco/$(LEVEL).json),)
-include flow/eco.mk
-endif
-
 # CI
 # Each level in a make of its own, side by side.
 CI_LEVELS := rast rast16
 ci_checks := check-period signoff-bench check-x synth global_place equiv-place signoff-early check-floorplan
 ci_checks_rast := check-netlist
-ci_checks_rast16 := check-spares-place test-spare-check test-eco-cones eco-signoff-bench check-eco-mutants
+ci_checks_rast16 := check-spares-place test-spare-check
 
 .PHONY: ci ci-level $(addprefix ci-,$(CI_LEVELS))
 ci: $(addprefix ci-,$(CI_LEVELS))

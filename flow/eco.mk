@@ -1,8 +1,9 @@
 # ECO 2
-# Revision 2 is made on release 4.1's routed database in metal only. Its RTL
-# and test changes are patches in eco/, applied to a copy of the sources in the
-# build folder, so that the level's own sources stay release 4.1's and make
-# rebuilds that release's database unchanged.
+# Release 4.2's metal stage: revision 2 made on release 4.1's routed database
+# in metal only. Its RTL and test changes are patches in eco/, applied to a
+# copy of the sources in the build folder. The Makefile includes this file at
+# commit 76f3f7f, whose sources rebuild release 4.1 before this stage; the
+# sources after it build release 4.3 and 2.1, and nothing includes it.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))

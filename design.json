@@ -69,10 +69,10 @@
       "+test=corner +seed=4 +period_ns=0.909",
       "+test=bigtri +seed=5 +period_ns=0.909",
       "+test=backpressure +seed=6 +period_ns=0.909",
-      "+test=commit +seed=7 +period_ns=0.909",
+      "+test=commit,commit,commit,commit,commit +seed=7,25,52,8,28 +period_ns=0.909",
       "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=0.909",
-      "+test=reset_handshake +seed=9 +period_ns=0.909",
-      "+test=reset_config +seed=10 +period_ns=0.909",
+      "+test=reset_handshake,reset_refresh +seed=9 +period_ns=0.909",
+      "+test=reset_config,reset_release,reset_ports +seed=10 +period_ns=0.909",
       "+test=drain +seed=11 +period_ns=0.909"
     ]
   },

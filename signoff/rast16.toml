@@ -51,6 +51,7 @@ plusargs = [
   "+test=reset_traffic +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=$core_period_ns",
   "+test=reset_handshake +seed=9 +period_ns=$core_period_ns",
   "+test=drain +seed=11 +period_ns=$core_period_ns",
+  "+test=reset_ports +seed=12 +period_ns=$core_period_ns",
 ]
 
 # CROSSINGS

@@ -29,7 +29,12 @@ module rast_tb;
   localparam int STATUS_CORE_RESET = 2;
   localparam int STATUS_DRAINED = 3;
 
+  // The design description's define sets the revision, as it does for the RTL
+`ifdef RAST_REVISION
+  localparam int REVISION = `RAST_REVISION;
+`else
   localparam int REVISION = 1;
+`endif
 
   // Plain accesses take a setup and one access cycle. A commit waits for its handshake.
   localparam int APB_WAIT_PLAIN = 0;
@@ -120,11 +125,14 @@ module rast_tb;
   // RUN CONTROL
 
   string  test_name = "workload";
+  string  current_test = "workload";
   int     seed = 1;
   real    period_ns = 1.0;
   real    drive_ns = 0.25;
   longint cycle = 0;
-  longint watchdog_cycles = 200000;
+  localparam longint WATCHDOG_CYCLES = 200000;
+  longint watchdog_cycles = WATCHDOG_CYCLES;
+  longint watchdog_start = 0;        // cycle at which the current test began
   int     samples_per_cycle = 0;
   bit     clock_stopped = 0;
 
@@ -137,7 +145,7 @@ module rast_tb;
     if (failed)
       return;
     failed = 1;
-    $display("BENCH FAIL %s (test %s, cycle %0d, %0t)", message, test_name, cycle, $time);
+    $display("BENCH FAIL %s (test %s, cycle %0d, %0t)", message, current_test, cycle, $time);
     $finish;
   endfunction
 
@@ -236,7 +244,7 @@ module rast_tb;
 
   always @(negedge clk) begin
     cycle++;
-    if (cycle > watchdog_cycles)
+    if (cycle - watchdog_start > watchdog_cycles)
       bench_fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
 
     if (!rst_n)
@@ -282,8 +290,12 @@ module rast_tb;
 
   realtime apb_rise_time = 0;
 
-  always @(posedge apb_clk)
+  longint  apb_cycle = 0;
+
+  always @(posedge apb_clk) begin
     apb_rise_time = $realtime;
+    apb_cycle++;
+  end
 
   always @(negedge apb_clk) begin
     if (!apb_rst_n) begin
@@ -313,6 +325,201 @@ module rast_tb;
       stopped_edges = 0;
     end
   end
+
+  // COMMIT REFUSAL
+
+  // Revision 2 refuses a COMMIT write while the APB side's copy of the core's
+  // drained register reads 1 at the edge that ends its setup phase. The bench
+  // follows both from the pins. Where the pins cannot tell, such as the cycle
+  // in which the core empties, the level is LEVEL_EITHER and either answer passes.
+  typedef enum int {
+    LEVEL_LOW,
+    LEVEL_HIGH,
+    LEVEL_EITHER
+  } level_t;
+
+  typedef enum int {
+    ANSWER_FROM_MODEL,
+    ANSWER_TAKEN,
+    ANSWER_REFUSED
+  } commit_answer_t;
+
+  // Each domain's model runs this long after its edge, and edges of the two
+  // clocks closer than this may be taken in either order.
+  localparam real SAME_EDGE_NS = 0.01;
+  localparam real APB_PERIOD_NS = 2.0 * APB_HALF_PERIOD_NS;
+
+  level_t  model_drain = LEVEL_EITHER;            // CONTROL.drain
+  level_t  model_drain_before = LEVEL_EITHER;
+  level_t  model_apb_reset_first = LEVEL_EITHER;
+  level_t  model_apb_reset = LEVEL_EITHER;
+  level_t  model_core_reset_first = LEVEL_EITHER;
+  level_t  model_core_reset = LEVEL_EITHER;
+  level_t  model_request_first = LEVEL_EITHER;
+  level_t  model_request = LEVEL_EITHER;          // drain as the core has synchronized it
+  level_t  model_drained = LEVEL_EITHER;          // the core's drained register
+  level_t  model_drained_before = LEVEL_EITHER;
+  level_t  model_key_first = LEVEL_EITHER;
+  level_t  model_key = LEVEL_EITHER;              // its copy in the APB domain
+  level_t  key_at_edge = LEVEL_EITHER;            // the copy as the last apb_clk edge found it
+  level_t  core_busy = LEVEL_EITHER;              // prim_ready or tile_valid before the clk edge
+  realtime drain_change_time = -1.0;
+  realtime drained_change_time = -1.0;
+  realtime rst_n_change_time = -1.0;
+  realtime apb_rst_n_change_time = -1.0;
+  realtime clk_model_edge = -1.0;
+  realtime apb_model_edge = -1.0;
+  realtime drained_fall_time = -1.0;              // the last event that can clear drained
+  bit      control_write_ends = 0;
+  bit      control_write_value = 0;
+  bit      commit_setup_ends = 0;
+
+  // last setup phase
+  realtime setup_edge_time = 0;
+  level_t  setup_key = LEVEL_EITHER;
+
+  function automatic level_t level_of(logic value);
+    if ($isunknown(value))
+      return LEVEL_EITHER;
+    return value ? LEVEL_HIGH : LEVEL_LOW;
+  endfunction
+
+  function automatic level_t level_merge(level_t first, level_t second);
+    return (first == second) ? first : LEVEL_EITHER;
+  endfunction
+
+  // A flop takes either value of an input that changed at its own edge
+  function automatic level_t level_at(level_t now, level_t previous, realtime change_time, realtime edge_time);
+    if (change_time >= edge_time - SAME_EDGE_NS && change_time <= edge_time + SAME_EDGE_NS)
+      return level_merge(now, previous);
+    return now;
+  endfunction
+
+  function automatic level_t cleared_by(level_t value, level_t reset);
+    if (reset == LEVEL_HIGH)
+      return LEVEL_LOW;
+    if (reset == LEVEL_EITHER)
+      return level_merge(LEVEL_LOW, value);
+    return value;
+  endfunction
+
+  // PIN EVENTS
+
+  always @(rst_n)
+    rst_n_change_time = $realtime;
+
+  always @(negedge rst_n)
+    drained_fall_time = $realtime;
+
+  always @(apb_rst_n)
+    apb_rst_n_change_time = $realtime;
+
+  always @(negedge clk)
+    core_busy = level_of(prim_ready | tile_valid);
+
+  always @(negedge apb_clk) begin
+    control_write_ends = (apb_psel && apb_penable && apb_pready && apb_pwrite
+                          && apb_paddr[11:2] == ADDR_CONTROL[11:2]) === 1'b1;
+    control_write_value = apb_pwdata[0];
+    commit_setup_ends = (apb_psel && !apb_penable && apb_pwrite && apb_pwdata[0]
+                         && apb_paddr[11:2] == ADDR_COMMIT[11:2]) === 1'b1;
+  end
+
+  // CORE SIDE MODEL
+  // Drained is 0 while the request is not seen or prim_ready or tile_valid is
+  // high. Once 1, it holds until the request falls, a core reset or a commit.
+  level_t core_drain_sampled;
+  level_t core_reset_next;
+  level_t core_request_first_next;
+  level_t core_request_next;
+  level_t core_drained_next;
+
+  always @(posedge clk) begin : core_model
+    realtime edge_time;
+    edge_time = $realtime;
+    #(SAME_EDGE_NS);
+    core_drain_sampled = level_at(model_drain, model_drain_before, drain_change_time, edge_time);
+    core_reset_next = level_at(level_of(!rst_n), level_of(rst_n), rst_n_change_time, edge_time);
+    core_request_first_next = cleared_by(core_drain_sampled, model_core_reset);
+    core_request_next = cleared_by(model_request_first, model_core_reset);
+    if (model_request == LEVEL_LOW || core_busy == LEVEL_HIGH)
+      core_drained_next = LEVEL_LOW;
+    else if (model_request == LEVEL_HIGH && core_busy == LEVEL_LOW && model_drained == LEVEL_HIGH)
+      core_drained_next = LEVEL_HIGH;
+    else
+      core_drained_next = LEVEL_EITHER;
+    core_drained_next = cleared_by(core_drained_next, model_core_reset);
+
+    model_core_reset = model_core_reset_first;
+    model_core_reset_first = core_reset_next;
+    model_request_first = core_request_first_next;
+    model_request = core_request_next;
+    if (core_drained_next != model_drained) begin
+      model_drained_before = model_drained;
+      model_drained = core_drained_next;
+      drained_change_time = edge_time;
+      if (apb_model_edge >= edge_time - SAME_EDGE_NS)
+        model_key_first = level_merge(model_key_first, core_drained_next);
+    end
+    clk_model_edge = edge_time;
+  end
+
+  // APB SIDE MODEL
+  level_t apb_reset_first_next;
+  level_t apb_drain_next;
+  level_t apb_drained_sampled;
+
+  always @(posedge apb_clk) begin : apb_model
+    realtime edge_time;
+    edge_time = $realtime;
+    #(SAME_EDGE_NS);
+    key_at_edge = model_key;
+    apb_reset_first_next = level_at(level_of(!apb_rst_n), level_of(apb_rst_n), apb_rst_n_change_time, edge_time);
+    apb_drain_next = model_drain;
+    if (control_write_ends)
+      apb_drain_next = control_write_value ? LEVEL_HIGH : LEVEL_LOW;
+    apb_drain_next = cleared_by(apb_drain_next, model_apb_reset);
+    apb_drained_sampled = level_at(model_drained, model_drained_before, drained_change_time, edge_time);
+
+    model_apb_reset = model_apb_reset_first;
+    model_apb_reset_first = apb_reset_first_next;
+    model_key = model_key_first;
+    model_key_first = apb_drained_sampled;
+    if (apb_drain_next != model_drain) begin
+      if (model_drain == LEVEL_HIGH)
+        drained_fall_time = edge_time;
+      model_drain_before = model_drain;
+      model_drain = apb_drain_next;
+      drain_change_time = edge_time;
+      if (clk_model_edge >= edge_time - SAME_EDGE_NS)
+        model_request_first = level_merge(model_request_first, apb_drain_next);
+    end
+
+    // A COMMIT write that may have been taken starts a handshake, during
+    // which the core's drained reads 0.
+    if (commit_setup_ends && key_at_edge != LEVEL_HIGH) begin
+      drained_fall_time = edge_time + 4.0 * APB_PERIOD_NS;
+      if (model_drained == LEVEL_HIGH)
+        model_drained = LEVEL_EITHER;
+    end
+    apb_model_edge = edge_time;
+  end
+
+  // STATUS.drained read 1, so the copy was 1 at the edge that ended the
+  // read's setup phase, and the core's drained two edges before that. Both
+  // stay 1 until an event that can clear drained.
+  function automatic void drained_seen_high(realtime edge_time, level_t key);
+    if (key == LEVEL_LOW)
+      bench_fail("STATUS.drained reads 1 where the core cannot have drained");
+    if (drained_fall_time < edge_time - 2.0 * APB_PERIOD_NS - 4.0 * period_ns) begin
+      if (model_drained == LEVEL_EITHER)
+        model_drained = LEVEL_HIGH;
+      if (model_key_first == LEVEL_EITHER)
+        model_key_first = LEVEL_HIGH;
+      if (model_key == LEVEL_EITHER)
+        model_key = LEVEL_HIGH;
+    end
+  endfunction
 
   // PRIMITIVE DRIVER
 
@@ -388,6 +595,23 @@ module rast_tb;
   bit background_apb = 0;
   bit commit_done = 0;
   bit offered_at_release = 0;
+
+  // RESET RUNS
+
+  // Bounds on the fetch of the reset values after both resets: clk cycles
+  // from the later release to prim_ready, and apb_clk cycles from prim_ready
+  // to the STATUS read that must show applied
+  localparam int RELEASE_READY_CYCLES = 200;
+  localparam int RELEASE_APPLIED_APB_CYCLES = 12;
+
+  // An APB reset that falls within this many apb_clk edges of the core
+  // reset's release acts by the fifth edge, before the refresh can have
+  // ended. The end of the core's reset and the rise and fall of the
+  // acknowledge each cross a two-flop synchronizer into the APB domain, six
+  // edges at least.
+  localparam int REFRESH_UNFINISHED_EDGES = 3;
+  // apb_clk cycles after prim_ready rose, by which the refresh has ended
+  localparam int REFRESH_ENDED_APB_CYCLES = 10;
 
   // PRIMITIVE BUILDERS
 
@@ -617,6 +841,17 @@ module rast_tb;
           return 0;
       end
       return 1;
+    endfunction
+
+    // A primitive is undecided while one of the sets that it may use has tiles still to come
+    function automatic bit sb_undecided();
+      foreach (pending[n])
+        if (!pending[n].droppable)
+          foreach (pending[n].candidates[m])
+            if (pending[n].candidates[m].alive
+                && pending[n].candidates[m].position < pending[n].candidates[m].result.tiles.size())
+              return 1;
+      return 0;
     endfunction
 
     function automatic void sb_finish();
@@ -909,6 +1144,8 @@ module rast_tb;
       ->pins_written;
       @(posedge apb_clk);
       #(APB_DRIVE_NS);
+      setup_edge_time = apb_rise_time;
+      setup_key = key_at_edge;
 
       // access phase
       if (!apb_rst_n) begin
@@ -1013,6 +1250,8 @@ module rast_tb;
         bench_fail($sformatf("STATUS %08h: drained with tiles still expected", status));
       end
       drained_read = 1;
+      if (REVISION >= 2)
+        drained_seen_high(setup_edge_time, setup_key);
     endfunction
 
     task automatic apb_check_registers();
@@ -1028,13 +1267,29 @@ module rast_tb;
       apb_read(ADDR_STATUS, status);
     endtask
 
+    // A refused commit changes no set. Its entry stays in the history, so that
+    // the indices hold, but no primitive may use it.
+    function automatic void drop_config(int index);
+      config_capturable[index] = 0;
+      foreach (pending[n])
+        foreach (pending[n].candidates[m])
+          if (pending[n].candidates[m].config_index == index)
+            pending[n].candidates[m].alive = 0;
+    endfunction
+
     // Writes COMMIT and records the new committed set. Returns 1 when the access completed.
-    task automatic commit(output bit completed, input int bound = APB_WAIT_COMMIT);
+    // Unless the caller states the answer, the copy of drained that the bench
+    // follows decides whether the write must be refused.
+    task automatic commit(output bit completed, input int bound = APB_WAIT_COMMIT,
+                          input commit_answer_t answer = ANSWER_FROM_MODEL);
       bit [31:0] ignored;
       bit error;
       int waits;
       bit aborted;
       int resets_before;
+      int previous_index;
+      level_t expected;
+      previous_index = committed_index;
       config_history.push_back(config_of_registers(write_registers));
       config_capturable.push_back(1);
       committed_index = config_history.size() - 1;
@@ -1043,10 +1298,32 @@ module rast_tb;
       completed = !aborted;
       if (aborted)
         return;
+
+      // Revision 1 takes every COMMIT write
+      expected = (REVISION >= 2) ? setup_key : LEVEL_LOW;
+      if (answer != ANSWER_FROM_MODEL) begin
+        level_t stated = (answer == ANSWER_REFUSED) ? LEVEL_HIGH : LEVEL_LOW;
+        if (expected != LEVEL_EITHER && expected != stated)
+          bench_fail($sformatf("bench: a COMMIT stated as %s where the copy of drained reads %0b",
+                               answer.name(), expected == LEVEL_HIGH));
+        expected = stated;
+      end
+
+      // refused: ends in its access phase with the error
+      if (error) begin
+        if (expected == LEVEL_LOW)
+          bench_fail("COMMIT write answered with apb_pslverr");
+        if (waits > APB_WAIT_PLAIN)
+          bench_fail($sformatf("refused COMMIT held apb_pready low for %0d cycles", waits));
+        drop_config(committed_index);
+        committed_index = previous_index;
+        return;
+      end
+
+      if (expected == LEVEL_HIGH)
+        bench_fail("COMMIT write into a drained block ended without apb_pslverr");
       if (apb_reset_count == resets_before)
         applied_known = 1;
-      if (error)
-        bench_fail("COMMIT write answered with apb_pslverr");
       if (waits > bound)
         bench_fail($sformatf("COMMIT held apb_pready low for %0d cycles", waits));
     endtask
@@ -1210,7 +1487,26 @@ module rast_tb;
           bench_fail($sformatf("tiles still missing after %0d cycles without a tile", limit_cycles));
         end
       end
+      if (sb_undecided())
+        wait_core_empty();
       sb_finish();
+    endtask
+
+    // Raises the drain request until STATUS.drained reads 1. No quiet window can close an
+    // undecided primitive, because the front end can spend thousands of cycles on splits
+    // that make no tile and the walker about a thousand on the rejected tiles of one box.
+    task automatic wait_core_empty();
+      bit request;
+      request = !drain_set;
+      if (request)
+        write_drain(1);
+      wait_drained(1, 2000);
+
+      // Revision 2 refuses a commit until the STATUS read that follows the withdrawal
+      if (request) begin
+        write_drain(0);
+        wait_drained(0, 4);
+      end
     endtask
 
     task automatic check_idle();
@@ -1649,8 +1945,9 @@ module rast_tb;
     // which makes a setup record, while the tile walker is busy with one:
     // the walker's record, the setup queue's head, the threshold of stored
     // records, one record in the cycle of the stall's lag, two in edge setup,
-    // seven in the front end, the input queue and its port register.
-    localparam int HELD_LIMIT = 1 + 1 + 48 + 1 + 2 + 7 + 128 + 1;
+    // seven in the front end, and 128 in the input queue and its port register
+    // together.
+    localparam int HELD_LIMIT = 1 + 1 + 48 + 1 + 2 + 7 + 128;
 
     task automatic test_setup_queue_level(rast_config_t cfg);
       longint px[3];
@@ -2351,17 +2648,33 @@ module rast_tb;
 
       case (action)
         0: begin
-          // The write registers may change with clk stopped, but a commit needs clk.
+          // The write registers may change with clk stopped, but a commit needs
+          // clk. Revision 2 refuses a commit into the drained block, also once
+          // clk runs again, and the set is committed after the withdrawal instead.
           next = random_config();
           write_config(next);
           apb_check_registers();
           start_clock();
-          commit(completed);
-          if (!completed)
-            bench_fail("COMMIT aborted without a reset");
-          wait_drained(1, 200);
-          core_floor = committed_index;
-          stop_and_restart(3);
+          if (REVISION >= 2) begin
+            commit(completed, APB_WAIT_PLAIN, ANSWER_REFUSED);
+            if (!completed)
+              bench_fail("COMMIT aborted without a reset");
+            wait_drained(1, 200);
+            stop_and_restart(3);
+            hold_input = 1;
+            write_drain(0);
+            wait_status(STATUS_IDLE, 2000);
+            commit(completed, APB_WAIT_COMMIT, ANSWER_TAKEN);
+            wait_status(STATUS_APPLIED, 200);
+            core_floor = committed_index;
+          end else begin
+            commit(completed);
+            if (!completed)
+              bench_fail("COMMIT aborted without a reset");
+            wait_drained(1, 200);
+            core_floor = committed_index;
+            stop_and_restart(3);
+          end
         end
         1: begin
           pulse_resets(0, 1);
@@ -2404,20 +2717,582 @@ module rast_tb;
       set_config(base);
     endtask
 
+    // TEST: COMMITS INTO A DRAINED BLOCK
+
+    // The test's set with the viewport moved, so that every primitive shows
+    // which set it was drawn with
+    function automatic rast_config_t moved_config(rast_config_t base, int step);
+      rast_config_t cfg = base;
+      cfg.offset_x = base.offset_x + 256 * (step + 2) + 77;
+      cfg.offset_y = base.offset_y - 128 * (step + 3);
+      return cfg;
+    endfunction
+
+    task automatic drain_after_traffic(int count);
+      for (int n = 0; n < count; n++)
+        send(random_prim(floor_config(), KIND_SMALL));
+      wait_sent();
+      write_drain(1);
+      wait_drained(1, 2000);
+    endtask
+
+    // A refused COMMIT write changes no register, no STATUS bit and not
+    // CONTROL. With all_forms set, a write with data 0 is refused too, and
+    // a read of COMMIT answers 0 without an error.
+    task automatic refused_commit(bit all_forms);
+      bit [31:0] status;
+      bit [31:0] control;
+      bit [31:0] data;
+      bit completed;
+      read_status(status);
+      apb_read(ADDR_CONTROL, control);
+      commit(completed, APB_WAIT_PLAIN, ANSWER_REFUSED);
+      if (all_forms) begin
+        apb_write(ADDR_COMMIT, 32'h0, 1);
+        apb_read(ADDR_COMMIT, data);
+        if (data != 0)
+          bench_fail($sformatf("COMMIT reads %08h in a drained block", data));
+      end
+      apb_check_registers();
+      read_status(data);
+      if (data != status)
+        bench_fail($sformatf("STATUS reads %08h after a refused commit, %08h before", data, status));
+      apb_read(ADDR_CONTROL, data);
+      if (data != control)
+        bench_fail($sformatf("CONTROL reads %08h after a refused commit, %08h before", data, control));
+    endtask
+
+    // The restart, then the committed set shown unchanged by a core reset,
+    // after which the core fetches it, then the commit that the refused one
+    // stood for, with the source held and STATUS.idle read.
+    task automatic commit_after_restart();
+      bit [31:0] status;
+      bit completed;
+      hold_input = 1;
+      if (clock_stopped)
+        start_clock();
+      write_drain(0);
+      read_status(status);
+      pulse_resets(1, 0);
+      wait_prim_ready(2000);
+      probe(4);
+
+      hold_input = 1;
+      wait_status(STATUS_IDLE, 2000);
+      commit(completed, APB_WAIT_COMMIT, ANSWER_TAKEN);
+      wait_status(STATUS_APPLIED, 2000);
+      core_floor = committed_index;
+      probe(6);
+    endtask
+
+    task automatic test_drained_commit();
+      rast_config_t cfg;
+      bit [31:0] data;
+      bit [31:0] status;
+      bit completed;
+
+      watchdog_cycles = 400000;
+      apb_read(ADDR_INFO, data);
+      samples_per_cycle = int'(data[7:0]);
+      cfg = screen_config(0, 255, 0, 255);
+      set_config(cfg);
+      sink_mode = SINK_ALWAYS;
+      gap_percent = 0;
+
+      // clk stopped in a drained block, where revision 1 held apb_pready low
+      drain_after_traffic(30);
+      stop_clock();
+      repeat (3) @(posedge apb_clk);
+      write_config(moved_config(cfg, 0));
+      refused_commit(1);
+      commit_after_restart();
+
+      // clk running in a drained block
+      drain_after_traffic(30);
+      write_config(moved_config(cfg, 1));
+      refused_commit(1);
+      commit_after_restart();
+
+      // APB reset with clk stopped: drain is cleared, the copy of drained is not
+      drain_after_traffic(30);
+      stop_clock();
+      pulse_resets(0, 1);
+      write_config(moved_config(cfg, 2));
+      refused_commit(0);
+      commit_after_restart();
+
+      // both resets with clk stopped, where the core reset does not act
+      drain_after_traffic(30);
+      stop_clock();
+      pin_rst_n = 1'b0;
+      pulse_resets(0, 1);
+      write_config(moved_config(cfg, 3));
+      refused_commit(0);
+      commit_after_restart();
+
+      // CONTROL write of 0 with clk stopped
+      drain_after_traffic(30);
+      stop_clock();
+      write_drain(0);
+      write_config(moved_config(cfg, 4));
+      refused_commit(0);
+      commit_after_restart();
+
+      // A commit in the synchronizer's lag after the withdrawal is refused in
+      // the next access and after one idle cycle, and taken after a STATUS read.
+      for (int round = 0; round < 3; round++) begin
+        drain_after_traffic(20);
+        write_config(moved_config(cfg, 5 + round));
+        hold_input = 1;
+        write_drain(0);
+        if (round == 1) begin
+          @(posedge apb_clk);
+          #(APB_DRIVE_NS);
+        end
+        if (round == 2)
+          read_status(status);
+        if (round < 2) begin
+          commit(completed, APB_WAIT_PLAIN, ANSWER_REFUSED);
+          read_status(status);
+          if (status[3:0] != 4'b0011)
+            bench_fail($sformatf("STATUS %08h after a commit refused in the lag", status));
+          apb_check_registers();
+        end
+        commit(completed, APB_WAIT_COMMIT, ANSWER_TAKEN);
+        wait_status(STATUS_APPLIED, 2000);
+        core_floor = committed_index;
+        probe(6);
+      end
+
+      // commit first, then drain: every later primitive uses the new set
+      write_config(moved_config(cfg, 8));
+      exact_configs = 0;
+      for (int n = 0; n < 30; n++)
+        send(random_prim(floor_config(), KIND_SMALL));
+      wait_cycles($urandom_range(60, 20));
+      commit(completed, APB_WAIT_COMMIT, ANSWER_TAKEN);
+      write_drain(1);
+      wait_drained(1, 4000);
+      core_floor = committed_index;
+      exact_configs = 1;
+      stop_and_restart(2);
+      write_drain(0);
+      ready_after_write();
+      probe(6);
+
+      // a commit after the request but before the block has drained, while
+      // a tile waits at the port
+      write_config(moved_config(cfg, 9));
+      exact_configs = 0;
+      sink_mode = SINK_NEVER;
+      for (int n = 0; n < 8; n++)
+        send(random_prim(floor_config(), KIND_MEDIUM));
+      wait_sent();
+      while (!tile_valid)
+        @(negedge clk);
+      write_drain(1);
+      commit(completed, APB_WAIT_COMMIT, ANSWER_TAKEN);
+      sink_mode = SINK_RANDOM;
+      sink_percent = 60;
+      wait_drained(1, 4000);
+      core_floor = committed_index;
+      exact_configs = 1;
+      write_drain(0);
+      ready_after_write();
+      probe(6);
+
+      // a commit during a core reset of a drained block ends at once, and the
+      // core fetches the set after the reset
+      drain_after_traffic(20);
+      write_config(moved_config(cfg, 10));
+      pin_rst_n = 1'b0;
+      ->pins_written;
+      status = '0;
+      for (int n = 0; n < 8 && !status[STATUS_CORE_RESET]; n++)
+        read_status(status);
+      if (!status[STATUS_CORE_RESET])
+        bench_fail($sformatf("STATUS %08h while rst_n is low", status));
+      commit(completed, 1, ANSWER_TAKEN);
+      pulse_resets(1, 0);
+      wait_drained(1, 400);
+      write_drain(0);
+      ready_after_write();
+      probe(6);
+
+      // without drain a COMMIT write of 0 ends in two cycles and changes nothing
+      apb_write(ADDR_COMMIT, 32'h0);
+      read_status(status);
+      if (status[3:0] != 4'b0011)
+        bench_fail($sformatf("STATUS %08h after a COMMIT write of 0", status));
+
+      apb_read(ADDR_INFO, data);
+      if (data != {16'h0, 8'(REVISION), 8'(samples_per_cycle)})
+        bench_fail($sformatf("INFO reads %08h, revision %0d expected", data, REVISION));
+      set_config(cfg);
+      check_idle();
+    endtask
+
+    // RESET BOOKKEEPING
+
+    // An APB reset sets the committed set to the reset values. Where a refresh
+    // after a core reset may still fetch them, they are a set that the core
+    // can capture.
+    function automatic void note_apb_reset(bit fetchable);
+      config_history.push_back(rast_model::reset_config());
+      config_capturable.push_back(fetchable);
+      committed_index = config_history.size() - 1;
+      write_registers = REGISTER_RESET;
+      drain_set = 0;
+      drained_read = 0;
+      apb_reset_count++;
+    endfunction
+
+    function automatic void note_core_reset();
+      foreach (pending[n])
+        pending[n].droppable = 1;
+      core_floor = committed_index;
+    endfunction
+
+    // A random point clear of the rising edges of both clocks
+    task automatic between_edges();
+      forever begin
+        @(posedge clk);
+        #(random_real(0.15, 0.85) * period_ns);
+        if ($realtime - apb_rise_time > 0.2 && $realtime - apb_rise_time < APB_PERIOD_NS - 0.2)
+          break;
+      end
+    endtask
+
+    function automatic bit same_tiles(rast_result first, rast_result second);
+      if (first.tiles.size() != second.tiles.size())
+        return 0;
+      foreach (first.tiles[n])
+        if (first.tiles[n] != second.tiles[n])
+          return 0;
+      return 1;
+    endfunction
+
+    // A primitive that draws tiles with the first set and other tiles with
+    // the second, so that its tiles show which set the core used
+    function automatic bit [319:0] telling_prim(rast_config_t used, rast_config_t other);
+      bit [319:0] data;
+      rast_result first;
+      for (int tries = 0; tries < 100; tries++) begin
+        data = random_prim(used, KIND_MEDIUM);
+        first = rast_model::rasterize(data, used);
+        if (first.tiles.size() > 0 && !same_tiles(first, rast_model::rasterize(data, other)))
+          return data;
+      end
+      bench_fail("bench: no primitive tells the two sets apart");
+      return data;
+    endfunction
+
+    // The test's set, with the viewport moved away from the reset values
+    function automatic rast_config_t away_from_reset();
+      rast_config_t cfg = rast_model::reset_config();
+      cfg.offset_x += 24 * 256 + 40;
+      cfg.offset_y -= 16 * 256 + 96;
+      return cfg;
+    endfunction
+
+    // TEST: BOTH RESETS RELEASED APART
+
+    int release_ready_most = 0;
+
+    task automatic test_reset_release();
+      rast_config_t moved = away_from_reset();
+      watchdog_cycles = 400000;
+      sink_mode = SINK_ALWAYS;
+      gap_percent = 0;
+      for (int round = 0; round < 2; round++)
+        for (int order = 0; order < 3; order++)
+          for (int gap = 0; gap < 4; gap++)
+            if (order < 2 || gap == 0)
+              reset_release_case(moved, order, gap);
+      $display("reset_release: prim_ready rose at most %0d clk cycles after the later release", release_ready_most);
+      check_idle();
+    endtask
+
+    // Both resets fall together and are held for at least their minimum
+    // lengths. Order 0 releases rst_n first, order 1 apb_rst_n first, and the
+    // other pin follows after gap apb_clk edges and part of a cycle. Order 2
+    // releases both at once. No COMMIT follows, so the core must fetch the
+    // reset values that the APB reset has set.
+    task automatic reset_release_case(rast_config_t moved, int order, int gap);
+      rast_config_t reset_values = rast_model::reset_config();
+      string first_pin;
+      bit [31:0] status;
+      int waited;
+
+      set_config(moved);
+      probe(2);
+
+      hold_input = 1;
+      for (int n = 0; n < 6; n++)
+        send(telling_prim(reset_values, moved));
+
+      note_apb_reset(0);
+      applied_known = 1;
+      between_edges();
+      pin_rst_n = 1'b0;
+      pin_apb_rst_n = 1'b0;
+      ->pins_written;
+      hold_input = 0;
+      fork
+        repeat ($urandom_range(18, 16)) @(posedge clk);
+        repeat ($urandom_range(5, 4)) @(posedge apb_clk);
+      join
+
+      between_edges();
+      if (order != 1)
+        pin_rst_n = 1'b1;
+      if (order != 0)
+        pin_apb_rst_n = 1'b1;
+      ->pins_written;
+      if (order != 2) begin
+        repeat (gap) @(posedge apb_clk);
+        #(random_real(0.2, 9.8));
+        between_edges();
+        pin_rst_n = 1'b1;
+        pin_apb_rst_n = 1'b1;
+        ->pins_written;
+      end
+      note_core_reset();
+
+      first_pin = "neither pin";
+      if (order == 0)
+        first_pin = "rst_n";
+      if (order == 1)
+        first_pin = "apb_rst_n";
+      waited = 0;
+      while (!prim_ready) begin
+        @(negedge clk);
+        waited++;
+        if (waited > RELEASE_READY_CYCLES)
+          bench_fail($sformatf("prim_ready low %0d clk cycles after both resets ended (%s released first, the other after %0d apb_clk edges and part of a cycle), with no COMMIT",
+                               RELEASE_READY_CYCLES, first_pin, gap));
+      end
+      if (waited > release_ready_most)
+        release_ready_most = waited;
+
+      repeat (RELEASE_APPLIED_APB_CYCLES) @(posedge apb_clk);
+      read_status(status);
+      if (!status[STATUS_APPLIED] || status[STATUS_CORE_RESET])
+        bench_fail($sformatf("STATUS %08h %0d apb_clk cycles after prim_ready rose, after both resets", status,
+                             RELEASE_APPLIED_APB_CYCLES));
+      drain();
+    endtask
+
+    // TEST: AN APB RESET DURING THE REFRESH AFTER A CORE RESET
+
+    int refresh_fetched = 0;
+    int refresh_kept = 0;
+
+    task automatic test_reset_refresh();
+      rast_config_t moved = away_from_reset();
+      watchdog_cycles = 400000;
+      sink_mode = SINK_ALWAYS;
+      gap_percent = 0;
+      for (int round = 0; round < 2; round++)
+        for (int delay = 0; delay < 26; delay++)
+          reset_refresh_case(moved, delay);
+      $display("reset_refresh: %0d cases ended with the reset values, %0d with the set fetched before the APB reset",
+               refresh_fetched, refresh_kept);
+      check_idle();
+    endtask
+
+    // A core reset alone at its minimum length, then an APB reset at its
+    // minimum length, falling delay apb_clk edges after the core reset's
+    // release and part of a cycle. Without a COMMIT, prim_ready must rise, and
+    // the core ends with the reset values where the APB reset met the refresh,
+    // or with the set it fetched where the refresh had ended. STATUS.applied
+    // tells which, and the tiles after it must agree.
+    task automatic reset_refresh_case(rast_config_t moved, int delay);
+      rast_config_t reset_values = rast_model::reset_config();
+      int moved_index;
+      int reset_index;
+      longint released_edge;
+      int fall_edges;
+      realtime fall_time;
+      realtime ready_time;
+      bit refresh_open;
+      bit refresh_over;
+      bit [31:0] status;
+
+      set_config(moved);
+      moved_index = committed_index;
+      probe(2);
+
+      // primitives offered from the release on may meet either set
+      exact_configs = 0;
+      hold_input = 1;
+      for (int n = 0; n < 6; n++)
+        send(telling_prim(reset_values, moved));
+
+      between_edges();
+      pin_rst_n = 1'b0;
+      ->pins_written;
+      fork
+        repeat (16) @(posedge clk);
+        repeat (4) @(posedge apb_clk);
+      join
+      between_edges();
+      pin_rst_n = 1'b1;
+      ->pins_written;
+      note_core_reset();
+      applied_known = 1;
+      released_edge = apb_cycle;
+      hold_input = 0;
+
+      ready_time = -1.0;
+      fork
+        begin
+          while (ready_time < 0.0) begin
+            @(negedge clk);
+            if (prim_ready)
+              ready_time = $realtime;
+          end
+        end
+      join_none
+
+      repeat (delay) @(posedge apb_clk);
+      #(random_real(0.2, 9.8));
+      note_apb_reset(1);
+      reset_index = committed_index;
+      applied_known = 0;
+      pin_apb_rst_n = 1'b0;
+      ->pins_written;
+      fall_time = $realtime;
+      fall_edges = int'(apb_cycle - released_edge);
+      refresh_open = (fall_edges <= REFRESH_UNFINISHED_EDGES);
+      refresh_over = (ready_time >= 0.0 && fall_time > ready_time + REFRESH_ENDED_APB_CYCLES * APB_PERIOD_NS);
+      repeat (4) @(posedge apb_clk);
+      between_edges();
+      pin_apb_rst_n = 1'b1;
+      ->pins_written;
+
+      wait_prim_ready(RELEASE_READY_CYCLES);
+      drain();
+
+      // the set in use, as STATUS.applied gives it
+      repeat (REFRESH_ENDED_APB_CYCLES) @(posedge apb_clk);
+      read_status(status);
+      if (status[STATUS_CORE_RESET])
+        bench_fail($sformatf("STATUS %08h after both resets have ended", status));
+      if (refresh_open && !status[STATUS_APPLIED])
+        bench_fail($sformatf("STATUS %08h: an APB reset %0d apb_clk edges after the core reset's release, before the refresh can have ended, left the core without the reset values",
+                             status, fall_edges));
+      if (refresh_over && status[STATUS_APPLIED])
+        bench_fail($sformatf("STATUS %08h: an APB reset after the refresh had ended changed the core's set", status));
+      if (status[STATUS_APPLIED])
+        refresh_fetched++;
+      else
+        refresh_kept++;
+
+      core_floor = status[STATUS_APPLIED] ? reset_index : moved_index;
+      exact_configs = 1;
+      for (int n = 0; n < 4; n++)
+        send(telling_prim(floor_config(), status[STATUS_APPLIED] ? moved : reset_values));
+      drain();
+    endtask
+
+    // TEST: PORTS AT THE FIRST EDGES OF A RESET
+
+    // Reads a port just after each of the first four rising edges of its
+    // clock, first edge in the top bit
+    task automatic port_after_edges(int port, output logic [3:0] seen);
+      for (int count = 0; count < 4; count++) begin
+        if (port == 2) begin
+          @(posedge apb_clk);
+          #(APB_DRIVE_NS);
+        end else begin
+          @(posedge clk);
+          #(0.4 * period_ns);
+        end
+        seen[3 - count] = (port == 0) ? prim_ready : (port == 1) ? tile_valid : apb_pready;
+      end
+    endtask
+
+    int ports_checked[3];
+
+    task automatic test_reset_ports();
+      rast_config_t cfg;
+      cfg = screen_config(0, 255, 0, 255);
+      set_config(cfg);
+      watchdog_cycles = 400000;
+      for (int round = 0; round < 24; round++)
+        reset_ports_case(round % 3 != 2, round % 3 != 1);
+      if (ports_checked[0] < 8 || ports_checked[1] < 8 || ports_checked[2] < 8)
+        bench_fail($sformatf("bench: ports checked only %0d, %0d and %0d times", ports_checked[0], ports_checked[1],
+                             ports_checked[2]));
+      check_idle();
+    endtask
+
+    // prim_ready high with a primitive offered in every cycle, a tile offered
+    // with tile_ready low and apb_pready idle high when the reset pins fall
+    // between edges. Each port must read 1 after the first edge of its clock
+    // and 0 after the second, third and fourth.
+    task automatic reset_ports_case(bit core, bit apb);
+      string names[3] = '{"prim_ready", "tile_valid", "apb_pready"};
+      string pins[3] = '{"rst_n", "rst_n", "apb_rst_n"};
+      bit armed[3];
+      bit wrong;
+      logic [3:0] ready_seen;
+      logic [3:0] valid_seen;
+      logic [3:0] pready_seen;
+      logic [3:0] seen;
+
+      sink_mode = SINK_NEVER;
+      gap_percent = 0;
+      hold_input = 0;
+      send(one_tile_prim($urandom_range(31), $urandom_range(31)));
+      for (int n = 0; n < 150; n++)
+        send(random_prim(floor_config(), KIND_SMALL));
+      for (int n = 0; n < 400 && tile_valid !== 1'b1; n++)
+        @(negedge clk);
+      wait_cycles($urandom_range(24));
+
+      between_edges();
+      armed[0] = core && prim_ready === 1'b1 && prim_valid === 1'b1;
+      armed[1] = core && tile_valid === 1'b1;
+      armed[2] = apb && apb_pready === 1'b1 && !apb_busy;
+      fork
+        pulse_resets(core, apb, 0);
+        port_after_edges(0, ready_seen);
+        port_after_edges(1, valid_seen);
+        port_after_edges(2, pready_seen);
+      join
+
+      // every port is reported before the run stops
+      wrong = 0;
+      for (int port = 0; port < 3; port++) begin
+        if (!armed[port])
+          continue;
+        seen = (port == 0) ? ready_seen : (port == 1) ? valid_seen : pready_seen;
+        ports_checked[port]++;
+        if (seen !== 4'b1000) begin
+          $display("reset_ports: %s reads %b after edges 1 to 4 from the fall of %s, 1000 expected", names[port], seen,
+                   pins[port]);
+          wrong = 1;
+        end
+      end
+      if (wrong)
+        bench_fail("a port is still open after the second edge of its reset");
+
+      if (core)
+        wait_prim_ready(2000);
+      sink_mode = SINK_RANDOM;
+      sink_percent = 60;
+      drain();
+    endtask
+
   endclass
 
 
   // MAIN
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    $display("bench: test %s, seed %0d", test_name, seed);
-
-    steps = new;
-    steps.start_bench();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":        steps.test_workload();
       "random":          steps.test_random();
       "split":           steps.test_split();
@@ -2428,9 +3303,71 @@ module rast_tb;
       "reset_traffic":   steps.test_reset_traffic();
       "reset_handshake": steps.test_reset_handshake();
       "reset_config":    steps.test_reset_config();
-      "drain":           steps.test_drain();
-      default:           bench_fail($sformatf("unknown test %s", test_name));
+      "reset_release":   steps.test_reset_release();
+      "reset_refresh":   steps.test_reset_refresh();
+      "reset_ports":     steps.test_reset_ports();
+      "drain": begin
+        if (REVISION >= 2)
+          steps.test_drained_commit();
+        steps.test_drain();
+      end
+      default:           bench_fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  function automatic void split_list(string text, ref string items[$]);
+    int first;
+    int last;
+    first = 0;
+    while (first < text.len()) begin
+      last = first;
+      while (last < text.len() && text.getc(last) != 8'h2C)
+        last++;
+      items.push_back(text.substr(first, last - 1));
+      first = last + 1;
+    end
+  endfunction
+
+  initial begin
+    string seed_text;
+    string tests[$];
+    string seeds[$];
+    void'($value$plusargs("test=%s", test_name));
+    current_test = test_name;
+    seed_text = $sformatf("%0d", seed);
+    void'($value$plusargs("seed=%s", seed_text));
+    split_list(seed_text, seeds);
+    if (seeds.size() > 0)
+      seed = seeds[0].atoi();
+    void'($urandom(seed));
+    $display("bench: test %s, seed %s", test_name, seed_text);
+
+    steps = new;
+    steps.start_bench();
+
+    // A run may name several tests and seeds, separated by commas. Test k takes
+    // seed k, and a later test with a seed of its own restarts the random stream
+    // with it. A test beyond the seeds goes on with the stream it finds. Every
+    // test gets the watchdog of a whole run.
+    split_list(test_name, tests);
+    foreach (tests[index]) begin
+      if (index > 0) begin
+        if (pending.size() > 0 || send_queue.size() > 0)
+          bench_fail($sformatf("bench: %0d primitives still open when test %s starts",
+                               pending.size() + send_queue.size(), tests[index]));
+        watchdog_start = cycle;
+        watchdog_cycles = WATCHDOG_CYCLES;
+        if (index < seeds.size()) begin
+          seed = seeds[index].atoi();
+          void'($urandom(seed));
+          $display("bench: test %s, seed %0d, from cycle %0d", tests[index], seed, cycle);
+        end else begin
+          $display("bench: test %s, from cycle %0d", tests[index], cycle);
+        end
+      end
+      current_test = tests[index];
+      run_test(tests[index]);
+    end
 
     $display("bench: %0d primitives, %0d tiles, %0d split, %0d drawn, %0d without tiles, %0d cycles",
              accepted_count, tiles_received, split_primitives, drawn_primitives, empty_primitives, cycle);

@@ -445,8 +445,9 @@ check-drained: $(FINAL_DEPS)
 
 # SPARE CELLS
 # SPARE_PENDING names items of the check that stand in signoff/pending as
-# listed misses; they are printed as failed and do not stop make.
-SPARE_PENDING ?=
+# listed misses (rows LEVEL_spare_ITEM); they are printed as failed and do
+# not stop make.
+SPARE_PENDING ?= $(shell sed -n 's/^$(LEVEL)_spare_\([a-z_]*\)[ \t].*/\1/p' signoff/pending)
 
 # The groups of a level with spares, on the database after the clock tree,
 # where the buffer clean-up has run, and on the final DEF. CI reads the

@@ -57,10 +57,12 @@ export POST_PDN_TCL       = $(RAST_FLOW_DIR)/scan_swap.tcl
 
 # SPARE CELLS
 # The scan swap hook places the groups of the table FIXED, before global
-# placement. scripts/spare_grid.py derived the table from release 4.0's
-# placement (make LEVEL=rast16 spare-table): 40 groups fill the room under
-# the utilization bar, the control logic has a group within 15 um, and the
-# rest of the logic within 37 um instead of 25 um, which would need 53 groups.
+# placement. 40 groups fill the room under the utilization bar.
+# scripts/spare_grid.py derived the table anew from release 4.3's first
+# layout and moved its groups once on the layout that it gave (make
+# LEVEL=rast16 spare-table, r43). The control logic of this placement spreads
+# too far for 40 groups to keep it within 15 um and the rest within 42 um,
+# and the spare check lists both misses.
 export RAST_SPARE_TABLE            = $(RAST_FLOW_DIR)/rast16_spares.tsv
 export RAST_SPARE_GROUPS           = 40
 export RAST_SPARE_CONTROL          = u_apb_regs.* u_config_sync.* u_front_end.u_splitter.* u_front_end.*valid* u_front_end.u_classify.split_*

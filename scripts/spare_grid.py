@@ -180,7 +180,7 @@ def main():
         need = np.where(control, args.control_distance, general) - args.margin
         steps = [(dx * 10 * SITE_WIDTH, dy * ROW_HEIGHT) for dx in range(-8, 9) for dy in range(-15, 16)]
         reach = np.array([distances(place) for place in chosen])
-        for _ in range(200):
+        for _ in range(2000):
             excess = np.maximum(reach.min(0) - need, 0)
             if excess.sum() == 0:
                 break
@@ -216,8 +216,12 @@ def main():
     # The groups with the most APB registers within the control distance.
     apb_served = [int((distances(place, apb) <= args.control_distance).sum()) for place in chosen]
     apb_order = sorted(range(len(chosen)), key=lambda index: -apb_served[index])[:args.apb_groups]
+    # A moved table keeps its groups' clocks while they still reach the APB
+    # registers, since a flop that changes clock changes the tree.
     if args.start:
-        apb_order = [index for index, domain in enumerate(start_domains) if domain == "apb_clk"]
+        kept = [index for index, domain in enumerate(start_domains) if domain == "apb_clk"]
+        if all(apb_served[index] > 0 for index in kept):
+            apb_order = kept
     if any(apb_served[index] == 0 for index in apb_order):
         fail(f"fewer than {args.apb_groups} groups reach an APB register")
 

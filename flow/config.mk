@@ -99,6 +99,12 @@ export RAST_RECOVER_HOLD_MARGIN   = 5
 export RAST_RECOVER_SETUP_MARGIN  = 20
 export RAST_RECOVER_ROUNDS        = 6
 export RAST_RECOVER_POWER_PERCENT = 100
+# The power recovery is taken back whole when it ends under the slack that it
+# started from. On release 2.1's first layout it was taken back in every
+# round at the 20 ps margin, which left 173 um2 more cells than release 2.0
+# (r43). Aimed at 35 ps, above the 29 ps that the routed design starts with,
+# it stands in the second round, and the threshold swaps keep 20 ps.
+export RAST_RECOVER_POWER_MARGIN  = 35
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(RAST_FLOW_DIR)/final_pre.tcl

@@ -6,14 +6,14 @@ triangle stream at SS (0.63 V, 100 C) and emits one coverage mask for each
 covered 8x8 tile, in primitive order. It comes in two sizes of the coverage
 array with the same function, ports and port order. The 8-sample block is a
 macro of 203.526 x 137.160 um (27,915.6 um2) in two speed grades with the
-same pins and outline: 1.1 GHz (release 2.0) and 1.0 GHz (release 1.2). The
-16-sample block walks a tile in half the cycles on an outline of its own,
-206.550 x 139.320 um (28,776.5 um2), with its own pin positions, in two
-speed grades with the same pins and outline: 1.1 GHz (release 4.1, and
-release 4.0 before it without spare cells) and 1.0 GHz (release 3.0). The
-main branch builds releases 4.1 and 2.0. Releases 4.0 and 3.0 are rebuilt
-from clean clones of their commits. This note is for the chip team that
-places it.
+same pins and outline: 1.1 GHz (release 2.1, and release 2.0 before it)
+and 1.0 GHz (release 1.2). The 16-sample block walks a tile in half the
+cycles on an outline of its own, 206.550 x 139.320 um (28,776.5 um2), with
+its own pin positions, in two speed grades with the same pins and outline:
+1.1 GHz (release 4.3, and releases 4.2, 4.1 and 4.0 before it) and 1.0 GHz
+(release 3.0). The main branch builds releases 4.3 and 2.1, which carry the
+mended reset logic (section Resets). Older releases are rebuilt from clean
+clones of their commits. This note is for the chip team that places it.
 
 These notes cover revision 1 of the block, which adds a drain request, a
 drained status and a revision number to revision 0, so that the SoC's clock
@@ -43,7 +43,9 @@ bb08ea0, and are gathered in the section on release 3.0. Figures of
 release 4.0, the 16-sample block at 1.1 GHz, are those of run r35, a clean
 checkout of commit 1e521f1, and are gathered in the section on release 4.0.
 Figures of release 4.1, the same grade with spare cells, are those of the
-closure run r39 and are gathered in the section on release 4.1.
+closure run r39 and are gathered in the section on release 4.1. Figures of
+releases 4.3 and 2.1 are those of run r44, a clean checkout of their
+release commit, and are gathered in their own section at the end.
 
 Releases
 --------
@@ -109,6 +111,22 @@ Releases
        and changes nothing, where release 4.1 held the bus; INFO reads
        0x0000_0210; cells, places, pins, outline, clock tree and the layers
        above M5 are release 4.1's
+   * - 2.1
+     - 1
+     - release 2.0's RTL with the mended reset logic, laid out anew
+       (``clk`` at 0.909 ns), r43, release commit 56de142 (r44)
+     - the refresh after a core reset is no longer lost when an APB reset
+       meets it; ``prim_ready``, ``tile_valid`` and ``apb_pready`` are low
+       one edge earlier after a reset pin falls; the same ports, pins,
+       outline and registers, with a new placement and routing
+   * - 4.3
+     - 2
+     - release 4.2's RTL with the mended reset logic, laid out anew with 40
+       spare groups (level ``rast16``, ``clk`` at 0.909 ns), r43, release
+       commit 56de142 (r44)
+     - the reset changes of release 2.1; the function of release 4.2 on
+       release 4.1's ports, pins, outline and macro places, with a new
+       placement, new spare places and routing
 
 With ``drain`` left at 0, revision 1 behaves at the ports as revision 0. Only
 the new register bits read differently, and an access to 0x02C, which ended
@@ -678,7 +696,8 @@ after the write.
 Software tells the revisions apart by INFO bits 15:8. At 8 samples per cycle
 INFO reads 0x0000_0108 in release 1.1 and 0x0000_0008 in release 1.0. At 16
 samples per cycle it reads 0x0000_0110 in releases 3.0 to 4.1 and
-0x0000_0210 in release 4.2. Driver
+0x0000_0210 in releases 4.2 and 4.3. Releases 2.1 and 4.3 read as releases
+2.0 and 4.2 do, since their reset repair adds no register. Driver
 code that must run on both should test the revision before it touches
 CONTROL, because release 1.0 answers an access to 0x02C with
 ``apb_pslverr``.
@@ -688,8 +707,11 @@ Resets
 
 Both resets are asynchronous at the pins and are asserted and released
 through a two-flop synchronizer of their own clock. No port accepts a
-transfer while the logic behind it is in reset. The minimum lengths of
-release 1.0 still hold.
+transfer while the logic behind it is in reset. In releases 2.1 and 4.3
+``prim_ready``, ``tile_valid`` and ``apb_pready`` are low from the second
+edge of their own clock after the pin falls. In older releases they fell one
+edge later, so a primitive or a tile could change hands at the edge that
+reset the queues. The minimum lengths of release 1.0 hold in every release.
 
 .. list-table::
    :header-rows: 1
@@ -712,9 +734,19 @@ release 1.0 still hold.
        primitives in again once ``clk`` runs
    * - both
      - the longer of the two
-     - as both, and the core fetches the reset values after release
+     - as both, and the core fetches the reset values once both have ended,
+       released in either order
 
-STATUS.drained reads 0 in the first access after either reset.
+STATUS.drained reads 0 in the first access after either reset. The first
+access after ``apb_rst_n`` may begin its setup phase at the second
+``apb_clk`` edge after the pin rises, not earlier.
+
+In releases 2.1 and 4.3 the refresh after a core reset stays pending until
+its handshake ends. In releases 2.0 and 4.2 a core reset released inside an
+APB reset, or an APB reset during that refresh, left the core without a set,
+and ``prim_ready`` low, until software wrote COMMIT. A driver for those
+releases that resets the APB side around a core reset should write COMMIT
+after both resets.
 
 Configuration
 -------------

@@ -1630,6 +1630,13 @@ spare check passed on the detailed placement, after the clock tree and on
 the final DEF (r38). Release 4.1 keeps every control cell within 14.7 um and
 every other cell within 41.1 um (r39).
 
+Release 4.3 is a new netlist, and the placer spreads its splitter over 83 x
+86 um. Release 4.1's table left control cells up to 40.5 um from a group
+there, and moving its groups stalled at 30.5 um. The table was therefore
+derived anew from release 4.3's first layout and moved once on the layout
+that it gave. It keeps the control logic within 18.8 um and the rest within
+46.6 um, and both rules stay open in the pending list (r43).
+
 What a metal-only change can build near each control unit, from the groups
 within 15 um of at least one of its cells in release 4.1:
 
@@ -1991,10 +1998,29 @@ about 1.5 s more:
        queue full
    * - ``reset_handshake``
      - an APB reset and a core reset in each cycle of the commit handshake
+   * - ``reset_refresh``
+     - an APB reset in each ``apb_clk`` cycle from a core reset's release
+       until after its refresh, then traffic without a COMMIT
    * - ``reset_config``
      - register map, commit A then part of B then a core reset, an APB reset
        then a core reset, APB resets after one to four commits, a commit while
        ``rst_n`` is held low
+   * - ``reset_release``
+     - both resets released in either order, zero to three ``apb_clk``
+       cycles apart, then traffic without a COMMIT
+   * - ``reset_ports``
+     - ``prim_ready``, ``tile_valid`` and ``apb_pready`` after each of the
+       first four edges after each reset pin falls, which must read 1 0 0 0
+
+A run may name several tests and seeds, which run in turn (``reset_refresh``
+after ``reset_handshake``, ``reset_release`` and ``reset_ports`` after
+``reset_config``, and the commit run at seeds 7, 25, 52, 8 and 28), so the
+list stays at the twelve runs that sign-off allows. The scoreboard closes a
+primitive after 160 quiet cycles only when every set that it may still use
+is decided. Otherwise the bench raises CONTROL.drain and waits for
+STATUS.drained, which reads 1 only when the core holds no work, since a
+primitive under a set that still gives it a tile can follow a quiet gap of
+any length.
 
 Sign-off's mutation check caught 29 of 30 drawn mutants and 20 of 20 in the
 control logic (mutation check on commit 55db40b), and 27 of 30 and 20 of 20

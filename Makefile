@@ -480,7 +480,7 @@ check-spares: check-spares-cts check-spares-final
 # Each kind of bad input is planted in a copy of the detailed placement, and
 # the check must fail it on that kind's own items.
 test-spare-check: $(PLACE_DEPS)
-	LAYOUT_SCRIPT='$(LAYOUT_SCRIPT)' FLOW_HOME=$(FLOW_HOME) \
+	LAYOUT_SCRIPT='$(LAYOUT_SCRIPT)' FLOW_HOME=$(FLOW_HOME) SPARE_PENDING='$(SPARE_PENDING)' \
 	  tests/spares/run_faults.sh $(spare_design_place) $(FLOW_CONFIG) $(CHECKS_DIR)/spare_faults
 
 checks_rast16 := check-spares

@@ -45,14 +45,31 @@ failing_items() {
   sed -n 's/^  FAIL  \([a-z_]*\) .*/\1/p' "$1" | sort -u | paste -sd, -
 }
 
+# Cells over the limit on an item's line, for the items that the good design
+# already fails as listed misses (SPARE_PENDING).
+over_count() {
+  sed -n "s/^  FAIL  $2 .*, \([0-9]*\) over.*/\1/p" "$1" | head -1
+}
+pending=",${SPARE_PENDING// /,},"
+
 # GOOD DESIGN
 status=0
 start=$(date +%s)
 run_check "$good" "$work/good"
 result=$?
-if [ $result -ne 0 ]; then
-  echo "good design: exit $result, $(tail -1 "$work/good.log"), failing [$(failing_items "$work/good.log")]"
+good_failing=$(failing_items "$work/good.log")
+unlisted=""
+for item in ${good_failing//,/ }; do
+  case "$pending" in
+    *",$item,"*) ;;
+    *) unlisted="$unlisted $item" ;;
+  esac
+done
+if [ $result -ne 0 ] && { [ $result -ne 1 ] || [ -z "$good_failing" ] || [ -n "$unlisted" ]; }; then
+  echo "good design: exit $result, $(tail -1 "$work/good.log"), failing [$good_failing]"
   status=1
+elif [ $result -ne 0 ]; then
+  echo "good design: failing only the listed misses [$good_failing] ($(( $(date +%s) - start )) s)"
 else
   echo "good design: $(tail -1 "$work/good.log") ($(( $(date +%s) - start )) s)"
 fi
@@ -79,9 +96,18 @@ while read -r fault expected allowed; do
       *",$item,"*) ;;
       *) problems="$problems $item passed" ;;
     esac
+    # A listed miss must get worse: more cells over its limit.
+    case ",$good_failing," in
+      *",$item,"*)
+        before=$(over_count "$work/good.log" "$item")
+        after=$(over_count "$work/$fault.log" "$item")
+        if [ -z "$before" ] || [ -z "$after" ] || [ "$after" -le "$before" ]; then
+          problems="$problems $item no worse than the good design (${before:-?} to ${after:-?} over)"
+        fi ;;
+    esac
   done
   for item in ${failing//,/ }; do
-    case ",$expected,$allowed," in
+    case ",$expected,$allowed,$good_failing," in
       *",$item,"*) ;;
       *) problems="$problems $item failed too" ;;
     esac

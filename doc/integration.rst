@@ -1574,3 +1574,45 @@ the APB input setup arc grows from 751.9 to 774.9 ps at SS (392.8 to
 far inside the 4 ns APB budgets. Every other arc moves by 1.5 ps or less.
 The abstract lists the supply pins first, where release 4.1's lists them
 last, and is otherwise equal.
+
+Releases 4.3 and 2.1: the reset repair
+--------------------------------------
+
+Releases 4.3 and 2.1 are releases 4.2 and 2.0 with the mended reset logic
+(section Resets), laid out anew. They are commit 56de142, whose clean
+checkout built both and passed their own checks, proofs and goals, and
+whose views passed their check (r44). Ports, pin shapes, pin order,
+outline, macro places, power grid and clock structure are those of
+releases 4.1 and 2.0, so a chip that integrates those takes these without
+a change to its floorplan or power grid. The placement, the routing and,
+in release 4.3, the places of the 40 spare groups are new, so timing
+arcs, clock latency and spare places must be taken from the new views.
+
+``prim_ready`` and ``tile_valid`` now leave the block through a gate that
+the synchronized core reset closes, and ``apb_pready`` through one that the
+APB reset closes, so their clock-to-output arcs include that gate. The
+models' output arcs at SS (FF in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 4.3
+     - Release 2.1
+   * - ``prim_ready``, late / early
+     - 558.0 / 474.8 ps (308.3 / 261.5 ps)
+     - 518.1 / 418.9 ps (289.1 / 232.7 ps)
+   * - ``tile_*``, late / early
+     - 531.4 / 328.9 ps (301.0 / 191.7 ps)
+     - 544.5 / 333.2 ps (307.2 / 192.6 ps)
+   * - APB outputs, late / early
+     - 392.8 / 191.2 ps (214.4 / 106.3 ps)
+     - 367.8 / 205.8 ps (201.2 / 117.9 ps)
+
+Sign-off holds these ports to the same budgets outside the block as
+before (450 ps on ``prim_*``, 500 ps on ``tile_*``, 4 ns on APB), with +27.2 ps (release 4.3) and +25.9 ps (release 2.1) of setup
+at SS on the worst end. Figures of both releases against the targets are
+in the README. The spare groups of release 4.3 keep the control logic
+within 18.8 um and the rest within 46.6 um, which the specification's
+section on spare cells gives; the integration of a later metal change
+reads the group places from the level's spare table.

@@ -4,8 +4,9 @@ Releases
 Wilhelmite-RAST is delivered as one flat ASAP7 hard macro. Its LEF macro and
 Liberty cell are named ``rast`` in every release, since a chip holds one
 rasterizer. The releases differ in the size of the coverage array, the core
-clock and the layout. Every release from 1.1 to 4.1 carries the revision 1
-RTL, and release 4.2 revision 2.
+clock and the layout. Releases 1.1 to 4.1 and 2.1 carry the revision 1
+RTL, and releases 4.2 and 4.3 revision 2. Releases 2.1 and 4.3 add the
+mended reset logic (section Releases 4.3 and 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -17,20 +18,27 @@ RTL, and release 4.2 revision 2.
      - Outline
      - Revision
      - State
+   * - 4.3
+     - ``rast16``
+     - 16 (a tile every 4 cycles), 40 spare groups
+     - 1.1 GHz
+     - 206.550 x 139.320 um
+     - 2
+     - current, built by the main branch
    * - 4.2
      - ``rast16``
      - 16 (a tile every 4 cycles), 11 spare gates used
      - 1.1 GHz
      - 206.550 x 139.320 um
      - 2
-     - current, made in metal on release 4.1 by the main branch
+     - made in metal on release 4.1, rebuilt from commit 76f3f7f
    * - 4.1
      - ``rast16``
      - 16 (a tile every 4 cycles), 40 spare groups
      - 1.1 GHz
      - 206.550 x 139.320 um
      - 1
-     - the base of release 4.2, which make rebuilds from the main branch
+     - the base of release 4.2, rebuilt from commit 76f3f7f
    * - 4.0
      - ``rast16``
      - 16 (a tile every 4 cycles)
@@ -45,13 +53,20 @@ RTL, and release 4.2 revision 2.
      - 206.550 x 139.320 um
      - 1
      - older grade of the 16-sample block, rebuilt from its commit
-   * - 2.0
+   * - 2.1
      - ``rast``
      - 8 (a tile every 8 cycles)
      - 1.1 GHz
      - 203.526 x 137.160 um
      - 1
      - current, built by the main branch
+   * - 2.0
+     - ``rast``
+     - 8 (a tile every 8 cycles)
+     - 1.1 GHz
+     - 203.526 x 137.160 um
+     - 1
+     - rebuilt from commit 76f3f7f
    * - 1.2
      - ``rast``
      - 8
@@ -78,6 +93,37 @@ The 8-sample block synthesizes to about 58,000 cells at 1.1 GHz and the
 16-sample block to about 58,600 at 1.0 GHz and 60,800 at 1.1 GHz
 (sign-off's count, ``runs/signoff.csv``), with nine SRAM macros each. The figures of the
 current releases are in the README.
+
+Releases 4.3 and 2.1
+--------------------
+
+Releases 4.3 (``rast16``, revision 2) and 2.1 (``rast``, revision 1) are
+laid out anew from RTL with two reset faults mended, found in releases 4.2
+and 2.0 alike. The refresh after a core reset is kept pending until its
+handshake ends, so that a core reset released inside an APB reset, or an APB
+reset during the refresh, no longer leaves the core without a set until a
+COMMIT write. ``prim_ready``, ``tile_valid`` and ``apb_pready`` are low from
+the edge at which the logic behind them takes its reset, one edge earlier
+than before. The specification's section Resets gives the rules.
+
+Revision 2 is a parameter of the sources (``RAST_REVISION`` in the
+16-sample level's design description), so the main branch builds release
+4.3 as it builds release 2.1, and the metal stage of release 4.2 stays in
+the tree at commit 76f3f7f. Outline, pins, pin order, macro places, power
+grid, clock structure, scan chains, goals and own goals are those of
+releases 4.1 and 2.0. The spare groups of release 4.3 stand in a table made
+for its own placement, which misses both distance rules (r43). The recovery
+of ``rast`` aims its power step at 35 ps, since at 20 ps it was taken back
+in every round and the cells missed their goal (r43).
+
+Releases 4.3 and 2.1 are commit 56de142 (run r44). A fresh clone of it
+beside the lock, with an empty build folder, gave ``SIGNOFF PASS`` for
+release 2.1 (30 passed) and every own check, both proofs and every own
+goal. Release 4.3 passed every sign-off check but record, whose
+``runs/signoff.csv`` still held release 4.2's figures, and every own check,
+both proofs and every own goal, with the spare check's two listed misses.
+``signoff run --record`` on the same build renewed the file (r44). The
+final DEFs are those of the r43 runs that chose the settings.
 
 Release 4.2
 -----------
@@ -511,13 +557,19 @@ RTL and constraints
 RTL freeze holds from commit f5b1584. An RTL change needs a reason from a
 report, a review or a failing test, written in its commit and in ``runs/``.
 The changes since are revision 1 (r13), which the sources hold from commit
-406e3b6, and the derivative's define (r23, commit 01b8075), which ``rast.v``
-reads for its sample count (8 without it). Release 2.0 changed the
+406e3b6, the derivative's define (r23, commit 01b8075), which ``rast.v``
+reads for its sample count (8 without it), and the reset repair with
+revision 2 as a parameter (r43, commit 5447d8a), which touches ``rast.v``
+and ``rast_apb_regs.v``. Release 2.0 changed the
 constraints only. Commit 01b8075 took the core period into the SDC from each
 level's settings. The RTL and both SDCs are unchanged since 01b8075 and stand
 in the locked limits from bb08ea0 on (``runs/runs.rst``). Release 4.0 moves
 ``rast16``'s period in its settings and limits (commit e24512d) and changes
-no RTL or SDC. Release 4.1 changes neither.
+no RTL or SDC. Release 4.1 changes neither. From 5447d8a on the lock no
+longer holds ``rtl/rast.v``, ``rtl/rast_apb_regs.v``,
+``rtl/rast_input_queue.v``, ``rtl/rast_output_queue.v``,
+``rtl/rast_reset_sync.v`` or ``tb/rast_tb.sv``, and compares the other 28
+files.
 
 Rebuilding a release
 --------------------
@@ -525,9 +577,9 @@ Rebuilding a release
 Each release is rebuilt from a clean clone of its commit in an empty build
 folder and is judged by the limits committed with it. ``signoff lock``
 compares a checkout with the locked limits beside it. The lock compares every
-locked file whatever the level: ``rtl/``, ``constraints/``, the testbench
-(``tb/rast_tb.sv``, ``tb/rast_gate_checks.sv``), the model and both levels'
-limits, 34 files, as they stand from commit e24512d on, where ``rast16``'s
+locked file whatever the level: most of ``rtl/``, ``constraints/``, the
+second bench (``tb/rast_gate_checks.sv``), the model and both levels'
+limits, 28 files, as they stand from commit e24512d on, where ``rast16``'s
 ``clk`` moved to 0.909 ns. A clone of any commit before e24512d therefore
 fails ``signoff lock`` against the current lock. At b47b6c0 the lock of
 bb08ea0 already found ``rtl/rast.v``, ``constraints/rast_func.sdc`` and both
@@ -541,9 +593,10 @@ the outline goal). The main branch no longer builds release 3.0, since
 ``make LEVEL=rast16`` there builds at 0.909 ns. Release 4.0 is rebuilt from
 a clean clone of 1e521f1 beside the lock, since no locked file has
 changed since e24512d, and the main branch now builds release 4.1 at the
-same period. Release 2.0 is rebuilt from
-the main branch at release 4.0's commit or later, where the lock beside it
-matches, or from an earlier commit (b47b6c0 itself, or any later commit
+same period. Releases 4.1, 4.2 and 2.0 are rebuilt from a clean clone of
+76f3f7f beside the lock, the last commit whose sources are revision 1's
+with the old reset logic. Release 2.0 can also be rebuilt from any commit
+from release 4.0's to 76f3f7f, or from an earlier commit (b47b6c0 itself, or any later commit
 before release 4.0's) in a folder with no lock beside it. The commits of r23,
 r27, r29, r30 and r31 gave release 2.0's netlist and final DEF byte for byte.
 Releases 1.0 to 1.2 are the 1.0 GHz grade, so their checkout must stand where
@@ -583,10 +636,10 @@ Releases 1.0 to 1.2 are the 1.0 GHz grade, so their checkout must stand where
      - 8 samples, 1.1 GHz
      - b47b6c0
      - r22
-     - ``make signoff && make views`` on the main branch at release 4.0's
-       commit or later; or ``git checkout b47b6c0 && make signoff`` (or a
-       later commit before release 4.0's) in a folder with no lock beside
-       it
+     - ``git checkout 76f3f7f && make signoff && make views`` (or any
+       commit from release 4.0's on, up to 76f3f7f); or ``git checkout
+       b47b6c0 && make signoff`` (or a later commit before release 4.0's)
+       in a folder with no lock beside it
      - ``signoff/rast.toml`` and ``signoff/rast.limits.toml`` of the commit
        built
    * - 3.0
@@ -610,18 +663,33 @@ Releases 1.0 to 1.2 are the 1.0 GHz grade, so their checkout must stand where
      - 16 samples, 1.1 GHz, spare cells
      - 6db590c
      - r40, rebuilt again at release 4.2
-     - ``make LEVEL=rast16 signoff && make LEVEL=rast16 views`` on the main
-       branch at the release commit or later (release 4.2's make signoff
-       rebuilds it first)
+     - ``git checkout 76f3f7f && make LEVEL=rast16 signoff && make
+       LEVEL=rast16 views`` (or any commit from 6db590c to 76f3f7f;
+       release 4.2's make signoff rebuilds it first)
      - ``signoff/rast16.toml`` and ``signoff/rast16.limits.toml``, with the
        outline goal
    * - 4.2
      - 16 samples, 1.1 GHz, revision 2 in metal
      - 5a4f3a4
      - r41, r42
-     - ``make LEVEL=rast16 signoff && make LEVEL=rast16 eco-views`` on the
-       main branch at the release commit or later
+     - ``git checkout 76f3f7f && make LEVEL=rast16 signoff && make
+       LEVEL=rast16 eco-views`` (or any commit from 5a4f3a4 to 76f3f7f)
      - ``signoff/rast16_eco.toml`` with ``signoff/rast16.limits.toml``
+   * - 2.1
+     - 8 samples, 1.1 GHz
+     - 56de142
+     - r43, r44
+     - ``make signoff && make views`` on the main branch at the release
+       commit or later
+     - ``signoff/rast.toml`` and ``signoff/rast.limits.toml``
+   * - 4.3
+     - 16 samples, 1.1 GHz, revision 2, spare cells
+     - 56de142
+     - r43, r44
+     - ``make LEVEL=rast16 signoff && make LEVEL=rast16 views`` on the main
+       branch at the release commit or later
+     - ``signoff/rast16.toml`` and ``signoff/rast16.limits.toml``, with the
+       outline goal
 
 At 49de671, ``make signoff`` rebuilds release 1.0 first, checks its final DEF
 against the released one byte for byte and then runs the ECO on it.

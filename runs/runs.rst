@@ -484,6 +484,31 @@ Runs
      - 0 router violations
      - clean in 249 of 294 windows (25 draws)
      - 27,301
+   * - r43
+     - 5447d8a to 56de142: first layouts of the mended reset logic at both
+       levels, the recovery variants of ``rast`` and the spare rounds of
+       ``rast16``
+     - GDS and sign-off at both levels; ``rast`` 173 um2 over release 2.0
+       until its power step aimed at 35 ps; ``rast16`` spare distances
+       missed (listed)
+     - +26.0 (``rast16``), +26.3 (``rast``), first layouts
+     - 0
+     - +6.8, +3.2
+     - 0 router violations
+     - clean (default draw)
+     - 27,301 / 26,463
+   * - r44
+     - releases 4.3 and 2.1, clean checkout of 56de142, side by side
+     - ``rast``: SIGNOFF PASS with every own check, proof and own goal;
+       ``rast16``: every check but record (runs/signoff.csv held release
+       4.2's figures), every own check, proof and own goal, spare misses
+       listed; --record on the same build
+     - +27.2 (``rast16``), +25.9 (``rast``)
+     - 0
+     - +5.2, +2.7
+     - 0 router violations
+     - clean (default draw)
+     - 27,301 / 26,463
 
 RTL freeze
 ----------

@@ -11,193 +11,180 @@ APB on a clock of its own. Two releases are current:
 
 | Release | Level | Revision | Samples a cycle | `clk` | Outline | Spare cells |
 |---|---|---|---|---|---|---|
-| 4.2 | `rast16` | 2 | 16 (a tile every 4 cycles) | 1.1 GHz | 206.550 x 139.320 um | 40 groups, 11 gates used |
-| 2.0 | `rast` | 1 | 8 (a tile every 8 cycles) | 1.1 GHz | 203.526 x 137.160 um | none |
+| 4.3 | `rast16` | 2 | 16 (a tile every 4 cycles) | 1.1 GHz | 206.550 x 139.320 um | 40 groups |
+| 2.1 | `rast` | 1 | 8 (a tile every 8 cycles) | 1.1 GHz | 203.526 x 137.160 um | none |
 
 Each has nine SRAM macros, and the LEF macro and Liberty cell are named
-`rast` in every release. Release 4.2 is revision 2, made on release 4.1's
-routed layout in metal only with 11 of its spare gates: a write to COMMIT
-into a drained block ends with `apb_pslverr` instead of holding the APB bus,
-and INFO reads revision 2. Revision 2 is a patch set in `eco/`, applied by
-make to a copy of the sources, so the main branch keeps revision 1's sources
-and rebuilds release 4.1 (release 4.0 with 40 spare groups) byte for byte
-before the metal stage. Release 2.0 is revision 1. Releases 4.1, 4.0, 3.0
-and 1.2 are older releases (`doc/releases.rst`).
+`rast` in every release. Both are laid out from the main branch's sources,
+in which the refresh after a core reset stays pending until its handshake
+ends and `prim_ready`, `tile_valid` and `apb_pready` are low from the edge
+at which the logic behind them takes its reset. Revision 2 (a write to
+COMMIT into a drained block ends with `apb_pslverr`, INFO reads revision 2)
+is the parameter `REVISION`, which the design description of `rast16` sets
+through the define `RAST_REVISION`. Releases 4.2 (revision 2 made in metal
+on release 4.1) and 2.0 have the old reset logic and are rebuilt from
+commit 76f3f7f, with older releases as `doc/releases.rst` gives.
 
-<img src="runs/r39-rast16-layout.png" width="60%">
+<img src="runs/r44-rast16-layout.png" width="60%">
 
-Release 4.1, whose cells and places release 4.2 keeps, drawn from the final
-DEF of r39 by `make -f flow/flow.mk picture FLOW_CONFIG=flow/rast16.mk
-FLOW_WORK=build/rast16/flow`. The APB area of release 4.2, with the used
-spares and their new wiring, is in `runs/r41-release-4.2-apb-area.png`.
+Release 4.3, drawn from the final DEF of r44 by `make -f flow/flow.mk
+picture FLOW_CONFIG=flow/rast16.mk FLOW_WORK=$PWD/build/rast16/flow`.
 
 ## Targets and results
 
-Release 4.2's figures come from its metal run r41 and the clean checkout
-of its release commit (r42), which rebuilt release 4.1's final DEF of r39
-byte for byte and the same release 4.2 layout. Release 2.0's come from
-r22, a clean checkout of commit b47b6c0. Each is at 0.909 ns and judged by
-its own limits (release 4.2: `rast16`'s, 16 samples, at most 4 cycles a
-tile, 3 a triangle, 42 cycles of latency, the outline as a goal).
-Figures on paths through the SRAM macros, power and IR drop rest on
-typical-only views and the stated macro power, and are estimates. Every run
-is recorded in `runs/`. The release history, the figures of older releases
-and how to rebuild each release are in `doc/releases.rst`.
+The figures of releases 4.3 and 2.1 come from r44, a clean checkout of
+their release commit 56de142 with an empty build folder, whose layouts
+equal those of the runs in r43 that chose their settings. Each release is
+at 0.909 ns and judged by its own limits (release 4.3: `rast16`'s, 16
+samples, at most 4 cycles a tile, 3 a triangle, 42 cycles of latency, the
+outline as a goal). Figures on paths through the SRAM macros, power and IR
+drop rest on typical-only views and the stated macro power, and are
+estimates. Every run is recorded in `runs/`. The release history, the
+figures of older releases and how to rebuild each release are in
+`doc/releases.rst`.
 
-| Target | Required | Release 4.2, `rast16`, revision 2, 16 samples, 1.1 GHz (r41, r42) | Release 2.0, 8 samples, 1.1 GHz (r22) |
+| Target | Required | Release 4.3, `rast16`, revision 2, 16 samples, 1.1 GHz (r44) | Release 2.1, `rast`, 8 samples, 1.1 GHz (r44) |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack 0 or more at 0.909 ns; goal +20 ps (4.1), +10 ps (2.0) | +24.6 ps at 0.909 ns | +26.3 ps at 0.909 ns |
-| Setup of the paths into and out of the SRAM macros | own goal +20 ps (typical-only views) | +148.7 ps or more (path report) | +107.6 ps or more (path report) |
-| Hold at FF, 8 ps uncertainty, both modes | slack 0 or more | +6.8 ps (+21.4 ps at SS) | +3.9 ps (+12.8 ps at SS) |
-| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 281 ps (SS), 165 ps (FF), own check | 271 ps (SS), 161 ps (FF), own check |
-| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 64 ps (SS), 40 ps (FF), own check | 62 ps (SS), 41 ps (FF), own check |
-| Clock latency / skew as sign-off reads them (registers) |  | 256 / 34 ps (SS) | 244 / 38 ps (SS) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack 0 or more at 0.909 ns; goal +20 ps (4.3), +10 ps (2.1) | +27.2 ps | +25.9 ps |
+| Setup of the paths into and out of the SRAM macros | own goal +20 ps (typical-only views) | +188.3 ps or more (path report) | +185.9 ps or more (path report) |
+| Hold at FF, 8 ps uncertainty, both modes | slack 0 or more | +5.2 ps (+18.1 ps at SS) | +2.7 ps (+18.2 ps at SS) |
+| Insertion delay, `clk`, every sink with the macro clock pins | 350 ps or less | 275 ps (SS), 159 ps (FF), own check | 279 ps (SS), 166 ps (FF), own check |
+| Skew, `clk`, every sink with the macro clock pins | 80 ps or less | 65 ps (SS), 39 ps (FF), own check | 66 ps (SS), 44 ps (FF), own check |
+| Clock latency / skew as sign-off reads them (registers) |  | 251 / 28 ps (SS) | 264 / 24 ps (SS) |
 | Port budgets | 450 / 500 ps, APB 4 ns | met | met |
-| Starting utilization | 54% | 54.9% at the floorplan, 55.98% placed with the spare cells (floorplan check) | 54.7% at the floorplan |
+| Starting utilization | 54% | 54.76% at the floorplan check | 54.60% at the floorplan check |
 | Outline and pins | fixed at RTL freeze: 28,760 to 28,790 um2 (16 samples, locked goal), 27,900 to 27,930 um2 (8 samples) | 206.550 x 139.320 um, 28,776.5 um2; ports, pins and order equal release 3.0's (own check), macros at release 4.0's places | 203.526 x 137.160 um, 27,915.6 um2; ports, pins and order equal release 1.0's (own check) |
-| Metal-only change | no cell added, removed, resized or moved; no net routed again beyond the patch; layers above M5 kept (4.2) | 0 cells changed, 23 nets routed again on M2 to M5, M6 and above and every base layer unchanged (sign-off's frozen check, r41) | none |
-| Spare cells | a complete group within 15 um of every control cell and within 42 um of every other cell (4.1) | 11 of 480 used, 37 complete groups left; other cells within 41.12 um, but 321 control cells up to 25.62 um from a complete group (spare check, listed miss, r41) | none |
-| SLVT share | 32% of cells or less; own goal 12% (4.1), 20% (2.0) | 6.29% | 7.0% |
-| Hold buffers, functional / scan links | own goals 1,600 / 200 (4.1), 1,300 / 150 (2.0) | 1,102 / 125 (659 / 30 needed at sign-off without margin) | 1,283 / 111 (792 / 50 needed at sign-off without margin) |
-| Cell area | goal 10,650 um2 (4.1), 9,950 um2 (2.0) | 10,379.3 um2, 44.3 um2 of it spare cells | 9,780.2 um2 |
-| Power, workload activity at TT | goal 34.30 mW (4.1), 31.80 mW (2.0) | 33.98 mW over a workload of 31,216 cycles, 24.25 mW in the macros | 31.45 mW over a workload of 40,173 cycles, 24.0 mW in the macros |
-| Leakage at TT | goal 1.33 mW (4.1), 1.35 mW (2.0) | 1.281 mW (cells 0.121, macros 1.160) | 1.281 mW (cells 0.121, macros 1.160) |
-| Static IR drop | 2.5% per rail | 0.47%, 3.28 mV | 0.35%, 2.47 mV |
+| Spare cells | a complete group within 15 um of every control cell and within 42 um of every other cell (4.1, 4.3) | 40 groups, 480 cells; 18 control cells up to 18.77 um and 303 other cells up to 46.63 um from a group on the final DEF (spare check, listed misses, r43) | none |
+| SLVT share | 32% of cells or less; own goal 12% (4.3), 20% (2.1) | 8.3% | 6.0% |
+| Hold buffers, functional / scan links | own goals 1,600 / 200 (4.3), 1,300 / 150 (2.1) | 1,339 / 110 | 596 / 94 |
+| Cell area | goal 10,650 um2 (4.3), 9,950 um2 (2.1) | 10,312.1 um2 | 9,780.6 um2 |
+| Power, workload activity at TT | goal 34.30 mW (4.3), 31.80 mW (2.1) | 33.84 mW over a workload of 31,251 cycles, 24.25 mW in the macros | 31.66 mW over a workload of 40,218 cycles, 24.0 mW in the macros |
+| Leakage at TT | goal 1.33 mW (4.3), 1.35 mW (2.1) | 1.292 mW | 1.275 mW |
+| Static IR drop | 2.5% per rail | 0.44%, 3.11 mV | 0.24%, 1.69 mV |
 | Latency, unsplit triangle | 42 cycles or less | 29 (26.4 ns) | 33 (30.0 ns) |
 | Tile rate | 64 / samples: 4 cycles per tile at 16, 8 at 8 | 4.000 | 8.000 |
 | Setup rate | 3 cycles per triangle | 3.000 | 3.000 |
-| DRC, LVS | clean | 0 markers beyond the stock set in 249 of 294 windows over the default draw and seeds 1 to 24, every window over the patched APB area among them (r41 build, the stream of r42), LVS clean | 0 markers beyond the stock set in 210 of 294 windows over the default draw and seeds 1 to 8 (r22), LVS clean |
+| DRC, LVS | clean | 0 markers beyond the stock set in sign-off's default draw, LVS clean | 0 markers beyond the stock set in sign-off's default draw, LVS clean |
 | Scan shift, 16 chains | no break, lengths within one flop per clock | 11,909 flops, 764 or 765 a `clk` chain, 443 in the APB chain, 0 mismatches; the 40 spare flops on no chain | 11,430 flops, 732 or 733 a `clk` chain, 443 in the APB chain, 0 mismatches |
 | Four-state check, RTL and final netlist | no control output unknown after reset | none unknown | none unknown |
-| Hand-off netlist | proved equal to the RTL | sign-off's proof against revision 2's RTL (986 of 37,443 points by random cycles); sign-off's equiv against release 4.1's netlist with the patch table, which the own proof shows equal to the resynthesis of revision 2 (r41) | sign-off's proof and the own proofs pass |
-| Drained check on the final netlist | no drained while a tile is outstanding | passes (own check) | passes (own check) |
+| Hand-off netlist | proved equal to the RTL | sign-off's equiv and rtl checks, and the own proofs EQUIVALENT | sign-off's equiv and rtl checks, and the own proofs EQUIVALENT |
+| Drained check on the final netlist | no drained while a tile is outstanding | passes (own check, revision 2 bench) | passes (own check) |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 100% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 by the testbench (29 with the second bench); 24 of 24 mutants of revision 2's new terms (own check) | 28 of 30 / 20 of 20 by the testbench (29 with the second bench) |
-| COMMIT into a drained block | ends with an error within two `apb_clk` cycles, nothing changed (4.2) | the bench's drain run: `clk` running and stopped, after an APB reset, both resets and a CONTROL write of 0; on release 4.1's RTL the same run stops on the hang (r41) | revision 1: the write waits for the core |
-| New flops on ungated leaves | no clock gate on the path | 7 of 7 | 7 of 7 |
-| Hand-off views | built and checked | built and checked from a clean checkout (r42): release 4.1's pins and arcs, the APB input setup arc 23 ps longer at SS | built and checked from a clean checkout (r22) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (28 of 30 by the main bench alone) | 29 of 30 / 20 of 20 (28 of 30 by the main bench alone) |
+| Resets | the core fetches its set after any order of release; no transfer at an edge that resets the logic behind a port | `reset_release`, `reset_refresh` and `reset_ports` pass, and fail on the old reset logic (r43) | the same (r43) |
+| COMMIT into a drained block | ends with an error within two `apb_clk` cycles, nothing changed (revision 2) | the bench's drain run: `clk` running and stopped, after an APB reset, both resets and a CONTROL write of 0 | revision 1: the write waits for the core |
+| Hand-off views | built and checked | built and checked from a clean checkout (r44), the 40 spare flops listed outside the chains | built and checked from a clean checkout (r44) |
 
-Release 4.2 keeps release 4.1's goals and own goals, and its figures equal
-release 4.1's (r39) but where the table says otherwise. Release 4.1 keeps
-release 4.0's goals and own goals, which were set from
-its baseline at 0.909 ns (r32) before its first closure run. The power
-workload of both 16-sample releases at 0.909 ns is the same draw (31,216
-cycles, 5,513 tiles, r36 and r39). Release 2.0's length is that of its sign-off in
-r31, whose figures equal r22's.
+Releases 4.3 and 2.1 keep the goals and own goals of releases 4.1 and 2.0.
+Their power workloads are the bench's workload run at 0.909 ns, 35 and 45
+cycles longer than those of releases 4.2 and 2.0.
 
 ## Closed and open
 
 Only `SIGNOFF PASS` from `make signoff` on a clean checkout of a release's
 commit, with every own check and proof passing, signs the release off.
 
-Release 4.2 is revision 2 on release 4.1's layout, in metal only. A
-clean checkout of its release commit 5a4f3a4 through `make LEVEL=rast16
-signoff` rebuilt release 4.1, signed it off as before and gave r39's final
-DEF byte for byte, then ran the metal stage and signed off the ECO's own
-configuration `signoff/rast16_eco.toml`: `SIGNOFF PASS` (31 passed, lock,
-frozen and record included) with every own check, the three proofs and
-every own goal, in 74 min 18 s for both releases (run r42). The
-ECO's goals hold (no cell added, removed, resized or moved, 23 nets routed
-again, as the patch table changes), and so do every target and goal of
-release 4.1. The pre-check found the resynthesis of revision 2
-restructured outside the APB registers, so sign-off's equivalence check
-compares the final netlist with release 4.1's netlist with the patch table
-applied, which the own proof shows equal to the resynthesis, and sign-off's
-rtl check ties the final netlist to revision 2's RTL (r41). On the same
-build `signoff run --release` gave `SIGNOFF PASS` on both configurations,
-`make LEVEL=rast16 eco-views` built release 4.2's views, which passed their
-check, and release 2.0's synthesized netlist passed its digest check with
-r22's final DEF. CI (`.ci/run` with an empty HOME) passed on a fresh clone
-of 5a4f3a4 in 11 min 10 s, both levels with the ECO's checks.
+A clean checkout of release commit 56de142 through `make LEVEL=rast16
+signoff` and `make signoff`, side by side with an empty build folder, gave `SIGNOFF PASS`
+for release 2.1 (30 passed) with every own check, both proofs and every
+own goal, in 104 min 40 s. Release 4.3 passed every sign-off check but
+record, since `runs/signoff.csv` still held release 4.2's figures (29
+passed), and every own check, both proofs and every own goal, in 109 min
+18 s. `signoff run --record` on the same build then gave `SIGNOFF PASS` on both levels (29 passed each, the record item writing its 18 figures in place of comparing them, 68 and 69 min)
+and renewed `runs/signoff.csv` (run r44). The final DEFs equal those of
+the r43 runs that chose the settings. Both levels' views were built from
+the same build and passed their check. CI (`.ci/run` with an empty HOME)
+passed on a fresh clone of commit 1e6d54b in 21 min 16 s, beside the
+release run.
 
-Release 4.1 stays the base that the main branch rebuilds (commit 6db590c,
-r40, and again in r42). The rows in `signoff/pending` are the project's
-own: `rast16_workload_cycles` and `rast16_eco_spare_distance_control`
-below.
+Release 4.3 misses the spare distances: its placement spreads the splitter
+and the configuration registers farther than 40 groups reach, so 18
+control cells lie up to 18.77 um from a complete group against 15 um, and
+303 other cells up to 46.63 um against 42 um. The spare check prints both
+items as failed, and they stand in `signoff/pending` as
+`rast16_spare_distance_control` and `rast16_spare_distance_other` (r43). By
+the project's rule release 4.3 is therefore not signed off. Release 2.1 is
+signed off and has nothing in `signoff/pending`.
 
-Release 4.0 is signed off (r35) and is rebuilt from a clean clone of
-commit 1e521f1 beside the lock (see `doc/releases.rst`). The lock holds
-`rast16` at 0.909 ns from commit e24512d on, and `make check-period` in CI
-holds the level's period in every place that states it.
-
-Release 2.0 closed revision 1 at 0.909 ns with the abstract of release 1.0
-and every goal and own goal. Nothing of it stands in `signoff/pending`.
-Release 1.1 is not signed off, and release 1.2 misses its own SLVT goal (see
-`doc/releases.rst`).
+The reset repair changes `rtl/rast.v` and `rtl/rast_apb_regs.v`. The lock
+no longer holds those, `rtl/rast_input_queue.v`, `rtl/rast_output_queue.v`,
+`rtl/rast_reset_sync.v` or `tb/rast_tb.sv`.
+Releases 4.2 and 2.0 were signed off (r42, r22) and are rebuilt from a
+clean clone of commit 76f3f7f beside the lock, where `make LEVEL=rast16
+signoff` rebuilds release 4.1 and then release 4.2's metal stage. That
+commit was not rebuilt in r44, but commit 76f3f7f's 8-sample level gave
+release 2.0's netlist digest and final DEF (e841e288...) again in r43. The
+metal stage's makefile, patches, scripts, tests and configuration stay in
+`eco/`, `flow/`, `scripts/`, `tests/eco/` and `signoff/rast16_eco.toml`,
+outside the build and CI.
 
 Open, each written down in its record:
 
-- Release 4.2 used 11 gates of spare groups 14, 08 and 12. Judged on the
-  complete groups left, 321 control cells now lie up to 25.62 um from one,
-  against 15 um, because each group within reach of the APB registers was
-  the only one for some cell. The spare check prints the item as failed,
-  and it stands in `signoff/pending` as `rast16_eco_spare_distance_control`
-  (r41). The partly used groups keep 69 gates within 15 um of the APB
-  registers.
-- The path report's hold on the tile outputs reads 13.6 ps less on release
-  4.2 than on release 4.1 at the same endpoint. Its session picks the
-  port constraints' reference register nearest the mean clock arrival, and
-  picked one on another branch of the tree, with less reconvergence
-  pessimism removed. Sign-off's output hold is +46.4 ps on both (r41).
+- Release 4.3's spare distances, above.
+- The locked bench once drew another power workload at each core period,
+  so the power figures of the 1.0 GHz and 1.1 GHz grades of `rast16`
+  cannot be compared (r36). This stands in `signoff/pending` as
+  `rast16_workload_cycles`. The bench is no longer locked, and the row
+  was not revisited.
+- The bench checks `reset_refresh` in a window of 4 to about 15
+  `apb_clk` edges after the core release only by STATUS.applied agreeing
+  with the tiles, since the pins cannot tell on which side of the
+  refresh's end the APB reset fell. The old RTL kept the fetched set
+  there too, so those cases alone would not have failed it (r43).
+- `reset_release` fails the old RTL only where `rst_n` is released first
+  and `apb_rst_n` one to three edges later, and `reset_ports` counts
+  edges from rising edges, with the pin falling 0.4 of a cycle after
+  one.
+- In the project's simulator seed 29 of the commit run at 8 samples runs
+  into the bench's 200,000-cycle watchdog (203,407 cycles needed) on the
+  old and the new bench alike, and is not in the lists. Seeds in a run's
+  list draw another stimulus than the same seed run alone.
+- One of sign-off's 30 mutants survives the main bench and is caught only
+  by the second bench's gate checks (the clock gate's `scan_en`), and one
+  survives both (the reset of the back-end stall register, as on every
+  release since 4.0). The survivor is equivalent at every port, register
+  and gated clock, and the specification's verification section gives the
+  tests tried.
 - The revision 2 bench accepts either answer to a COMMIT write where the
-  pins cannot tell whether the core has drained (4 of 75 commits in the
-  drain run, all taken). `+test=commit +seed=8`, which is not in the run
-  list, fails in Verilator on releases 4.1 and 4.2 alike and passes in the
-  simulator. It was not looked into (r41).
+  pins cannot tell whether the core has drained.
+- The metal stage's own checks (its pre-check faults, its bench on the
+  patched copy and the 24 mutants of revision 2's patched terms) no longer
+  run in CI, and the mutants were not moved to the new sources.
+- INFO does not tell releases 4.3 and 2.1 from 4.2 and 2.0, since the
+  reset repair adds no register and keeps the revision.
 - The views are built by make and not committed, and no git tag marks a
   release. The README and the release history name each release's commit.
-- The locked bench draws another power workload at each core period, so
-  the power figures of the 1.0 GHz and 1.1 GHz grades of `rast16` cannot
-  be compared (r36). This stands in `signoff/pending` as
-  `rast16_workload_cycles`. Releases 4.0 and 4.1 run the same draw.
-- The static drop of the 16-sample part at 1.1 GHz peaks at the tile
-  walker's step-gate clock buffers on a rail stub east of the output queue
-  (r36), 0.47% in r39. The placement was not changed for it.
-- The spare groups reach every control cell within 15 um, but the other
-  logic within 42 um, not the 25 um planned, because the room under the
-  utilization bar holds 40 groups (r38).
-- Sign-off judged the layout with its spares and needed no entry for them,
-  but the rules of the groups themselves (ties, open outputs, clocks,
-  chains and distances) are judged by the spare check alone, on the flow's
-  own databases after the clock tree and on the final DEF.
-- On release 2.0 the hold margin at global route stays at 14 ps, under the
-  15.7 ps of optimism that r21 measured at the worst near end, and the
-  recovery's 5 ps margin is under the router's 8.1 ps at its worst near
-  end. A run with 16 ps gave more area for the same hold. Sign-off's hold
-  check passed at every corner in both modes.
-- The path report times with the router's timer, which reads the worst ends
-  up to 23 ps worse than sign-off on release 2.0 (r21) and the output port
-  rows of `rast16` 8 to 32 ps low (r26).
-- Sign-off's comparison of the 16-sample netlist with the RTL settles 984 of
-  37,443 compare points (the coverage array's partial sums) by random runs,
-  not by proof, on release 4.0 (r34c, r35) and 986 on releases 4.1 (r39)
-  and 4.2 (r41, r42), as
-  it settled 983 on release 3.0 (r30, r31). The own proofs end EQUIVALENT.
-- Two of sign-off's 30 mutants survive the main testbench alone, and one of
-  them the second bench's gate checks too (the reset of the back-end stall
-  register, on releases 4.0 and 4.1 as before). It is equivalent at every
-  port, register and gated clock, and the specification's verification
-  section gives the tests tried.
-- Sign-off's gate simulation runs the main bench only, so the drained check
-  of the second bench runs on the final netlist in `make check-drained`.
-- DRC judges a sample of the die's 294 windows (249 on release 4.2 over
-  25 draws, 37 of the 45 left over macros, r42; 228 on release 4.1 in
-  r40; 210 on release 2.0
-  over nine draws). Markers in rules that stock blocks also break are not judged.
+- The spare groups reach the other logic within 42 um at best, not the
+  25 um planned, because the room under the utilization bar holds 40
+  groups (r38). Sign-off judged the layout with its spares and needed no
+  entry for them; the rules of the groups are judged by the spare check
+  alone.
+- The path report times with the router's timer, which reads the worst
+  ends up to 23 ps worse than sign-off on release 2.0 (r21) and the
+  output port rows of `rast16` 8 to 32 ps low (r26).
+- Sign-off's comparison of the 16-sample netlist with the RTL settles
+  some of its compare points (the coverage array's partial sums) by
+  random runs, not by proof: 985 of 37,443 on release 4.3 (r44), as on
+  the earlier 16-sample releases. The own proofs end EQUIVALENT.
+- Sign-off's gate simulation runs the main bench only, so the drained
+  check of the second bench runs on the final netlist in `make
+  check-drained`.
+- DRC judges a sample of the die's 294 windows: the default draw only in
+  r44. Markers in rules that stock blocks also break are not judged.
 - LVS traces metal and vias to the cell pins only, as the kit has no LVS
   deck.
 - Timing through the SRAM macros rests on typical-only views with a 10%
-  derate, and power and IR drop on the macros' stated power. The static drop
-  is fed over every M9 pin shape, as no bump map is given.
+  derate, and power and IR drop on the macros' stated power. The static
+  drop is fed over every M9 pin shape, as no bump map is given.
 - The netlist four-state check runs without delays and watches only the
   four control outputs.
 - The timing models drop the `-to` and `-through` exceptions. The
   integration notes say how to time the block instead.
 
-RTL freeze holds from commit f5b1584. The RTL and both SDCs are unchanged
-since commit 01b8075 and stand in the lock. Release 4.0 changes only the
-period of `rast16`, and release 4.1 only its layout. Revision 2 stands in
-`eco/` as a patch set; `rtl/`, `tb/`, `model/` and the lock are revision 1's.
+RTL freeze holds from commit f5b1584. Since then the RTL changed for
+revision 1 (r13), the derivative's define (r23) and the reset repair with
+revision 2 as a parameter (r43, commit 5447d8a). Both SDCs are unchanged
+since commit 01b8075 and stand in the lock.
 
 ## Layout of the repository
 
@@ -231,13 +218,9 @@ also says which tool runs each step.
     make check-period    # the level's core period in every place that states it
     make signoff         # GDS from a clean checkout, the sign-off command, every own check and the proofs
     make ci              # the test command that CI runs (.ci/run)
-    make LEVEL=rast16 signoff   # the same for the 16-sample level: release 4.1 in build/rast16, then release 4.2 in build/rast16/eco
-    make LEVEL=rast16 views     # release 4.1's hand-off views in build/rast16/views, then their check
+    make LEVEL=rast16 signoff   # the same for the 16-sample level (release 4.3) in build/rast16
+    make LEVEL=rast16 views     # release 4.3's hand-off views in build/rast16/views, then their check
     make LEVEL=rast16 check-spares   # the spare check after the clock tree and on the final DEF, with a map of the groups
-    make LEVEL=rast16 eco            # release 4.2: release 4.1 rebuilt and checked against r39's final DEF, then the patch table applied and the changed nets routed, in build/rast16/eco
-    make LEVEL=rast16 eco-signoff    # the ECO's sign-off (signoff/rast16_eco.toml) and its own checks and proofs
-    make LEVEL=rast16 eco-views      # release 4.2's hand-off views in build/rast16/eco/views, then their check
-    make LEVEL=rast16 eco-precheck   # the fan-in cones of release 4.1's netlist against the resynthesis of revision 2
     make -j 4 LEVEL=rast16 drc-windows   # sign-off's DRC for seeds 1 to 8 (DRC_SEEDS) after make signoff, and the windows judged over all draws, in build/rast16/drc, windows over macros marked
 
 `make ci` runs, for each level (`rast` and `rast16`, side by side),
@@ -245,18 +228,13 @@ also says which tool runs each step.
 on its configuration, the four-state check of the RTL, synthesis and the
 layout through global placement, the equivalence proofs, `signoff run
 --early` on the placed design and the floorplan check, and for `rast` the
-comparison of the synthesized netlist with release 2.0's
-(`make check-netlist`). For `rast16` it adds the spare check and its
-faults, the pre-check's faults, and the ECO configuration's lock, design,
-bench, coverage and mutants on the patched copy with the mutants of
-revision 2's new terms.
+comparison of the synthesized netlist with release 2.1's
+(`make check-netlist`). For `rast16` it adds the spare check on the
+placement and its faults.
 
-`make LEVEL=rast16 signoff` signs off release 4.1 as above, then builds
-release 4.2 and signs off `signoff/rast16_eco.toml` with its own checks:
-the pre-check, the masks, the level's own checks on the ECO's final files
-(the spare check reading the patch table), the three proofs, the spare
-check's faults, the mutants of the new terms, the figures and the own
-goals.
+Release 4.2's metal stage (`make LEVEL=rast16 eco`, `eco-signoff`,
+`eco-views` and the rest) is included by the Makefile at commit 76f3f7f
+only, whose sources are release 4.1's.
 
 After the sign-off command, `make signoff` runs the own checks and proves the
 final netlist equal to the synthesized one (`make equiv-final`) and the

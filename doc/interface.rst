@@ -140,10 +140,10 @@ A primitive is transferred in a cycle where ``prim_valid`` and
 ``prim_ready`` are both high. ``prim_data`` must be stable while
 ``prim_valid`` is high and ``prim_ready`` low. ``prim_valid`` may fall before
 its handshake, which withdraws the offer. ``prim_ready`` comes from a
-register. It is low from the second ``clk`` edge after ``rst_n`` falls, and
-after the reset until the core has fetched the committed configuration. In
-revision 1 it is also low while a drain request stands (CONTROL.drain,
-below).
+register, gated with the synchronized core reset. It is low from the second
+``clk`` edge after ``rst_n`` falls, and after the reset until the core has
+fetched the committed configuration. In revision 1 it is also low while a
+drain request stands (CONTROL.drain, below).
 
 .. list-table::
    :header-rows: 1

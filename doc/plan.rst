@@ -374,7 +374,8 @@ The tile's mask has bit ``8*j + i`` set for each covered sample. A tile whose
 mask is zero is not sent. A tile rejected early by the walker (all samples
 outside one edge) is one whose mask would be zero, so trivial reject changes
 only timing, never the tile stream. The walker skips a rejected tile in one
-cycle.
+cycle, also while the coverage array still works on the tile before, and
+hands the next tile over once the array is free.
 
 Every nonzero tile leaves as a tile record with the mask, ``tx``, ``ty`` and
 the primitive's 24-bit tag, in primitive order, and within a triangle in
@@ -1010,9 +1011,9 @@ asserted and released two edges after the pin).
 Flow control and the stall
 --------------------------
 
-``prim_ready`` comes from a register. The input queue counts an entry as
-used at the registered handshake and loads ``prim_ready`` from the next value
-of that count, so that the handshakes in flight can never overrun the queue.
+The input queue counts an entry as used at the registered handshake and
+loads its ready register from the next value of that count, so that the
+handshakes in flight can never overrun the queue.
 The queue holds 128 primitives, 127 in the register files and one in the head
 register, so a read and a write never meet on one address. With the reader
 stalled and ``prim_valid`` held high, exactly 128 primitives are accepted.
